@@ -1,0 +1,538 @@
+.. ==========================================================================
+.. specification.rst   Lindi-ICAL block specification
+.. ==========================================================================
+
+=====================================
+Lindi-ICAL interleave-spur calibration
+=====================================
+
+1. Overview
+===========
+
+Lindi-ICAL is the interleave-spur calibration engine of one channel of an
+8.5 GS/s, eight-way time-interleaved ADC. Every sub-ADC sample is corrected in
+real time by a cubic polynomial with its own coefficients per phase. Every
+update, 256 samples per phase are captured, replayed through Goertzel engines,
+and combined across the phases, and the coefficients and the six-bit
+timing-skew trim codes are stepped from the result. The block is closed on
+ASAP7 at 1.0625 GHz (941 ps) as eight identical phase tiles (``ical_tile``)
+and a top level (``ical_top``) with eight 256x64 SRAMs.
+
+The requirements are those of the Lindi-ICAL requirements document. The
+floorplan, clocking and budgets follow the Lindi-ICAL architecture plan, and
+the faults found in review of that plan are kept in the design review table.
+
+1.1 Conventions
+---------------
+
+All numbers are two's complement unless called unsigned. A value written
+Qm.f has m integer bits including the sign and f fraction bits. The
+operations below are used throughout.
+
+==================  ==========================================================
+Operation           Definition
+==================  ==========================================================
+``rne(v, s)``       v divided by 2^s and rounded to the nearest integer, ties
+                    to the even integer. For s = 0 it is v.
+``sat(v, n)``       v limited to the range of an n-bit signed number.
+``wrap(v, n)``      v modulo 2^n, read as an n-bit signed number.
+``asr(v, s)``       v divided by 2^s and rounded toward minus infinity.
+==================  ==========================================================
+
+``ENGINES`` (E) is the number of Goertzel engines in a tile, 2, 3 or 4. R =
+24/E is the number of recursions that one engine interleaves. The design is
+built with E = 3 (R = 8).
+
+2. Arithmetic
+=============
+
+2.1 Corrector
+-------------
+
+The sample x is a 12-bit signed code. Two regressors are derived from it,
+each exactly representable for every code, x = -2048 included.
+
+=========  ==============================  ==========  ======================
+Name       Definition                      Format      Range
+=========  ==============================  ==========  ======================
+x16        x * 16                          Q16.0       -32768 to 32752
+x2         rne(x * x, 8)                   Q16.0       0 to 16384
+x3         rne(x2 * x, 11)                 Q16.0       -16384 to 16384
+=========  ==============================  ==========  ======================
+
+The four coefficients of a lane are 18-bit signed integers c0 to c3. The
+corrected sample is formed exactly in units of 2^-21 code and then rounded:
+
+    acc = x * 2^21 + c0 * 2^11 + c1 * x * 2^4 + c2 * x2 + c3 * x3
+
+    y = sat(rne(acc, 17), 16)
+
+so y is a 16-bit code with four fraction bits. The coefficient weights are
+therefore 2^-10 code for c0, 2^-17 for c1 (gain), 2^-21 x2 for c2 and 2^-21
+x3 for c3.
+
+2.2 Snapshot word
+-----------------
+
+The snapshot word of a sample holds four 16-bit fields of the same sample.
+
+=========  ==========
+Bits       Field
+=========  ==========
+15:0       x16
+31:16      x2
+47:32      x3
+63:48      y
+=========  ==========
+
+2.3 Goertzel engines
+--------------------
+
+A tile runs 24 recursions, one for each pair of signal s and bin b. The
+recursion index is k = 6 s + b, with s = 0 for y, 1 for x16, 2 for x2 and 3
+for x3, and b = 0 to 5. Recursion k is run by engine k mod E, as its
+recursion number k div E (0 to R-1). Each recursion has a 32-bit state pair
+(s1, s2), cleared at the start of a replay. For each replayed word, in order
+n = 0 to 255, with input v the field of signal s:
+
+    s0 = wrap(v + rne(g_b * s1, 15) - s2, 32)
+    s2 = s1
+    s1 = s0
+
+where g_b is the bin coefficient 2cos(w_b) in Q3.15 (18 bits). The state
+never overflows, because |v| <= 2^15 and 2^15 * 32896 < 2^31.
+
+After the last word, each recursion forms its complex result from the bin's
+g_b and sine coefficient q_b = sin(w_b) in Q2.16:
+
+    re = sat(s1 - rne(g_b * s2, 16), 32)
+    im = sat(rne(q_b * s2, 16), 32)
+
+For the six y recursions (s = 0) only, the leakage of the conjugate carrier
+through the 256-sample window is then removed with the bin's kernel
+K_b = (kr_b, ki_b) in Q2.16:
+
+    re' = sat(re - rne(kr_b * re + ki_b * im, 16), 32)
+    im' = sat(im - rne(ki_b * re - kr_b * im, 16), 32)
+
+that is Y' = Y - K conj(Y). The x16, x2 and x3 results keep their plain form,
+since leakage in a regressor only scales the gradient and does not move the
+point at which it is zero.
+
+2.4 Bin set
+-----------
+
+The carrier is given as a frequency word F, an unsigned 32-bit fraction of
+the full sample rate (the carrier is F / 2^32 cycles per full-rate sample).
+Bin b tracks harmonic b of the carrier (b = 0 is DC) as aliased into one
+phase's substream, whose angle in turns times 2^32 is
+
+    a_b = (8 * b * F) mod 2^32
+
+The bin set holds, for each b, g_b = 2cos(a_b), q_b = sin(a_b) and the kernel
+K_b, and for each phase p = 0 to 7 the twiddle T_pb = exp(-j 2 pi b p F / 2^32)
+in Q2.16. For b = 0, g = 65536 (2.0), q = 0, K = 0 and T = 1. Section 5
+defines how the tracker computes the set.
+
+2.5 Combiner
+------------
+
+The combiner takes the six y results Y_pb of every phase p and works one bin b
+at a time:
+
+    U_pb  = twiddled result, re = sat(rne(Yr Tr - Yi Ti, 16), 32),
+            im = sat(rne(Yr Ti + Yi Tr, 16), 32)
+    S_b   = sum over p of U_pb (35 bits, exact)
+    M_b   = rne(S_b, 3), the k = 0 term of the 8-point DFT over eight
+    V_pb  = sat(U_pb - M_b, 32), component by component
+    E_pb  = V_pb rotated back by conj(T_pb), re = sat(rne(Vr Tr + Vi Ti, 16), 32),
+            im = sat(rne(Vi Tr - Vr Ti, 16), 32)
+
+Masking the k = 0 term of the 8-point DFT across the phases and taking the
+inverse transform is exactly the removal of M_b from every phase, and is
+implemented that way. E_pb is returned to tile p as its error term for bin b.
+
+2.6 Coefficient steps
+---------------------
+
+Tile p correlates its error terms with its own x16, x2 and x3 results
+(regressors j = 1, 2, 3 with results X_jb). The regressor results are first
+cut to 18 bits, r = sat(rne(X, 8), 18), component by component:
+
+    G_0 = Er_p0
+    G_j = sum over b of (Er_pb * rr_jb + Ei_pb * ri_jb),   j = 1, 2, 3
+
+    d_j = sat(rne(G_j, sh_j), 15)
+
+where sh_j (0 to 63) is the programmed step shift of coefficient j. The step
+moves the coefficient against the gradient, so the proposed change of lane p
+is -d_jp.
+
+The eight-phase sum of the proposed changes is removed exactly, so that the
+sum of each coefficient over the eight lanes is held at the value that the
+host last committed. With D_j the sum over p of d_jp, m_j = asr(D_j, 3) and
+r_j = D_j - 8 m_j (0 to 7), and u the update count modulo 8:
+
+    t_jp = d_jp - m_j - (1 if ((p - u) mod 8) < r_j else 0)
+
+so that the t_jp sum to zero. The candidate is c'_jp = c_jp - t_jp. If the
+candidate of any lane lies outside the 18-bit range, coefficient j is not
+changed in any lane in this update, and the saturation flag of the status
+register is set. Otherwise every lane takes its candidate at the commit.
+
+2.7 Trim codes
+--------------
+
+The quadrature part of the fundamental's (b = 1) twiddled error against the
+mean gives the timing-skew step of each phase:
+
+    m  = sat(rne(M_1, 8), 18), component by component
+    e_p = sat(rne(Vi_p1 * mr - Vr_p1 * mi, sh_t), 12)
+
+where sh_t is the programmed trim shift. The trim polarity bit negates e_p
+for a carrier in an even Nyquist zone. The eight-phase sum is removed as in
+2.6 (with the same rotation u), and the trim accumulator A_p, a 12-bit signed
+number, becomes A_p - t_p, unless any lane would leave the 12-bit range, in
+which case no lane changes. The trim code is
+
+    trim_code_p = asr(A_p, 6) + 32           (0 to 63, unsigned)
+
+2.8 Lock and hold
+-----------------
+
+The fundamental's magnitude is taken as |mr| + |mi| (section 2.7). While it is
+below the programmed threshold, the coefficient steps, the trim steps and the
+tracker all hold, and the lock status bit is 0. Lock is 1 when the magnitude
+is at or above the threshold and the tracker's estimate lies inside its
+window without being clamped.
+
+3. Update sequence
+==================
+
+3.1 Phases
+----------
+
+One coefficient update runs the phases below. K is the commit cycle, the
+cycle in which ``cmt_stb`` is high at the tile pins. The figures assume that
+every sample is valid and that no snapshot read stalls the replay.
+
+=========  =========================  =====================================
+Phase      Cycles after K             Work
+=========  =========================  =====================================
+Capture    0 to 255                   The samples on the tile pins in these
+                                      cycles are captured. Their words reach
+                                      ``snap_wdata`` 10 cycles later and are
+                                      written at addresses 0 to 255 in
+                                      cycles 10 to 265.
+Replay     266 to 275 + 256 R         Two prefetch cycles (266, 267), then
+                                      256 R + 8 step cycles. A step with
+                                      index 256 R or more carries no data
+                                      and only drains the engine pipelines.
+Combine    C0 to C0 + CL - 1          C0 = 276 + 256 R. Result formation,
+                                      combiner, correlation, steps, commit.
+=========  =========================  =====================================
+
+The next commit is in cycle C0 + CL - 1, so an update takes
+275 + 256 R + CL cycles from commit to commit. The captured sample that is on
+the tile pins in the commit cycle is the first that is corrected with the
+committed coefficients, so every captured y uses them.
+
+If a sample on the tile pins is not valid during a capture, the capture
+restarts with the next valid sample, at address 0. The capture start is then
+the cycle of that sample, and the phases that follow move with it. A
+snapshot read by the host during a replay takes one cycle in which
+``seq_step_en`` is low, and delays the rest of the update by one cycle.
+
+3.2 Combine schedule
+--------------------
+
+The combine is a fixed schedule of four slots. Each unit must finish its work
+within its slot, so the update length does not depend on data.
+
+=========  ===========================  =========  ==============================
+Slot       Length                       E = 3      Work
+=========  ===========================  =========  ==============================
+Finish     2 R + 4 ceil(6/E) + 8        32         ``seq_finish`` in cycle C0.
+                                                   Each engine forms its R
+                                                   results (2 products each) and
+                                                   the kernel terms of its y
+                                                   results (4 products each).
+Combine    120                          120        Results are read one bin
+                                                   vector at a time, twiddled,
+                                                   the mean is removed, errors
+                                                   are rotated back and written
+                                                   to the tiles; trim steps and
+                                                   the fundamental's magnitude.
+Correlate  ceil(36/E) + 10              22         ``seq_corr`` in the slot's
+                                                   first cycle. Each tile forms
+                                                   G_0 to G_3 and d_0 to d_3.
+Update     24                           24         Steps are read, the sum is
+                                                   removed, candidates are
+                                                   checked, and ``cmt_stb`` is
+                                                   high in the slot's last cycle.
+=========  ===========================  =========  ==============================
+
+With E = 3, CL = 198 and an update takes 2,521 cycles, 473 more than the
+2,048 cycles of the replay's recursion steps (limit 502). With E = 2 it takes
+216 and 4,099 cycles, and with E = 4, 191 and 1,998 cycles.
+
+3.3 Start and stop
+------------------
+
+After ``CONTROL.enable`` is set, the tracker computes the bin set of the
+programmed carrier (at most 2,000 cycles), the set is broadcast to the tiles,
+``STATUS.ready`` is set, and the first capture starts with the first valid
+sample after that. No commit precedes the first capture. When ``enable`` is
+cleared, the update in progress runs to its commit and the sequencer then
+stops. The corrector runs in every state.
+
+At every commit, the pending bin set becomes the active one and is broadcast
+to the tiles in the 24 cycles after the commit (``bin_we`` in cycles K + 1 to
+K + 24, word 4 b + i for item i of bin b: g, q, kr, ki). The tracker then
+computes a new pending set from its estimate after that commit's update,
+within 2,000 cycles. So the measurement of update u first affects the bins
+of update u + 2.
+
+4. Carrier tracker
+==================
+
+4.1 Frequency estimate
+----------------------
+
+At each commit, unless the fundamental's magnitude is below its threshold or
+``CONTROL.track_hold`` is set, the phase of the fundamental's mean (mr, mi of
+section 2.7) is measured as phi, a 16-bit fraction of a turn. If the phase of
+the previous update was measured too,
+
+    pred = ((8 * Dc * F) mod 2^32) div 2^16
+    err  = wrap(phi - phi_prev - pred, 16)
+    F    = clamp(F + asr(err * 2^16, sh_k), F_prog - W, F_prog + W)
+
+where Dc is the number of cycles between the two capture starts, F the
+estimate, F_prog the programmed carrier, W the programmed window and sh_k the
+track shift. A clamped estimate clears lock. The phase is then kept as
+phi_prev. While the magnitude is below its threshold, F holds and no phase is
+kept, so two valid updates are needed before F moves again. The advance is
+unambiguous only while |F - F_true| < 2^32 / (16 Dc), about 0.05 of a
+substream bin (105 kHz at 8.5 GS/s for Dc = 2,521), which W must respect.
+
+4.2 CORDIC
+----------
+
+Every cosine, sine and phase is computed by one shared iterative CORDIC with
+16 iterations and the arctangent table ATAN_i = round(atan(2^-i) / (2 pi) *
+2^20), i = 0 to 15, in units of 2^-20 turn.
+
+Rotation, for an angle a in units of 2^-32 turn: z = a div 2^12. If z lies
+in [2^18, 3 * 2^18), the outputs are negated and z = z - 2^19; otherwise z is
+read as a 20-bit signed number. Then x = 39797, y = 0, and for i = 0 to 15,
+with d = +1 if z >= 0 and -1 otherwise,
+
+    x, y, z = x - d asr(y, i),  y + d asr(x, i),  z - d ATAN_i
+
+The results are cos = sat(+-x, 18) and sin = sat(+-y, 18), in Q2.16.
+
+Vectoring, for a point (mr, mi): if mr < 0 then x = -mr, y = -mi, z = 2^19,
+else x = mr, y = mi, z = 0. For i = 0 to 15, with d = +1 if y >= 0 and -1
+otherwise,
+
+    x, y, z = x + d asr(y, i),  y - d asr(x, i),  z + d ATAN_i
+
+and phi = asr(z, 4) mod 2^16.
+
+4.3 Bin set computation
+-----------------------
+
+For b = 1 to 5, with a = a_b:
+
+    (c1, s1)     = rotation(a)
+    (c255, s255) = rotation(255 a mod 2^32)
+    (c256, s256) = rotation(256 a mod 2^32)
+    g_b = c1, q_b = s1
+    D = 0 if |s1| < 2^10, else (s256 * 2^16) / (256 * s1), truncated toward 0
+    kr_b = sat(rne(c255 * D, 16), 18), ki_b = sat(rne(s255 * D, 16), 18)
+
+D is the window's Dirichlet kernel sin(256 w) / (256 sin w). Near the
+substream's DC and Nyquist frequencies (|sin w| < 1/64) the conjugate cannot
+be told apart from the carrier, and the kernel is not removed. For each p = 1
+to 7 and b = 1 to 5, (T_pb re, T_pb im) = rotation((-(b p F)) mod 2^32).
+
+5. Tile interface
+=================
+
+The tile's ports are listed below. All are synchronous to ``clk``.
+
+=================  =====  ===  =================================================
+Port               Width  Dir  Function
+=================  =====  ===  =================================================
+clk                1      in   Compute clock.
+rst_n              1      in   Synchronous reset, active low, from the top's tree.
+scan_en            1      in   Scan shift enable, and test enable of clock gates.
+test_mode          1      in   Test mode.
+scan_in            4      in   Scan chain inputs.
+scan_out           4      out  Scan chain outputs (tied low in the RTL).
+smp_x              12     in   Sample of this phase.
+smp_valid          1      in   Sample valid.
+cor_y              16     out  Corrected sample, 10 cycles after smp_x.
+cor_valid          1      out  smp_valid delayed 10 cycles.
+snap_wdata         64     out  Snapshot word, aligned with cor_y.
+snap_rdata         64     in   Replayed word.
+seq_step_en        1      in   Engine step; also the enable of the engine clock gates.
+seq_clear          1      in   Clears the recursion states and the step counter.
+seq_finish         1      in   Forms the results.
+seq_corr           1      in   Forms G_j and d_j.
+cmt_stb            1      in   Commit.
+cmt_host           1      in   With cmt_stb, take the staged host coefficients.
+bin_we             1      in   Bin set write.
+bin_addr           5      in   Bin set word, 4 b + i (g, q, kr, ki).
+bin_data           18     in   Bin set value.
+res_idx            4      in   Result index.
+res_data           64     out  Result for res_idx of the previous cycle.
+res_valid          1      out  Results of the last seq_finish or seq_corr are ready.
+err_we             1      in   Error term write.
+err_addr           4      in   Error term index.
+err_data           64     in   Error term value.
+cfg_we             1      in   Configuration write.
+cfg_addr           3      in   Configuration register.
+cfg_wdata          18     in   Configuration value.
+cfg_rdata          18     out  Value of the register at cfg_addr (combinational).
+=================  =====  ===  =================================================
+
+The contract of the sequencer signals is below.
+
+- ``seq_step_en`` high is one engine step. During every step of word n,
+  ``snap_rdata`` holds word n. A tile counts its own steps from ``seq_clear``:
+  step i uses word i div R and recursion i mod R of each engine. Steps from
+  256 R on carry no data. The engine pipelines advance only on steps, so a
+  cycle with ``seq_step_en`` low changes nothing in them.
+- ``seq_clear`` is high for one cycle before the first step of a replay.
+- ``seq_finish`` is high in the first cycle of the finish slot. The results
+  are ready before the slot ends, and ``res_valid`` is high from then until
+  the next ``seq_clear`` or ``seq_corr``.
+- ``seq_corr`` is high in the first cycle of the correlate slot, after every
+  error term is written. d_j is ready before the slot ends.
+- ``cmt_stb`` is high for one cycle. The sample on ``smp_x`` in that cycle is
+  the first that uses the new coefficients, in all four terms.
+
+Result indices, each read as ``res_data`` one cycle after ``res_idx``:
+
+=========  ==========================================================
+Index      res_data
+=========  ==========================================================
+0 to 5     y result of bin b = index, im in 63:32, re in 31:0
+6 to 9     d_j for j = index - 6, sign-extended
+10         Candidate range flags, bit j set when c_j - t_j is out of range
+others     0
+=========  ==========================================================
+
+Error term indices, written with ``err_we``:
+
+=========  ==========================================================
+Index      err_data
+=========  ==========================================================
+0 to 5     E_pb for b = index, im in 63:32, re in 31:0
+6          t_0 to t_3, 16 bits each, t_j in bits 16 j + 15 to 16 j
+7          Apply mask in bits 3:0 (coefficient j changes at the commit)
+=========  ==========================================================
+
+The tile computes the candidates c_j - t_j and their range flags in the
+cycles after index 6 is written. At ``cmt_stb``, with ``cmt_host`` low, c_j
+takes its candidate where bit j of the apply mask is set. With ``cmt_host``
+high, every c_j takes its staged host value.
+
+Configuration registers of the tile, at ``cfg_addr``:
+
+=========  =============================  ===============================
+Address    Write                          Read (cfg_rdata)
+=========  =============================  ===============================
+0 to 3     Staged host value of c_j       Active c_j
+4 to 7     Step shift sh_j (bits 5:0)     sh_j
+=========  =============================  ===============================
+
+6. Latency and commit rule
+==========================
+
+A sample on ``adc_data`` in cycle t appears on ``cor_data`` in cycle t + 12
+in every lane: the south port register, 10 corrector stages in the tile and
+the north port register. ``cor_valid`` is ``adc_valid`` delayed the same.
+
+A commit is seen at the ports as ``trim_stb``, high for one cycle at every
+commit, with the new ``trim_code``. The first sample corrected with the
+committed coefficients is, in every lane, the one on ``adc_data`` three
+cycles before ``trim_stb`` is high.
+
+7. Configuration
+================
+
+7.1 Packets
+-----------
+
+The host reaches the registers through in-band packets on the 32-bit
+AXI4-Stream pair, in the fabric clock domain. A packet is a header beat and
+its data beats, and ends with ``tlast``.
+
+==========  ==================================================================
+Header bit  Meaning
+==========  ==================================================================
+31:30       Opcode: 01 write, 10 read. Other codes are dropped up to ``tlast``.
+29:24       Reserved, 0.
+23:16       Word count less one (N = 1 to 256).
+15:0        First word address. The address increments by one each word.
+==========  ==================================================================
+
+A write packet carries N data beats after its header, with ``tlast`` on the
+last. A write is posted and has no response. If ``tlast`` comes early, the
+words received are written and the rest is not. Beats after the N-th are
+dropped up to ``tlast``.
+
+A read packet is its header alone, with ``tlast``. Beats after a read header
+without ``tlast`` are dropped up to ``tlast``. The response is a header beat
+(opcode 10, the request's count and address) and N data beats, with ``tlast``
+on the last. A response cut by a reset of the compute domain ends with an
+error beat (opcode 11, ``tlast`` high), section 7.4.
+
+Requests are executed in order. A read that follows a write in the stream
+returns the written value.
+
+7.2 Register map
+----------------
+
+Registers are 32 bits wide. Unmapped addresses read as 0 and ignore writes.
+
+=================  ====  ==================================================
+Address            Mode  Content
+=================  ====  ==================================================
+0x0000 ID          RO    0x1CA1 in 31:16, ENGINES in 3:0
+0x0001 CONTROL     RW    0 enable, 1 trim polarity, 2 host commit (write 1,
+                         reads 0), 3 coefficient hold, 4 trim hold,
+                         5 track hold
+0x0002 STATUS      RO    0 ready, 1 lock, 2 host commit pending,
+                         3 saturation seen (cleared by reading),
+                         15:8 sequencer state, 31:16 update count
+0x0003 STEP_SHIFT  RW    sh_0 in 5:0, sh_1 in 13:8, sh_2 in 21:16,
+                         sh_3 in 29:24
+0x0004 TRIM_SHIFT  RW    sh_t in 5:0
+0x0005 TRACK_SHIFT RW    sh_k in 4:0
+0x0006 MAG_THRESH  RW    Magnitude threshold, 18 bits unsigned
+0x0008 CARRIER     RW    F_prog; writing it also sets the estimate F
+0x0009 WINDOW      RW    W
+0x000A ESTIMATE    RO    F
+0x000B PHASE       RO    phi in 15:0, 1 in bit 16 while phi is kept
+0x0010 + 4p + j    RW    Write: staged host value of c_j of lane p.
+                         Read: active c_j, sign-extended
+0x0030 + p         RW    Write: staged trim accumulator of lane p.
+                         Read: active A_p, sign-extended
+0x1000 + 512 p     RO    Snapshot word i of lane p: low half at
+  + 2 i + h              h = 0, high half at h = 1
+=================  ====  ==================================================
+
+A host commit (``CONTROL`` bit 2) sets the pending flag. At the next commit
+point, which is the next loop commit while the loop runs, or within 4 cycles
+while it is stopped, the staged coefficients of all eight lanes and the staged
+trim accumulators are committed together on one ``cmt_stb`` with
+``cmt_host``, and the loop's own steps of that update are discarded. Host
+writes never reach the active coefficients in any other way, so a host update
+of several lanes can never be split between two commits.
+
+A snapshot read is served in the first cycle in which the SRAM is not being
+written. During a replay it takes that cycle from the replay (section 3.1).

@@ -1,0 +1,18 @@
+// ============================================================================
+// ical_sync.sv   Two-stage synchronizer
+// ============================================================================
+
+module ical_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q <= meta;
+  end
+
+endmodule
