@@ -108,16 +108,23 @@ g_b and sine coefficient q_b = sin(w_b) in Q2.16:
     re = sat(s1 - rne(g_b * s2, 16), 32)
     im = sat(rne(q_b * s2, 16), 32)
 
-For the six y recursions (s = 0) only, the leakage of the conjugate carrier
-through the 256-sample window is then removed with the bin's kernel
-K_b = (kr_b, ki_b) in Q2.16:
+For the six y recursions (s = 0) only, the carrier's leakage through the
+256-sample window is then removed. The tile's own bin 1 y result
+(re_1, im_1), taken before this step, predicts how much of the carrier and of
+its conjugate each y bin picks up, and bin b subtracts that with its four
+kernel coefficients in Q2.16 (section 2.4):
 
-    re' = sat(re - rne(kr_b * re + ki_b * im, 16), 32)
-    im' = sat(im - rne(ki_b * re - kr_b * im, 16), 32)
+    re' = sat(re - rne(ka_b * re_1 + kb_b * im_1, 16), 32)
+    im' = sat(im - rne(kc_b * re_1 + kd_b * im_1, 16), 32)
 
-that is Y' = Y - K conj(Y). The x16, x2 and x3 results keep their plain form,
-since leakage in a regressor only scales the gradient and does not move the
-point at which it is zero.
+For b = 1 this is Y' = Y - K conj(Y), the removal of the conjugate carrier.
+In the other bins the term is the carrier's spread into DC and the harmonics.
+Left in, it differs from phase to phase by up to about A / (256 sin(w_1 / 2))
+for a carrier of amplitude A, and when the carrier's phase repeats from one
+capture to the next it biases the offset and distortion terms by that much.
+The x16, x2 and x3 results keep their plain form, since leakage in a
+regressor only scales the gradient and does not move the point at which it
+is zero.
 
 2.4 Bin set
 -----------
@@ -130,9 +137,24 @@ phase's substream, whose angle in turns times 2^32 is
     a_b = (8 * b * F) mod 2^32
 
 The bin set holds, for each b, g_b = 2cos(a_b), q_b = sin(a_b) and the kernel
-K_b, and for each phase p = 0 to 7 the twiddle T_pb = exp(-j 2 pi b p F / 2^32)
-in Q2.16. For b = 0, g = 65536 (2.0), q = 0, K = 0 and T = 1. Section 5
-defines how the tracker computes the set.
+coefficients ka_b to kd_b, and for each phase p = 0 to 7 the twiddle
+T_pb = exp(-j 2 pi b p F / 2^32), all in Q2.16. For b = 0, g = 65536 (2.0),
+q = 0 and T = 1. Section 4.3 defines how the tracker computes the set.
+
+The tiles receive the set as the 32 words of 18 bits below. The kernel
+coefficients kc and kd of bins 0 and 1 are not sent, because for b = 0,
+kc = kd = 0, and for b = 1, kc = kb and kd = -ka.
+
+==============  ==========================
+Word            Value
+==============  ==========================
+4 b             g_b, b = 0 to 5
+4 b + 1         q_b
+4 b + 2         ka_b
+4 b + 3         kb_b
+24 + 2 (b - 2)  kc_b, b = 2 to 5
+25 + 2 (b - 2)  kd_b
+==============  ==========================
 
 2.5 Combiner
 ------------
@@ -171,14 +193,17 @@ is -d_jp.
 The eight-phase sum of the proposed changes is removed exactly, so that the
 sum of each coefficient over the eight lanes is held at the value that the
 host last committed. With D_j the sum over p of d_jp, m_j = asr(D_j, 3) and
-r_j = D_j - 8 m_j (0 to 7), and u the update count modulo 8:
+r_j = D_j - 8 m_j (0 to 7), and u the update count modulo 8 (the number of
+commits since the compute reset, loop and host commits alike, before this
+one):
 
     t_jp = d_jp - m_j - (1 if ((p - u) mod 8) < r_j else 0)
 
 so that the t_jp sum to zero. The candidate is c'_jp = c_jp - t_jp. If the
 candidate of any lane lies outside the 18-bit range, coefficient j is not
 changed in any lane in this update, and the saturation flag of the status
-register is set. Otherwise every lane takes its candidate at the commit.
+register is set. Otherwise every lane takes its candidate at the commit. A
+held step (section 2.8) changes nothing and sets no flag.
 
 2.7 Trim codes
 --------------
@@ -189,22 +214,30 @@ mean gives the timing-skew step of each phase:
     m  = sat(rne(M_1, 8), 18), component by component
     e_p = sat(rne(Vi_p1 * mr - Vr_p1 * mi, sh_t), 12)
 
-where sh_t is the programmed trim shift. The trim polarity bit negates e_p
-for a carrier in an even Nyquist zone. The eight-phase sum is removed as in
-2.6 (with the same rotation u), and the trim accumulator A_p, a 12-bit signed
-number, becomes A_p - t_p, unless any lane would leave the 12-bit range, in
-which case no lane changes. The trim code is
+where sh_t is the programmed trim shift. For a carrier in an even Nyquist
+zone the trim polarity bit is set, and the difference is negated before it is
+rounded, e_p = sat(rne(Vr_p1 * mi - Vi_p1 * mr, sh_t), 12). The eight-phase
+sum is removed as in 2.6 (with the same rotation u), and the trim accumulator
+A_p, a 12-bit signed number, becomes A_p - t_p, unless any lane would leave
+the 12-bit range, in which case no lane changes and the saturation flag is
+set. The trim code is
 
     trim_code_p = asr(A_p, 6) + 32           (0 to 63, unsigned)
+
+A higher code delays the lane's sampling clock. With the polarity bit clear,
+a lane that samples late gives e_p > 0 and its code falls.
 
 2.8 Lock and hold
 -----------------
 
 The fundamental's magnitude is taken as |mr| + |mi| (section 2.7). While it is
 below the programmed threshold, the coefficient steps, the trim steps and the
-tracker all hold, and the lock status bit is 0. Lock is 1 when the magnitude
-is at or above the threshold and the tracker's estimate lies inside its
-window without being clamped.
+tracker all hold, and the lock status bit is 0. ``CONTROL.coefficient hold``
+holds the coefficient steps alone and ``CONTROL.trim hold`` the trim steps
+alone. Lock is set at every loop commit, to 1 when the magnitude is at or
+above the threshold and the last update of the estimate (section 4.1) was not
+clamped, and to 0 otherwise. Reset and the setting of ``CONTROL.enable``
+clear it.
 
 3. Update sequence
 ==================
@@ -273,8 +306,8 @@ Update     24                           24         Steps are read, the sum is
 =========  ===========================  =========  ==============================
 
 With E = 3, CL = 198 and an update takes 2,521 cycles, 473 more than the
-2,048 cycles of the replay's recursion steps (limit 502). With E = 2 it takes
-216 and 4,099 cycles, and with E = 4, 191 and 1,998 cycles.
+2,048 cycles of the replay's recursion steps (limit 502). With E = 2, CL is
+216 and an update takes 3,563 cycles, and with E = 4, 191 and 2,002 cycles.
 
 3.3 Start and stop
 ------------------
@@ -287,8 +320,8 @@ cleared, the update in progress runs to its commit and the sequencer then
 stops. The corrector runs in every state.
 
 At every commit, the pending bin set becomes the active one and is broadcast
-to the tiles in the 24 cycles after the commit (``bin_we`` in cycles K + 1 to
-K + 24, word 4 b + i for item i of bin b: g, q, kr, ki). The tracker then
+to the tiles in the 32 cycles after the commit (``bin_we`` in cycles K + 1 to
+K + 32, word w of section 2.4 in cycle K + 1 + w). The tracker then
 computes a new pending set from its estimate after that commit's update,
 within 2,000 cycles. So the measurement of update u first affects the bins
 of update u + 2.
@@ -299,7 +332,8 @@ of update u + 2.
 4.1 Frequency estimate
 ----------------------
 
-At each commit, unless the fundamental's magnitude is below its threshold or
+At each loop commit (a host commit while the loop runs included), unless the
+fundamental's magnitude is below its threshold or
 ``CONTROL.track_hold`` is set, the phase of the fundamental's mean (mr, mi of
 section 2.7) is measured as phi, a 16-bit fraction of a turn. If the phase of
 the previous update was measured too,
@@ -310,11 +344,15 @@ the previous update was measured too,
 
 where Dc is the number of cycles between the two capture starts, F the
 estimate, F_prog the programmed carrier, W the programmed window and sh_k the
-track shift. A clamped estimate clears lock. The phase is then kept as
+track shift. The sum is formed without wrap, and the estimate is clamped
+when it lies outside the window, which the host keeps inside 0 to 2^32 - 1.
+A clamped estimate clears lock. The phase is then kept as
 phi_prev. While the magnitude is below its threshold, F holds and no phase is
 kept, so two valid updates are needed before F moves again. The advance is
 unambiguous only while |F - F_true| < 2^32 / (16 Dc), about 0.05 of a
 substream bin (105 kHz at 8.5 GS/s for Dc = 2,521), which W must respect.
+Setting ``CONTROL.enable`` and writing ``CARRIER`` load F with F_prog,
+discard the kept phase and clear the clamp.
 
 4.2 CORDIC
 ----------
@@ -343,19 +381,40 @@ and phi = asr(z, 4) mod 2^16.
 4.3 Bin set computation
 -----------------------
 
-For b = 1 to 5, with a = a_b:
+For b = 1 to 5, (g_b, q_b) = rotation(a_b).
 
-    (c1, s1)     = rotation(a)
-    (c255, s255) = rotation(255 a mod 2^32)
-    (c256, s256) = rotation(256 a mod 2^32)
-    g_b = c1, q_b = s1
+The kernel coefficients are built from six window terms kappa_n, n = 1 to 6.
+Each is the leakage of a unit carrier through the window between two
+frequencies n a_1 apart, at the half angle h = ((n * a_1) mod 2^33) div 2:
+
+    (c1, s1)     = rotation(h)
+    (c255, s255) = rotation(255 h mod 2^32)
+    (c256, s256) = rotation(256 h mod 2^32)
     D = 0 if |s1| < 2^10, else (s256 * 2^16) / (256 * s1), truncated toward 0
-    kr_b = sat(rne(c255 * D, 16), 18), ki_b = sat(rne(s255 * D, 16), 18)
+    kappa_n = (sat(rne(c255 * D, 16), 18), sat(rne(s255 * D, 16), 18))
 
-D is the window's Dirichlet kernel sin(256 w) / (256 sin w). Near the
-substream's DC and Nyquist frequencies (|sin w| < 1/64) the conjugate cannot
-be told apart from the carrier, and the kernel is not removed. For each p = 1
-to 7 and b = 1 to 5, (T_pb re, T_pb im) = rotation((-(b p F)) mod 2^32).
+D is the window's Dirichlet kernel sin(256 h) / (256 sin h), so |D| <= 1/4.
+Where |sin h| < 1/64 the two frequencies cannot be told apart (the carrier
+near the substream's DC or Nyquist frequency, or a harmonic aliased onto the
+carrier), and the term is 0.
+
+With X_b the leakage of the carrier into bin b and Z_b that of its conjugate,
+as listed below,
+
+======  ===============  ===========
+Bin     X_b              Z_b
+======  ===============  ===========
+0       conj(kappa_1)    kappa_1
+1       0                kappa_2
+2 to 5  kappa_(b-1)      kappa_(b+1)
+======  ===============  ===========
+
+the coefficients are the exact sums
+
+    ka_b = Xr_b + Zr_b,  kb_b = Zi_b - Xi_b,  kc_b = Xi_b + Zi_b,  kd_b = Xr_b - Zr_b
+
+For each p = 1 to 7 and b = 1 to 5, (T_pb re, T_pb im) =
+rotation((-(b p F)) mod 2^32).
 
 5. Tile interface
 =================
@@ -384,7 +443,7 @@ seq_corr           1      in   Forms G_j and d_j.
 cmt_stb            1      in   Commit.
 cmt_host           1      in   With cmt_stb, take the staged host coefficients.
 bin_we             1      in   Bin set write.
-bin_addr           5      in   Bin set word, 4 b + i (g, q, kr, ki).
+bin_addr           5      in   Bin set word 0 to 31 (section 2.4).
 bin_data           18     in   Bin set value.
 res_idx            4      in   Result index.
 res_data           64     out  Result for res_idx of the previous cycle.
