@@ -274,7 +274,10 @@ If a sample on the tile pins is not valid during a capture, the capture
 restarts with the next valid sample, at address 0. The capture start is then
 the cycle of that sample, and the phases that follow move with it. A
 snapshot read by the host during a replay takes one cycle in which
-``seq_step_en`` is low, and delays the rest of the update by one cycle.
+``seq_step_en`` is low, and delays the rest of the update by one cycle. The
+stolen cycle is never the one directly after the first prefetch cycle or after
+a step of recursion R - 2, because the SRAM output of that cycle is loaded by
+the next step, so a read may wait one cycle for it.
 
 3.2 Combine schedule
 --------------------
@@ -319,7 +322,8 @@ sample after that. No commit precedes the first capture. When ``enable`` is
 cleared, the update in progress runs to its commit and the sequencer then
 stops. The corrector runs in every state.
 
-At every commit, the pending bin set becomes the active one and is broadcast
+At every loop commit (a host commit while the loop runs included), the
+pending bin set becomes the active one and is broadcast
 to the tiles in the 32 cycles after the commit (``bin_we`` in cycles K + 1 to
 K + 32, word w of section 2.4 in cycle K + 1 + w). The tracker then
 computes a new pending set from its estimate after that commit's update,
@@ -464,7 +468,8 @@ The contract of the sequencer signals is below.
   step i uses word i div R and recursion i mod R of each engine. Steps from
   256 R on carry no data. The engine pipelines advance only on steps, so a
   cycle with ``seq_step_en`` low changes nothing in them.
-- ``seq_clear`` is high for one cycle before the first step of a replay.
+- ``seq_clear`` is high for one cycle, in the first prefetch cycle (266
+  cycles after the capture start), before the first step of a replay.
 - ``seq_finish`` is high in the first cycle of the finish slot. The results
   are ready before the slot ends, and ``res_valid`` is high from then until
   the next ``seq_clear`` or ``seq_corr``.
@@ -567,7 +572,8 @@ Address            Mode  Content
                          5 track hold
 0x0002 STATUS      RO    0 ready, 1 lock, 2 host commit pending,
                          3 saturation seen (cleared by reading),
-                         15:8 sequencer state, 31:16 update count
+                         15:8 sequencer state (table below),
+                         31:16 commits since the compute reset
 0x0003 STEP_SHIFT  RW    sh_0 in 5:0, sh_1 in 13:8, sh_2 in 21:16,
                          sh_3 in 29:24
 0x0004 TRIM_SHIFT  RW    sh_t in 5:0
@@ -595,3 +601,259 @@ of several lanes can never be split between two commits.
 
 A snapshot read is served in the first cycle in which the SRAM is not being
 written. During a replay it takes that cycle from the replay (section 3.1).
+The words of a capture are written 10 to 265 cycles after its start, so a
+read in the first 10 cycles of a capture or in a restart gap returns what the
+memory holds then.
+
+The sequencer state in ``STATUS`` bits 15:8 is encoded as follows. Stopped
+includes waiting for the bin set and for the first valid sample, so a host
+commit in those states is taken within 4 cycles.
+
+=====  ==========  =====  ==========
+Code   State       Code   State
+=====  ==========  =====  ==========
+0      stopped     5      replay
+1      init        6      finish
+2      armed       7      combine
+3      capture     8      correlate
+4      write       9      update
+=====  ==========  =====  ==========
+
+8. Clocks and constraints
+=========================
+
+8.1 Clock and modes
+-------------------
+
+The tile has one clock, ``clk``, at 941 ps (1.0625 GHz). Setup is timed at
+SS (0.63 V, 100 C) and hold at SS and FF. Every mode carries a clock
+uncertainty of 28 ps for setup and 8 ps for hold, and derates of 5% early and
+late on cell and net delays. The tile has no instance with a typical view
+alone, so no larger derate applies. Times in the constraint files are in ps
+and loads in fF, the units of the ASAP7 libraries.
+
+The two modes are listed below.
+
+=======  ============================  =========  =============================
+Mode     Constraints                   Period     Held by case analysis
+=======  ============================  =========  =============================
+func     ``ical_tile.sdc``             941 ps     nothing
+shift    ``ical_tile_shift.sdc``       10 ns      ``scan_en`` = 1,
+                                                  ``test_mode`` = 1
+=======  ============================  =========  =============================
+
+In mode func ``scan_en`` and ``test_mode`` are timed inputs like any other,
+so the scan paths are timed at the functional period and get hold repair in
+layout. The two case analyses of mode shift are the only timing exceptions.
+No false path, multicycle path or clock group is set at either level of the
+tile.
+
+8.2 Port budgets
+----------------
+
+Every tile input is launched by a register of the top and every tile output
+is captured by one. A budget is the share of the period that the top keeps
+outside the tile, written as the port's delay. It counts from the mean clock
+arrival at the tile's own registers, before the tree from the clock alone and
+after it from the register nearest the mean. The tile's insertion delay
+(8.4) is therefore no part of any budget, and the top balances its tree to
+the tile's clock pin with that delay taken from the tile's timing views. The
+tile keeps the rest of the period, less the 28 ps of uncertainty, for its
+input or output buffer, its wiring and its own register.
+
+The step enable sets the pattern. ``seq_step_en`` travels from its register
+at the centre of the spine to all eight tiles and every SRAM read, up to
+about 155 um, and takes 45% of the period to the tile pin: 0.45 x 941 =
+423 ps. The tile then has 941 - 423 - 28 = 490 ps to every engine clock gate
+and register. The other groups are allocated as follows.
+
+- The sequencer strobes, the bin and error broadcasts and the result index
+  leave registers at the centre of the spine over the same distance, and
+  take the same 45%.
+- The sample enters from the south port register and the replayed word from
+  the feeder's holding register. Both are registered at both ends with only
+  the channel between, and take 45%.
+- The corrected sample runs to the north port register. For a tile of the
+  south row that is the longest route of all, across the spine and the north
+  row, so outputs take 50% (470 ps), and the tile keeps 443 ps from its clock
+  to the pin. The snapshot word and the results are registered in the tile
+  and take the same.
+- The configuration unit sits at the west end of the spine. ``cfg_rdata``
+  follows ``cfg_addr`` through the tile's read multiplexer in the same cycle
+  (section 5), so that path carries two budgets: 35% (329.4 ps) on
+  ``cfg_addr`` and 40% (376.4 ps) on ``cfg_rdata``. That leaves the tile
+  941 - 329.4 - 376.4 - 28 = 207 ps for the multiplexer. The write strobe and
+  data take 40%.
+- ``rst_n`` leaves the last stage of the top's reset tree, which stands
+  beside the tile, and takes 30% (282 ps). The tile keeps 631 ps to buffer
+  it to some 5,700 registers and clock gates.
+
+The budgets of mode func are summarized below.
+
+====================================================  =======  =======  =========
+Ports                                                 Input    Output   Tile keeps
+====================================================  =======  =======  =========
+``seq_step_en``, ``seq_clear``, ``seq_finish``,       45%                490 ps
+``seq_corr``, ``cmt_stb``, ``cmt_host``
+``bin_we``, ``bin_addr``, ``bin_data``                45%                490 ps
+``err_we``, ``err_addr``, ``err_data``                45%                490 ps
+``res_idx``                                           45%                490 ps
+``res_data``, ``res_valid``                                    50%       443 ps
+``smp_x``, ``smp_valid``                              45%                490 ps
+``cor_y``, ``cor_valid``                                       50%       443 ps
+``snap_rdata``                                        45%                490 ps
+``snap_wdata``                                                 50%       443 ps
+``cfg_we``, ``cfg_wdata``                             40%                537 ps
+``cfg_addr`` to ``cfg_rdata``                         35%      40%       207 ps
+``rst_n``                                             30%                631 ps
+``scan_en``, ``test_mode``, ``scan_in``               45%                490 ps
+``scan_out``                                                   50%       443 ps
+====================================================  =======  =======  =========
+
+In mode shift the scan ports have 3.0 ns outside the tile each way, and the
+other inputs and outputs 45% and 40% of the 10 ns period.
+
+The minimum delay is 0 at every port, in both modes: no hold time is taken
+from the top, and every hold check of a port path is met inside the tile.
+
+8.3 Drive and load
+------------------
+
+Every input, the clock included, is driven by ``BUFx2_ASAP7_75t_R`` and
+every output carries 5 fF. The timing views of the tile are written from a
+copy of the constraints without the driving cells, since a driver on the
+clock port would count into every arc of the model.
+
+8.4 Clock tree
+--------------
+
+The clock enters at the middle of the tile's north edge. The tree is built
+from ``BUFx12``, ``BUFx8`` and ``BUFx4`` cells of the LVT flavour, and its
+wires are estimated with the resistance of M5 (19 ohm/um) rather than the
+platform's 51 ohm/um, since the tree is routed on M4 to M6. The clock gates
+of the RTL stay in place, with their test enables on ``scan_en``. After the
+tree is built the constraints are read again, so that the port budgets take
+the register nearest the mean arrival as their reference.
+
+Repair after the tree keeps 10 ps of hold margin at every register. A block
+timed flat inside its parent loses 4 to 6 ps of hold against the same block
+timed alone, and the margin covers that.
+
+9. Tile floorplan
+=================
+
+9.1 Outline
+-----------
+
+The tile is square and starts at 58% utilization of its core, measured on the
+scan-inserted netlist: the synthesized netlist with every flip-flop counted
+at the area of its scan twin, since the swap follows the floorplan. The core
+side is the square root of that area over 0.58, rounded up to a whole number
+of rows (0.27 um). A margin of 1.08 um (four rows) separates core and die on
+every side. The outline is recomputed from each new netlist.
+
+For the RTL of the first complete run the figures are these.
+
+==============================  ==================
+Item                            Value
+==============================  ==================
+Cells, synthesized              21,454
+Flip-flops                      5,620
+Cell area, synthesized          3,285.4 um2
+Cell area, with scan twins      3,695.1 um2
+Core                            79.92 x 79.92 um
+Die                             82.08 x 82.08 um
+==============================  ==================
+
+The plan's estimate of about 75 um allowed 26,000 cells an average of
+0.125 um2. The RTL needs fewer cells but 0.172 um2 each on average, more than
+half of that area in scan flip-flops, so the tile comes out larger, and the top is
+laid out from the tile's own abstract.
+
+9.2 Pins
+--------
+
+Every signal pin lies on the north edge, which faces the spine in both rows.
+The north row is mirrored about the x axis, which keeps the order of the pins
+along the edge, so every tile meets the spine with the same order. The pins
+are on M5, the lowest vertical layer above the rails with a pitch of
+0.048 um. The 378 pins need 756 tracks at their spacing of two tracks, and
+the edge offers about 1,620 between the corner keep-outs of 2 um, so one layer
+is enough.
+
+The pins are grouped as listed below, west to east. Each group has a stretch
+of the edge in proportion to its pin count, and bus bits ascend from west to
+east. The sample input, the clock and the corrected output sit at the middle
+of the edge, over the corrector. The stepper's configuration and error
+inputs and the results lie to the west, and the engines' inputs to the east.
+
+====  ==============================================================  =====
+No.   Group                                                           Pins
+====  ==============================================================  =====
+1     ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_rdata``          40
+2     ``err_we``, ``err_addr``, ``err_data``                          69
+3     ``res_idx``, ``res_valid``, ``res_data``                        69
+4     ``smp_valid``, ``smp_x``                                        13
+5     ``clk``                                                         1
+6     ``cor_valid``, ``cor_y``                                        17
+7     ``snap_wdata``                                                  64
+8     ``snap_rdata``                                                  64
+9     ``bin_we``, ``bin_addr``, ``bin_data``                          24
+10    ``rst_n``, ``seq_clear``, ``seq_step_en``, ``seq_finish``,      7
+      ``seq_corr``, ``cmt_stb``, ``cmt_host``
+11    ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``           10
+====  ==============================================================  =====
+
+9.3 Power grid
+--------------
+
+The grid has rails on M1 and M2 along every row, and straps on M5 (vertical,
+0.12 um wide) and M6 (horizontal, 0.288 um wide). On both strap layers VDD
+and VSS alternate every 2.7 um, so each net repeats every 5.4 um. The M6
+straps are the tile's supply pins, and the top reaches them with via stacks
+from its own grid through M7.
+
+The M6 straps are placed symmetric about the tile's horizontal centre line,
+with an even number of half pitches between the first strap and the last.
+A copy mirrored about the x axis then shows a strap of the same net at every
+height where the unmirrored copy has one, so both rows of the top take the
+same via stacks. For a core of height H, with 2n the even number of half
+pitches that fits in H less one strap width, the first strap's centre line
+lies (H - 2n x 2.7 um) / 2 above the core's lower edge.
+
+The tile's share of the static IR drop is 0.5% per rail.
+
+9.4 Routing layers
+------------------
+
+Signals route on M2 to M6, the clock on M4 to M6, and M1 serves the cell pins
+and rails. Nothing of the tile lies above M6.
+
+9.5 Scan
+--------
+
+Every flip-flop is replaced by its scan twin right after the floorplan
+(``DFFHQNx1`` to ``DFFHQNx3`` by ``SDFHx1`` to ``SDFHx3``), keeping its name
+and nets. Synthesis uses no flip-flop without a twin (``DFFHQx4``,
+``DFFLQx4``, the asynchronous one) and no latch. The twin's SE pin goes to
+``scan_en``, as do the test enables of the clock gates, and layout buffers
+that net as a tree.
+
+The tile has four chains, stitched by placement after the first global
+placement. The scan flops are cut into four stripes of equal count, west to
+east, and chain i runs through stripe i. Inside its stripe a chain runs down
+the west half and back up the east half, so that it starts and ends near the
+pin edge, and snakes across bands of five rows. The chain lengths differ by
+at most one flip-flop (1,405 each for the figures of 9.1).
+
+==================  =========================================================
+Item                Rule
+==================  =========================================================
+Chain i             ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 3
+Length              L = N div 4 or N div 4 + 1, for N scan flip-flops
+Shift               ``scan_en`` = 1 and ``test_mode`` = 1, one bit a cycle
+Polarity            The scan twins have only QN, so every link inverts. A bit
+                    on ``scan_in[i]`` appears on ``scan_out[i]`` after L
+                    cycles, inverted if L is odd, and a flip-flop at position
+                    k (from 1) of the chain holds it inverted if k is even.
+==================  =========================================================
