@@ -1,0 +1,112 @@
+.. ==========================================================================
+.. design_review.rst   Findings of the plan reviews and their cover
+.. ==========================================================================
+
+=============
+Design review
+=============
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was raised later from a
+reading of the plan. Each row below gives the failing case, its severity, the
+fix, and the test or run that covers it. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - Twiddling all 24 vectors and leaving out the corrector flush put the
+       update at about 2,600 cycles, over the 502-cycle overhead limit.
+     - high
+     - Only the six y vectors are twiddled; the errors are rotated back per
+       phase and correlated in the tiles with untwiddled regressors. The
+       combine is a fixed schedule (specification, section 3.2).
+     - ``workload`` (FIGURE update_cycles)
+   * - DR-2
+     - A carrier above fs/2 reverses the sign of the quadrature error, so a
+       fixed-sign trim loop runs every code to 0 or 63.
+     - high
+     - Programmed trim polarity (``CONTROL`` bit 1).
+     - ``nyquist``; model convergence run
+   * - DR-3
+     - The phase advance is known only modulo one turn; a carrier 1.25 MHz
+       off locks falsely, and with no carrier the estimate walks.
+     - high
+     - Estimate clamped to a programmed window, all steps held below a
+       programmed magnitude, lock status, pull-in range stated
+       (specification, section 4.1).
+     - ``nocarrier``
+   * - DR-4
+     - The conjugate carrier leaks through the 256-sample window into the
+       images, and the loop settles near -47 dBc when the carrier phase
+       repeats every capture.
+     - medium
+     - The known kernel is removed from each y result in the tile
+       (specification, section 2.3).
+     - model convergence run on a repeating-phase carrier
+   * - DR-5
+     - The configuration FIFOs were reset one side at a time, replaying old
+       writes and accepting input during reset.
+     - high
+     - The crossing is reset as one unit with a handshake, and both stream
+       ports stay closed until every domain is out of reset
+       (specification, section 7.3).
+     - ``reset_compute``, ``reset_fabric``
+   * - DR-6
+     - The step enable was the only enable of the engine clock gates, so
+       gated registers never saw the edge that their synchronous reset
+       needs, and the trim outputs stayed unknown after reset.
+     - high
+     - Every gate's enable is the functional enable or the local reset, and
+       reset is held for the synchronizer, the tree and one gated edge.
+     - four-state reset simulation
+   * - DR-7
+     - With the carrier masked, nothing held the eight-phase mean of the
+       coefficients and trims, truncating shifts drifted it, and a trim
+       accumulator wrapped.
+     - high
+     - Steps are rounded half to even, their eight-phase sum is removed
+       exactly every update, and a step that would take any lane out of
+       range is held in every lane.
+     - ``saturate``
+   * - DR-8
+     - Every top chain continued into a tile chain on ``clk``, so fabric
+       registers mixed clocks in a chain and failed hold in shift.
+     - medium
+     - Fabric registers head their own chain segments behind a lockup
+       latch, and both clocks are one 10 ns waveform in mode ``shift``.
+     - scan shift simulation
+   * - DR-9
+     - The top's own logic was estimated at 25,000 cells against 18,000.
+     - medium
+     - The first synthesis corrects the size table without padding or
+       cutting function.
+     - first synthesis cell counts
+   * - DR-10
+     - A 68 um tile left too little area for multiplier logic, and the
+       corrector exceeded its cell budget.
+     - low
+     - The tile is sized from the scan-inserted netlist at 58%.
+     - tile floorplan check
+   * - DR-11
+     - The top grid alone could drop 3.4%, over the whole 3% limit.
+     - medium
+     - The limit is split 2.5% top and 0.5% tile, bumps are modelled as
+       points under a 16 um pad, and M7 carries no power straps.
+     - static IR drop at both levels and combined
+   * - DR-12
+     - The SRAM output is unknown while not read, so a stall would feed
+       unknown words to the engines.
+     - low
+     - The feeder holds the replayed word in its own register.
+     - ``stall``
