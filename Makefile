@@ -1,0 +1,216 @@
+# ============================================================================
+# Makefile   Synthesis, layout, views and checks of the phase tile
+# ============================================================================
+# Stages are plain files under build/, so make reruns a stage only when its
+# inputs change. Synthesis goes by the content of its inputs, not by dates.
+
+include flow/common/cells.mk
+include tools/tools.mk
+
+.DEFAULT_GOAL := place-tile
+
+# ----------------------------------------------------------------------------
+# Phase tile
+# ----------------------------------------------------------------------------
+TILE             := ical_tile
+TILE_BUILD       := build/ical_tile
+TILE_RESULTS     := $(TILE_BUILD)/results/asap7/$(TILE)/base
+TILE_REPORTS     := $(TILE_BUILD)/reports/asap7/$(TILE)/base
+TILE_LOGS        := $(TILE_BUILD)/logs/asap7/$(TILE)/base
+TILE_SDC         := constraints/ical_tile.sdc
+TILE_SIGNOFF     ?= signoff/ical_tile.toml
+TILE_PACKAGES    := rtl/ical_pkg.sv $(wildcard rtl/ical_tile_pkg.sv)
+TILE_SOURCES     ?= $(TILE_PACKAGES) rtl/ical_clock_gate.sv rtl/ical_sync.sv \
+                    $(filter-out $(TILE_PACKAGES),$(sort $(wildcard rtl/ical_corrector*.sv \
+                      rtl/ical_snap_format*.sv rtl/ical_goertzel*.sv rtl/ical_stepper*.sv \
+                      rtl/ical_tile*.sv)))
+TILE_UTILIZATION := 0.58
+TILE_MARGIN      := 1.08
+
+TILE_FLOW         = $(FLOW_MAKE) DESIGN_CONFIG=flow/ical_tile/config.mk \
+                    WORK_HOME=$(TILE_BUILD) TILE_BUILD=$(TILE_BUILD)
+
+# Settings and hooks, by the stage that reads them first
+FLOORPLAN_HOOKS  := flow/ical_tile/config.mk flow/common/common.mk flow/common/cells.mk \
+                    flow/common/dont_use.tcl flow/common/scan_swap.tcl flow/common/wire_rc.tcl \
+                    flow/ical_tile/pdn.tcl
+PLACE_HOOKS      := flow/ical_tile/pins.tcl flow/common/scan_stitch.tcl \
+                    flow/common/place_repair.tcl flow/common/place_report.tcl
+ROUTE_HOOKS      := flow/common/post_cts.tcl
+
+.PHONY: synth-tile floorplan-tile place-tile route-tile final-tile views-tile \
+        equiv-tile check-floorplan-tile check-final-tile early-tile place-checks-tile ci-flow \
+        tile-run FORCE
+
+# Synthesis key: rewritten only when a source, the script, the constraints
+# or a library setting has changed, so its date marks a change of content.
+$(TILE_BUILD)/synth.key: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(TILE_SOURCES) tools/synth.tcl tools/tools.mk $(TILE_SDC) flow/common/cells.mk; \
+	   echo "$(SLOW_LIBERTY) $(SYNTH_BARRED)"; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.key
+	$(call synthesize,$(TILE),$(TILE_SOURCES),$(TILE_SDC),$@,$(TILE_BUILD)/synth,$(TILE_BUILD)/synth/stages)
+
+synth-tile: $(TILE_BUILD)/synth.v
+
+# Floorplan: outline from the netlist, scan swap, taps and power grid
+$(TILE_BUILD)/floorplan.mk: $(TILE_BUILD)/synth.v flow/ical_tile/floorplan_size.py
+	python3 flow/ical_tile/floorplan_size.py --netlist $< --liberty $(SLOW_LIBERTY) \
+	  --scan-map "$(SCAN_FLOP_MAP)" --utilization $(TILE_UTILIZATION) \
+	  --margin $(TILE_MARGIN) --output $@
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_BUILD)/floorplan.mk $(FLOORPLAN_HOOKS)
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_BUILD)/synth.v $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_FLOW) SYNTH_NETLIST_FILES=$(TILE_BUILD)/synth.v do-1_synth do-floorplan
+
+floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
+
+# Placement: first placement, chain stitching, pins, timing-driven placement,
+# setup repair and the checks of place_report.tcl
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
+	$(TILE_FLOW) do-place
+
+$(TILE_BUILD)/placed.def: $(TILE_RESULTS)/3_place.odb
+	cp $(TILE_RESULTS)/3_place.def $@
+
+place-tile: $(TILE_BUILD)/placed.def
+	@cat $(TILE_REPORTS)/place_checks.txt
+
+# Clock tree and routing
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/3_place.odb $(ROUTE_HOOKS)
+	$(TILE_FLOW) do-cts
+	@$(call unmatched_constraints,$(TILE_LOGS)/4_1_cts.log)
+	$(TILE_FLOW) do-route
+
+route-tile: $(TILE_RESULTS)/5_route.odb
+
+# Fill, final report and the GDS merge
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
+	$(TILE_FLOW) do-finish do-gds
+
+final-tile: $(TILE_RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Views for the top: LEF, and Liberty at SS, TT and FF, a session a corner
+# ----------------------------------------------------------------------------
+TILE_VIEWS       := $(TILE_BUILD)/views
+TILE_VIEW_SDC    := $(TILE_VIEWS)/$(TILE)_views.sdc
+TILE_VIEW_RUN     = $(TILE_FLOW) run RUN_SCRIPT=flow/common/views.tcl \
+                    VIEWS_DIR=$(TILE_VIEWS) VIEWS_SDC=$(TILE_VIEW_SDC)
+
+$(TILE_VIEW_SDC): $(TILE_SDC)
+	mkdir -p $(@D)
+	grep -v '^\s*set_driving_cell' $< > $@
+
+$(TILE_VIEWS)/$(TILE)_ss.lib: $(TILE_RESULTS)/6_final.gds $(TILE_VIEW_SDC) flow/common/views.tcl
+	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=views_ss CORNERS=slow VIEW_NAME=ss
+
+$(TILE_VIEWS)/$(TILE)_tt.lib: $(TILE_RESULTS)/6_final.gds $(TILE_VIEW_SDC) flow/common/views.tcl
+	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=views_tt CORNERS=typical VIEW_NAME=tt
+
+$(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_RESULTS)/6_final.gds $(TILE_VIEW_SDC) flow/common/views.tcl
+	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=views_ff CORNERS=fast VIEW_NAME=ff
+
+views-tile: $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_tt.lib $(TILE_VIEWS)/$(TILE)_ff.lib
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# The gate of CI: no unconstrained endpoint, no unclocked register, no
+# constraint that matches nothing, no illegal placement, no open supply,
+# and SLVT within its share of the cells.
+SLVT_LIMIT_PCT   := 32
+
+place-checks-tile: $(TILE_BUILD)/placed.def
+	@awk '/^(unconstrained_endpoints|unclocked_registers|combinational_loops|generated_clocks|placement_violations|unconnected_supply_pins) / \
+	      { if ($$2 != 0) { print "FAIL " $$0; bad = 1 } else print "ok   " $$0 } \
+	      /^vt_SL_pct / { if ($$2 > $(SLVT_LIMIT_PCT)) { print "FAIL " $$0; bad = 1 } else print "ok   " $$0 } \
+	      END { exit bad }' $(TILE_REPORTS)/place_checks.txt
+	@$(call unmatched_constraints,$(TILE_LOGS)/1_synth.log)
+
+check-floorplan-tile: $(TILE_BUILD)/placed.def
+	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/placed.def \
+	  --config flow/ical_tile/config.mk --floorplan $(TILE_BUILD)/floorplan.mk \
+	  --lef $(PLATFORM_LEF)
+
+check-final-tile: $(TILE_RESULTS)/6_final.gds
+	python3 scripts/check_floorplan.py --def $(TILE_RESULTS)/6_final.def \
+	  --config flow/ical_tile/config.mk --floorplan $(TILE_BUILD)/floorplan.mk \
+	  --lef $(PLATFORM_LEF)
+
+early-tile: $(TILE_BUILD)/placed.def
+	signoff run $(TILE_SIGNOFF) --early $(TILE_BUILD)/placed.def
+
+# Equivalence of the last netlist to the RTL, scan held off; the placed one
+# by default, the final one with TILE_EQUIV_STAGE=final
+TILE_EQUIV_STAGE ?= place
+TILE_EQUIV_NETLIST := $(if $(filter final,$(TILE_EQUIV_STAGE)),$(TILE_RESULTS)/6_final.v,$(TILE_RESULTS)/3_place.v)
+
+equiv-tile: $(TILE_BUILD)/placed.def
+	$(call prove,$(TILE),$(TILE_SOURCES),$(TILE_EQUIV_NETLIST),$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equiv)
+
+ci-flow: place-checks-tile check-floorplan-tile early-tile equiv-tile
+
+# A script of your own in a layout session of the tile's flow:
+# make tile-run SCRIPT=file.tcl
+tile-run:
+	$(TILE_FLOW) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=run
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+include flow/ical_top/top.mk
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# A four-state reset check of the RTL, and a scan shift through every chain
+# of the placed netlists. Each prints PASS or FAIL and stops make on a FAIL.
+include tools/checks.mk
+
+CHECKS_DIR        ?= build/checks
+
+.PHONY: check-reset check-scan-tile check-scan-top
+
+# Reset check: both reset pins low for their minimum from the unknown start,
+# in cycles of their own clocks (fab_rst_n from the specification, section 7.3)
+RESET_SOURCES     := $(TILE_PACKAGES) $(filter-out $(TILE_PACKAGES),$(sort $(wildcard rtl/*.sv))) \
+                     tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/ical_reset_tb.sv
+RESET_CLK_CYCLES  := 5
+RESET_FAB_CYCLES  := 2
+
+check-reset:
+	mkdir -p $(CHECKS_DIR)/reset
+	printf '%s\n' $(RESET_SOURCES) > $(CHECKS_DIR)/reset/files.f
+	$(call simulate_rtl,$(CHECKS_DIR)/reset/files.f,ical_reset_tb,$(CHECKS_DIR)/reset/run.log,\
+	  +cmp_reset_cycles=$(RESET_CLK_CYCLES) +fab_reset_cycles=$(RESET_FAB_CYCLES),RESET CHECK PASS)
+
+# Scan shift: the chains are traced in the netlist, then shifted through in
+# simulation with the lengths and inversions of the trace. The cell models
+# cover the RVT cells alone, so the copies take every threshold onto them.
+SCAN_TILE_NETLIST ?= $(TILE_RESULTS)/3_place.v
+SCAN_TOP_NETLIST  ?= $(TOP_RESULTS)/3_place.v
+SCAN_LEF          := $(PLATFORM_LEF) $(TOP_SRAM_LEF)
+TO_RVT            := s/^(\s*[A-Za-z0-9]+)_ASAP7_75t_(L|SL) /\1_ASAP7_75t_R /
+
+check-scan-tile: $(TILE_BUILD)/placed.def
+	mkdir -p $(CHECKS_DIR)/scan_tile
+	python3 scripts/scan_chains.py --netlist $(SCAN_TILE_NETLIST) --lef $(SCAN_LEF) \
+	  --chains 4 --balanced --expect $(CHECKS_DIR)/scan_tile/chains.hex
+	sed -E '$(TO_RVT)' $(SCAN_TILE_NETLIST) > $(CHECKS_DIR)/scan_tile/ical_tile.v
+	$(call simulate_netlist,$(CHECKS_DIR)/scan_tile/ical_tile.v tb/ical_scan_tb.sv,ical_scan_tb,\
+	  $(CHECKS_DIR)/scan_tile/run.log,TOP_LEVEL=0,+chains=$(CHECKS_DIR)/scan_tile/chains.hex,SCAN SHIFT PASS)
+
+check-scan-top: $(TILE_BUILD)/placed.def $(TOP_BUILD)/placed.def
+	mkdir -p $(CHECKS_DIR)/scan_top
+	python3 scripts/scan_chains.py --netlist $(SCAN_TOP_NETLIST) --lef $(SCAN_LEF) \
+	  --block $(TILE)=$(SCAN_TILE_NETLIST):4 --chains 32 --expect $(CHECKS_DIR)/scan_top/chains.hex
+	sed -E '$(TO_RVT)' $(SCAN_TILE_NETLIST) > $(CHECKS_DIR)/scan_top/ical_tile.v
+	sed -E '$(TO_RVT)' $(SCAN_TOP_NETLIST) > $(CHECKS_DIR)/scan_top/ical_top.v
+	$(call simulate_netlist,$(CHECKS_DIR)/scan_top/ical_tile.v $(CHECKS_DIR)/scan_top/ical_top.v \
+	  tb/models/fakeram_256x64.sv tb/ical_scan_tb.sv,ical_scan_tb,$(CHECKS_DIR)/scan_top/run.log,\
+	  TOP_LEVEL=1,+chains=$(CHECKS_DIR)/scan_top/chains.hex,SCAN SHIFT PASS)

@@ -1,0 +1,108 @@
+# ============================================================================
+# ical_top.sdc   Top level constraints, mode func
+# ============================================================================
+# Times in ps and loads in fF, the units of the ASAP7 libraries.
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+set period 941
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name fab_clk -period 4000 [get_ports fab_clk]
+set_clock_uncertainty -setup 28 [get_clocks {clk fab_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk fab_clk}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The snapshot memory has a typical view alone, so it takes twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# ----------------------------------------------------------------------------
+# Port drive and load
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {cor_data[*] cor_valid}]
+set_load 20 [get_ports {trim_code[*] trim_stb}]
+
+# ----------------------------------------------------------------------------
+# Compute clock interfaces
+# ----------------------------------------------------------------------------
+set outside [at_mean_arrival clk]
+
+# Samples, south edge
+set_input_delay {*}$outside -max 376 [get_ports {adc_data[*] adc_valid}]
+set_input_delay {*}$outside -min 0 [get_ports {adc_data[*] adc_valid}]
+
+# Corrected samples, north edge
+set_output_delay {*}$outside -max 424 [get_ports {cor_data[*] cor_valid}]
+set_output_delay {*}$outside -min 0 [get_ports {cor_data[*] cor_valid}]
+
+# Trim codes, south edge
+set_output_delay {*}$outside -max 518 [get_ports {trim_code[*] trim_stb}]
+set_output_delay {*}$outside -min 0 [get_ports {trim_code[*] trim_stb}]
+
+# Test ports. The chains carry no data in this mode, but the scan ports
+# stay timed, so that the shift paths get hold repair. The chains run from
+# the west edge to flops anywhere on the die, so the scan inputs get a tenth
+# of the period outside, and the scan outputs, which leave the far tiles
+# for the west edge, a fifth.
+set_input_delay {*}$outside -max [expr {0.10 * $period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max [expr {0.20 * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# scan_en and test_mode switch only while the tester runs both clocks at
+# 10 ns, and hold still in this mode. They fan out from the west edge to
+# every scan flop and clock gate of the die, so they are given four compute
+# periods for setup and keep the hold check of the launching edge.
+set_input_delay {*}$outside -max [expr {0.10 * $period}] [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+set_multicycle_path 4 -setup -from [get_ports {scan_en test_mode}]
+set_multicycle_path 3 -hold -from [get_ports {scan_en test_mode}]
+
+# ----------------------------------------------------------------------------
+# Fabric clock interfaces
+# ----------------------------------------------------------------------------
+set fabric [at_mean_arrival fab_clk]
+
+# Configuration stream in
+set_input_delay {*}$fabric -max 2000 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$fabric -min 0 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_output_delay {*}$fabric -max 2000 [get_ports s_axis_tready]
+set_output_delay {*}$fabric -min 0 [get_ports s_axis_tready]
+
+# Configuration stream out
+set_output_delay {*}$fabric -max 2000 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$fabric -min 0 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_input_delay {*}$fabric -max 2000 [get_ports m_axis_tready]
+set_input_delay {*}$fabric -min 0 [get_ports m_axis_tready]
+
+# ----------------------------------------------------------------------------
+# Crossings and asynchronous inputs
+# ----------------------------------------------------------------------------
+# The two clocks are asynchronous. Every crossing passes a two-flop
+# synchronizer or a Gray-coded FIFO pointer, so the setup check is replaced
+# by a bound of one compute period that keeps pointer bits within a cycle of
+# each other, and the hold check is meaningless.
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks clk]
+
+# The reset pins are asynchronous and enter two-flop synchronizers in their
+# own domains. They are clocked by the domain that they reset, so that the
+# synchronizer inputs are constrained, but their paths are bounded by one
+# compute period from the pin alone, and have no hold check, since the
+# synchronizer resolves any arrival.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n fab_rst_n}]
+set_false_path -hold -from [get_ports {rst_n fab_rst_n}]

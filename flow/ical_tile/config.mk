@@ -1,0 +1,54 @@
+# ============================================================================
+# config.mk   Layout settings of the phase tile
+# ============================================================================
+# Read by the flow's make from the project root. TILE_BUILD and the netlist
+# come from the project Makefile.
+
+include flow/common/common.mk
+
+export DESIGN_NAME                   = ical_tile
+export DESIGN_NICKNAME               = ical_tile
+export SDC_FILE                      = constraints/ical_tile.sdc
+export CONSTRAINTS_SDC               = constraints/ical_tile.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# DIE_AREA and CORE_AREA, sized from the netlist
+include $(TILE_BUILD)/floorplan.mk
+
+export PRE_FLOORPLAN_TCL             = flow/common/dont_use.tcl
+export POST_FLOORPLAN_TCL            = flow/common/scan_swap.tcl
+export PDN_TCL                       = flow/ical_tile/pdn.tcl
+export MIN_ROUTING_LAYER             = M2
+export MAX_ROUTING_LAYER             = M6
+export MIN_CLK_ROUTING_LAYER         = M4
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL          = flow/ical_tile/pins.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+export PIN_CORNER_KEEPOUT            = 2.0
+export PLACE_PINS_ARGS               = -corner_avoidance $(PIN_CORNER_KEEPOUT) -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
+export SCAN_CHAINS                   = 4
+export SCAN_BAND_ROWS                = 5
+export PLACE_DENSITY                 = 0.66
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export PRE_DETAIL_PLACE_TCL          = flow/common/place_repair.tcl
+export POST_DETAIL_PLACE_TCL         = flow/common/place_report.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Hold inside a block timed flat in its parent comes out 4 to 6 ps worse
+# than in the block alone, and routing takes a few ps more, so repair aims
+# at 20 ps of hold slack.
+export HOLD_SLACK_MARGIN             = 20
