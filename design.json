@@ -87,8 +87,10 @@
       "+test=host_commit",
       "+test=reset_compute",
       "+test=reset_fabric",
-      "+test=axi"
-    ]
+      "+test=axi",
+      "+test=axi_reset"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ical_model.py",

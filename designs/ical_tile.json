@@ -75,9 +75,11 @@
       "+test=host_commit",
       "+test=reset_compute",
       "+test=reset_fabric",
-      "+test=axi"
+      "+test=axi",
+      "+test=axi_reset"
     ],
-    "instance": "dut.u_tile0"
+    "instance": "dut.u_tile0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ical_model.py",

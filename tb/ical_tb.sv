@@ -145,16 +145,17 @@ module ical_tb;
   // Case files
   // ==========================================================================
 
-  logic [96:0]  stim [0:MAX_CYCLES-1];
-  logic [128:0] expect_cor [0:MAX_CYCLES-1];
-  logic [128:0] seen_cor [0:MAX_CYCLES-1];
-  logic [79:0]  expect_trim [0:MAX_COMMITS-1];
-  logic [575:0] coef_line [0:MAX_COMMITS-1];
-  logic [32:0]  config_beat [0:MAX_BEATS-1];
-  logic [32:0]  post_beat [0:MAX_BEATS-1];
-  logic [32:0]  expect_post [0:MAX_BEATS-1];
-  logic [32:0]  stage_beat [0:MAX_BEATS-1];
-  logic [63:0]  event_line [0:MAX_EVENTS-1];
+  // One entry more than a case may use, which must stay unfilled
+  logic [96:0]  stim [0:MAX_CYCLES];
+  logic [128:0] expect_cor [0:MAX_CYCLES];
+  logic [128:0] seen_cor [0:MAX_CYCLES];
+  logic [79:0]  expect_trim [0:MAX_COMMITS];
+  logic [575:0] coef_line [0:MAX_COMMITS];
+  logic [32:0]  config_beat [0:MAX_BEATS];
+  logic [32:0]  post_beat [0:MAX_BEATS];
+  logic [32:0]  expect_post [0:MAX_BEATS];
+  logic [32:0]  stage_beat [0:MAX_BEATS];
+  logic [63:0]  event_line [0:MAX_EVENTS];
   logic [31:0]  meta [0:15];
 
   int stim_len = 0;
@@ -166,56 +167,52 @@ module ical_tb;
   int stage_count = 0;
   int coef_count = 0;
 
-  function automatic bit file_exists(string path);
-    int fd;
-    fd = $fopen(path, "r");
-    if (fd == 0) begin
+  // Arrays are filled with ones before they are read, so the entries that a
+  // file did not reach can be told apart. A file holds exactly the lines
+  // that meta.hex announces when the last of them is filled and the next is
+  // not.
+  function automatic bit length_ok(string file, int count, bit last_filled, bit next_empty);
+    if (!last_filled || !next_empty) begin
+      fail($sformatf("%s does not hold the %0d lines that meta.hex gives", file, count));
       return 1'b0;
     end
-    $fclose(fd);
     return 1'b1;
   endfunction
 
-  // Lines that hold an item, skipping blank and comment lines
-  function automatic int count_items(string path);
-    int    fd;
-    int    count;
-    string line;
+  // Beats of config.hex or stage.hex, up to the first unfilled entry at a
+  // packet boundary
+  function automatic int packet_file_beats(bit stage);
+    int          count;
+    logic [32:0] beat;
     count = 0;
-    fd = $fopen(path, "r");
-    if (fd == 0) begin
-      return -1;
+    forever begin
+      beat = stage ? stage_beat[count] : config_beat[count];
+      if (count >= MAX_BEATS || beat === '1) begin
+        return count;
+      end
+      do begin
+        beat = stage ? stage_beat[count] : config_beat[count];
+        if (beat === '1) begin
+          fail($sformatf("%s ends inside a packet", stage ? "stage.hex" : "config.hex"));
+          return count;
+        end
+        count++;
+      end while (!beat[32] && count < MAX_BEATS);
     end
-    while (!$feof(fd)) begin
-      line = "";
-      if ($fgets(line, fd) == 0) begin
-        break;
-      end
-      if (line.len() == 0) begin
-        continue;
-      end
-      if (line.substr(0, 0) == "/" || line.substr(0, 0) == "#" ||
-          line.substr(0, 0) == "\n" || line.substr(0, 0) == " " ||
-          line.substr(0, 0) == "\r") begin
-        continue;
-      end
-      count++;
-    end
-    $fclose(fd);
-    return count;
   endfunction
 
   function automatic bit load_case(string name);
     string dir;
+    bit    ok;
     dir = {"tests/cases/", name, "/"};
-    if (!file_exists({dir, "meta.hex"})) begin
-      fail({"case files missing: ", dir, "meta.hex"});
-      return 1'b0;
-    end
     foreach (meta[i]) begin
-      meta[i] = '0;
+      meta[i] = '1;
     end
     $readmemh({dir, "meta.hex"}, meta);
+    if (meta[6] === '1) begin
+      fail({"case files missing or incomplete: ", dir, "meta.hex"});
+      return 1'b0;
+    end
     stim_len = int'(meta[0]);
     trim_count = int'(meta[1]);
     post_count = int'(meta[2]);
@@ -227,63 +224,52 @@ module ical_tb;
                      name, stim_len, trim_count, post_count, response_count, event_count));
       return 1'b0;
     end
-    if (count_items({dir, "stim.hex"}) != stim_len ||
-        count_items({dir, "expect_cor.hex"}) != stim_len) begin
-      fail($sformatf("case %s: stim.hex or expect_cor.hex does not hold %0d lines", name, stim_len));
-      return 1'b0;
+
+    foreach (stim[i]) begin
+      stim[i] = '1;
+      expect_cor[i] = '1;
     end
+    foreach (expect_trim[i]) begin
+      expect_trim[i] = '1;
+      coef_line[i] = '1;
+    end
+    foreach (config_beat[i]) begin
+      config_beat[i] = '1;
+      stage_beat[i] = '1;
+      post_beat[i] = '1;
+      expect_post[i] = '1;
+    end
+    foreach (event_line[i]) begin
+      event_line[i] = '1;
+    end
+
     $readmemh({dir, "stim.hex"}, stim);
     $readmemh({dir, "expect_cor.hex"}, expect_cor);
-    if (count_items({dir, "expect_trim.hex"}) != trim_count) begin
-      fail($sformatf("case %s: expect_trim.hex does not hold %0d lines", name, trim_count));
-      return 1'b0;
-    end
-    if (trim_count > 0) begin
-      $readmemh({dir, "expect_trim.hex"}, expect_trim);
-    end
-    coef_count = count_items({dir, "coefs.hex"});
-    if (coef_count < 0 || coef_count > MAX_COMMITS) begin
-      fail($sformatf("case %s: coefs.hex missing or too long", name));
-      return 1'b0;
-    end
-    if (coef_count > 0) begin
-      $readmemh({dir, "coefs.hex"}, coef_line);
-    end
-    config_count = count_items({dir, "config.hex"});
-    if (config_count < 0 || config_count > MAX_BEATS) begin
-      fail($sformatf("case %s: config.hex missing or too long", name));
-      return 1'b0;
-    end
-    if (config_count > 0) begin
-      $readmemh({dir, "config.hex"}, config_beat);
-    end
-    if (count_items({dir, "post.hex"}) != post_count ||
-        count_items({dir, "expect_post.hex"}) != response_count) begin
-      fail($sformatf("case %s: post.hex or expect_post.hex line count differs from meta", name));
-      return 1'b0;
-    end
-    if (post_count > 0) begin
-      $readmemh({dir, "post.hex"}, post_beat);
-    end
-    if (response_count > 0) begin
-      $readmemh({dir, "expect_post.hex"}, expect_post);
-    end
-    if (event_count > 0) begin
-      if (count_items({dir, "events.hex"}) != event_count) begin
-        fail($sformatf("case %s: events.hex does not hold %0d lines", name, event_count));
-        return 1'b0;
-      end
-      $readmemh({dir, "events.hex"}, event_line);
-    end
-    stage_count = count_items({dir, "stage.hex"});
-    if (stage_count > MAX_BEATS) begin
-      fail($sformatf("case %s: stage.hex too long", name));
-      return 1'b0;
-    end
-    if (stage_count > 0) begin
-      $readmemh({dir, "stage.hex"}, stage_beat);
-    end
-    return 1'b1;
+    $readmemh({dir, "expect_trim.hex"}, expect_trim);
+    $readmemh({dir, "coefs.hex"}, coef_line);
+    $readmemh({dir, "config.hex"}, config_beat);
+    $readmemh({dir, "post.hex"}, post_beat);
+    $readmemh({dir, "expect_post.hex"}, expect_post);
+    $readmemh({dir, "events.hex"}, event_line);
+    $readmemh({dir, "stage.hex"}, stage_beat);
+
+    ok = length_ok("stim.hex", stim_len, stim[stim_len - 1] !== '1, stim[stim_len] === '1);
+    ok &= length_ok("expect_cor.hex", stim_len, expect_cor[stim_len - 1] !== '1, expect_cor[stim_len] === '1);
+    ok &= length_ok("expect_trim.hex", trim_count, trim_count == 0 || expect_trim[trim_count - 1] !== '1,
+                    expect_trim[trim_count] === '1);
+    ok &= length_ok("coefs.hex", trim_count, trim_count == 0 || coef_line[trim_count - 1] !== '1,
+                    coef_line[trim_count] === '1);
+    ok &= length_ok("post.hex", post_count, post_count == 0 || post_beat[post_count - 1] !== '1,
+                    post_beat[post_count] === '1);
+    ok &= length_ok("expect_post.hex", response_count,
+                    response_count == 0 || expect_post[response_count - 1] !== '1,
+                    expect_post[response_count] === '1);
+    ok &= length_ok("events.hex", event_count, event_count == 0 || event_line[event_count - 1] !== '1,
+                    event_line[event_count] === '1);
+    coef_count = trim_count;
+    config_count = packet_file_beats(1'b0);
+    stage_count = packet_file_beats(1'b1);
+    return ok && errors == 0;
   endfunction
 
   // ==========================================================================
@@ -377,7 +363,7 @@ module ical_tb;
   endfunction
 
   // A sample in flight when a reset falls, or driven just after it rises,
-  // may be lost; one driven while the pin is low must be.
+  // may be lost. One driven while the pin is low must be.
   function automatic bit near_compute_reset(int cycle, int settle);
     for (int i = 0; i < cmp_resets; i++) begin
       if (cycle >= cmp_fall[i] - 14 && cycle < cmp_rise[i] + settle) begin
@@ -730,7 +716,7 @@ module ical_tb;
   endfunction
 
   function automatic void take_response_beat(logic [32:0] beat);
-    bit matched_later;
+    int sent;
     forever begin
       if (requests.size() == 0) begin
         fail($sformatf("unexpected response beat %h", beat));
@@ -751,32 +737,22 @@ module ical_tb;
         return;
       end
 
-      // Header
+      // Header, or a lone error beat for a read whose header was not
+      // loaded before a compute reset
       if (!requests[0].in_data) begin
         if (beat[31:30] == 2'b11) begin
           if (!requests[0].at_risk) begin
             fail($sformatf("error beat %h for a read of %h not cut by a reset", beat, requests[0].address));
-          end else if (!beat[32]) begin
-            fail("error beat without tlast");
+          end else if (beat !== {1'b1, 32'hC000_0000}) begin
+            fail($sformatf("lone error beat %h, expected 1c0000000", beat));
           end
+          rsp_got[requests[0].tag] = 0;
           close_request(RSP_CUT);
           return;
         end
         if (beat === {1'b0, response_header(requests[0])}) begin
           requests[0].in_data = 1'b1;
           return;
-        end
-        if (requests[0].at_risk) begin
-          matched_later = 1'b0;
-          for (int i = 1; i < requests.size(); i++) begin
-            if (!requests[i].raw && beat === {1'b0, response_header(requests[i])}) begin
-              matched_later = 1'b1;
-            end
-          end
-          if (matched_later) begin
-            close_request(RSP_LOST);
-            continue;
-          end
         end
         fail($sformatf("response header %h, expected %h for a read of %0d words at %h",
                        beat, {1'b0, response_header(requests[0])}, requests[0].count,
@@ -785,26 +761,32 @@ module ical_tb;
         return;
       end
 
-      // Data; a cut response may carry up to N data beats and then ends
-      // with an error beat in place of the tlast of its last data beat
+      // Data beats. A cut response carries N of them, the words after the
+      // cut sent as 0, and a closing error beat with the number sent before
+      // the cut.
       if (requests[0].got == requests[0].count) begin
-        if (beat[32] && beat[31:30] == 2'b11) begin
-          close_request(RSP_CUT);
-        end else begin
-          fail($sformatf("cut response of a read at %h ends with %h, not an error beat with tlast",
+        sent = int'(beat[23:16]);
+        if (beat[32] !== 1'b1 || beat[31:30] !== 2'b11 || beat[29:24] !== 6'd0 || beat[15:0] !== 16'd0 ||
+            sent >= requests[0].count) begin
+          fail($sformatf("cut response of a read at %h ends with %h, not a closing error beat",
                          requests[0].address, beat));
-          close_request(RSP_CUT);
+        end else begin
+          for (int i = sent; i < requests[0].count; i++) begin
+            if (word_of(requests[0].tag, i) !== 32'h0) begin
+              fail($sformatf("word %0d of a response cut after %0d words is %h, not 0", i, sent,
+                             word_of(requests[0].tag, i)));
+              break;
+            end
+          end
         end
+        requests[0].got = sent;
+        close_request(RSP_CUT);
         return;
       end
       if (beat[32] && requests[0].got < requests[0].count - 1) begin
-        if (beat[31:30] == 2'b11 && requests[0].at_risk) begin
-          close_request(RSP_CUT);
-        end else begin
-          fail($sformatf("tlast on data beat %0d of %0d, read at %h", requests[0].got,
-                         requests[0].count, requests[0].address));
-          close_request(RSP_CUT);
-        end
+        fail($sformatf("tlast on data beat %0d of %0d, read at %h", requests[0].got,
+                       requests[0].count, requests[0].address));
+        close_request(RSP_CUT);
         return;
       end
       rsp_word[(rsp_base[requests[0].tag] + requests[0].got) % 65536] = beat[31:0];
@@ -830,11 +812,18 @@ module ical_tb;
     end
   endfunction
 
+  // The synchronized reset falls at the second rising edge after the pin,
+  // and s_axis_tready must be low 2 clk and 3 fab_clk cycles after that.
+  realtime     ready_deadline;
+  bit          ready_deadline_armed = 1'b0;
+
   function automatic void compute_reset_fell();
     mark_at_risk();
     cmp_window_open = 1'b1;
     cmp_ready_closed = 1'b0;
     cmp_window_edges = 0;
+    ready_deadline = $realtime + clk_low + 3.0 * period_ns + 12.0;
+    ready_deadline_armed = settled;
   endfunction
 
   // Fabric domain, sampled at the rising edge
@@ -864,6 +853,12 @@ module ical_tb;
     if (rst_n === 1'b0 && $realtime - cmp_fall_time > 16.0 * period_ns + 12.0 &&
         settled && s_axis_tready !== 1'b0) begin
       fail("s_axis_tready not low in compute reset");
+    end
+    if (ready_deadline_armed && $realtime > ready_deadline + 0.01) begin
+      if (s_axis_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tready still high %0.1f ns after rst_n fell", $realtime - cmp_fall_time));
+      end
+      ready_deadline_armed = 1'b0;
     end
 
     // Compute reset window: open from the fall until the port has closed and
@@ -943,7 +938,7 @@ module ical_tb;
   // Fabric domain, driven at the falling edge
   always @(negedge fab_clk) begin
 
-    // Fabric reset pin; the master is reset with it
+    // Fabric reset pin, which resets the master too
     if (fab_reset_hold > 0) begin
       if (fab_rst_n !== 1'b0) begin
         fab_resets++;
@@ -1074,7 +1069,7 @@ module ical_tb;
     end
   endtask
 
-  // Wait for every outstanding response; cut-risk requests may stay silent
+  // Every outstanding response
   task automatic drain_responses(int limit);
     int edges;
     edges = 0;
@@ -1083,10 +1078,8 @@ module ical_tb;
       edges++;
       if (edges > limit) begin
         while (requests.size() > 0) begin
-          if (!requests[0].at_risk) begin
-            fail($sformatf("no response to a read of %0d words at %h", requests[0].count,
-                           requests[0].address));
-          end
+          fail($sformatf("no response to a read of %0d words at %h", requests[0].count,
+                         requests[0].address));
           close_request(RSP_LOST);
         end
       end
@@ -1179,6 +1172,9 @@ module ical_tb;
     engines = int'(id[3:0]);
     if (engines < 2 || engines > 4) begin
       fail($sformatf("ID gives ENGINES = %0d, outside 2 to 4", engines));
+    end
+    if (errors > 0) begin
+      finish_run();
     end
   endtask
 
@@ -1427,7 +1423,7 @@ module ical_tb;
     if (!load_case(test_name)) begin
       finish_run();
     end
-    watchdog_cycles = stim_len + 120000;
+    watchdog_cycles = stim_len + 60000;
     parse_config();
     foreach (long_read_tag[i]) begin
       long_read_tag[i] = -1;
@@ -1452,6 +1448,9 @@ module ical_tb;
     polls = 0;
     forever begin
       read_reg(REG_STATUS, status);
+      if (errors > 0) begin
+        finish_run();
+      end
       if ((!enabled || status[0] === 1'b1) && status[2] === 1'b0) begin
         break;
       end
@@ -1517,9 +1516,37 @@ module ical_tb;
       wait_tx_idle(20000);
     end
     wait_fab(400);
+    status_after_post();
 
     final_case_checks();
     finish_run();
+  endtask
+
+  // The post reads cleared the saturation flag, and the loop waits in a
+  // capture, so STATUS reads the same again with bit 3 clear.
+  task automatic status_after_post();
+    int          i;
+    int          count;
+    logic [15:0] address;
+    logic [31:0] status;
+    i = 0;
+    while (i < response_count) begin
+      if (expect_post[i][31:30] != 2'b10) begin
+        fail($sformatf("expect_post.hex line %0d is not a response header", i));
+        return;
+      end
+      count = int'(expect_post[i][23:16]) + 1;
+      address = expect_post[i][15:0];
+      if (address <= REG_STATUS && int'(address) + count > int'(REG_STATUS)) begin
+        read_reg(REG_STATUS, status);
+        if (status !== (expect_post[i + 1 + int'(REG_STATUS - address)][31:0] & ~32'h8)) begin
+          fail($sformatf("STATUS reads %h after the post reads, which gave %h", status,
+                         expect_post[i + 1 + int'(REG_STATUS - address)][31:0]));
+        end
+        return;
+      end
+      i = i + 1 + count;
+    end
   endtask
 
   // ==========================================================================
@@ -1706,9 +1733,6 @@ module ical_tb;
     if (trim_seen != trim_count) begin
       fail($sformatf("%0d commits seen, %0d listed", trim_seen, trim_count));
     end
-    if (coef_count != trim_count) begin
-      fail($sformatf("coefs.hex holds %0d lines for %0d commits", coef_count, trim_count));
-    end
     if (pre_stim_trims != config_host_commits) begin
       fail($sformatf("%0d trim strobes before the stimulus, the configuration has %0d host commits",
                      pre_stim_trims, config_host_commits));
@@ -1851,7 +1875,7 @@ module ical_tb;
     return {{14{value[17]}}, value};
   endfunction
 
-  // Staged coefficient and trim values of a host commit; extremes in lane 0 and 7
+  // Staged coefficients of a host commit, with the extremes in lanes 0 and 7
   function automatic logic [575:0] test_coefs(int seed);
     logic [575:0] coefs;
     logic [31:0]  state;
@@ -1922,6 +1946,74 @@ module ical_tb;
       end
     end
     expect_reg(REG_CONTROL, control, '1, "CONTROL reads the host commit bit as 0");
+  endtask
+
+  // STATUS bits 15:8 until they read the given state, or a limit
+  task automatic wait_state(logic [7:0] state, int limit, string what);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    forever begin
+      read_reg(REG_STATUS, status);
+      if (status[15:8] === state) begin
+        return;
+      end
+      polls++;
+      if (polls > limit) begin
+        fail($sformatf("%s: STATUS %h never showed state %0d", what, status, state));
+        return;
+      end
+      wait_fab(8);
+    end
+  endtask
+
+  // Start and stop of the loop (section 3.3). A threshold above any result
+  // and the hold bits keep every step at 0, so the coefficients in force do
+  // not change and the random samples stay checkable.
+  task automatic loop_start_stop();
+    int strobes;
+    int edges;
+
+    write_reg(REG_MAG_THRESH, 32'h0003_ffff);
+
+    // Enable cleared while the tracker initializes
+    strobes = other_trims;
+    write_reg(REG_CONTROL, 32'h0000_0039);
+    write_reg(REG_CONTROL, 32'h0000_0038);
+    wait_state(8'd0, 200, "enable cleared in init");
+
+    // Enable cleared while armed, before any valid sample
+    adc_valid_pct = 0;
+    write_reg(REG_CONTROL, 32'h0000_0039);
+    wait_state(8'd2, 400, "armed without valid samples");
+    expect_reg(REG_STATUS, 32'h1, 32'h1, "ready while armed");
+    write_reg(REG_CONTROL, 32'h0000_0038);
+    wait_state(8'd0, 200, "enable cleared while armed");
+    if (other_trims != strobes) begin
+      fail("a commit without a capture");
+    end
+
+    // Enable cleared during an update: it runs to its commit, then stops
+    adc_valid_pct = 100;
+    write_reg(REG_CONTROL, 32'h0000_0039);
+    edges = 0;
+    while (other_trims == strobes && edges < 3000) begin
+      @(posedge fab_clk);
+      edges++;
+    end
+    if (other_trims != strobes + 1) begin
+      fail("no loop commit within 3000 fabric cycles of enable");
+    end
+    wait_fab(200);
+    write_reg(REG_CONTROL, 32'h0000_0038);
+    wait_tx_idle(1000);
+    wait_fab(2000);
+    if (other_trims != strobes + 2) begin
+      fail($sformatf("%0d commits after enable was cleared during an update, expected 1",
+                     other_trims - strobes - 1));
+    end
+    wait_state(8'd0, 200, "enable cleared during an update");
+    adc_valid_pct = 90;
   endtask
 
   task automatic run_axi();
@@ -2118,6 +2210,8 @@ module ical_tb;
                                                12'hfff}, 32'h0000_0000);
     wait_clk(100);
 
+    loop_start_stop();
+
     drain_responses(4000);
     wait_fab(200);
     if (random_checked < 500) begin
@@ -2161,7 +2255,7 @@ module ical_tb;
   // Holds a long read under back-pressure until a beat is offered
   task automatic hold_long_read(output int tag);
     int edges;
-    tag = queue_read(16'h0400, 64);
+    tag = queue_read(REG_STEP_SHIFT, 64);
     ready_forced_low = 1'b0;
     ready_pct = 100;
     edges = 0;
@@ -2219,7 +2313,11 @@ module ical_tb;
     read_regs(REG_STEP_SHIFT, 7, words);
     for (int a = 3; a <= 9; a++) begin
       reset_value[a] = words[a-3];
+      if (words[a-3] !== 32'h0) begin
+        fail($sformatf("register %h reads %h after reset, not 0", a, words[a-3]));
+      end
     end
+    expect_reg(REG_CONTROL, 32'h0, '1, "CONTROL after reset");
     mid_cycle();
     adc_mode = ADC_RANDOM;
 
@@ -2242,6 +2340,13 @@ module ical_tb;
       fail($sformatf("cut response gave %0d data beats, %0d had passed before the reset", rsp_got[long_tag], prior));
     end else begin
       cut_checks++;
+      for (int a = 3; a <= 9 && a - 3 < rsp_got[long_tag]; a++) begin
+        if (word_of(long_tag, a - 3) !== (a == 7 ? 32'h0 : test_value(32'h1, a))) begin
+          fail($sformatf("word %0d of the cut response is %h, register %h held %h", a - 3,
+                         word_of(long_tag, a - 3), a, test_value(32'h1, a)));
+        end
+      end
+      $display("NOTE six-cycle compute reset cut a response after %0d of 64 words", rsp_got[long_tag]);
     end
     wait_tag(first, 4000);
     if (rsp_state[first] != RSP_DONE) begin
@@ -2255,7 +2360,7 @@ module ical_tb;
       end
     end
 
-    // 2. Compute reset in the middle of a write packet; the rest is dropped
+    // 2. Compute reset in the middle of a write packet, whose rest is dropped
     write_test_values(32'h2);
     expect_registers("before the cut write", 1'b0, 32'h2);
     void'(push_beat({1'b0, header(2'b01, 7, REG_STEP_SHIFT)}));
@@ -2298,7 +2403,7 @@ module ical_tb;
     end
     expect_reg(REG_MAG_THRESH, 32'd8, '1, "writes sent after a six-cycle compute reset");
 
-    // 4. Fabric reset under a held response; compute registers are kept
+    // 4. Fabric reset under a held response, compute registers kept
     write_test_values(32'h4);
     expect_registers("before the fabric reset", 1'b0, 32'h4);
     hold_long_read(long_tag);
@@ -2323,7 +2428,7 @@ module ical_tb;
       end
     end
 
-    // 5. Fabric reset in the middle of a write packet; input restarts at a header
+    // 5. Fabric reset in the middle of a write packet, input restarts at a header
     void'(push_beat({1'b0, header(2'b01, 7, REG_STEP_SHIFT)}));
     for (int a = 3; a <= 9; a++) begin
       value = test_value(32'h5, a);
@@ -2351,7 +2456,7 @@ module ical_tb;
       end
     end
 
-    // 6. Fabric reset with writes queued; no stale command or response afterwards
+    // 6. Fabric reset with writes queued, no stale command or response afterwards
     for (int i = 0; i < 8; i++) begin
       write_reg(REG_MAG_THRESH, 32'(i + 16));
     end

@@ -1,0 +1,282 @@
+.. ==========================================================================
+.. verification.rst   Top-level testbench and its runs
+.. ==========================================================================
+
+=========================
+Top-level verification
+=========================
+
+1. Testbench
+============
+
+The testbench ``ical_tb`` drives ``ical_top`` (instance ``dut``) at its
+ports only and checks it against the specification and against the cases
+that the reference model writes. It was written from the specification,
+without reference to the RTL. It reads the model's files with ``$readmemh``
+and writes no file, uses no DPI and overrides no parameter. A run is chosen
+with ``+test=NAME``, and the compute clock period is taken from
+``+period_ns``. The last line of a run is ``BENCH PASS`` when every check
+passed, and ``BENCH FAIL`` with the first failure otherwise. A watchdog ends
+a run that hangs with ``BENCH FAIL``.
+
+The testbench consists of the files below.
+
+=========================  ===================================================
+File                       Content
+=========================  ===================================================
+``tb/ical_tb.sv``          Clocks, resets, drivers, monitors, checks and runs
+``tb/ical_tb_pkg.sv``      Corrector formula, snapshot fields, trim code,
+                           packet headers and the random generator
+``tests/cases/NAME/``      Stimulus and expected values of each model case
+=========================  ===================================================
+
+It runs in Verilator (``--binary --timing``), which is the sign-off
+simulator, and in the four-state simulator, with the same results. In the
+four-state simulator the checks for unknown values on the outputs after
+reset take effect.
+
+1.1 Clocks and resets
+---------------------
+
+The clocks and resets are driven as listed below. Inputs change at the
+falling edge of their clock, and outputs are sampled at the rising edge, so
+that no input moves near an edge that takes it.
+
+=================  ===========================================================
+Signal             Drive
+=================  ===========================================================
+clk                Period from ``+period_ns`` (0.941 ns). The high phase is
+                   rounded to 1 ps and the low phase takes the rest, so the
+                   period is exact.
+fab_clk            4.000 ns, first edge at 1.317 ns, asynchronous to clk
+rst_n              Low for 64 clk cycles at the start, and as each run asks
+fab_rst_n          Low for 24 fab_clk cycles at the start, and as each run
+                   asks
+adc_data           From the case, a latency marker, or random samples
+scan_en            0
+test_mode          0
+scan_in            0
+=================  ===========================================================
+
+A cycle of a case is numbered from the first stimulus cycle, as in the
+model's files. The line t of ``stim.hex`` is applied in cycle t, and
+``expect_cor.hex`` line t is compared with the outputs in cycle t + 12.
+
+1.2 Drivers and monitors
+------------------------
+
+The ``s_axis`` driver sends beats from a queue and inserts an idle cycle
+before 20% of the beats. It holds ``tvalid``, ``tdata`` and ``tlast`` until
+the handshake. A fabric reset resets the driver with the port, so a packet
+that it cuts is abandoned. A compute reset does not, so the rest of a cut
+packet is sent after it. The ``m_axis`` sink raises ``tready`` in 70% of the
+cycles, or as a run sets it, and can hold it low to keep a response waiting
+across a reset.
+
+Every read that the testbench sends is entered in a queue of expected
+responses, and every beat on ``m_axis`` is matched against the head of that
+queue. A read whose header was accepted before a compute reset, or before
+``s_axis_tready`` had closed and reopened after it, may be cut by the reset
+(section 7.3). It must then be answered in full, by a cut response, or by a
+lone error beat (0xC0000000 with ``tlast``), and never not at all. A cut
+response is N + 2 beats long: the header, the words sent before the cut, the
+rest as 0, and a closing error beat whose bits 23:16 give the number of
+words sent. Reads still waiting at a fabric reset are discarded without an
+error beat, and any beat for them afterwards is a failure.
+
+2. Checks
+=========
+
+The checks below apply in every run in which their ports are active.
+
+=============================  ===============================================
+Check                          Rule
+=============================  ===============================================
+Corrected samples              ``cor_valid`` and ``cor_data`` equal
+                               ``expect_cor.hex`` bit for bit in every
+                               stimulus cycle. In random runs every valid
+                               sample equals the corrector formula of section
+                               2.1 with the coefficients in force.
+Valid                          A sample driven with ``adc_valid`` low, or while
+                               ``rst_n`` is low, never gives ``cor_valid``.
+Trim strobe                    ``trim_stb`` is high exactly in the listed
+                               cycles with the listed ``trim_code``, and
+                               ``trim_code`` changes only in those cycles or
+                               within 64 cycles of a compute reset.
+Commit rule                    See section 2.1.
+Coefficient sums               Across every loop commit the sum of each
+                               coefficient over the eight lanes is unchanged
+                               in ``coefs.hex``, and so on the ports.
+Unknown values                 After reset, no unknown value on ``cor_valid``,
+                               ``trim_stb``, ``trim_code``,
+                               ``m_axis_tvalid``, or on an offered beat.
+``m_axis`` rules               ``tvalid`` stays high, and ``tdata`` and
+                               ``tlast`` stay unchanged, until the
+                               handshake, also across a compute reset.
+                               ``tvalid`` is low from the third fab_clk edge
+                               at which ``fab_rst_n`` is low, that is from
+                               the fall of its two-stage synchronizer.
+``s_axis`` in reset            ``tready`` is low from the third fab_clk edge
+                               at which ``fab_rst_n`` is low. After ``rst_n``
+                               falls it is low within one clk phase, 3 clk
+                               cycles and 3 fab_clk cycles (the synchronizer
+                               and the window of section 7.3), stays low
+                               while ``rst_n`` is low, and reopens within
+                               400 fab_clk cycles.
+Responses                      Header with opcode 10, the request's count and
+                               address, then N data beats with ``tlast`` on
+                               the last only. Error beats appear only as
+                               described in section 1.2.
+Reset values                   After a compute reset every read-write
+                               register reads 0, and the active coefficients
+                               are 0.
+Post reads                     Every response beat to ``post.hex`` equals
+                               ``expect_post.hex``, and no beat follows.
+                               ``STATUS`` then reads the same again with the
+                               saturation bit (bit 3) clear.
+=============================  ===============================================
+
+2.1 Commit rule
+---------------
+
+The testbench computes the corrector of section 2.1 itself. For each commit
+it takes the coefficients before and after from ``coefs.hex`` and walks the
+samples between the neighbouring commits. In each lane a sample for which
+the two sets give different outputs is classed as old or new by the output
+on ``cor_data``, and a sample that matches neither fails the run. The commit
+must separate the old and new samples at the sample driven three cycles
+before ``trim_stb`` (section 6) in every lane. A line is printed for each
+commit, for example::
+
+    COMMIT 3 sample 10084 lanes 0-7 equal
+
+Where both sets give the same output on that sample in some lane, the line
+names the last old and first new sample of that lane. A lane whose
+coefficients do not change is named as unchanged. The same walk compares
+every valid sample with the formula and the listed coefficients.
+
+3. Runs
+=======
+
+The twelve runs are listed below. The first ten read the model's case of the
+same name; ``axi`` and ``axi_reset`` derive every expected value from the
+specification. All runs also apply the checks of section 2.
+
+===============  ==============================================  ======================
+Run              Content and checks                              Covers
+===============  ==============================================  ======================
+workload         Six updates of the multi-tone case. Before the  Throughput and
+                 configuration, one marker sample per lane       latency targets,
+                 measures the latency of each lane and of        DR-1, commit on one
+                 ``cor_valid``. Prints the figures of section    sample in all lanes
+                 4 and a commit line per commit.
+corners          Host coefficients committed with the loop       Section 2.1,
+                 stopped: rounding ties, both saturation         section 7.1
+                 limits, every code and x = -2048 and 2047 in
+                 every lane. One ``trim_stb`` for the host
+                 commit before the stimulus. The post packets
+                 hold an extra beat, an early ``tlast``, an
+                 unknown opcode and a read header without
+                 ``tlast``.
+saturate         Coefficient and trim steps at their limits;     DR-7
+                 lane sums kept. ``STATUS`` shows the
+                 saturation flag once and clears it on reading.
+valid_drop       ``adc_valid`` falls in captures, replays, a     Section 3.1
+                 commit cycle and a combine; captures restart.
+stall            Four snapshot reads during replays. Each read   Section 3.1,
+                 returns x2 and x16 of the captured sample,      section 7.2, DR-12
+                 which the testbench finds from the capture
+                 rule and the stimulus.
+nocarrier        No carrier, then a carrier outside the pull-in  DR-3
+                 range: every step holds, the estimate clamps.
+nyquist          Carrier above fs/2 with the trim polarity bit;  DR-2
+                 no trim code reaches 0 or 63.
+host_commit      A host update of all eight lanes while the      Section 7.2,
+                 loop runs lands on one commit in every lane.    DR-7
+reset_compute    A 16-cycle compute reset during an update. A    DR-5, DR-6,
+                 long read is held under back-pressure across    section 7.3
+                 it and must end in an error beat. A read is
+                 presented from the moment ``s_axis_tready``
+                 closes and must be answered; a write and read
+                 back of ``WINDOW`` follow. Coefficients are 0
+                 and y = 16 x afterwards.
+reset_fabric     An 8-cycle fabric reset during a replay. The    DR-5,
+                 held response is dropped, a read presented at   section 7.3
+                 the end of the reset is answered, and the
+                 registers written by the configuration read
+                 back unchanged. The loop's outputs are not
+                 affected.
+axi              Register map: read-write registers in one       Section 7.1,
+                 packet, read-only and unmapped addresses,       section 7.2,
+                 a 256-word read, reads interleaved with         section 6,
+                 writes, early ``tlast``, a header-only write,   section 3.3
+                 beats after the N-th, a read without
+                 ``tlast``, unknown opcodes with read headers
+                 inside, and 12 reads queued while ``m_axis``
+                 is held for 600 fab_clk cycles. Two host
+                 commits with the loop stopped during random
+                 samples: staging alone changes nothing, one
+                 ``trim_stb`` each, ``trim_code`` from the
+                 staged accumulators, and the new coefficients
+                 from the sample three cycles before
+                 ``trim_stb`` in every lane. The loop is then
+                 started with every step held and stopped in
+                 init, while armed and during an update, which
+                 runs to exactly one more commit.
+axi_reset        Random samples run throughout. A six-cycle      DR-5,
+                 compute reset comes under a held response,      section 7.3
+                 with a read presented during it. A 40-cycle
+                 compute reset cuts a write packet, whose rest
+                 is dropped. A six-cycle compute reset follows
+                 queued writes, none of which may take effect
+                 afterwards. Fabric resets come under a held
+                 response, inside a write packet and among
+                 queued writes, each followed by a read in the
+                 first open cycle, and both resets come back
+                 to back. Compute registers read 0 after a
+                 compute reset and keep their values across a
+                 fabric reset. A cut response must carry the
+                 words sent before the cut.
+===============  ==============================================  ======================
+
+4. Figures
+==========
+
+The workload run prints the figures below. Each is measured in the run.
+
+===========================  ================================================
+Figure                       Measurement
+===========================  ================================================
+``update_cycles``            Largest number of cycles between two successive
+                             ``trim_stb``
+``engines``                  ``ENGINES`` field of the ``ID`` register, read
+                             over the configuration port
+``latency_cycles``           Largest lane latency from ``adc_data`` to
+                             ``cor_data``, from one marker sample per lane on
+                             a zero input, three cycles apart
+``latency_spread_cycles``    Largest less smallest lane latency
+===========================  ================================================
+
+The run also fails when the latency of ``cor_valid`` differs from that of the
+data, and when the case was generated for another ``ENGINES`` value than the
+design reports.
+
+5. Not covered
+==============
+
+The items below are not checked by these runs.
+
+- Scan shift and test mode, which have their own simulation.
+- The value of ``cor_data`` while ``cor_valid`` is low is compared with the
+  model's files, which hold the last valid value. The specification does not
+  define it.
+- The reserved header bits 29:24, the address wrap past 0xFFFF, and the
+  read value of register bits that section 7.2 does not define.
+- The effect of the hold bits of ``CONTROL`` on a host commit, the ``PHASE``
+  register and the high halves of snapshot words, apart from what the
+  model's post reads cover.
+- The cycle in which ``s_axis_tready`` reopens after a reset, which depends
+  on the handshake and the reset tree, is only bounded.
+- The orders that section 7.4 leaves free, a read that straddles a commit,
+  and a staging write in the commit cycle.
+- Unknown values, in Verilator, which simulates two states.
