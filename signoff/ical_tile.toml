@@ -108,3 +108,22 @@ name = "test_mode"
 modes = ["func"]
 input_pct = [0, 45]
 
+
+# ----------------------------------------------------------------------------
+# Memories of the top that the tile's bench simulates
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x64"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["snap_wdata[0]", "snap_wdata[1]", "snap_wdata[2]", "snap_wdata[3]", "snap_wdata[31]"]
+reason = "x16 is x times 16, so its four low bits are 0, and x2 never exceeds 16384, so its bit 15 is 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile needs no test-mode logic; the port is kept so that every tile meets the top with the same pins"
