@@ -1,16 +1,9 @@
 # ============================================================================
 # flat_timing.tcl   Broadcast paths timed flat across top and tiles
 # ============================================================================
-# One corner a session. The inputs come from the environment:
-#   FLAT_CORNER          corner name for the report (SS, FF)
-#   FLAT_LIBERTY         Liberty files of that corner, macros included
-#   FLAT_TOP_NETLIST     netlist of the top, the tile a black box in it
-#   FLAT_BLOCK_NETLIST   netlist of the tile
-#   FLAT_TOP_SPEF        parasitics of the top, or none on a placed top
-#   FLAT_BLOCK_SPEF      parasitics of the tile, read once per instance
-#   FLAT_SDC             constraints of the top, mode func
-#   FLAT_CLOCKS          propagated, or ideal on a top without a tree
-#   FLAT_REPORT          report file
+# One corner a session, with the inputs from the environment. On a placed
+# top, FLAT_TOP_SPEF is none and FLAT_CLOCKS ideal, since the top has
+# neither wires nor a tree yet.
 
 foreach name {FLAT_CORNER FLAT_LIBERTY FLAT_TOP_NETLIST FLAT_BLOCK_NETLIST FLAT_TOP_SPEF
               FLAT_BLOCK_SPEF FLAT_SDC FLAT_CLOCKS FLAT_REPORT} {
@@ -141,14 +134,14 @@ set gates {}
 set registers {}
 foreach instance $blocks {
   foreach cell [get_cells -filter "ref_name =~ $clock_gates" $instance/*] {
-    dict lappend gates $instance [get_full_name $cell]
+    dict set gates $instance [get_full_name $cell] $cell
   }
 }
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
   set unit [unit_of $name]
   if {$unit ne "top"} {
-    dict lappend registers $unit $name
+    dict set registers $unit $name $cell
   }
 }
 
@@ -160,18 +153,18 @@ proc targets {instance patterns kind} {
     set cells [dict get $::gates $instance]
   }
   if {$kind eq "all" && [dict exists $::registers $instance]} {
-    set cells [concat $cells [dict get $::registers $instance]]
+    set cells [dict merge $cells [dict get $::registers $instance]]
   }
   set found {}
-  foreach name $cells {
+  dict for {name cell} $cells {
     set inner [string range $name [string length $instance/] end]
     foreach one $patterns {
       if {[string match $one $inner]} {
-        dict set found $name 1
+        dict set found $name $cell
       }
     }
   }
-  return [dict keys $found]
+  return [dict values $found]
 }
 
 foreach {group ports target} $groups {
@@ -226,7 +219,7 @@ foreach {group ports target} $groups {
         set wanted [targets $instance $patterns $kind]
         set hit 0
         foreach cell $wanted {
-          foreach pin [get_pins -filter "direction == input" $cell/*] {
+          foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
             if {[dict exists $reached [get_full_name $pin]]} {
               incr hit
               break

@@ -28,7 +28,7 @@ def read_text(path):
 # LEF: the layer's pitch, width and spacing, fixed vias and macro shapes
 # ----------------------------------------------------------------------------
 def read_lef(paths, layer_name):
-    layer, vias, macros = {}, {}, {}
+    layer, vias, macros, cuts = {}, {}, {}, set()
     for path in paths:
         section = None
         via = macro = None
@@ -43,6 +43,8 @@ def read_lef(paths, layer_name):
             if words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
                 continue
+            if section and words[0] == "TYPE" and words[1:2] == ["CUT"]:
+                cuts.add(section)
             if section == layer_name and words[0] in ("PITCH", "WIDTH", "SPACING", "DIRECTION") and len(words) > 1:
                 layer.setdefault(words[0].lower(), words[1])
                 continue
@@ -62,7 +64,7 @@ def read_lef(paths, layer_name):
                 values = [float(value) for value in words[1:] if re.match(r"^-?[\d.]+$", value)][-4:]
                 if len(values) == 4:
                     (vias[via] if via else macros[macro]["shapes"]).append((current, tuple(values)))
-    return layer, vias, macros
+    return layer, vias, macros, cuts
 
 
 # ----------------------------------------------------------------------------
@@ -127,10 +129,11 @@ def read_def_vias(text, units):
 TOKEN = re.compile(r"\(|\)|[^\s()]+")
 
 
-def wiring(statement, special):
+def wiring(statement, special, vias, cuts):
     """The wiring of a net as (layer, width or None, kind, data) items: kind
     'wire' with two points, 'via' with a point and a name, 'rect' with a box
-    relative to the last point, or 'box' with an absolute box."""
+    relative to the last point, or 'box' with an absolute box. A route that
+    goes on past a via goes on in the via's other metal."""
     items = []
     for part in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD|SHIELD\s+\S+)\b", statement)[1:]:
         part = re.split(r"\+\s*(?:USE|SOURCE|WEIGHT|ORIGINAL|PATTERN|ESTCAP|PROPERTY|NONDEFAULTRULE|SHIELDNET|"
@@ -167,8 +170,10 @@ def wiring(statement, special):
                     previous = last
                     position = close + 1
                 elif token == "RECT":
-                    close = tokens.index(")", tokens.index(")", position) + 1)
-                    values = [float(value) for value in tokens[position + 1:close] if value not in "()"]
+                    close = tokens.index(")", position)
+                    values = [float(value) for value in tokens[position + 1:close] if value != "("]
+                    if len(values) != 4:
+                        raise SystemExit(f"m7_share: cannot read a patch: {' '.join(tokens[position:close + 1])}")
                     items.append((layer, width, "rect", (last, tuple(values))))
                     position = close + 1
                 elif token in ("MASK", "STYLE", "TAPERRULE") or (token == "+" and position + 1 < len(tokens)
@@ -179,7 +184,10 @@ def wiring(statement, special):
                 else:
                     # A via at the last point; a DEF 5.8 orientation may follow
                     items.append((layer, width, "via", (last, token)))
-                    previous = None if special else previous
+                    metals = {name for name, _ in vias.get(token, [])} - cuts - {layer}
+                    if len(metals) == 1:
+                        layer = metals.pop()
+                    previous = None if special else last
                     position += 1
                     if position < len(tokens) and tokens[position] in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
                         position += 1
@@ -187,9 +195,6 @@ def wiring(statement, special):
                                   statement):
         items.append((layer, None, "box", tuple(float(value) for value in box)))
     return items
-
-
-ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 
 def placed_box(box, location, orient, size):
@@ -228,7 +233,7 @@ def main():
                         help="least share of free tracks, as a fraction (1/3)")
     args = parser.parse_args()
 
-    layer, lef_vias, macros = read_lef(args.lef, args.layer)
+    layer, lef_vias, macros, cuts = read_lef(args.lef, args.layer)
     if not {"pitch", "width", "spacing"} <= layer.keys():
         raise SystemExit(f"m7_share: the LEF gives no pitch, width or spacing of {args.layer}")
     text = read_text(args.def_file)
@@ -237,7 +242,7 @@ def main():
     if not found or not die:
         raise SystemExit(f"m7_share: {args.def_file} has no units or no rectangular die")
     units = float(found.group(1))
-    x_low, y_low, x_high, y_high = (float(value) / units for value in die.groups())
+    x_low, _, x_high, _ = (float(value) / units for value in die.groups())
     pitch, width, spacing = (float(layer[key]) for key in ("pitch", "width", "spacing"))
     if layer.get("direction", "VERTICAL") != "VERTICAL":
         raise SystemExit(f"m7_share: {args.layer} is not vertical; its tracks are counted along x")
@@ -281,14 +286,17 @@ def main():
         spans.append((min(x1, x2), max(x1, x2), kind))
         kinds[kind] += 1
 
+    # Only statements that name the layer or a via with a shape on it are read
+    touching = [name for name, shapes in vias.items() if any(shape[0] == args.layer for shape in shapes)]
+    mention = re.compile(r"\b(?:" + "|".join(re.escape(name) for name in [args.layer] + touching) + r")\b")
     for name, special in (("SPECIALNETS", True), ("NETS", False)):
         body = section(text, name) or ""
         for statement in body.split(";"):
-            if args.layer not in statement:
+            if not mention.search(statement):
                 continue
             rule = re.search(r"\+\s*NONDEFAULTRULE\s+(\S+)", statement)
             default = defaults.get(rule.group(1), width) if rule else width
-            for item_layer, item_width, kind, data in wiring(statement, special):
+            for item_layer, item_width, kind, data in wiring(statement, special, vias, cuts):
                 if kind == "via":
                     point, via = data
                     if via not in vias:

@@ -97,10 +97,10 @@ def main():
     overall = Counter()
     for flavour in FLAVOURS.values():
         overall[flavour] = top[flavour] + copies * tile[flavour]
-    rows = [("tile", tile, 1), ("top's own", top, 1), (f"all ({copies} tiles)", overall, 1)]
+    rows = [("tile", tile), ("top's own", top), (f"all ({copies} tiles)", overall)]
 
     print(f"{'Level':<16} {'Cells':>9} {'RVT':>9} {'LVT':>9} {'SLVT':>9} {'SLVT %':>8}")
-    for label, flavours, _ in rows:
+    for label, flavours in rows:
         total = sum(flavours.values())
         if total == 0:
             failed.append(f"{label}: no standard cells")
