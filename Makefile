@@ -214,3 +214,108 @@ check-scan-top: $(TILE_BUILD)/placed.def $(TOP_BUILD)/placed.def
 	$(call simulate_netlist,$(CHECKS_DIR)/scan_top/ical_tile.v $(CHECKS_DIR)/scan_top/ical_top.v \
 	  tb/models/fakeram_256x64.sv tb/ical_scan_tb.sv,ical_scan_tb,$(CHECKS_DIR)/scan_top/run.log,\
 	  TOP_LEVEL=1,+chains=$(CHECKS_DIR)/scan_top/chains.hex,SCAN SHIFT PASS)
+
+# ============================================================================
+# Target checks
+# ============================================================================
+# The targets of the requirements that the sign-off command does not measure,
+# on the final data of both levels. TARGET_DATA picks the data: flow (the
+# layout results, the default), signoff (the netlists and parasitics that
+# sign-off writes after a whole run of each level), or placed (the placed top
+# with the final tile, no top parasitics and ideal clocks; estimates only).
+include tools/targets.mk
+
+.PHONY: target-checks flat-timing clock-flat slvt-share outline-check ir-combined m7-share
+
+TARGETS_DIR      ?= build/targets
+TARGET_DATA      ?= flow
+TARGET_TILES     := 8
+TARGET_MEMORIES  := 8
+TARGET_PERIOD    := 941
+SLVT_LIMIT       := 32
+IR_LIMIT         := 3
+IR_SUPPLY        := 0.70
+M7_SHARE         := 1/3
+
+# Data of each level
+ifeq ($(TARGET_DATA),signoff)
+TARGET_TOP_NETLIST  ?= build/signoff/$(TOP)/layout/final.v
+TARGET_TILE_NETLIST ?= build/signoff/$(TILE)/layout/final.v
+TARGET_TOP_DEF      ?= build/signoff/$(TOP)/layout/final.def
+TARGET_TILE_DEF     ?= build/signoff/$(TILE)/layout/final.def
+top_spef             = build/signoff/$(TOP)/parasitics/$(1).spef
+tile_spef            = build/signoff/$(TILE)/parasitics/$(1).spef
+else ifeq ($(TARGET_DATA),placed)
+TARGET_TOP_NETLIST  ?= $(TOP_RESULTS)/3_place.v
+TARGET_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
+TARGET_TOP_DEF      ?= $(TOP_RESULTS)/3_place.def
+TARGET_TILE_DEF     ?= $(TILE_RESULTS)/6_final.def
+top_spef             = none
+tile_spef            = $(TILE_RESULTS)/6_final.spef
+FLAT_CLOCKS         := ideal
+FLAT_ESTIMATE       := --estimate
+else ifeq ($(TARGET_DATA),flow)
+TARGET_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+TARGET_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
+TARGET_TOP_DEF      ?= $(TOP_RESULTS)/6_final.def
+TARGET_TILE_DEF     ?= $(TILE_RESULTS)/6_final.def
+top_spef             = $(TOP_RESULTS)/6_final.spef
+tile_spef            = $(TILE_RESULTS)/6_final.spef
+else
+$(error TARGET_DATA is flow, signoff or placed, not $(TARGET_DATA))
+endif
+FLAT_CLOCKS      ?= propagated
+IR_TOP_FOLDER    ?= build/signoff/$(TOP)/ir
+IR_TILE_FOLDER   ?= build/signoff/$(TILE)/ir
+
+# Libraries of each corner; the memory has a typical view alone
+FLAT_LIBERTY_SS  := $(SLOW_LIBERTY) $(TOP_SRAM_LIB)
+FLAT_LIBERTY_FF  := $(subst _SS_,_FF_,$(SLOW_LIBERTY)) $(TOP_SRAM_LIB)
+
+# A session of a flat script at one corner: $(call flat_session,SCRIPT,CORNER,NAME).
+# The old report goes first, so that a failed session leaves none behind.
+define flat_session
+rm -f $(TARGETS_DIR)/$(3)_$(2).rpt
+FLAT_CORNER=$(2) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" FLAT_TOP_NETLIST=$(TARGET_TOP_NETLIST) \
+FLAT_BLOCK_NETLIST=$(TARGET_TILE_NETLIST) FLAT_TOP_SPEF=$(call top_spef,$(2)) \
+FLAT_BLOCK_SPEF=$(call tile_spef,$(2)) FLAT_SDC=$(TOP_SDC) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+FLAT_REPORT=$(TARGETS_DIR)/$(3)_$(2).rpt $(call run_timer,$(1),$(TARGETS_DIR)/$(3)_$(2).log)
+endef
+
+target-checks: flat-timing clock-flat slvt-share outline-check ir-combined m7-share
+
+# Step enable, bin broadcast and commit strobe, flat at SS and FF
+flat-timing:
+	mkdir -p $(TARGETS_DIR)
+	$(call flat_session,scripts/flat_timing.tcl,SS,flat_timing)
+	$(call flat_session,scripts/flat_timing.tcl,FF,flat_timing)
+	python3 scripts/flat_timing.py $(TARGETS_DIR)/flat_timing_SS.rpt $(TARGETS_DIR)/flat_timing_FF.rpt \
+	  --corners SS FF --blocks $(TARGET_TILES) --memories $(TARGET_MEMORIES) --period $(TARGET_PERIOD) \
+	  $(FLAT_ESTIMATE)
+
+# Insertion delay and skew over the registers of both levels
+clock-flat:
+	mkdir -p $(TARGETS_DIR)
+	$(call flat_session,scripts/clock_flat.tcl,SS,clock_flat)
+	$(call flat_session,scripts/clock_flat.tcl,FF,clock_flat)
+	python3 scripts/clock_flat.py $(TARGETS_DIR)/clock_flat_SS.rpt $(TARGETS_DIR)/clock_flat_FF.rpt \
+	  --corners SS FF --blocks $(TARGET_TILES) --memories $(TARGET_MEMORIES)
+
+slvt-share:
+	python3 scripts/slvt_share.py --top-netlist $(TARGET_TOP_NETLIST) --top $(TOP) \
+	  --block-netlist $(TARGET_TILE_NETLIST) --block $(TILE) --copies $(TARGET_TILES) \
+	  --macros $(notdir $(basename $(TOP_SRAM_LEF))) --limit $(SLVT_LIMIT)
+
+# The tile abstract is the one that the top was laid out with
+outline-check:
+	python3 scripts/outline_check.py --top-def $(TARGET_TOP_DEF) --tile-def $(TARGET_TILE_DEF) \
+	  --tile $(TILE) --copies $(TARGET_TILES) --lef $(PLATFORM_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
+
+# The drop files of both levels' sign-off runs
+ir-combined:
+	python3 scripts/ir_combined.py --top $(IR_TOP_FOLDER) --tile $(IR_TILE_FOLDER) \
+	  --supply $(IR_SUPPLY) --instances 'u_tile*' --copies $(TARGET_TILES) --limit $(IR_LIMIT)
+
+m7-share:
+	python3 scripts/m7_share.py --def $(TARGET_TOP_DEF) --lef $(TOP_TECH_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF) \
+	  --share $(M7_SHARE)

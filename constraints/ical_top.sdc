@@ -50,13 +50,12 @@ set_output_delay {*}$outside -max 518 [get_ports {trim_code[*] trim_stb}]
 set_output_delay {*}$outside -min 0 [get_ports {trim_code[*] trim_stb}]
 
 # Test ports. The chains carry no data in this mode, but the scan ports
-# stay timed, so that the shift paths get hold repair. The chains run from
-# the west edge to flops anywhere on the die, so the scan inputs get a tenth
-# of the period outside, and the scan outputs, which leave the far tiles
-# for the west edge, a fifth.
+# stay timed, so that the shift paths get hold repair. The chains run
+# between the west edge and flops and tiles anywhere on the die, so the
+# scan ports get a tenth of the period outside.
 set_input_delay {*}$outside -max [expr {0.10 * $period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max [expr {0.20 * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [expr {0.10 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # scan_en and test_mode switch only while the tester runs both clocks at

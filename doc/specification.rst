@@ -552,8 +552,9 @@ dropped up to ``tlast``.
 A read packet is its header alone, with ``tlast``. Beats after a read header
 without ``tlast`` are dropped up to ``tlast``. The response is a header beat
 (opcode 10, the request's count and address) and N data beats, with ``tlast``
-on the last. A response cut by a reset of the compute domain ends with an
-error beat (opcode 11, ``tlast`` high), section 7.4.
+on the last. A response cut by a reset of the compute domain is completed to
+its count and closed by an extra error beat (opcode 11, ``tlast`` high),
+section 7.3.
 
 Requests are executed in order. A read that follows a write in the stream
 returns the written value.
@@ -618,6 +619,179 @@ Code   State       Code   State
 3      capture     8      correlate
 4      write       9      update
 =====  ==========  =====  ==========
+
+7.3 Resets and the crossing
+---------------------------
+
+The packet parser, the response former and the ``m_axis`` output register run
+on ``fab_clk``. The command executor and the registers run on ``clk``.
+Commands cross to the compute side through an asynchronous FIFO of two
+entries, one entry for each data beat of a write and one for each read, and
+every response beat, the header included, is formed on the compute side and
+comes back through a second FIFO of two entries. Both FIFOs have Gray-coded
+pointers and two-stage synchronizers.
+
+``fab_rst_n`` is synchronized by two ``fab_clk`` flip-flops and must be held
+low for at least two ``fab_clk`` cycles. The compute side counts as in reset
+while ``cmp_rst_n`` or ``tree_released`` is low. Either reset clears both FIFOs
+as one unit through the handshake below.
+
+====  ========  ==============================================================
+Step  Side      Action
+====  ========  ==============================================================
+1     Compute   A compute reset raises the request. The request stays high
+                until the reset has ended and the hold of step 2 has been
+                seen for two ``clk`` cycles.
+2     Fabric    The fabric reset or the synchronized request raises the hold.
+                The fabric side accepts no beat and forwards no response.
+3     Compute   The synchronized hold stops the executor, clears the command
+                read pointer and the response write pointer, and is echoed.
+4     Fabric    The synchronized echo clears the command write pointer and
+                the response read pointer. The hold falls one cycle later,
+                once the fabric reset and the request have ended.
+5     Compute   The fall of the hold drops the echo, and the executor runs.
+6     Fabric    The fall of the echo ends the handshake.
+====  ========  ==============================================================
+
+Each step waits for a level from the other side, so the handshake completes
+at any clock ratio and for a reset of any length, a compute reset of six
+``clk`` cycles included. No pointer is cleared while the other side can still
+read it, and neither side runs before its synchronizers show the other side's
+cleared pointers. Both FIFOs are empty after the handshake, so no command is
+replayed and no stale entry is read.
+
+The compute reset reaches the fabric side only through the request and its
+synchronizer. ``s_axis_tready`` therefore falls at the latest 2 ``clk`` cycles
+plus 3 ``fab_clk`` cycles after ``cmp_rst_n`` falls, the third ``fab_clk``
+cycle covering a metastable first stage, and at most four beats can be
+accepted in between. A beat accepted after ``cmp_rst_n`` falls is never
+executed. It is dropped with the rest of its packet, and a read among such
+beats is answered by an error beat.
+
+A response is cut when a compute reset comes before its last beat has been
+loaded into the output register. The words already loaded are sent, the
+missing words are sent as 0 up to the count N, and a closing error beat
+follows, so a cut response is N + 2 beats long and cannot be mistaken for a
+complete one whatever the data. A read whose header had not been loaded is
+answered by a lone error beat.
+
+=================  ==========================================================
+Beat               Content
+=================  ==========================================================
+Closing error      Bits 31:30 = 11, 23:16 = number of words sent before the
+                   cut, other bits 0, ``tlast`` high.
+Lone error         0xC0000000, ``tlast`` high.
+=================  ==========================================================
+
+The table below gives what a compute reset alone does at each port.
+
+=================  ==========================================================
+Port               Compute reset alone
+=================  ==========================================================
+``s_axis``         ``s_axis_tready`` is low from the window above until the
+                   handshake has ended and ``tree_released`` is high. The
+                   fabric side keeps its place in the stream, so the rest of
+                   a packet that the reset cut is accepted afterwards and
+                   dropped up to ``tlast``. A packet whose header comes
+                   later is executed, also in the first cycle in which
+                   ``s_axis_tready`` is high.
+``m_axis``         The beat in the output register stays offered until it is
+                   accepted, so ``m_axis_tvalid`` never falls without a
+                   handshake. Every read not yet answered in full is then
+                   answered in order, as above, ahead of any later response.
+Commands           Commands not executed before the compute side sees the
+                   reset are lost.
+Register outputs   Every read-write register is 0, and ``host_commit_req``
+                   and ``carrier_we`` are low. The saturation flag is clear.
+``cfg_*``          ``cfg_we`` is low, and a ``STEP_SHIFT`` broadcast stops.
+``trim_stage_*``   ``trim_stage_we`` is low.
+``snap_*``         ``snap_req`` falls.
+=================  ==========================================================
+
+The table below gives what a fabric reset alone does at each port.
+
+=================  ==========================================================
+Port               Fabric reset alone
+=================  ==========================================================
+``s_axis``         ``s_axis_tready`` is low from the ``fab_clk`` edge at which
+                   the synchronized reset falls until the handshake has ended.
+                   The parser restarts at a packet boundary, so the first beat
+                   accepted after the reset is taken as a header, and the host
+                   must start a new packet.
+``m_axis``         ``m_axis_tvalid`` falls with the synchronized reset.
+                   Responses not yet sent are discarded without an error beat.
+Commands           Commands not executed before the compute side sees the hold
+                   are lost. The compute side then finds both FIFOs empty.
+Register outputs   All registers keep their values, and no write pulse is
+                   given. A ``STATUS`` read that has executed clears the
+                   saturation flag even if its response is discarded.
+``cfg_*``          A ``STEP_SHIFT`` broadcast that has begun completes, so the
+                   tiles keep the step shifts that ``STEP_SHIFT`` reads.
+``trim_stage_*``   No write.
+``snap_*``         A pending request stays high until it is granted, and its
+                   data is discarded.
+=================  ==========================================================
+
+7.4 Ordering and collisions
+---------------------------
+
+Requests are executed one at a time in stream order, and each word of a
+request is written or sampled in one ``clk`` cycle. A read therefore returns
+what the earlier writes of the stream left, except at the coefficient and trim
+addresses, where a write stages a value and a read returns the active one. A
+read holds back the requests behind it until all its beats are in the response
+FIFO. A ``STEP_SHIFT`` write reaches every tile as sh_0 to sh_3 (``cfg_addr`` 4
+to 7, all of ``cfg_we`` high) in the four cycles after it, before the next
+request is taken.
+
+The outcome of requests that meet on one register or resource is listed below.
+The commit cycle is K (section 3.1).
+
+============================  ===============================================
+Case                          Outcome
+============================  ===============================================
+Staging write in cycle K      The commit takes the coefficients and trim
+                              accumulators staged before cycle K. A value
+                              written in cycle K stays staged for the next
+                              host commit.
+``CARRIER`` write in cycle K  ``carrier_we`` takes precedence over the
+                              tracker's own update of F in that cycle.
+Other write during an update  A hold bit, shift or threshold takes effect in
+                              the cycle after the write, and each unit reads
+                              it when it uses it, so the write applies from
+                              that update or from the next. The order is
+                              free, and a host that needs a defined first
+                              update writes them with ``CONTROL.enable``
+                              clear.
+Host commit in the combine    A ``host_commit_req`` pulse before cycle K
+                              makes the commit in cycle K a host commit. A
+                              pulse in cycle K or later is served at the next
+                              commit. A request while one is pending is
+                              merged with it.
+Snapshot read in a capture    The request waits until the capture stops
+                              writing the SRAM and returns the word stored
+                              then (section 7.2).
+Snapshot read in a replay     The read takes one cycle from the replay
+                              (section 3.1) and returns the word of the
+                              capture being replayed.
+Lane read at a commit         A coefficient or trim word sampled in cycle K
+                              returns the value before the commit, a word
+                              sampled later the value after. A read of
+                              several words can straddle a commit, and a host
+                              that needs a consistent set compares the commit
+                              count in ``STATUS`` before and after it.
+Stalled ``m_axis``            Beats wait in the output register and the
+                              response FIFO. When both are full the executor
+                              waits, also with writes queued behind the read,
+                              the command FIFO fills and ``s_axis_tready``
+                              falls. A read header also waits while 15 reads
+                              are unanswered. Nothing is lost or reordered.
+Saturation at a read          An event in the cycle of a ``STATUS`` read is
+                              not returned by that read and is kept for the
+                              next one.
+``STATUS`` read held back     The saturation flag is cleared when the read
+                              executes, not when its response leaves.
+============================  ===============================================
 
 8. Clocks and constraints
 =========================
@@ -735,9 +909,10 @@ of the RTL stay in place, with their test enables on ``scan_en``. After the
 tree is built the constraints are read again, so that the port budgets take
 the register nearest the mean arrival as their reference.
 
-Repair after the tree keeps 10 ps of hold margin at every register. A block
+Repair after the tree aims at 20 ps of hold slack at every register. A block
 timed flat inside its parent loses 4 to 6 ps of hold against the same block
-timed alone, and the margin covers that.
+timed alone, and routing loses some more, so a margin of 10 ps left only
+2.4 ps after routing.
 
 9. Tile floorplan
 =================
@@ -752,23 +927,23 @@ side is the square root of that area over 0.58, rounded up to a whole number
 of rows (0.27 um). A margin of 1.08 um (four rows) separates core and die on
 every side. The outline is recomputed from each new netlist.
 
-For the RTL of the first complete run the figures are these.
+For the netlist of the last complete run the figures are these.
 
 ==============================  ==================
 Item                            Value
 ==============================  ==================
-Cells, synthesized              21,454
-Flip-flops                      5,620
-Cell area, synthesized          3,285.4 um2
-Cell area, with scan twins      3,695.1 um2
-Core                            79.92 x 79.92 um
-Die                             82.08 x 82.08 um
+Cells, synthesized              21,236
+Flip-flops                      5,667
+Cell area, synthesized          3,297.4 um2
+Cell area, with scan twins      3,710.6 um2
+Core                            80.19 x 80.19 um
+Die                             82.35 x 82.35 um
 ==============================  ==================
 
 The plan's estimate of about 75 um allowed 26,000 cells an average of
-0.125 um2. The RTL needs fewer cells but 0.172 um2 each on average, more than
-half of that area in scan flip-flops, so the tile comes out larger, and the top is
-laid out from the tile's own abstract.
+0.125 um2. The RTL needs fewer cells but 0.175 um2 each on average, more
+than half of that area in scan flip-flops, so the tile comes out larger, and
+the top is laid out from the tile's own abstract.
 
 9.2 Pins
 --------
@@ -776,16 +951,16 @@ laid out from the tile's own abstract.
 Every signal pin lies on the north edge, which faces the spine in both rows.
 The north row is mirrored about the x axis, which keeps the order of the pins
 along the edge, so every tile meets the spine with the same order. The pins
-are on M5, the lowest vertical layer above the rails with a pitch of
-0.048 um. The 378 pins need 756 tracks at their spacing of two tracks, and
-the edge offers about 1,620 between the corner keep-outs of 2 um, so one layer
-is enough.
+are on M5 (vertical, 0.048 um pitch), above the dense local routing of M2 to
+M4 and two vias below the top's M7. The 378 pins need 756 tracks at their
+spacing of two tracks, and the edge offers about 1,630 between the corner
+keep-outs of 2 um, so one layer is enough.
 
 The pins are grouped as listed below, west to east. Each group has a stretch
 of the edge in proportion to its pin count, and bus bits ascend from west to
 east. The sample input, the clock and the corrected output sit at the middle
-of the edge, over the corrector. The stepper's configuration and error
-inputs and the results lie to the west, and the engines' inputs to the east.
+of the edge, between the stepper's configuration and error inputs and the
+results to the west and the engines' inputs to the east.
 
 ====  ==============================================================  =====
 No.   Group                                                           Pins
@@ -844,7 +1019,7 @@ placement. The scan flops are cut into four stripes of equal count, west to
 east, and chain i runs through stripe i. Inside its stripe a chain runs down
 the west half and back up the east half, so that it starts and ends near the
 pin edge, and snakes across bands of five rows. The chain lengths differ by
-at most one flip-flop (1,405 each for the figures of 9.1).
+at most one flip-flop (1,416 and 1,417 for the figures of 9.1).
 
 ==================  =========================================================
 Item                Rule
@@ -856,4 +1031,278 @@ Polarity            The scan twins have only QN, so every link inverts. A bit
                     on ``scan_in[i]`` appears on ``scan_out[i]`` after L
                     cycles, inverted if L is odd, and a flip-flop at position
                     k (from 1) of the chain holds it inverted if k is even.
+==================  =========================================================
+
+10. Top floorplan, power and clock
+==================================
+
+10.1 Outline
+------------
+
+The top is a rectangle that holds two rows of four tiles with the spine
+between them and a strip of port registers along the north and south edges.
+Lane p lies in column p div 2, the even lanes in the south row and the odd
+lanes in the north row. The sizes follow from the tile's abstract and the
+top's own netlist as listed below, so that a new tile or netlist gives a new
+outline. T is the tile's side and W the core width.
+
+==================  =============================================================
+Item                Rule
+==================  =============================================================
+Channel             10 um between the tiles of a row, rounded up so that the
+                    column pitch is a whole number of sites (0.054 um)
+Core width          W = 4 T + 3 channels
+Macro halo          2.16 um (8 rows) kept free of rows round every tile and SRAM
+Strip               10 rows of registers and the halo, 4.86 um
+Spine               Cell area to place over 45% of the spine's free area, with
+                    the SRAMs and their halos and the rows lost along both tile
+                    edges added, and at least an SRAM with its halos (46.32 um)
+Cell area to place  Netlist area with every flip-flop at its scan twin's area,
+                    plus five hold buffers (``BUFx2``) on each SRAM input, plus
+                    10% for the clock tree and repair
+Core height         2 T + spine + 2 strips
+Margin              1.08 um (four rows) between core and die on every side
+==================  =============================================================
+
+The figures of the last complete run are these. The tile abstract of that
+run was written from the tile's placed database, so the outline is an
+estimate until the tile's final abstract is read.
+
+==============================  ====================
+Item                            Value
+==============================  ====================
+Tile side T                     82.08 um
+Channel                         10.044 um
+Cells of the top's own          25,159 (6,132 flip-flops)
+Cell area, with scan twins      4,282.9 um2
+SRAM hold buffers               215.8 um2
+Cell area to place              4,948.5 um2
+Spine                           56.97 um, sized at 44.7%
+Spine after placement           4,712.8 um2, 42.6%
+Core                            358.452 x 230.850 um
+Die                             360.612 x 233.010 um
+==============================  ====================
+
+The plan's 330 x 215 um assumed tiles of about 75 um. The die is wider by
+the larger tile and taller by the halos along the tile edges, which the
+spine and the strips need for the tile pins and the port wiring.
+
+10.2 Tiles and SRAMs
+--------------------
+
+Every macro is found by its cell and placed by its lane, which the data flow
+gives: a tile's lane is the sample bit that reaches its ``smp_x[0]`` through
+the south port register, and an SRAM's lane is that of the tile that drives
+its write data. The placement is listed below.
+
+=============  ==========================================================
+Macro          Place
+=============  ==========================================================
+Tile, lane p   Column p div 2. Even lanes in the south row in R0, odd
+               lanes in the north row in MX, so the pin edge of every tile
+               faces the spine with the same pin order.
+SRAMs          Two per column in the spine, centred in its height. The
+               SRAM of the even lane stands west in MY and that of the odd
+               lane east in R0, so that both pin edges face a feeder gap of
+               10.8 um between them. The gap is centred on the tiles'
+               snapshot pins and moved west only where the pair would leave
+               the core.
+=============  ==========================================================
+
+The channels between tiles carry soft placement blockages, so they take
+buffers of the nets that cross them but no logic of the units.
+
+10.3 Regions
+------------
+
+The registers of the configuration unit are held in the west 11% of the
+spine, beside the configuration and test pins, and those of the sequencer in
+its middle tenth, so that ``seq_step_en`` reaches every tile and SRAM over
+about half the die. The gates that feed only members of a region, up to
+three levels back, join it. The combiner, the tracker and the trims are
+placed by their connections; a region over the middle half of the spine for
+them cost about 160 ps of setup slack in placement.
+
+Each port register stands in the strip along its pin edge, over or under the
+column of its lane, with the gate in front of it and the inverter behind it,
+since the scan flip-flops have only QN. The registers of the shared
+``adc_valid``, ``cor_valid`` and ``trim_stb`` stand at the middle of their
+strip. These regions take no other cells, and the flow puts no buffers of
+its own on the ports, which would stand outside them.
+
+10.4 Pins
+---------
+
+The pins are placed by edge and lane as listed below. Bus bits ascend from
+west to east or from south to north. Signal pins are on M5 on the north and
+south edges and on M4 on the west edge, at least two tracks apart and 2 um
+clear of the corners. The supply pins are the M9 straps.
+
+=====  =============================================================  =====  =========================================
+Edge   Ports                                                          Pins   Place
+=====  =============================================================  =====  =========================================
+North  ``cor_data`` of lanes 2c and 2c + 1                            128    Middle half of column c
+North  ``cor_valid``                                                  1      Channel between columns 1 and 2
+South  ``adc_data`` of lanes 2c and 2c + 1                            96     0.25 T to 0.55 T into column c
+South  ``trim_code`` of lanes 2c and 2c + 1                           48     0.60 T to 0.85 T into column c
+South  ``adc_valid``, ``clk``, ``rst_n``, ``trim_stb``                4      Channel between columns 1 and 2
+West   ``fab_clk``, ``fab_rst_n``, ``s_axis_*``, ``m_axis_*``,        138    Beside the spine
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+=====  =============================================================  =====  =========================================
+
+10.5 Routing layers and the M7 reservation
+------------------------------------------
+
+Signals route on M2 to M7 and the clock on M4 to M7. M8 and M9 carry only
+the power grid, and nothing of the top's signals lies above M7.
+
+The chip routes the sample bus of the neighbouring channel over the block on
+every third M7 track, counted from the first track of the die (x = 0.016 +
+0.192 k um). Those tracks are taken out of the track grid after the
+floorplan, which leaves two patterns of 0.192 um pitch at x = 0.080 and
+0.144 um. M7 has the rule that wires in its preferred direction lie on
+tracks, so the router cannot use the reserved positions. The power grid puts
+no strap on M7, and every via landing on M7 is a piece of minimum-width wire
+on a kept track.
+
+10.6 Power grid and static IR drop
+----------------------------------
+
+The grid of the top is listed below. VDD and VSS alternate on every strap
+layer at half the pitch.
+
+=======  ==========  ==========  =========  =================================
+Layer    Direction   Width       Pitch      Extent
+=======  ==========  ==========  =========  =================================
+M1, M2   horizontal  0.018 um    rows       Rows of the spine, strips and
+                                            channels
+M5       vertical    0.12 um     5.4 um     Core outside the tiles; 2.7 um
+                                            over the SRAMs
+M6       horizontal  0.288 um    5.4 um     Core outside the tiles
+M8       horizontal  1.6 um      21.6 um    Whole core
+M9       vertical    1.6 um      10.8 um    Whole die, the supply pins
+=======  ==========  ==========  =========  =================================
+
+M9 reaches M6 through stacks of single-cut vias (V6, V7 and V8) wherever an
+M9 strap crosses an M6 strap of its net, the tiles' M6 supply pins included.
+A stack stands on every kept M7 track of the x = 0.080 um pattern inside the
+crossing, so the V6 cuts are 0.192 um apart, and one M8 bar joins the stacks
+of a crossing. A crossing nearer than 1.05 um to an M8 strap of the other net
+gets no stack, since that strap's spacing rule would be broken. The SRAMs'
+M4 supply bars are crossed by M5 straps and joined to the M6 straps above.
+M8 and M9 are given the extraction rules' resistances (0.0084 and 0.0089
+ohm/um) in the layout estimates, since the platform gives them none.
+
+The top's share of the static drop is 2.5% per rail, and the tile's 0.5%.
+The supply enters at the chip's bumps, on a square grid of 50 um for each
+rail, the ground grid offset by 25 um in both directions and the pattern
+centred on the die. Each bump is modelled as points on the M9 straps of its
+net that lie under its 16 um pad, five along each strap. The list of points
+is written from the placed layout for the drop analysis, and every SRAM is
+taken at 3 mW.
+
+10.7 Clocks and constraints
+---------------------------
+
+The top has two clocks and two modes, listed below. Both clocks carry an
+uncertainty of 28 ps for setup and 8 ps for hold, with derates of 5% early
+and late on cells and nets. The SRAM has a typical view alone, so its cells
+are derated by 10%.
+
+=======  ============================  ======================  =================================
+Mode     Constraints                   Clocks                  Held by case analysis
+=======  ============================  ======================  =================================
+func     ``ical_top.sdc``              ``clk`` 941 ps,         nothing
+                                       ``fab_clk`` 4.0 ns,
+                                       asynchronous
+shift    ``ical_top_shift.sdc``        both 10 ns, one         ``scan_en`` = 1,
+                                       waveform, related       ``test_mode`` = 1
+=======  ============================  ======================  =================================
+
+Port budgets count from the mean clock arrival at the registers of their
+clock. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and every minimum delay is
+0. The budgets of mode func are listed below.
+
+==============================================  ========  ===========  ========  ======
+Ports                                           Clock     Input        Output    Load
+==============================================  ========  ===========  ========  ======
+``adc_data``, ``adc_valid``                     clk       376 ps
+``cor_data``, ``cor_valid``                     clk                    424 ps    10 fF
+``trim_code``, ``trim_stb``                     clk                    518 ps    20 fF
+``s_axis_*``, ``m_axis_*``                      fab_clk   2.0 ns       2.0 ns    5 fF
+``scan_in``, ``scan_out``                       clk       94 ps        94 ps     5 fF
+``scan_en``, ``test_mode``                      clk       94 ps,
+                                                          4 periods
+``rst_n``, ``fab_rst_n``                        own       941 ps max
+==============================================  ========  ===========  ========  ======
+
+In mode shift the scan ports have 3.0 ns outside the top each way, and the
+other ports keep the budgets of mode func.
+
+The exceptions and their reasons are these.
+
+- Between ``clk`` and ``fab_clk`` every path has a bound of 941 ps without
+  clock latency and no hold check. Every crossing passes a two-flop
+  synchronizer or a Gray-coded FIFO pointer, and the bound keeps the bits of
+  a pointer within one compute period of each other.
+- ``rst_n`` and ``fab_rst_n`` are asynchronous and enter two-flop
+  synchronizers of their own domains. They have an input delay of 0 on that
+  domain's clock, a bound of 941 ps without clock latency, and no hold check.
+- ``scan_en`` and ``test_mode`` switch only while both clocks run at 10 ns,
+  and hold still in mode func. They cross the die from the west edge to
+  every scan flip-flop and clock gate, so setup from them has four compute
+  periods, and hold is checked at the launching edge.
+- In mode shift, the two case analyses above.
+
+10.8 Clock tree
+---------------
+
+``clk`` enters at the middle of the south edge and runs up the centre
+channel to a root buffer (``BUFx12_ASAP7_75t_L``) in the middle of the spine.
+The tree from there is balanced to the clock pins of the eight tiles, the
+registers of the top and the lockup latches. Each tile's insertion delay is
+taken from its timing view, so that the tile's registers and the top's are
+clocked together. The SRAMs' clock pins are taken off the net before the
+tree is built, since the tree builder would give them a macro tree of their
+own that clocks them far earlier than the feeders, and each is joined after
+it to the leaf net of the nearest register that is clocked through the tree
+alone. ``fab_clk`` serves only the configuration unit at the west end.
+
+The tree uses the cells and wire values of the tile (section 8.4). After the
+tree the constraints are read again, so that the port budgets count from the
+register nearest the mean arrival, and hold is repaired to 20 ps of slack,
+with room left for about five buffers at every SRAM input.
+
+10.9 Scan
+---------
+
+The top has 32 chains. Chain i runs from ``scan_in[i]`` through a segment of
+the top's own flip-flops into chain i mod 4 of the tile of lane i div 4, whose
+output is ``scan_out[i]``. Every flip-flop of the top is swapped for its scan
+twin after the floorplan, as in the tile (section 9.5).
+
+The chains are stitched by placement after the first global placement. The
+fabric flip-flops head the eight chains of column 0, which lies beside their
+west corner. The compute flip-flops are cut by x into four stripes, one per
+column, of equal count together with the fabric ones, and each stripe is cut
+by y between its column's two tiles and by x among their four chains. Inside
+its part a segment snakes across bands of five rows.
+
+A lockup latch (``DLLx1_ASAP7_75t_R``, open while its clock is low) ends every
+segment: after the fabric flip-flops on ``fab_clk``, and before the tile on
+``clk``. The next flip-flop, on the other clock or behind another tree, then
+takes the bit half a cycle after it was launched.
+
+==================  =========================================================
+Item                Rule
+==================  =========================================================
+Chains              32, ``scan_in[i]`` to ``scan_out[i]``
+Segment of chain i  Fabric flip-flops (i < 8), lockup latch, compute
+                    flip-flops, lockup latch
+Tile part           Chain i mod 4 of the tile of lane i div 4
+Segment length      Fabric and compute flip-flops together differ by at most
+                    one between chains (191 and 192 in the last run)
+Lockup latches      40: 32 before the tiles and 8 after the fabric heads
+Shift               ``scan_en`` = 1 and ``test_mode`` = 1, both clocks on one
+                    10 ns waveform
 ==================  =========================================================

@@ -35,6 +35,8 @@ TARGETS = {
     "tile_chains": 4,
     "lockup": "DLL",
     "utilization_ceiling": 0.70,
+    "west_share": 0.12,           # configuration in the west of the spine
+    "middle_share": 0.11,         # sequencer in the middle of the spine
 }
 
 # Pin edges by port name
@@ -594,6 +596,32 @@ def check_utilization(report, layout, macros, floorplan):
                  f"{100 * TARGETS['utilization_ceiling']:.0f}%)")
 
 
+def check_units(report, layout, floorplan):
+    """Registers of the units in their parts of the die, by name."""
+    x1, _, x2, _ = layout.die
+    width = x2 - x1
+    spine = [float(value) for value in floorplan.get("TOP_SPINE_Y", "").split()]
+    south = float(floorplan.get("TOP_SOUTH_ROW_Y", "nan"))
+    north = float(floorplan.get("TOP_NORTH_ROW_Y", "nan")) + float(floorplan.get("TOP_TILE_SIZE", "nan"))
+    places = {
+        "u_cfg": lambda x, y: x - x1 <= TARGETS["west_share"] * width and spine[0] <= y <= spine[1],
+        "u_sequencer": lambda x, y: abs(x - (x1 + x2) / 2) <= TARGETS["middle_share"] * width / 2
+        and spine[0] <= y <= spine[1],
+        "u_south": lambda x, y: y < south,
+        "u_north": lambda x, y: y >= north,
+    }
+    counts = defaultdict(lambda: [0, 0])
+    for name, (master, location) in layout.components.items():
+        unit = re.split(r"[./]", name)[0]
+        if unit in places and master.startswith("SDF") and location and len(spine) == 2:
+            counts[unit][0] += 1
+            if not places[unit](location[0], location[1]):
+                counts[unit][1] += 1
+    report.check(len(counts) == len(places) and not any(away for _, away in counts.values()), "unit_places",
+                 "registers away from their place: " + ", ".join(
+                     f"{unit} {counts[unit][1]} of {counts[unit][0]}" for unit in places))
+
+
 def check_scan(report, layout, macros, net_of, lanes):
     tile_of = {tile: lane for lane, tile in lanes.items()}
     chains = TARGETS["chains"]
@@ -699,6 +727,7 @@ def main():
     check_reservation(report, layout, settings, macros)
     check_layers(report, layout, settings)
     check_utilization(report, layout, macros, floorplan)
+    check_units(report, layout, floorplan)
     check_scan(report, layout, macros, net_of, lanes)
     print(f"check_top_floorplan: {report.failed} failed")
     sys.exit(1 if report.failed else 0)

@@ -7,76 +7,91 @@
 
 include flow/common/common.mk
 
-export DESIGN_NAME        = ical_top
-export DESIGN_NICKNAME    = ical_top
-export SDC_FILE           = constraints/ical_top.sdc
-export CONSTRAINTS_SDC    = constraints/ical_top.sdc
+export DESIGN_NAME                   = ical_top
+export DESIGN_NICKNAME               = ical_top
+export SDC_FILE                      = constraints/ical_top.sdc
+export CONSTRAINTS_SDC               = constraints/ical_top.sdc
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-export TILE_MACRO         = ical_tile
-export SRAM_MACRO         = fakeram_256x64
-export SRAM_LEF           = $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
-export SRAM_LIB           = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
+export TILE_MACRO                    = ical_tile
+export SRAM_MACRO                    = fakeram_256x64
+export SRAM_LEF                      = $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
+export SRAM_LIB                      = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
 
-export ADDITIONAL_LEFS    = $(TOP_TILE_LEF) $(SRAM_LEF)
-export ADDITIONAL_LIBS    = $(TOP_TILE_LIB_SS) $(SRAM_LIB)
-export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(TOP_TILE_LIB_SS) $(SRAM_LIB)
-export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(TOP_TILE_LIB_FF) $(SRAM_LIB)
+export ADDITIONAL_LEFS               = $(TOP_TILE_LEF) $(SRAM_LEF)
+export ADDITIONAL_LIBS               = $(TOP_TILE_LIB_SS) $(SRAM_LIB)
+export SLOW_LIB_FILES                = $(WC_NLDM_LIB_FILES) $(TOP_TILE_LIB_SS) $(SRAM_LIB)
+export FAST_LIB_FILES                = $(BC_NLDM_LIB_FILES) $(TOP_TILE_LIB_FF) $(SRAM_LIB)
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# DIE_AREA, CORE_AREA, the columns, rows and spine, sized from the netlist
+# DIE_AREA, CORE_AREA, the columns, rows, spine and halo, sized from the
+# tile's abstract and the netlist
 include $(TOP_BUILD)/floorplan.mk
 
-export POST_FLOORPLAN_TCL = flow/ical_top/post_floorplan.tcl
-export MACRO_PLACEMENT_TCL = flow/ical_top/macros.tcl
-export MACRO_PLACE_HALO   = $(TOP_MACRO_HALO) $(TOP_MACRO_HALO)
-export MACRO_ROWS_HALO_X  = $(TOP_MACRO_HALO)
-export MACRO_ROWS_HALO_Y  = $(TOP_MACRO_HALO)
-export TOP_FEEDER_GAP     = 10.8
-export TOP_REGIONS        = configuration sequencer
-export TOP_REGION_CONE    = 3
-export PDN_TCL            = flow/ical_top/pdn.tcl
-export POST_PDN_TCL       = flow/ical_top/via_stacks.tcl
+export POST_FLOORPLAN_TCL            = flow/ical_top/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL           = flow/ical_top/macros.tcl
+export MACRO_PLACE_HALO              = $(TOP_MACRO_HALO) $(TOP_MACRO_HALO)
+export MACRO_ROWS_HALO_X             = $(TOP_MACRO_HALO)
+export MACRO_ROWS_HALO_Y             = $(TOP_MACRO_HALO)
+export TOP_FEEDER_GAP                = 10.8
 
+# Units held in regions, and the levels of gates that join their registers
+export TOP_REGIONS                   = configuration sequencer
+export TOP_REGION_CONE               = 3
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+export PDN_TCL                       = flow/ical_top/pdn.tcl
+export POST_PDN_TCL                  = flow/ical_top/via_stacks.tcl
+
+# ----------------------------------------------------------------------------
 # Routing layers and the M7 tracks of the neighbouring channel
-export MIN_ROUTING_LAYER  = M2
-export MAX_ROUTING_LAYER  = M7
-export MIN_CLK_ROUTING_LAYER = M4
-export RESERVED_LAYER     = M7
-export RESERVED_EVERY     = 3
-export FASTROUTE_TCL      = flow/ical_top/fastroute.tcl
-export LAYER_PARASITICS_FILE = flow/ical_top/wire_rc.tcl
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER             = M2
+export MAX_ROUTING_LAYER             = M7
+export MIN_CLK_ROUTING_LAYER         = M4
+export RESERVED_LAYER                = M7
+export RESERVED_EVERY                = 3
+export LAYER_PARASITICS_FILE         = flow/ical_top/wire_rc.tcl
 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-export PRE_IO_PLACEMENT_TCL = flow/ical_top/pins.tcl
-export IO_PLACER_H        = M4
-export IO_PLACER_V        = M5
-export PIN_CORNER_KEEPOUT = 2.0
-export PLACE_PINS_ARGS    = -corner_avoidance $(PIN_CORNER_KEEPOUT) -min_distance 2 -min_distance_in_tracks
+export PRE_IO_PLACEMENT_TCL          = flow/ical_top/pins.tcl
+export DONT_BUFFER_PORTS             = 1
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+export PIN_CORNER_KEEPOUT            = 2.0
+export PLACE_PINS_ARGS               = -corner_avoidance $(PIN_CORNER_KEEPOUT) -min_distance 2 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------
 # Placement and scan
 # ----------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/ical_top/scan_stitch.tcl
-export TILE_SCAN_CHAINS   = 4
-export SCAN_BAND_ROWS     = 5
-export SCAN_LOCKUP_CELL   = DLLx1_ASAP7_75t_R
-export PLACE_DENSITY      = 0.60
-export GPL_TIMING_DRIVEN  = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_DETAIL_PLACE_TCL = flow/common/place_report.tcl
+export TILE_SCAN_CHAINS              = 4
+export SCAN_BAND_ROWS                = 5
+export SCAN_LOCKUP_CELL              = DLLx1_ASAP7_75t_R
+export PLACE_DENSITY                 = 0.60
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export PRE_DETAIL_PLACE_TCL          = flow/common/place_repair.tcl
+export POST_DETAIL_PLACE_TCL         = flow/common/place_report.tcl
 
 # ----------------------------------------------------------------------------
-# Clock tree
+# Clock tree and repair
 # ----------------------------------------------------------------------------
 # The SRAMs' clock pins leave the net for the tree build and join the
 # register tree after it; the root buffer stands in the middle of the spine.
-export PRE_CTS_TCL        = flow/ical_top/pre_cts.tcl
-export POST_CTS_TCL       = flow/ical_top/post_cts.tcl
-export CTS_ROOT_CELL      = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL                   = flow/ical_top/pre_cts.tcl
+export POST_CTS_TCL                  = flow/ical_top/post_cts.tcl
+export CTS_ROOT_CELL                 = BUFx12_ASAP7_75t_L
+
+# Repair aims at 20 ps of hold slack, as in the tile. The SRAM inputs need
+# about 50 ps of hold of their own, and the spine keeps room for the
+# buffers that this takes.
+export HOLD_SLACK_MARGIN             = 20

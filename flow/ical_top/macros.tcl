@@ -177,4 +177,4 @@ foreach row_y [list $::env(TOP_SOUTH_ROW_Y) $::env(TOP_NORTH_ROW_Y)] {
   }
 }
 
-utl::info FLW 935 "placed 8 tiles and 8 SRAMs by lane, feeder gap centred at $snapshot_middle um in each column"
+utl::info FLW 935 [format "placed 8 tiles and 8 SRAMs by lane, feeder gap centred %.3f um into each column" $snapshot_middle]

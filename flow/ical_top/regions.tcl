@@ -6,8 +6,9 @@
 # The configuration sits at the west end of the spine beside its pins, and
 # the sequencer in the middle tenth, so that the step enable reaches every
 # tile and SRAM over about half the die. Each port register stands in the
-# strip along its edge, under or over the column of its lane, in a region
-# that takes no other cells.
+# strip along its edge, under or over the column of its lane, with the gates
+# between it and its pin, in a region that takes no other cells. The ports
+# get no buffers of the flow's own, which would stand outside it.
 
 set block [ord::get_db_block]
 set units [$block getDefUnits]
@@ -61,6 +62,52 @@ proc fan_in_cone {members depth} {
             }
           }
           if {$owned && [llength [[$driver getNet] getBTerms]] == 0} {
+            dict set inside [$cell getName] 1
+            lappend next $cell
+          }
+        }
+      }
+    }
+    lappend members {*}$next
+    set front $next
+  }
+  return $members
+}
+
+# Gates whose every input comes from a member join the members, up to
+# depth levels forward, so that a port register keeps its output gate.
+proc fan_out_cone {members depth} {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside [$inst getName] 1
+  }
+  set front $members
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set cell [$load getInst]
+          set master [$cell getMaster]
+          if {![$load isInputSignal] || [dict exists $inside [$cell getName]]
+              || [$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+          }
+          set owned 1
+          foreach input [$cell getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+              continue
+            }
+            foreach driver [[$input getNet] getITerms] {
+              if {[$driver isOutputSignal] && ![dict exists $inside [[$driver getInst] getName]]} {
+                set owned 0
+              }
+            }
+          }
+          if {$owned} {
             dict set inside [$cell getName] 1
             lappend next $cell
           }
@@ -175,8 +222,8 @@ foreach {strip prefix y1 y2} [list south u_south [$core yMin] $south_top north u
       set x1 [lindex $column_x $place]
       set x2 [expr {$x1 + $tile}]
     }
-    set members [fan_in_cone $registers $::env(TOP_REGION_CONE)]
+    set members [fan_out_cone [fan_in_cone $registers $::env(TOP_REGION_CONE)] $::env(TOP_REGION_CONE)]
     add_region $block ${strip}_strip_$place EXCLUSIVE [list $x1 $x2 $y1 $y2] $members
-    utl::info FLW 948 "region ${strip}_strip_$place: [llength $registers] port registers and [expr {[llength $members] - [llength $registers]}] gates before them"
+    utl::info FLW 948 "region ${strip}_strip_$place: [llength $registers] port registers and [expr {[llength $members] - [llength $registers]}] gates beside them"
   }
 }
