@@ -181,7 +181,7 @@ CHECKS_DIR        ?= build/checks
 RESET_SOURCES     := $(TILE_PACKAGES) $(filter-out $(TILE_PACKAGES),$(sort $(wildcard rtl/*.sv))) \
                      tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/ical_reset_tb.sv
 RESET_CLK_CYCLES  := 5
-RESET_FAB_CYCLES  := 2
+RESET_FAB_CYCLES := 3
 
 check-reset:
 	mkdir -p $(CHECKS_DIR)/reset

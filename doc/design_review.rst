@@ -110,3 +110,47 @@ fix, and the test or run that covers it. Bench runs are named by their
      - low
      - The feeder holds the replayed word in its own register.
      - ``stall``
+   * - R2-1
+     - Removing only the mean of each step leaves rounding remainders, so
+       the eight-lane mean of a coefficient could wander without limit over
+       hours.
+     - high
+     - Already handled: the remainder of the eight-lane sum is spread over
+       the lanes with a rotating order, so the proposed changes sum to
+       exactly zero every update and the mean stays at the committed value
+       (specification, section 2.6).
+     - ``saturate``; model test of the zero-sum rule
+   * - R2-2
+     - A compute reset of about six cycles cleared the read pointer long
+       before the fabric side saw it, leaving the FIFO pointers out of step
+       and replaying old commands.
+     - high
+     - Already handled: the crossing is reset through a handshake, so
+       neither side leaves reset until both pointers are clear and each
+       side has seen the other clear (specification, section 7.3).
+     - ``axi_reset`` (six-cycle compute resets)
+   * - R2-3
+     - A compute reset withdrew ``m_axis_tvalid`` in mid-response and cut
+       the response without ``tlast``.
+     - high
+     - Already handled: the offered beat is held in the fabric domain until
+       accepted, and a cut response is padded and ends with an error beat
+       carrying ``tlast``.
+     - ``reset_compute``, ``axi_reset``
+   * - R2-4
+     - Input after any reset was dropped up to the next ``tlast``, so the
+       first complete packet after a reset was lost.
+     - high
+     - Already handled: only the rest of a packet that a reset cut is
+       dropped, tracked by an in-packet flag in the fabric domain that a
+       compute reset does not clear.
+     - ``reset_compute``, ``reset_fabric``, ``axi_reset`` (a packet in the
+       first open cycle after each reset)
+   * - R2-5
+     - A periodic commit could fall between host writes of the lanes and
+       split a host update between two commits.
+     - medium
+     - Already handled: host writes go to a staging copy and reach the
+       active coefficients only through an explicit host commit, on one
+       ``cmt_stb`` in all tiles.
+     - ``host_commit``

@@ -632,7 +632,10 @@ comes back through a second FIFO of two entries. Both FIFOs have Gray-coded
 pointers and two-stage synchronizers.
 
 ``fab_rst_n`` is synchronized by two ``fab_clk`` flip-flops and must be held
-low for at least two ``fab_clk`` cycles. The compute side counts as in reset
+low for at least three ``fab_clk`` cycles, so that the handshake's own
+synchronizers hold a known level when it ends. ``rst_n`` must be held low for
+at least five ``clk`` cycles: two for its synchronizer, two for the reset tree
+and one for an edge of every gated clock. The compute side counts as in reset
 while ``cmp_rst_n`` or ``tree_released`` is low. Either reset clears both FIFOs
 as one unit through the handshake below.
 

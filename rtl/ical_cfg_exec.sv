@@ -271,7 +271,9 @@ module ical_cfg_exec (
   // The tile bus and trim staging share their address and data registers,
   // since only one of them is written in any cycle.
   always_ff @(posedge clk) begin
-    if (broadcast) begin
+    if (!rst_n) begin
+      bus_index <= 3'd0;
+    end else if (broadcast) begin
       bus_index <= {1'b1, broadcast_index};
       bus_data <= {12'd0, step_shift[6*broadcast_index +: 6]};
     end else if (write_word & in_trim) begin

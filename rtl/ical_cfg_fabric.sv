@@ -141,7 +141,10 @@ module ical_cfg_fabric (
   end
 
   always_ff @(posedge fab_clk) begin
-    if (load_pad) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+      out_data <= 32'd0;
+    end else if (load_pad) begin
       out_last <= 1'b0;
       out_data <= 32'd0;
     end else if (load_end) begin

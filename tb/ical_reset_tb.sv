@@ -153,7 +153,7 @@ module ical_reset_tb;
   // Each reset pin is low for exactly its stated minimum of its own clock's
   // rising edges from the all-unknown start, and released between edges.
   int cmp_reset_cycles = 5;
-  int fab_reset_cycles = 2;
+  int fab_reset_cycles = 3;
   int cmp_check_from = -1;
   int fab_check_from = -1;
 
