@@ -177,7 +177,7 @@ CHECKS_DIR        ?= build/checks
 .PHONY: check-reset check-scan-tile check-scan-top
 
 # Reset check: both reset pins low for their minimum from the unknown start,
-# in cycles of their own clocks (fab_rst_n from the specification, section 7.3)
+# in cycles of their own clocks (fab_rst_n from the interface specification, section 5.1)
 RESET_SOURCES     := $(TILE_PACKAGES) $(filter-out $(TILE_PACKAGES),$(sort $(wildcard rtl/*.sv))) \
                      tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/ical_reset_tb.sv
 RESET_CLK_CYCLES  := 5

@@ -30,7 +30,7 @@ set_load 5 [all_outputs]
 # ----------------------------------------------------------------------------
 # Every input is launched and every output captured by a register of the
 # top. The delays are the top's share of the period, counted from the mean
-# clock arrival at the tile's registers (the specification, section 8.2).
+# clock arrival at the tile's registers (the specification, section 7.2).
 set outside [at_mean_arrival clk]
 
 # Sequencer broadcast

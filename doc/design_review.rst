@@ -60,7 +60,7 @@ fix, and the test or run that covers it. Bench runs are named by their
      - high
      - The crossing is reset as one unit with a handshake, and both stream
        ports stay closed until every domain is out of reset
-       (specification, section 7.3).
+       (interface specification, section 5).
      - ``reset_compute``, ``reset_fabric``
    * - DR-6
      - The step enable was the only enable of the engine clock gates, so
@@ -127,7 +127,7 @@ fix, and the test or run that covers it. Bench runs are named by their
      - high
      - Already handled: the crossing is reset through a handshake, so
        neither side leaves reset until both pointers are clear and each
-       side has seen the other clear (specification, section 7.3).
+       side has seen the other clear (interface specification, section 5.2).
      - ``axi_reset`` (six-cycle compute resets)
    * - R2-3
      - A compute reset withdrew ``m_axis_tvalid`` in mid-response and cut

@@ -34,7 +34,7 @@ tracker.py          Frequency estimate, clamp and kept phase (4.1)
 loop.py             Calibration state and the arithmetic of one update
 ical_model.py       Cycle-level block: sequencer, snapshot memory, register
                     map, events
-packets.py          AXI4-Stream packets (7.1)
+packets.py          AXI4-Stream packets (interface specification, section 3)
 stimulus.py         Converter with per-lane mismatch and trimmable delay
 analysis.py         Image levels from a full-rate spectrum
 convergence.py      Closed-loop runs over hundreds of updates

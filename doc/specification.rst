@@ -2,9 +2,9 @@
 .. specification.rst   Lindi-ICAL block specification
 .. ==========================================================================
 
-=====================================
+======================================
 Lindi-ICAL interleave-spur calibration
-=====================================
+======================================
 
 1. Overview
 ===========
@@ -18,9 +18,9 @@ timing-skew trim codes are stepped from the result. The block is closed on
 ASAP7 at 1.0625 GHz (941 ps) as eight identical phase tiles (``ical_tile``)
 and a top level (``ical_top``) with eight 256x64 SRAMs.
 
-The requirements are those of the Lindi-ICAL requirements document. The
-floorplan, clocking and budgets follow the Lindi-ICAL architecture plan, and
-the faults found in review of that plan are kept in the design review table.
+The requirements are those of the Lindi-ICAL requirements. The floorplan,
+clocking and budgets follow the Lindi-ICAL architecture plan, and the faults
+found in review of that plan are kept in the Lindi-ICAL design review.
 
 1.1 Conventions
 ---------------
@@ -49,8 +49,9 @@ built with E = 3 (R = 8).
 2.1 Corrector
 -------------
 
-The sample x is a 12-bit signed code. Two regressors are derived from it,
-each exactly representable for every code, x = -2048 included.
+The sample x is a 12-bit signed code. The scaled sample and the two
+regressors derived from it are listed below. Each is exact for every code,
+x = -2048 included.
 
 =========  ==============================  ==========  ======================
 Name       Definition                      Format      Range
@@ -61,20 +62,21 @@ x3         rne(x2 * x, 11)                 Q16.0       -16384 to 16384
 =========  ==============================  ==========  ======================
 
 The four coefficients of a lane are 18-bit signed integers c0 to c3. The
-corrected sample is formed exactly in units of 2^-21 code and then rounded:
+corrected sample is formed exactly in units of 2^-21 code and then rounded::
 
     acc = x * 2^21 + c0 * 2^11 + c1 * x * 2^4 + c2 * x2 + c3 * x3
 
     y = sat(rne(acc, 17), 16)
 
-so y is a 16-bit code with four fraction bits. The coefficient weights are
-therefore 2^-10 code for c0, 2^-17 for c1 (gain), 2^-21 x2 for c2 and 2^-21
-x3 for c3.
+The result y is a 16-bit code with four fraction bits. The coefficient
+weights are therefore 2^-10 code for c0, 2^-17 for c1 (gain), 2^-21 x2 for c2
+and 2^-21 x3 for c3.
 
 2.2 Snapshot word
 -----------------
 
-The snapshot word of a sample holds four 16-bit fields of the same sample.
+The snapshot word of a sample holds four 16-bit fields of the same sample,
+as listed below.
 
 =========  ==========
 Bits       Field
@@ -93,17 +95,18 @@ recursion index is k = 6 s + b, with s = 0 for y, 1 for x16, 2 for x2 and 3
 for x3, and b = 0 to 5. Recursion k is run by engine k mod E, as its
 recursion number k div E (0 to R-1). Each recursion has a 32-bit state pair
 (s1, s2), cleared at the start of a replay. For each replayed word, in order
-n = 0 to 255, with input v the field of signal s:
+n = 0 to 255, with input v the field of signal s, the state is stepped as
+follows::
 
     s0 = wrap(v + rne(g_b * s1, 15) - s2, 32)
     s2 = s1
     s1 = s0
 
-where g_b is the bin coefficient 2cos(w_b) in Q3.15 (18 bits). The state
-never overflows, because |v| <= 2^15 and 2^15 * 32896 < 2^31.
+Here g_b is the bin coefficient 2cos(w_b) in Q3.15 (18 bits). The state
+never overflows, because \|v\| <= 2^15 and 2^15 * 32896 < 2^31.
 
 After the last word, each recursion forms its complex result from the bin's
-g_b and sine coefficient q_b = sin(w_b) in Q2.16:
+g_b and sine coefficient q_b = sin(w_b) in Q2.16::
 
     re = sat(s1 - rne(g_b * s2, 16), 32)
     im = sat(rne(q_b * s2, 16), 32)
@@ -111,8 +114,8 @@ g_b and sine coefficient q_b = sin(w_b) in Q2.16:
 For the six y recursions (s = 0) only, the carrier's leakage through the
 256-sample window is then removed. The tile's own bin 1 y result
 (re_1, im_1), taken before this step, predicts how much of the carrier and of
-its conjugate each y bin picks up, and bin b subtracts that with its four
-kernel coefficients in Q2.16 (section 2.4):
+its conjugate each y bin picks up. Bin b subtracts that with its four kernel
+coefficients in Q2.16 (section 2.4)::
 
     re' = sat(re - rne(ka_b * re_1 + kb_b * im_1, 16), 32)
     im' = sat(im - rne(kc_b * re_1 + kd_b * im_1, 16), 32)
@@ -132,7 +135,7 @@ is zero.
 The carrier is given as a frequency word F, an unsigned 32-bit fraction of
 the full sample rate (the carrier is F / 2^32 cycles per full-rate sample).
 Bin b tracks harmonic b of the carrier (b = 0 is DC) as aliased into one
-phase's substream, whose angle in turns times 2^32 is
+phase's substream. Its angle, in turns times 2^32, is the following::
 
     a_b = (8 * b * F) mod 2^32
 
@@ -141,7 +144,7 @@ coefficients ka_b to kd_b, and for each phase p = 0 to 7 the twiddle
 T_pb = exp(-j 2 pi b p F / 2^32), all in Q2.16. For b = 0, g = 65536 (2.0),
 q = 0 and T = 1. Section 4.3 defines how the tracker computes the set.
 
-The tiles receive the set as the 32 words of 18 bits below. The kernel
+The tiles receive the set as the 32 words of 18 bits listed below. The kernel
 coefficients kc and kd of bins 0 and 1 are not sent, because for b = 0,
 kc = kd = 0, and for b = 1, kc = kb and kd = -ka.
 
@@ -160,7 +163,7 @@ Word            Value
 ------------
 
 The combiner takes the six y results Y_pb of every phase p and works one bin b
-at a time:
+at a time, in the steps below::
 
     U_pb  = twiddled result, re = sat(rne(Yr Tr - Yi Ti, 16), 32),
             im = sat(rne(Yr Ti + Yi Tr, 16), 32)
@@ -179,48 +182,49 @@ implemented that way. E_pb is returned to tile p as its error term for bin b.
 
 Tile p correlates its error terms with its own x16, x2 and x3 results
 (regressors j = 1, 2, 3 with results X_jb). The regressor results are first
-cut to 18 bits, r = sat(rne(X, 8), 18), component by component:
+cut to 18 bits, r = sat(rne(X, 8), 18), component by component. The gradient
+and the step of coefficient j are then formed as follows::
 
     G_0 = Er_p0
     G_j = sum over b of (Er_pb * rr_jb + Ei_pb * ri_jb),   j = 1, 2, 3
 
     d_j = sat(rne(G_j, sh_j), 15)
 
-where sh_j (0 to 63) is the programmed step shift of coefficient j. The step
+Here sh_j (0 to 63) is the programmed step shift of coefficient j. The step
 moves the coefficient against the gradient, so the proposed change of lane p
 is -d_jp.
 
 The eight-phase sum of the proposed changes is removed exactly, so that the
 sum of each coefficient over the eight lanes is held at the value that the
-host last committed. With D_j the sum over p of d_jp, m_j = asr(D_j, 3) and
-r_j = D_j - 8 m_j (0 to 7), and u the update count modulo 8 (the number of
-commits since the compute reset, loop and host commits alike, before this
-one):
+host last committed. D_j is the sum over p of d_jp, m_j = asr(D_j, 3) and
+r_j = D_j - 8 m_j (0 to 7). The update count u is the number of commits since
+the compute reset, loop and host commits alike, before this one, modulo 8.
+The change of lane p is the following::
 
     t_jp = d_jp - m_j - (1 if ((p - u) mod 8) < r_j else 0)
 
-so that the t_jp sum to zero. The candidate is c'_jp = c_jp - t_jp. If the
-candidate of any lane lies outside the 18-bit range, coefficient j is not
-changed in any lane in this update, and the saturation flag of the status
-register is set. Otherwise every lane takes its candidate at the commit. A
-held step (section 2.8) changes nothing and sets no flag.
+The t_jp therefore sum to zero. The candidate is c'_jp = c_jp - t_jp, and
+every lane takes its candidate at the commit. If the candidate of any lane
+lies outside the 18-bit range, coefficient j is instead not changed in any
+lane in this update, and the saturation flag of the status register is set.
+A held step (section 2.8) changes nothing and sets no flag.
 
 2.7 Trim codes
 --------------
 
 The quadrature part of the fundamental's (b = 1) twiddled error against the
-mean gives the timing-skew step of each phase:
+mean gives the timing-skew step of each phase::
 
-    m  = sat(rne(M_1, 8), 18), component by component
+    m   = sat(rne(M_1, 8), 18), component by component
     e_p = sat(rne(Vi_p1 * mr - Vr_p1 * mi, sh_t), 12)
 
-where sh_t is the programmed trim shift. For a carrier in an even Nyquist
+Here sh_t is the programmed trim shift. For a carrier in an even Nyquist
 zone the trim polarity bit is set, and the difference is negated before it is
 rounded, e_p = sat(rne(Vr_p1 * mi - Vi_p1 * mr, sh_t), 12). The eight-phase
-sum is removed as in 2.6 (with the same rotation u), and the trim accumulator
-A_p, a 12-bit signed number, becomes A_p - t_p, unless any lane would leave
-the 12-bit range, in which case no lane changes and the saturation flag is
-set. The trim code is
+sum is removed as in section 2.6, with the same rotation u. The trim
+accumulator A_p, a 12-bit signed number, becomes A_p - t_p. If any lane would
+leave the 12-bit range, no lane changes and the saturation flag is set. The
+trim code is the following::
 
     trim_code_p = asr(A_p, 6) + 32           (0 to 63, unsigned)
 
@@ -230,14 +234,14 @@ a lane that samples late gives e_p > 0 and its code falls.
 2.8 Lock and hold
 -----------------
 
-The fundamental's magnitude is taken as |mr| + |mi| (section 2.7). While it is
-below the programmed threshold, the coefficient steps, the trim steps and the
-tracker all hold, and the lock status bit is 0. ``CONTROL.coefficient hold``
-holds the coefficient steps alone and ``CONTROL.trim hold`` the trim steps
-alone. Lock is set at every loop commit, to 1 when the magnitude is at or
-above the threshold and the last update of the estimate (section 4.1) was not
-clamped, and to 0 otherwise. Reset and the setting of ``CONTROL.enable``
-clear it.
+The fundamental's magnitude is taken as \|mr\| + \|mi\| (section 2.7). While
+it is below the programmed threshold, the coefficient steps, the trim steps
+and the tracker all hold, and the lock status bit is 0.
+``CONTROL.coefficient hold`` holds the coefficient steps alone and
+``CONTROL.trim hold`` the trim steps alone. Lock is set at every loop
+commit, to 1 when the magnitude is at or above the threshold and the last
+update of the estimate (section 4.1) was not clamped, and to 0 otherwise.
+Reset and the setting of ``CONTROL.enable`` clear it.
 
 3. Update sequence
 ==================
@@ -245,9 +249,9 @@ clear it.
 3.1 Phases
 ----------
 
-One coefficient update runs the phases below. K is the commit cycle, the
-cycle in which ``cmt_stb`` is high at the tile pins. The figures assume that
-every sample is valid and that no snapshot read stalls the replay.
+One coefficient update runs the phases listed below. K is the commit cycle,
+the cycle in which ``cmt_stb`` is high at the tile pins. The figures assume
+that every sample is valid and that no snapshot read stalls the replay.
 
 =========  =========================  =====================================
 Phase      Cycles after K             Work
@@ -282,8 +286,9 @@ the next step, so a read may wait one cycle for it.
 3.2 Combine schedule
 --------------------
 
-The combine is a fixed schedule of four slots. Each unit must finish its work
-within its slot, so the update length does not depend on data.
+The combine is a fixed schedule of the four slots listed below. Each unit
+must finish its work within its slot, so the update length does not depend
+on data.
 
 =========  ===========================  =========  ==============================
 Slot       Length                       E = 3      Work
@@ -295,10 +300,12 @@ Finish     2 R + 4 ceil(6/E) + 8        32         ``seq_finish`` in cycle C0.
                                                    results (4 products each).
 Combine    120                          120        Results are read one bin
                                                    vector at a time, twiddled,
-                                                   the mean is removed, errors
-                                                   are rotated back and written
-                                                   to the tiles; trim steps and
-                                                   the fundamental's magnitude.
+                                                   the mean is removed, and the
+                                                   errors are rotated back and
+                                                   written to the tiles. The
+                                                   trim steps and the
+                                                   fundamental's magnitude are
+                                                   formed.
 Correlate  ceil(36/E) + 10              22         ``seq_corr`` in the slot's
                                                    first cycle. Each tile forms
                                                    G_0 to G_3 and d_0 to d_3.
@@ -318,17 +325,17 @@ With E = 3, CL = 198 and an update takes 2,521 cycles, 473 more than the
 After ``CONTROL.enable`` is set, the tracker computes the bin set of the
 programmed carrier (at most 2,000 cycles), the set is broadcast to the tiles,
 ``STATUS.ready`` is set, and the first capture starts with the first valid
-sample after that. No commit precedes the first capture. When ``enable`` is
-cleared, the update in progress runs to its commit and the sequencer then
+sample after that. No loop commit precedes the first capture. When ``enable``
+is cleared, the update in progress runs to its commit and the sequencer then
 stops. The corrector runs in every state.
 
 At every loop commit (a host commit while the loop runs included), the
-pending bin set becomes the active one and is broadcast
-to the tiles in the 32 cycles after the commit (``bin_we`` in cycles K + 1 to
-K + 32, word w of section 2.4 in cycle K + 1 + w). The tracker then
-computes a new pending set from its estimate after that commit's update,
-within 2,000 cycles. So the measurement of update u first affects the bins
-of update u + 2.
+pending bin set becomes the active one and is broadcast to the tiles in the
+32 cycles after the commit. ``bin_we`` is high in cycles K + 1 to K + 32, and
+word w of section 2.4 is sent in cycle K + 1 + w. The tracker then computes a
+new pending set from its estimate after that commit's update, within 2,000
+cycles. The measurement of update u therefore first affects the bins of
+update u + 2.
 
 4. Carrier tracker
 ==================
@@ -336,24 +343,24 @@ of update u + 2.
 4.1 Frequency estimate
 ----------------------
 
-At each loop commit (a host commit while the loop runs included), unless the
-fundamental's magnitude is below its threshold or
-``CONTROL.track_hold`` is set, the phase of the fundamental's mean (mr, mi of
-section 2.7) is measured as phi, a 16-bit fraction of a turn. If the phase of
-the previous update was measured too,
+At each loop commit (a host commit while the loop runs included), the phase
+of the fundamental's mean (mr, mi of section 2.7) is measured as phi, a
+16-bit fraction of a turn, unless the fundamental's magnitude is below its
+threshold or ``CONTROL.track hold`` is set. If the phase of the previous
+update was measured too, the estimate is updated as follows::
 
     pred = ((8 * Dc * F) mod 2^32) div 2^16
     err  = wrap(phi - phi_prev - pred, 16)
     F    = clamp(F + asr(err * 2^16, sh_k), F_prog - W, F_prog + W)
 
-where Dc is the number of cycles between the two capture starts, F the
+Here Dc is the number of cycles between the two capture starts, F the
 estimate, F_prog the programmed carrier, W the programmed window and sh_k the
 track shift. The sum is formed without wrap, and the estimate is clamped
 when it lies outside the window, which the host keeps inside 0 to 2^32 - 1.
 A clamped estimate clears lock. The phase is then kept as
 phi_prev. While the magnitude is below its threshold, F holds and no phase is
 kept, so two valid updates are needed before F moves again. The advance is
-unambiguous only while |F - F_true| < 2^32 / (16 Dc), about 0.05 of a
+unambiguous only while \|F - F_true\| < 2^32 / (16 Dc), about 0.05 of a
 substream bin (105 kHz at 8.5 GS/s for Dc = 2,521), which W must respect.
 Setting ``CONTROL.enable`` and writing ``CARRIER`` load F with F_prog,
 discard the kept phase and clear the clamp.
@@ -365,22 +372,23 @@ Every cosine, sine and phase is computed by one shared iterative CORDIC with
 16 iterations and the arctangent table ATAN_i = round(atan(2^-i) / (2 pi) *
 2^20), i = 0 to 15, in units of 2^-20 turn.
 
-Rotation, for an angle a in units of 2^-32 turn: z = a div 2^12. If z lies
-in [2^18, 3 * 2^18), the outputs are negated and z = z - 2^19; otherwise z is
-read as a 20-bit signed number. Then x = 39797, y = 0, and for i = 0 to 15,
-with d = +1 if z >= 0 and -1 otherwise,
+A rotation takes an angle a in units of 2^-32 turn and starts from
+z = a div 2^12. If z lies in [2^18, 3 * 2^18), the outputs are negated and
+z = z - 2^19. Otherwise z is read as a 20-bit signed number. Then x = 39797,
+y = 0, and for i = 0 to 15, with d = +1 if z >= 0 and -1 otherwise, the
+iteration is the following::
 
     x, y, z = x - d asr(y, i),  y + d asr(x, i),  z - d ATAN_i
 
 The results are cos = sat(+-x, 18) and sin = sat(+-y, 18), in Q2.16.
 
-Vectoring, for a point (mr, mi): if mr < 0 then x = -mr, y = -mi, z = 2^19,
-else x = mr, y = mi, z = 0. For i = 0 to 15, with d = +1 if y >= 0 and -1
-otherwise,
+A vectoring takes a point (mr, mi). If mr < 0, then x = -mr, y = -mi and
+z = 2^19, and otherwise x = mr, y = mi and z = 0. For i = 0 to 15, with
+d = +1 if y >= 0 and -1 otherwise, the iteration is the following::
 
     x, y, z = x + d asr(y, i),  y - d asr(x, i),  z + d ATAN_i
 
-and phi = asr(z, 4) mod 2^16.
+The phase is phi = asr(z, 4) mod 2^16.
 
 4.3 Bin set computation
 -----------------------
@@ -389,7 +397,8 @@ For b = 1 to 5, (g_b, q_b) = rotation(a_b).
 
 The kernel coefficients are built from six window terms kappa_n, n = 1 to 6.
 Each is the leakage of a unit carrier through the window between two
-frequencies n a_1 apart, at the half angle h = ((n * a_1) mod 2^33) div 2:
+frequencies n a_1 apart, at the half angle h = ((n * a_1) mod 2^33) div 2,
+and is computed as follows::
 
     (c1, s1)     = rotation(h)
     (c255, s255) = rotation(255 h mod 2^32)
@@ -397,13 +406,13 @@ frequencies n a_1 apart, at the half angle h = ((n * a_1) mod 2^33) div 2:
     D = 0 if |s1| < 2^10, else (s256 * 2^16) / (256 * s1), truncated toward 0
     kappa_n = (sat(rne(c255 * D, 16), 18), sat(rne(s255 * D, 16), 18))
 
-D is the window's Dirichlet kernel sin(256 h) / (256 sin h), so |D| <= 1/4.
-Where |sin h| < 1/64 the two frequencies cannot be told apart (the carrier
+D is the window's Dirichlet kernel sin(256 h) / (256 sin h), so \|D\| <= 1/4.
+Where \|sin h\| < 1/64 the two frequencies cannot be told apart (the carrier
 near the substream's DC or Nyquist frequency, or a harmonic aliased onto the
 carrier), and the term is 0.
 
-With X_b the leakage of the carrier into bin b and Z_b that of its conjugate,
-as listed below,
+The leakage X_b of the carrier into bin b and the leakage Z_b of its
+conjugate are listed below.
 
 ======  ===============  ===========
 Bin     X_b              Z_b
@@ -413,7 +422,7 @@ Bin     X_b              Z_b
 2 to 5  kappa_(b-1)      kappa_(b+1)
 ======  ===============  ===========
 
-the coefficients are the exact sums
+The coefficients are the exact sums below::
 
     ka_b = Xr_b + Zr_b,  kb_b = Zi_b - Xi_b,  kc_b = Xi_b + Zi_b,  kd_b = Xr_b - Zr_b
 
@@ -440,7 +449,10 @@ cor_y              16     out  Corrected sample, 10 cycles after smp_x.
 cor_valid          1      out  smp_valid delayed 10 cycles.
 snap_wdata         64     out  Snapshot word, aligned with cor_y.
 snap_rdata         64     in   Replayed word.
-seq_step_en        1      in   Engine step; also the enable of the engine clock gates.
+seq_step_en        1      in   Engine step. Also the enable of the engines'
+                               pipeline and state clock gates, except in the
+                               finish and correlate slots, where the engines
+                               run on the tile's own enable.
 seq_clear          1      in   Clears the recursion states and the step counter.
 seq_finish         1      in   Forms the results.
 seq_corr           1      in   Forms G_j and d_j.
@@ -450,7 +462,10 @@ bin_we             1      in   Bin set write.
 bin_addr           5      in   Bin set word 0 to 31 (section 2.4).
 bin_data           18     in   Bin set value.
 res_idx            4      in   Result index.
-res_data           64     out  Result for res_idx of the previous cycle.
+res_data           64     out  Result for res_idx of the previous cycle. Not
+                               reset, so undefined before the first seq_finish
+                               after a reset, except that indices 11 to 15
+                               read 0.
 res_valid          1      out  Results of the last seq_finish or seq_corr are ready.
 err_we             1      in   Error term write.
 err_addr           4      in   Error term index.
@@ -461,13 +476,17 @@ cfg_wdata          18     in   Configuration value.
 cfg_rdata          18     out  Value of the register at cfg_addr (combinational).
 =================  =====  ===  =================================================
 
-The contract of the sequencer signals is below.
+While ``cor_valid`` is low, ``cor_y`` and ``snap_wdata`` hold the values of
+the last valid sample, or 0 when no valid sample has arrived since the reset.
+
+The sequencer signals follow the rules below.
 
 - ``seq_step_en`` high is one engine step. During every step of word n,
-  ``snap_rdata`` holds word n. A tile counts its own steps from ``seq_clear``:
-  step i uses word i div R and recursion i mod R of each engine. Steps from
-  256 R on carry no data. The engine pipelines advance only on steps, so a
-  cycle with ``seq_step_en`` low changes nothing in them.
+  ``snap_rdata`` holds word n. A tile counts its own steps from
+  ``seq_clear``, and step i uses word i div R and recursion i mod R of each
+  engine. Steps from 256 R on carry no data. The engine pipelines advance
+  only on steps during a replay, so a replay cycle with ``seq_step_en`` low
+  changes nothing in them.
 - ``seq_clear`` is high for one cycle, in the first prefetch cycle (266
   cycles after the capture start), before the first step of a replay.
 - ``seq_finish`` is high in the first cycle of the finish slot. The results
@@ -478,7 +497,8 @@ The contract of the sequencer signals is below.
 - ``cmt_stb`` is high for one cycle. The sample on ``smp_x`` in that cycle is
   the first that uses the new coefficients, in all four terms.
 
-Result indices, each read as ``res_data`` one cycle after ``res_idx``:
+The result indices are listed below. Each is read as ``res_data`` one cycle
+after ``res_idx``.
 
 =========  ==========================================================
 Index      res_data
@@ -489,7 +509,7 @@ Index      res_data
 others     0
 =========  ==========================================================
 
-Error term indices, written with ``err_we``:
+The error term indices, written with ``err_we``, are listed below.
 
 =========  ==========================================================
 Index      err_data
@@ -500,11 +520,11 @@ Index      err_data
 =========  ==========================================================
 
 The tile computes the candidates c_j - t_j and their range flags in the
-cycles after index 6 is written. At ``cmt_stb``, with ``cmt_host`` low, c_j
+cycles after index 6 is written. At ``cmt_stb`` with ``cmt_host`` low, c_j
 takes its candidate where bit j of the apply mask is set. With ``cmt_host``
 high, every c_j takes its staged host value.
 
-Configuration registers of the tile, at ``cfg_addr``:
+The configuration registers of the tile are listed below by ``cfg_addr``.
 
 =========  =============================  ===============================
 Address    Write                          Read (cfg_rdata)
@@ -513,293 +533,18 @@ Address    Write                          Read (cfg_rdata)
 4 to 7     Step shift sh_j (bits 5:0)     sh_j
 =========  =============================  ===============================
 
-6. Latency and commit rule
-==========================
+6. Ports and registers
+======================
 
-A sample on ``adc_data`` in cycle t appears on ``cor_data`` in cycle t + 12
-in every lane: the south port register, 10 corrector stages in the tile and
-the north port register. ``cor_valid`` is ``adc_valid`` delayed the same.
+The ports of ``ical_top``, the latency and commit rule seen at them, the
+configuration packets, the register map, the resets of both clock domains
+with the crossing between them, and the outcome of colliding requests are
+specified in the Lindi-ICAL interface specification.
 
-A commit is seen at the ports as ``trim_stb``, high for one cycle at every
-commit, with the new ``trim_code``. The first sample corrected with the
-committed coefficients is, in every lane, the one on ``adc_data`` three
-cycles before ``trim_stb`` is high.
-
-7. Configuration
-================
-
-7.1 Packets
------------
-
-The host reaches the registers through in-band packets on the 32-bit
-AXI4-Stream pair, in the fabric clock domain. A packet is a header beat and
-its data beats, and ends with ``tlast``.
-
-==========  ==================================================================
-Header bit  Meaning
-==========  ==================================================================
-31:30       Opcode: 01 write, 10 read. Other codes are dropped up to ``tlast``.
-29:24       Reserved, 0.
-23:16       Word count less one (N = 1 to 256).
-15:0        First word address. The address increments by one each word.
-==========  ==================================================================
-
-A write packet carries N data beats after its header, with ``tlast`` on the
-last. A write is posted and has no response. If ``tlast`` comes early, the
-words received are written and the rest is not. Beats after the N-th are
-dropped up to ``tlast``.
-
-A read packet is its header alone, with ``tlast``. Beats after a read header
-without ``tlast`` are dropped up to ``tlast``. The response is a header beat
-(opcode 10, the request's count and address) and N data beats, with ``tlast``
-on the last. A response cut by a reset of the compute domain is completed to
-its count and closed by an extra error beat (opcode 11, ``tlast`` high),
-section 7.3.
-
-Requests are executed in order. A read that follows a write in the stream
-returns the written value.
-
-7.2 Register map
-----------------
-
-Registers are 32 bits wide. Unmapped addresses read as 0 and ignore writes.
-
-=================  ====  ==================================================
-Address            Mode  Content
-=================  ====  ==================================================
-0x0000 ID          RO    0x1CA1 in 31:16, ENGINES in 3:0
-0x0001 CONTROL     RW    0 enable, 1 trim polarity, 2 host commit (write 1,
-                         reads 0), 3 coefficient hold, 4 trim hold,
-                         5 track hold
-0x0002 STATUS      RO    0 ready, 1 lock, 2 host commit pending,
-                         3 saturation seen (cleared by reading),
-                         15:8 sequencer state (table below),
-                         31:16 commits since the compute reset
-0x0003 STEP_SHIFT  RW    sh_0 in 5:0, sh_1 in 13:8, sh_2 in 21:16,
-                         sh_3 in 29:24
-0x0004 TRIM_SHIFT  RW    sh_t in 5:0
-0x0005 TRACK_SHIFT RW    sh_k in 4:0
-0x0006 MAG_THRESH  RW    Magnitude threshold, 18 bits unsigned
-0x0008 CARRIER     RW    F_prog; writing it also sets the estimate F
-0x0009 WINDOW      RW    W
-0x000A ESTIMATE    RO    F
-0x000B PHASE       RO    phi in 15:0, 1 in bit 16 while phi is kept
-0x0010 + 4p + j    RW    Write: staged host value of c_j of lane p.
-                         Read: active c_j, sign-extended
-0x0030 + p         RW    Write: staged trim accumulator of lane p.
-                         Read: active A_p, sign-extended
-0x1000 + 512 p     RO    Snapshot word i of lane p: low half at
-  + 2 i + h              h = 0, high half at h = 1
-=================  ====  ==================================================
-
-A host commit (``CONTROL`` bit 2) sets the pending flag. At the next commit
-point, which is the next loop commit while the loop runs, or within 4 cycles
-while it is stopped, the staged coefficients of all eight lanes and the staged
-trim accumulators are committed together on one ``cmt_stb`` with
-``cmt_host``, and the loop's own steps of that update are discarded. Host
-writes never reach the active coefficients in any other way, so a host update
-of several lanes can never be split between two commits.
-
-A snapshot read is served in the first cycle in which the SRAM is not being
-written. During a replay it takes that cycle from the replay (section 3.1).
-The words of a capture are written 10 to 265 cycles after its start, so a
-read in the first 10 cycles of a capture or in a restart gap returns what the
-memory holds then.
-
-The sequencer state in ``STATUS`` bits 15:8 is encoded as follows. Stopped
-includes waiting for the bin set and for the first valid sample, so a host
-commit in those states is taken within 4 cycles.
-
-=====  ==========  =====  ==========
-Code   State       Code   State
-=====  ==========  =====  ==========
-0      stopped     5      replay
-1      init        6      finish
-2      armed       7      combine
-3      capture     8      correlate
-4      write       9      update
-=====  ==========  =====  ==========
-
-7.3 Resets and the crossing
----------------------------
-
-The packet parser, the response former and the ``m_axis`` output register run
-on ``fab_clk``. The command executor and the registers run on ``clk``.
-Commands cross to the compute side through an asynchronous FIFO of two
-entries, one entry for each data beat of a write and one for each read, and
-every response beat, the header included, is formed on the compute side and
-comes back through a second FIFO of two entries. Both FIFOs have Gray-coded
-pointers and two-stage synchronizers.
-
-``fab_rst_n`` is synchronized by two ``fab_clk`` flip-flops and must be held
-low for at least three ``fab_clk`` cycles, so that the handshake's own
-synchronizers hold a known level when it ends. ``rst_n`` must be held low for
-at least five ``clk`` cycles: two for its synchronizer, two for the reset tree
-and one for an edge of every gated clock. The compute side counts as in reset
-while ``cmp_rst_n`` or ``tree_released`` is low. Either reset clears both FIFOs
-as one unit through the handshake below.
-
-====  ========  ==============================================================
-Step  Side      Action
-====  ========  ==============================================================
-1     Compute   A compute reset raises the request. The request stays high
-                until the reset has ended and the hold of step 2 has been
-                seen for two ``clk`` cycles.
-2     Fabric    The fabric reset or the synchronized request raises the hold.
-                The fabric side accepts no beat and forwards no response.
-3     Compute   The synchronized hold stops the executor, clears the command
-                read pointer and the response write pointer, and is echoed.
-4     Fabric    The synchronized echo clears the command write pointer and
-                the response read pointer. The hold falls one cycle later,
-                once the fabric reset and the request have ended.
-5     Compute   The fall of the hold drops the echo, and the executor runs.
-6     Fabric    The fall of the echo ends the handshake.
-====  ========  ==============================================================
-
-Each step waits for a level from the other side, so the handshake completes
-at any clock ratio and for a reset of any length, a compute reset of six
-``clk`` cycles included. No pointer is cleared while the other side can still
-read it, and neither side runs before its synchronizers show the other side's
-cleared pointers. Both FIFOs are empty after the handshake, so no command is
-replayed and no stale entry is read.
-
-The compute reset reaches the fabric side only through the request and its
-synchronizer. ``s_axis_tready`` therefore falls at the latest 2 ``clk`` cycles
-plus 3 ``fab_clk`` cycles after ``cmp_rst_n`` falls, the third ``fab_clk``
-cycle covering a metastable first stage, and at most four beats can be
-accepted in between. A beat accepted after ``cmp_rst_n`` falls is never
-executed. It is dropped with the rest of its packet, and a read among such
-beats is answered by an error beat.
-
-A response is cut when a compute reset comes before its last beat has been
-loaded into the output register. The words already loaded are sent, the
-missing words are sent as 0 up to the count N, and a closing error beat
-follows, so a cut response is N + 2 beats long and cannot be mistaken for a
-complete one whatever the data. A read whose header had not been loaded is
-answered by a lone error beat.
-
-=================  ==========================================================
-Beat               Content
-=================  ==========================================================
-Closing error      Bits 31:30 = 11, 23:16 = number of words sent before the
-                   cut, other bits 0, ``tlast`` high.
-Lone error         0xC0000000, ``tlast`` high.
-=================  ==========================================================
-
-The table below gives what a compute reset alone does at each port.
-
-=================  ==========================================================
-Port               Compute reset alone
-=================  ==========================================================
-``s_axis``         ``s_axis_tready`` is low from the window above until the
-                   handshake has ended and ``tree_released`` is high. The
-                   fabric side keeps its place in the stream, so the rest of
-                   a packet that the reset cut is accepted afterwards and
-                   dropped up to ``tlast``. A packet whose header comes
-                   later is executed, also in the first cycle in which
-                   ``s_axis_tready`` is high.
-``m_axis``         The beat in the output register stays offered until it is
-                   accepted, so ``m_axis_tvalid`` never falls without a
-                   handshake. Every read not yet answered in full is then
-                   answered in order, as above, ahead of any later response.
-Commands           Commands not executed before the compute side sees the
-                   reset are lost.
-Register outputs   Every read-write register is 0, and ``host_commit_req``
-                   and ``carrier_we`` are low. The saturation flag is clear.
-``cfg_*``          ``cfg_we`` is low, and a ``STEP_SHIFT`` broadcast stops.
-``trim_stage_*``   ``trim_stage_we`` is low.
-``snap_*``         ``snap_req`` falls.
-=================  ==========================================================
-
-The table below gives what a fabric reset alone does at each port.
-
-=================  ==========================================================
-Port               Fabric reset alone
-=================  ==========================================================
-``s_axis``         ``s_axis_tready`` is low from the ``fab_clk`` edge at which
-                   the synchronized reset falls until the handshake has ended.
-                   The parser restarts at a packet boundary, so the first beat
-                   accepted after the reset is taken as a header, and the host
-                   must start a new packet.
-``m_axis``         ``m_axis_tvalid`` falls with the synchronized reset.
-                   Responses not yet sent are discarded without an error beat.
-Commands           Commands not executed before the compute side sees the hold
-                   are lost. The compute side then finds both FIFOs empty.
-Register outputs   All registers keep their values, and no write pulse is
-                   given. A ``STATUS`` read that has executed clears the
-                   saturation flag even if its response is discarded.
-``cfg_*``          A ``STEP_SHIFT`` broadcast that has begun completes, so the
-                   tiles keep the step shifts that ``STEP_SHIFT`` reads.
-``trim_stage_*``   No write.
-``snap_*``         A pending request stays high until it is granted, and its
-                   data is discarded.
-=================  ==========================================================
-
-7.4 Ordering and collisions
----------------------------
-
-Requests are executed one at a time in stream order, and each word of a
-request is written or sampled in one ``clk`` cycle. A read therefore returns
-what the earlier writes of the stream left, except at the coefficient and trim
-addresses, where a write stages a value and a read returns the active one. A
-read holds back the requests behind it until all its beats are in the response
-FIFO. A ``STEP_SHIFT`` write reaches every tile as sh_0 to sh_3 (``cfg_addr`` 4
-to 7, all of ``cfg_we`` high) in the four cycles after it, before the next
-request is taken.
-
-The outcome of requests that meet on one register or resource is listed below.
-The commit cycle is K (section 3.1).
-
-============================  ===============================================
-Case                          Outcome
-============================  ===============================================
-Staging write in cycle K      The commit takes the coefficients and trim
-                              accumulators staged before cycle K. A value
-                              written in cycle K stays staged for the next
-                              host commit.
-``CARRIER`` write in cycle K  ``carrier_we`` takes precedence over the
-                              tracker's own update of F in that cycle.
-Other write during an update  A hold bit, shift or threshold takes effect in
-                              the cycle after the write, and each unit reads
-                              it when it uses it, so the write applies from
-                              that update or from the next. The order is
-                              free, and a host that needs a defined first
-                              update writes them with ``CONTROL.enable``
-                              clear.
-Host commit in the combine    A ``host_commit_req`` pulse before cycle K
-                              makes the commit in cycle K a host commit. A
-                              pulse in cycle K or later is served at the next
-                              commit. A request while one is pending is
-                              merged with it.
-Snapshot read in a capture    The request waits until the capture stops
-                              writing the SRAM and returns the word stored
-                              then (section 7.2).
-Snapshot read in a replay     The read takes one cycle from the replay
-                              (section 3.1) and returns the word of the
-                              capture being replayed.
-Lane read at a commit         A coefficient or trim word sampled in cycle K
-                              returns the value before the commit, a word
-                              sampled later the value after. A read of
-                              several words can straddle a commit, and a host
-                              that needs a consistent set compares the commit
-                              count in ``STATUS`` before and after it.
-Stalled ``m_axis``            Beats wait in the output register and the
-                              response FIFO. When both are full the executor
-                              waits, also with writes queued behind the read,
-                              the command FIFO fills and ``s_axis_tready``
-                              falls. A read header also waits while 15 reads
-                              are unanswered. Nothing is lost or reordered.
-Saturation at a read          An event in the cycle of a ``STATUS`` read is
-                              not returned by that read and is kept for the
-                              next one.
-``STATUS`` read held back     The saturation flag is cleared when the read
-                              executes, not when its response leaves.
-============================  ===============================================
-
-8. Clocks and constraints
+7. Clocks and constraints
 =========================
 
-8.1 Clock and modes
+7.1 Clock and modes
 -------------------
 
 The tile has one clock, ``clk``, at 941 ps (1.0625 GHz). Setup is timed at
@@ -825,7 +570,7 @@ layout. The two case analyses of mode shift are the only timing exceptions.
 No false path, multicycle path or clock group is set at either level of the
 tile.
 
-8.2 Port budgets
+7.2 Port budgets
 ----------------
 
 Every tile input is launched by a register of the top and every tile output
@@ -833,7 +578,7 @@ is captured by one. A budget is the share of the period that the top keeps
 outside the tile, written as the port's delay. It counts from the mean clock
 arrival at the tile's own registers, before the tree from the clock alone and
 after it from the register nearest the mean. The tile's insertion delay
-(8.4) is therefore no part of any budget, and the top balances its tree to
+(7.4) is therefore no part of any budget, and the top balances its tree to
 the tile's clock pin with that delay taken from the tile's timing views. The
 tile keeps the rest of the period, less the 28 ps of uncertainty, for its
 input or output buffer, its wiring and its own register.
@@ -893,7 +638,7 @@ other inputs and outputs 45% and 40% of the 10 ns period.
 The minimum delay is 0 at every port, in both modes: no hold time is taken
 from the top, and every hold check of a port path is met inside the tile.
 
-8.3 Drive and load
+7.3 Drive and load
 ------------------
 
 Every input, the clock included, is driven by ``BUFx2_ASAP7_75t_R`` and
@@ -901,7 +646,7 @@ every output carries 5 fF. The timing views of the tile are written from a
 copy of the constraints without the driving cells, since a driver on the
 clock port would count into every arc of the model.
 
-8.4 Clock tree
+7.4 Clock tree
 --------------
 
 The clock enters at the middle of the tile's north edge. The tree is built
@@ -917,10 +662,10 @@ timed flat inside its parent loses 4 to 6 ps of hold against the same block
 timed alone, and routing loses some more, so a margin of 10 ps left only
 2.4 ps after routing.
 
-9. Tile floorplan
+8. Tile floorplan
 =================
 
-9.1 Outline
+8.1 Outline
 -----------
 
 The tile is square and starts at 58% utilization of its core, measured on the
@@ -948,7 +693,7 @@ The plan's estimate of about 75 um allowed 26,000 cells an average of
 than half of that area in scan flip-flops, so the tile comes out larger, and
 the top is laid out from the tile's own abstract.
 
-9.2 Pins
+8.2 Pins
 --------
 
 Every signal pin lies on the north edge, which faces the spine in both rows.
@@ -982,7 +727,7 @@ No.   Group                                                           Pins
 11    ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``           10
 ====  ==============================================================  =====
 
-9.3 Power grid
+8.3 Power grid
 --------------
 
 The grid has rails on M1 and M2 along every row, and straps on M5 (vertical,
@@ -1001,13 +746,13 @@ lies (H - 2n x 2.7 um) / 2 above the core's lower edge.
 
 The tile's share of the static IR drop is 0.5% per rail.
 
-9.4 Routing layers
+8.4 Routing layers
 ------------------
 
 Signals route on M2 to M6, the clock on M4 to M6, and M1 serves the cell pins
 and rails. Nothing of the tile lies above M6.
 
-9.5 Scan
+8.5 Scan
 --------
 
 Every flip-flop is replaced by its scan twin right after the floorplan
@@ -1022,7 +767,7 @@ placement. The scan flops are cut into four stripes of equal count, west to
 east, and chain i runs through stripe i. Inside its stripe a chain runs down
 the west half and back up the east half, so that it starts and ends near the
 pin edge, and snakes across bands of five rows. The chain lengths differ by
-at most one flip-flop (1,416 and 1,417 for the figures of 9.1).
+at most one flip-flop (1,416 and 1,417 for the figures of 8.1).
 
 ==================  =========================================================
 Item                Rule
@@ -1036,11 +781,11 @@ Polarity            The scan twins have only QN, so every link inverts. A bit
                     k (from 1) of the chain holds it inverted if k is even.
 ==================  =========================================================
 
-10. Top floorplan, power and clock
-==================================
+9. Top floorplan, power and clock
+=================================
 
-10.1 Outline
-------------
+9.1 Outline
+-----------
 
 The top is a rectangle that holds two rows of four tiles with the spine
 between them and a strip of port registers along the north and south edges.
@@ -1090,8 +835,8 @@ The plan's 330 x 215 um assumed tiles of about 75 um. The die is wider by
 the larger tile and taller by the halos along the tile edges, which the
 spine and the strips need for the tile pins and the port wiring.
 
-10.2 Tiles and SRAMs
---------------------
+9.2 Tiles and SRAMs
+-------------------
 
 Every macro is found by its cell and placed by its lane, which the data flow
 gives: a tile's lane is the sample bit that reaches its ``smp_x[0]`` through
@@ -1115,8 +860,8 @@ SRAMs          Two per column in the spine, centred in its height. The
 The channels between tiles carry soft placement blockages, so they take
 buffers of the nets that cross them but no logic of the units.
 
-10.3 Regions
-------------
+9.3 Regions
+-----------
 
 The registers of the configuration unit are held in the west 11% of the
 spine, beside the configuration and test pins, and those of the sequencer in
@@ -1133,8 +878,8 @@ since the scan flip-flops have only QN. The registers of the shared
 strip. These regions take no other cells, and the flow puts no buffers of
 its own on the ports, which would stand outside them.
 
-10.4 Pins
----------
+9.4 Pins
+--------
 
 The pins are placed by edge and lane as listed below. Bus bits ascend from
 west to east or from south to north. Signal pins are on M5 on the north and
@@ -1153,8 +898,8 @@ West   ``fab_clk``, ``fab_rst_n``, ``s_axis_*``, ``m_axis_*``,        138    Bes
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 =====  =============================================================  =====  =========================================
 
-10.5 Routing layers and the M7 reservation
-------------------------------------------
+9.5 Routing layers and the M7 reservation
+-----------------------------------------
 
 Signals route on M2 to M7 and the clock on M4 to M7. M8 and M9 carry only
 the power grid, and nothing of the top's signals lies above M7.
@@ -1168,8 +913,8 @@ tracks, so the router cannot use the reserved positions. The power grid puts
 no strap on M7, and every via landing on M7 is a piece of minimum-width wire
 on a kept track.
 
-10.6 Power grid and static IR drop
-----------------------------------
+9.6 Power grid and static IR drop
+---------------------------------
 
 The grid of the top is listed below. VDD and VSS alternate on every strap
 layer at half the pitch.
@@ -1204,8 +949,8 @@ net that lie under its 16 um pad, five along each strap. The list of points
 is written from the placed layout for the drop analysis, and every SRAM is
 taken at 3 mW.
 
-10.7 Clocks and constraints
----------------------------
+9.7 Clocks and constraints
+--------------------------
 
 The top has two clocks and two modes, listed below. Both clocks carry an
 uncertainty of 28 ps for setup and 8 ps for hold, with derates of 5% early
@@ -1257,8 +1002,8 @@ The exceptions and their reasons are these.
   periods, and hold is checked at the launching edge.
 - In mode shift, the two case analyses above.
 
-10.8 Clock tree
----------------
+9.8 Clock tree
+--------------
 
 ``clk`` enters at the middle of the south edge and runs up the centre
 channel to a root buffer (``BUFx12_ASAP7_75t_L``) in the middle of the spine.
@@ -1271,18 +1016,18 @@ own that clocks them far earlier than the feeders, and each is joined after
 it to the leaf net of the nearest register that is clocked through the tree
 alone. ``fab_clk`` serves only the configuration unit at the west end.
 
-The tree uses the cells and wire values of the tile (section 8.4). After the
+The tree uses the cells and wire values of the tile (section 7.4). After the
 tree the constraints are read again, so that the port budgets count from the
 register nearest the mean arrival, and hold is repaired to 20 ps of slack,
 with room left for about five buffers at every SRAM input.
 
-10.9 Scan
----------
+9.9 Scan
+--------
 
 The top has 32 chains. Chain i runs from ``scan_in[i]`` through a segment of
 the top's own flip-flops into chain i mod 4 of the tile of lane i div 4, whose
 output is ``scan_out[i]``. Every flip-flop of the top is swapped for its scan
-twin after the floorplan, as in the tile (section 9.5).
+twin after the floorplan, as in the tile (section 8.5).
 
 The chains are stitched by placement after the first global placement. The
 fabric flip-flops head the eight chains of column 0, which lies beside their

@@ -13,7 +13,7 @@ import sys
 from collections import defaultdict
 
 # ----------------------------------------------------------------------------
-# Targets (the specification, section 9)
+# Targets (the specification, section 8)
 # ----------------------------------------------------------------------------
 TARGETS = {
     "utilization": 0.58,          # at the floorplan, scan flops counted
