@@ -190,7 +190,6 @@ class IcalBlock:
 
     def stop(self):
         self.state = "stopped"
-        self.loop.ready = False
         self.count = 0
 
     def replay_window(self):
