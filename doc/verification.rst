@@ -52,7 +52,8 @@ fab_clk            4.000 ns, first edge at 1.317 ns, asynchronous to clk
 rst_n              Low for 64 clk cycles at the start, and as each run asks
 fab_rst_n          Low for 24 fab_clk cycles at the start, and as each run
                    asks
-adc_data           From the case, a latency marker, or random samples
+adc_data           From the case, a latency marker, random samples, or a
+                   sweep of every code in every lane
 scan_en            0
 test_mode          0
 scan_in            0
@@ -128,8 +129,8 @@ Responses                      Header with opcode 10, the request's count and
                                the last only. Error beats appear only as
                                described in section 1.2.
 Reset values                   After a compute reset every read-write
-                               register reads 0, and the active coefficients
-                               are 0.
+                               register reads 0, and the active and staged
+                               coefficients and trim accumulators are 0.
 Post reads                     Every response beat to ``post.hex`` equals
                                ``expect_post.hex``, and no beat follows.
                                ``STATUS`` then reads the same again with the
@@ -209,9 +210,9 @@ reset_fabric     An 8-cycle fabric reset during a replay. The    DR-5,
 axi              Register map: read-write registers in one       Section 7.1,
                  packet, read-only and unmapped addresses,       section 7.2,
                  a 256-word read, reads interleaved with         section 6,
-                 writes, early ``tlast``, a header-only write,   section 3.3
-                 beats after the N-th, a read without
-                 ``tlast``, unknown opcodes with read headers
+                 writes, early ``tlast``, a header-only write,   section 3.3,
+                 beats after the N-th, a read without            section 2.1,
+                 ``tlast``, unknown opcodes with read headers    section 4.1
                  inside, and 12 reads queued while ``m_axis``
                  is held for 600 fab_clk cycles. Two host
                  commits with the loop stopped during random
@@ -219,17 +220,32 @@ axi              Register map: read-write registers in one       Section 7.1,
                  ``trim_stb`` each, ``trim_code`` from the
                  staged accumulators, and the new coefficients
                  from the sample three cycles before
-                 ``trim_stb`` in every lane. The loop is then
-                 started with every step held and stopped in
-                 init, while armed and during an update, which
-                 runs to exactly one more commit.
+                 ``trim_stb`` in every lane. Two host commits
+                 of c0 = 32 with c2 = 1 and c2 = 2 in every
+                 lane are each followed by a sweep of every
+                 code, so that each bit of the accumulator's
+                 low 16 bits alone decides a rounding tie. The
+                 loop is then started with the coefficient
+                 steps held and stopped in init, while armed
+                 and during an update, which runs to exactly
+                 one more commit. Its last two updates measure
+                 with a threshold of 0, a trim shift of 63 and
+                 a track shift of 0. The trim accumulators and
+                 codes must not move, and ``ESTIMATE`` must
+                 stay within ``WINDOW`` of ``CARRIER``.
 axi_reset        Random samples run throughout. A six-cycle      DR-5,
                  compute reset comes under a held response,      section 7.3
-                 with a read presented during it. A 40-cycle
-                 compute reset cuts a write packet, whose rest
-                 is dropped. A six-cycle compute reset follows
+                 with a read presented during it. A second
+                 read, taken behind the held response, must
+                 end in a lone error beat. A 40-cycle compute
+                 reset cuts a write packet, whose rest is
+                 dropped. A six-cycle compute reset follows
                  queued writes, none of which may take effect
-                 afterwards. Fabric resets come under a held
+                 afterwards. Coefficients and trim
+                 accumulators staged before a six-cycle
+                 compute reset are cleared by it, so a host
+                 commit after it commits zeros and codes of
+                 32. Fabric resets come under a held
                  response, inside a write packet and among
                  queued writes, each followed by a read in the
                  first open cycle, and both resets come back
@@ -261,7 +277,144 @@ The run also fails when the latency of ``cor_valid`` differs from that of the
 data, and when the case was generated for another ``ENGINES`` value than the
 design reports.
 
-5. Not covered
+5. Mutants and coverage
+=======================
+
+The twelve runs are graded by mutants and by line and branch coverage at both
+levels, the tile's draw taken over the tile's modules with this testbench.
+The results of the last runs are listed below.
+
+==========  ===========  ==============  ===============  ================
+Level       Lines        Branches        Mutants, all     Mutants, control
+==========  ===========  ==============  ===============  ================
+ical_top    1,642/1,652  716/722         27 of 30         19 of 20
+ical_tile   426/430      152/154         26 of 30         16 of 20
+==========  ===========  ==============  ===============  ================
+
+5.1 Tests added for survivors
+-----------------------------
+
+Three mutants of the first draw at the top survived the runs of section 3 and
+are now caught by the tests below.
+
+=================================  ============================================
+Mutant                             Test
+=================================  ============================================
+Bit 7 of the error count constant  A read queued behind a cut response must
+in the packet former               end in a lone error beat of 0xC0000000
+                                   (axi_reset).
+Bit 12 of the corrector's sticky   The rounding sweep of the axi run sets
+OR stuck at 0                      each of the accumulator's low 16 bits
+                                   alone at a tie in every lane.
+Reset of the staged trim           A host commit after a compute reset must
+accumulators lost                  commit zeros (axi_reset).
+=================================  ============================================
+
+5.2 Survivors
+-------------
+
+Every mutant that survives changes no output of ``ical_top`` that any input
+can reach, for the reasons below. Each was also run through all twelve runs
+with a hash of the functional outputs in every clk cycle, which matched that
+of the design without mutants.
+
+=================================  ============================================
+Mutant                             Reason
+=================================  ============================================
+Combiner ``address_valid`` stuck   Between combines the slot decoder offers
+at 1 (top)                         twiddle entries of bin 0, so the mutant
+                                   only shifts bank 0, adds to the sum and
+                                   reloads the mean of bank 0 while nothing
+                                   reads them. Slots 0 to 7 of every combine
+                                   refill all eight entries and the mean
+                                   before the back rotation of bin 0 reads
+                                   them.
+Engine ``ISSUE_CORR`` match of     The group-end flag then also follows the
+``last_next`` stuck at 1 (top)     recursion index in replays and finishes,
+                                   while the gradient unit's clock is off.
+                                   In the correlate slot every issue is a
+                                   correlation product or has index 0, whose
+                                   flag is clear.
+Gradient unit's clock gate         A power-saving gate. The registers that
+enabled always (top and tile)      load on the extra edges are read only
+                                   under ``partial_valid`` or the stage valid,
+                                   which stay low outside the correlate slot.
+Sequencer ``slot_last_q`` hold     The last replay slot can never be stolen
+term stuck at 0 (top)              with R = 8. The last step (2,055) has
+                                   phase 7 and follows a step of phase R - 2,
+                                   after which no snapshot read is granted
+                                   (section 3.1). The term serves E = 2 and
+                                   E = 4 only.
+Clock of bin word 25's gate        The word loads at the falling edge of its
+inverted (tile)                    write cycle instead of the next rising
+                                   edge, with the same registered data. Bin
+                                   words are read only in the replay and
+                                   finish, hundreds of cycles later.
+Engine ``rotate`` stuck at 0 in    The values rotated into the state ring
+the state input (tile)             during the finish are never read. The
+                                   finish reads states R and 2R after at most
+                                   R - 1 rotations, and the next replay
+                                   overwrites every entry before it is read,
+                                   the older ones masked by ``zero_s1`` and
+                                   ``zero_s2``.
+Engine 0's imaginary y write of    Every imaginary result of engine 0 also
+bin 0 on any index (tile)          lands in Yi of bin 0. With q = 0 and
+                                   kc = kd = 0 for bin 0 (section 2.4), the
+                                   twiddle and back rotation of bin 0 keep
+                                   real and imaginary parts apart, and Ei of
+                                   bin 0 only meets regressor terms that are
+                                   0 in G_j.
+Reset of ``issue_index`` at        A replay has 256 R + 8 = 2,056 steps, a
+``seq_finish`` lost (tile)         multiple of R = 8, so the recursion index
+                                   has already wrapped to 0 at ``seq_finish``.
+``correlating`` not cleared by     Only a compute reset inside the correlate
+reset or ``seq_clear`` (tile)      slot leaves it high, until the next
+                                   ``seq_finish``. Meanwhile it only keeps the
+                                   engine pipeline and gradient clocks
+                                   running, and with no correlation issue and
+                                   no ``corr_start`` nothing is launched.
+Gradient ``fresh`` inverted        The inverted flag also feeds its own hold
+(tile)                             path and toggles every cycle. The group
+                                   partials arrive 6, 10 and 14 cycles after
+                                   ``corr_start``, where the toggling flag
+                                   reads 1 as the true one does.
+Bit 3 of ``issue_index`` stuck at  Only correlation issues 8 to 11 use bit 3.
+0 (tile)                           With E = 3 the regressor recursions of
+                                   each engine alternate between the same two
+                                   bins, so issues 0 to 3 present the error
+                                   terms and group flags of 8 to 11, and the
+                                   queue supplies the regressors in order.
+                                   The correlation kind then lasts until the
+                                   next ``seq_clear``, with the engine
+                                   pipeline stopped.
+=================================  ============================================
+
+5.3 Coverage not reached
+------------------------
+
+The points that no run reaches are listed below. None needs an exclusion,
+since both levels stay above 90%.
+
+=================================  ============================================
+Point                              Reason
+=================================  ============================================
+Default arms of the state          Unused state codes, which no input can
+machines of the executor, the      reach.
+sequencer and the tracker
+Saturation of an engine result     The value before saturation stays far
+                                   inside 32 bits. A state never overflows
+                                   (section 2.3), a result or kernel term is
+                                   at most a few times 256 x 2^15 = 2^23, and
+                                   an engine's correlation sum of four
+                                   products stays below 2^29.
+Estimate waiting for the phase     The tracker finishes each bin set within
+after its prediction               2,000 cycles of a commit, so it is idle
+                                   when the measurement arrives, and in every
+                                   run the phase is ready before the 29-cycle
+                                   prediction ends.
+=================================  ============================================
+
+6. Not covered
 ==============
 
 The items below are not checked by these runs.

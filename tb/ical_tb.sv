@@ -377,7 +377,7 @@ module ical_tb;
   // Sample port
   // ==========================================================================
 
-  typedef enum int {ADC_IDLE, ADC_CASE, ADC_MARKER, ADC_RANDOM} adc_mode_t;
+  typedef enum int {ADC_IDLE, ADC_CASE, ADC_MARKER, ADC_RANDOM, ADC_SWEEP} adc_mode_t;
 
   adc_mode_t    adc_mode = ADC_IDLE;
   int           stim_base = 1 << 30;
@@ -387,6 +387,7 @@ module ical_tb;
   int           marker_base = 0;
   logic [31:0]  adc_random = 32'h2545_f491;
   int           adc_valid_pct = 90;
+  int           sweep_code = 0;
 
   // Coefficients for the random sample mode, switching at a host commit
   logic [575:0] random_old = '0;
@@ -439,6 +440,13 @@ module ical_tb;
             default: adc_data[12*p +: 12] = adc_random[27:16];
           endcase
         end
+      end
+      ADC_SWEEP: begin
+        adc_valid = 1'b1;
+        for (int p = 0; p < LANES; p++) begin
+          adc_data[12*p +: 12] = 12'(sweep_code + 512 * p);
+        end
+        sweep_code++;
       end
       default: begin
         adc_valid = 1'b0;
@@ -540,7 +548,7 @@ module ical_tb;
       end
 
       // Random samples, checked against the corrector formula
-      if (sample_cycle >= 0 && mode_history[(cyc + 52) % 64] == ADC_RANDOM &&
+      if (sample_cycle >= 0 && mode_history[(cyc + 52) % 64] inside {ADC_RANDOM, ADC_SWEEP} &&
           !in_compute_reset(sample_cycle)) begin
         coefs = (sample_cycle >= random_switch) ? random_new : random_old;
         want = {sample[96], correct_all(sample[95:0], coefs)};
@@ -578,7 +586,7 @@ module ical_tb;
             trim_code_seen[trim_seen] = trim_code;
           end
           trim_seen++;
-        end else if (adc_mode != ADC_RANDOM) begin
+        end else if (!(adc_mode inside {ADC_RANDOM, ADC_SWEEP})) begin
           pre_stim_trims++;
         end else begin
           other_trims++;
@@ -1948,6 +1956,26 @@ module ical_tb;
     expect_reg(REG_CONTROL, control, '1, "CONTROL reads the host commit bit as 0");
   endtask
 
+  // Rounding ties of the corrector in every lane. With c0 = 32 the half sits
+  // in bit 16 of the accumulator and c2 x2 alone fills bits 15:0, so a code
+  // whose x2 term has a single bit set decides the tie by that bit of the
+  // sticky OR. c2 = 1 reaches every bit but 13, c2 = 2 every bit but 0 and 14.
+  task automatic rounding_sweep();
+    logic [575:0] coefs;
+    for (int c2 = 1; c2 <= 2; c2++) begin
+      for (int p = 0; p < LANES; p++) begin
+        coefs[72*p +: 72] = {18'd0, 18'(c2), 18'd0, 18'd32};
+      end
+      host_commit_during_samples(coefs, '0, 32'h0);
+      mid_cycle();
+      sweep_code = 0;
+      adc_mode = ADC_SWEEP;
+      wait_clk(4100);
+      mid_cycle();
+      adc_mode = ADC_RANDOM;
+    end
+  endtask
+
   // STATUS bits 15:8 until they read the given state, or a limit
   task automatic wait_state(logic [7:0] state, int limit, string what);
     logic [31:0] status;
@@ -1967,12 +1995,15 @@ module ical_tb;
     end
   endtask
 
-  // Start and stop of the loop (section 3.3). A threshold above any result
-  // and the hold bits keep every step at 0, so the coefficients in force do
-  // not change and the random samples stay checkable.
+  // Start and stop of the loop (section 3.3). The coefficient steps are held
+  // throughout, so the coefficients in force do not change and the random
+  // samples stay checkable.
   task automatic loop_start_stop();
-    int strobes;
-    int edges;
+    int          strobes;
+    int          edges;
+    logic [31:0] accumulators [$];
+    logic [31:0] words [$];
+    logic [47:0] codes;
 
     write_reg(REG_MAG_THRESH, 32'h0003_ffff);
 
@@ -1993,9 +2024,18 @@ module ical_tb;
       fail("a commit without a capture");
     end
 
-    // Enable cleared during an update: it runs to its commit, then stops
+    // Enable cleared during an update: it runs to its commit, then stops.
+    // These two updates measure with a threshold of 0 and hold only the
+    // coefficients. A trim shift of 63 rounds every trim step to 0, and a
+    // track shift of 0 moves the estimate by the whole phase error, which
+    // the window must bound.
+    read_regs(REG_TRIM, 8, accumulators);
+    codes = last_trim_code;
+    write_reg(REG_MAG_THRESH, 32'h0);
+    write_reg(REG_TRIM_SHIFT, 32'd63);
+    write_reg(REG_TRACK_SHIFT, 32'd0);
     adc_valid_pct = 100;
-    write_reg(REG_CONTROL, 32'h0000_0039);
+    write_reg(REG_CONTROL, 32'h0000_0009);
     edges = 0;
     while (other_trims == strobes && edges < 3000) begin
       @(posedge fab_clk);
@@ -2005,7 +2045,7 @@ module ical_tb;
       fail("no loop commit within 3000 fabric cycles of enable");
     end
     wait_fab(200);
-    write_reg(REG_CONTROL, 32'h0000_0038);
+    write_reg(REG_CONTROL, 32'h0000_0008);
     wait_tx_idle(1000);
     wait_fab(2000);
     if (other_trims != strobes + 2) begin
@@ -2014,6 +2054,22 @@ module ical_tb;
     end
     wait_state(8'd0, 200, "enable cleared during an update");
     adc_valid_pct = 90;
+
+    read_regs(REG_TRIM, 8, words);
+    foreach (words[p]) begin
+      if (words[p] !== accumulators[p]) begin
+        fail($sformatf("trim accumulator %0d moved from %h to %h with a trim shift of 63", p, accumulators[p],
+                       words[p]));
+      end
+    end
+    if (last_trim_code !== codes) begin
+      fail($sformatf("trim codes moved from %h to %h with a trim shift of 63", codes, last_trim_code));
+    end
+    read_regs(REG_CARRIER, 3, words);
+    if (longint'(words[2]) < longint'(words[0]) - longint'(words[1]) ||
+        longint'(words[2]) > longint'(words[0]) + longint'(words[1])) begin
+      fail($sformatf("ESTIMATE %h outside CARRIER %h and WINDOW %h", words[2], words[0], words[1]));
+    end
   endtask
 
   task automatic run_axi();
@@ -2209,6 +2265,7 @@ module ical_tb;
     host_commit_during_samples(test_coefs(2), {12'h000, 12'h123, 12'hedc, 12'h7c0, 12'h83f, 12'h555, 12'haaa,
                                                12'hfff}, 32'h0000_0000);
     wait_clk(100);
+    rounding_sweep();
 
     loop_start_stop();
 
@@ -2293,6 +2350,49 @@ module ical_tb;
     end
   endtask
 
+  // Host commit of what was staged before a compute reset
+  task automatic staged_before_reset();
+    logic [31:0]  words [$];
+    logic [575:0] active;
+    logic [575:0] staged;
+    int           strobes;
+
+    staged = test_coefs(3);
+    words = {};
+    for (int i = 0; i < 32; i++) begin
+      words.push_back(sext_word(staged[18*i +: 18]));
+    end
+    queue_write(REG_COEF, words);
+    words = {32'h7c0, 32'hfffff840, 32'h100, 32'hffffff00, 32'h3c0, 32'hfffffc40, 32'h0c0, 32'hffffff40};
+    queue_write(REG_TRIM, words);
+    expect_reg(REG_ID, 32'h1CA1_0000 | engines, 32'hffff_000f, "ID after staging writes");
+    pulse_compute_reset(6);
+    wait_fab(60);
+
+    random_staged = '0;
+    random_commit_armed = 1'b1;
+    strobes = other_trims;
+    write_reg(REG_CONTROL, 32'h4);
+    wait_tx_idle(2000);
+    wait_fab(60);
+    if (other_trims != strobes + 1) begin
+      fail($sformatf("%0d trim strobes for a host commit after a compute reset", other_trims - strobes));
+    end
+    if (last_trim_code !== {LANES{6'd32}}) begin
+      fail($sformatf("trim_code %h after a host commit of the reset staging, expected all 32", last_trim_code));
+    end
+    read_coefs(active);
+    if (active !== '0) begin
+      fail("a host commit after a compute reset took coefficients staged before it");
+    end
+    read_regs(REG_TRIM, 8, words);
+    foreach (words[p]) begin
+      if (words[p] !== 32'h0) begin
+        fail($sformatf("trim accumulator %0d reads %h after a host commit of the reset staging", p, words[p]));
+      end
+    end
+  endtask
+
   task automatic run_axi_reset();
     logic [31:0]  words [$];
     logic [31:0]  value;
@@ -2301,6 +2401,7 @@ module ical_tb;
     int           first;
     int           prior;
     int           long_tag;
+    int           lone_tag;
     int           generation;
     int           accepted;
 
@@ -2321,10 +2422,14 @@ module ical_tb;
     mid_cycle();
     adc_mode = ADC_RANDOM;
 
-    // 1. Six-cycle compute reset under a held response
+    // 1. Six-cycle compute reset under a held response, with a second read
+    // taken behind it, whose header never reaches the output register
     write_test_values(32'h1);
     expect_registers("before the short compute reset", 1'b0, 32'h1);
     hold_long_read(long_tag);
+    lone_tag = queue_read(REG_ID, 1);
+    wait_tx_idle(200);
+    wait_fab(4);
     prior = requests.size() > 0 ? requests[0].got : -1;
     generation = cmp_resets + 1;
     fork
@@ -2347,6 +2452,11 @@ module ical_tb;
         end
       end
       $display("NOTE six-cycle compute reset cut a response after %0d of 64 words", rsp_got[long_tag]);
+    end
+    wait_tag(lone_tag, 4000);
+    if (rsp_state[lone_tag] != RSP_CUT || rsp_got[lone_tag] != 0) begin
+      fail($sformatf("a read queued behind a cut response ended in state %0d, not with a lone error beat",
+                     rsp_state[lone_tag]));
     end
     wait_tag(first, 4000);
     if (rsp_state[first] != RSP_DONE) begin
@@ -2403,7 +2513,11 @@ module ical_tb;
     end
     expect_reg(REG_MAG_THRESH, 32'd8, '1, "writes sent after a six-cycle compute reset");
 
-    // 4. Fabric reset under a held response, compute registers kept
+    // 4. Staged coefficients and trim accumulators are cleared by a compute
+    // reset, so a host commit after it commits zeros
+    staged_before_reset();
+
+    // 5. Fabric reset under a held response, compute registers kept
     write_test_values(32'h4);
     expect_registers("before the fabric reset", 1'b0, 32'h4);
     hold_long_read(long_tag);
@@ -2428,7 +2542,7 @@ module ical_tb;
       end
     end
 
-    // 5. Fabric reset in the middle of a write packet, input restarts at a header
+    // 6. Fabric reset in the middle of a write packet, input restarts at a header
     void'(push_beat({1'b0, header(2'b01, 7, REG_STEP_SHIFT)}));
     for (int a = 3; a <= 9; a++) begin
       value = test_value(32'h5, a);
@@ -2456,7 +2570,7 @@ module ical_tb;
       end
     end
 
-    // 6. Fabric reset with writes queued, no stale command or response afterwards
+    // 7. Fabric reset with writes queued, no stale command or response afterwards
     for (int i = 0; i < 8; i++) begin
       write_reg(REG_MAG_THRESH, 32'(i + 16));
     end
@@ -2477,7 +2591,7 @@ module ical_tb;
     end
     expect_reg(REG_ID, 32'h1CA1_0000 | engines, 32'hffff_000f, "ID after a fabric reset");
 
-    // 7. Back-to-back resets of both kinds, then a clean access
+    // 8. Back-to-back resets of both kinds, then a clean access
     pulse_compute_reset(6);
     wait_clk(3);
     pulse_fabric_reset(2);
