@@ -445,8 +445,10 @@ module ical_combiner
 
   assign err_data = ~err_data_n;
 
+  // Each check starts eight cycles after its reset, because a register that
+  // the first reset has not yet reached holds an arbitrary value.
   // The combine work ends inside its slot
-  a_combine_in_slot: assert property (@(posedge clk) disable iff (!rst_n) (back_out || trim_valid || meas_valid) |-> (combine_cycle != 7'd0));
+  a_combine_in_slot: assert property (@(posedge clk) disable iff (!rst_n) ($past(rst_n, 8) && (back_out || trim_valid || meas_valid)) |-> (combine_cycle != 7'd0));
 
   // ==========================================================================
   // Arithmetic helpers

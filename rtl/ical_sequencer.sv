@@ -340,20 +340,22 @@ module ical_sequencer (
   // Schedule checks
   // --------------------------------------------------------------------------
 
+  // Each check starts eight cycles after its reset, because a register that
+  // the first reset has not yet reached holds an arbitrary value.
   a_step_in_replay: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    seq_step_en |-> (state_q == REPLAY));
+    ($past(rst_n, 8) && seq_step_en) |-> (state_q == REPLAY));
 
   a_commit_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    cmt_stb |=> !cmt_stb);
+    ($past(rst_n, 8) && cmt_stb) |=> !cmt_stb);
 
   a_grant_not_writing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    snap_grant |-> !$past(capture_write));
+    ($past(rst_n, 8) && snap_grant) |-> !$past(capture_write));
 
   a_grant_keeps_prefetch: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    snap_grant |-> !$past(seq_clear) && !$past(seq_step_en && word_read));
+    ($past(rst_n, 8) && snap_grant) |-> !$past(seq_clear) && !$past(seq_step_en && word_read));
 
   a_loop_commit_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    tracker_commit |-> cmt_stb && ($past(state_q) == UPDATE));
+    ($past(rst_n, 8) && tracker_commit) |-> cmt_stb && ($past(state_q) == UPDATE));
 
 `ifndef SYNTHESIS
   // Step count of a replay, and the length of an update less stolen cycles
@@ -374,10 +376,10 @@ module ical_sequencer (
   end
 
   a_replay_steps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    seq_finish |-> (steps_seen == REPLAY_STEPS));
+    ($past(rst_n, 8) && seq_finish) |-> (steps_seen == REPLAY_STEPS));
 
   a_update_length: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    tracker_commit |-> (cycles_seen == SNAP_WORDS + WRITE_DELAY + REPLAY_CYCLES + CL - 1));
+    ($past(rst_n, 8) && tracker_commit) |-> (cycles_seen == SNAP_WORDS + WRITE_DELAY + REPLAY_CYCLES + CL - 1));
 `endif
 
 endmodule

@@ -199,16 +199,18 @@ module ical_tile_control
   // Slot checks
   // ==========================================================================
 
+  // Each check starts eight cycles after its reset, because a register that
+  // the first reset has not yet reached holds an arbitrary value.
   // The top runs a fixed schedule, so the work of each slot must be written
   // and res_valid set by the last cycle of the slot.
   finish_in_slot: assert property (
     @(posedge clk) disable iff (!rst_n)
-    finishing |-> (count < COUNT_BITS'(FINISH_CYCLES - 1))
+    ($past(rst_n, 8) && finishing) |-> (count < COUNT_BITS'(FINISH_CYCLES - 1))
   );
 
   correlate_in_slot: assert property (
     @(posedge clk) disable iff (!rst_n)
-    correlating |-> (count < COUNT_BITS'(CORRELATE_CYCLES - 1))
+    ($past(rst_n, 8) && correlating) |-> (count < COUNT_BITS'(CORRELATE_CYCLES - 1))
   );
 
 endmodule

@@ -794,15 +794,17 @@ module ical_top (
   // Schedule checks
   // --------------------------------------------------------------------------
 
+  // Each check starts eight cycles after its reset, because a register that
+  // the first reset has not yet reached holds an arbitrary value.
   // Every tile has its results when the finish and correlate slots end
   a_results_after_finish: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    cmb_start |-> (res_valid == 8'hff));
+    ($past(core_rst_n, 8) && cmb_start) |-> (res_valid == 8'hff));
 
   a_steps_after_correlate: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    upd_start |-> (res_valid == 8'hff));
+    ($past(core_rst_n, 8) && upd_start) |-> (res_valid == 8'hff));
 
   // Lanes run in step, so one valid serves all
   a_lanes_in_step: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    (tile_cor_valid == 8'h00) || (tile_cor_valid == 8'hff));
+    $past(core_rst_n, 8) |-> ((tile_cor_valid == 8'h00) || (tile_cor_valid == 8'hff)));
 
 endmodule

@@ -560,8 +560,10 @@ module ical_tracker (
     .lock           (lock)
   );
 
+  // Each check starts eight cycles after its reset, because a register that
+  // the first reset has not yet reached holds an arbitrary value.
   // The pending set and the measurement are complete before the next commit
-  a_pending_complete: assert property (@(posedge clk) disable iff (!rst_n) commit_taken |-> ((state == IDLE) && !vector_pending));
+  a_pending_complete: assert property (@(posedge clk) disable iff (!rst_n) ($past(rst_n, 8) && commit_taken) |-> ((state == IDLE) && !vector_pending));
 
   function automatic logic [63:0] needed_table();
     logic [63:0] table_bits;

@@ -273,7 +273,9 @@ module ical_tracker_estimate (
     end
   end
 
+  // Each check starts eight cycles after its reset, because a register that
+  // the first reset has not yet reached holds an arbitrary value.
   // The frequency step is ready before the commit that uses it
-  a_step_ready: assert property (@(posedge clk) disable iff (!rst_n) (commit && use_measurement && phase_valid) |-> next_ready);
+  a_step_ready: assert property (@(posedge clk) disable iff (!rst_n) ($past(rst_n, 8) && (commit && use_measurement && phase_valid)) |-> next_ready);
 
 endmodule

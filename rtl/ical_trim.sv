@@ -88,6 +88,8 @@ module ical_trim (
     end
   end
 
-  a_step_in_range: assert property (@(posedge clk) disable iff (!rst_n) (commit && !commit_host && step_pending) |-> steps_in_range);
+  // Each check starts eight cycles after its reset, because a register that
+  // the first reset has not yet reached holds an arbitrary value.
+  a_step_in_range: assert property (@(posedge clk) disable iff (!rst_n) ($past(rst_n, 8) && (commit && !commit_host && step_pending)) |-> steps_in_range);
 
 endmodule
