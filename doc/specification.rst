@@ -141,7 +141,8 @@ phase's substream. Its angle, in turns times 2^32, is the following::
 
 The bin set holds, for each b, g_b = 2cos(a_b), q_b = sin(a_b) and the kernel
 coefficients ka_b to kd_b, and for each phase p = 0 to 7 the twiddle
-T_pb = exp(-j 2 pi b p F / 2^32), all in Q2.16. For b = 0, g = 65536 (2.0),
+T_pb = exp(-j 2 pi b p F / 2^32), g_b in Q3.15 and the others in Q2.16. For
+b = 0, g = 65536 (2.0),
 q = 0 and T = 1. Section 4.3 defines how the tracker computes the set.
 
 The tiles receive the set as the 32 words of 18 bits listed below. The kernel
