@@ -81,6 +81,13 @@ module ical_feeder (
 
   assign sram_ce = write_en || replay_start || read_step || host_read;
 
+  // Bits 3:0 of x16 and bit 31 of x2 are zero in every word, and the tile
+  // drives them from tie cells that its timing view cannot time. The zeros
+  // are written from here, so that no memory input hangs on an untimed pin.
+  logic [63:0] write_word;
+
+  assign write_word = {snap_wdata[63:32], 1'b0, snap_wdata[30:4], 4'b0000};
+
   always_comb begin
     if (host_read) begin
       sram_addr = host_addr;
@@ -96,7 +103,7 @@ module ical_feeder (
     .ce    (sram_ce),
     .we    (write_en),
     .addr  (sram_addr),
-    .wdata (snap_wdata),
+    .wdata (write_word),
     .rdata (sram_rdata)
   );
 
@@ -132,7 +139,12 @@ module ical_feeder (
   // Port checks
   // --------------------------------------------------------------------------
 
+  // Each check starts eight cycles after its reset, because a register that
+  // the first reset has not yet reached holds an arbitrary value.
   a_one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0({write_en, replay_start, read_step, host_read}));
+    $past(rst_n, 8) |-> $onehot0({write_en, replay_start, read_step, host_read}));
+
+  a_zero_bits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n, 8) && write_en) |-> (snap_wdata[31] == 1'b0 && snap_wdata[3:0] == 4'b0000));
 
 endmodule
