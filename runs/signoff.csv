@@ -1,0 +1,17 @@
+name,figure,value
+ical_tile,bench_engines,3
+ical_tile,bench_latency_cycles,12
+ical_tile,bench_latency_spread_cycles,0
+ical_tile,bench_update_cycles,2521
+ical_tile,cell_area_um2,4087.68
+ical_tile,core_area_um2,6430.44
+ical_tile,die_area_um2,6781.52
+ical_tile,excepted_endpoints,0
+ical_tile,exceptions,2
+ical_tile,hold_slack_ns,0.01142
+ical_tile,period_ns,0.941
+ical_tile,power_mw,10.5611
+ical_tile,setup_slack_ns,0.02434
+ical_tile,synth_cells,21236
+ical_tile,timed_endpoints,28889
+ical_tile,wire_length_um,127942
