@@ -52,9 +52,14 @@ set_output_delay {*}$outside -min 0 [get_ports {trim_code[*] trim_stb}]
 # Test ports. The chains carry no data in this mode, but the scan ports
 # stay timed, so that the shift paths get hold repair. The chains run
 # between the west edge and flops and tiles anywhere on the die, so the
-# scan ports get a tenth of the period outside.
-set_input_delay {*}$outside -max [expr {0.10 * $period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# scan ports get a tenth of the period outside. Chains 0 to 7 begin with
+# fabric flops and are timed with the fabric ports.
+set compute_scan {}
+for {set chain 8} {$chain < 32} {incr chain} {
+  lappend compute_scan "scan_in\[$chain\]"
+}
+set_input_delay {*}$outside -max [expr {0.10 * $period}] [get_ports $compute_scan]
+set_input_delay {*}$outside -min 0 [get_ports $compute_scan]
 set_output_delay {*}$outside -max [expr {0.10 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
@@ -83,6 +88,12 @@ set_output_delay {*}$fabric -max 2000 [get_ports {m_axis_tdata[*] m_axis_tvalid 
 set_output_delay {*}$fabric -min 0 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 set_input_delay {*}$fabric -max 2000 [get_ports m_axis_tready]
 set_input_delay {*}$fabric -min 0 [get_ports m_axis_tready]
+
+# Scan chains that begin with fabric flops, with the budget of the other
+# scan inputs
+set fabric_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$fabric -max [expr {0.10 * $period}] $fabric_scan
+set_input_delay {*}$fabric -min 0 $fabric_scan
 
 # ----------------------------------------------------------------------------
 # Crossings and asynchronous inputs

@@ -49,8 +49,12 @@ set_load 20 [get_ports {trim_code[*] trim_stb}]
 set outside [at_mean_arrival clk]
 
 # Scan chains
-set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set compute_scan {}
+for {set chain 8} {$chain < 32} {incr chain} {
+  lappend compute_scan "scan_in\[$chain\]"
+}
+set_input_delay {*}$outside -max 3000 [get_ports $compute_scan]
+set_input_delay {*}$outside -min 0 [get_ports $compute_scan]
 set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
@@ -73,6 +77,23 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set fabric_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 set_output_delay {*}$fabric -max 2000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# Scan chains 0 to 7 begin with fabric flops
+set fabric_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$fabric -max 3000 $fabric_scan
+set_input_delay {*}$fabric -min 0 $fabric_scan
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Every flip-flop takes SI in this mode, so no path between the two clocks
+# through a D pin carries data, and their trees differ by some 250 ps. The
+# one scan hop between the clocks, from the fabric flip-flops to the compute
+# ones, passes a lockup latch that launches half a period after the fabric
+# edge, so it keeps 5 ns of hold by its structure. Hold between the clocks
+# is not checked; setup stays timed at the shift period.
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks fab_clk]
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs

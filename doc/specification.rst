@@ -43,6 +43,52 @@ Operation           Definition
 24/E is the number of recursions that one engine interleaves. The design is
 built with E = 3 (R = 8).
 
+1.2 Size
+--------
+
+The cell counts below come from synthesis at the slow corner with the
+flow's settings. Each unit was also synthesized alone (``make
+cells-by-unit``), so the unit rows leave out what synthesis removes at the
+unit's borders in context. The tile is built with E = 3.
+
+==========================  ========  ========
+Unit                        Cells     Plan
+==========================  ========  ========
+Corrector                   3,834     8,500
+Goertzel engine, each of 3  4,365     3,500
+Stepper                     1,552
+Results and kernel store    1,225
+Bin set store               1,318
+Correlation (gradient)      1,578
+Tile control                237
+Tile, in context            21,236    26,000
+Combiner                    11,173    7,000
+Carrier tracker             6,556     3,500
+Trim unit                   894
+Configuration               2,265     2,500
+Sequencer                   351
+Feeder, each of 8           259       3,000 for all
+South and north ports       827
+Reset tree                  38
+Top's own, in context       25,072    18,000
+==========================  ========  ========
+
+The tile holds 5,667 flip-flops and the top's own logic 6,132. Every ASAP7
+flip-flop has only an inverted output, so each register that keeps its
+polarity adds an inverter, and most of the difference to the plan comes from
+there and from scan. The tile's estimate is for placed cells, and the routed
+tile of E = 3 holds 25,449 cells with its clock tree and hold buffers, while
+E = 4 synthesizes to 26,049 cells and would place at about 31,000. E = 3 is
+therefore the engine count nearest the estimate. The corrector needs fewer
+cells than planned, because x2 and x3 are cut to 16 bits before they are
+multiplied, and the engines more, because each keeps its own result and
+regressor stores. The top's own logic is 7,000 cells over the plan, which
+the design review foresaw (finding DR-9): the complex multiplier alone is
+5,800 cells, and the twiddle store with the pending bin set 2,200. The
+planned sizes of this specification are therefore 21,000 cells per tile at
+synthesis (25,500 routed) and 25,000 for the top's own logic. Neither was
+padded nor cut to reach a figure.
+
 2. Arithmetic
 =============
 
@@ -799,42 +845,54 @@ outline. T is the tile's side and W the core width.
 Item                Rule
 ==================  =============================================================
 Channel             10 um between the tiles of a row, rounded up so that the
-                    column pitch is a whole number of sites (0.054 um)
+                    column pitch is a whole number of sites (0.054 um) and of
+                    M5 tracks (0.048 um), a multiple of 0.432 um
 Core width          W = 4 T + 3 channels
 Macro halo          2.16 um (8 rows) kept free of rows round every tile and SRAM
 Strip               10 rows of registers and the halo, 4.86 um
-Spine               Cell area to place over 45% of the spine's free area, with
-                    the SRAMs and their halos and the rows lost along both tile
-                    edges added, and at least an SRAM with its halos (46.32 um)
+Spine               The larger of two heights: the cell area to place over 45%
+                    of the spine's free area, with the SRAMs and their halos
+                    and the rows lost along both tile edges added; and an SRAM
+                    with its halos and a band of 32.4 um (120 rows) for the
+                    wires that cross each column beside the SRAMs
 Cell area to place  Netlist area with every flip-flop at its scan twin's area,
                     plus five hold buffers (``BUFx2``) on each SRAM input, plus
                     10% for the clock tree and repair
 Core height         2 T + spine + 2 strips
-Margin              1.08 um (four rows) between core and die on every side
+Margin              1.08 um (four rows) between core and die at the south and
+                    north edges, and 1.296 um (three times 0.432 um) at the
+                    west and east edges, so that every tile stands on the grid
+                    of its M5 pins
 ==================  =============================================================
 
-The figures of the last complete run are these. The tile abstract of that
-run was written from the tile's placed database, so the outline is an
-estimate until the tile's final abstract is read.
+The routing band sets the spine's height. Over the tiles the top has M7
+alone, which runs north and south, so every horizontal wire of the top runs
+in the spine, the strips or the channels. In each column the two SRAMs block
+M2 to M4 over 42 um of the spine's height and leave M6 alone there, and
+about 1,400 wires cross each column beside them. A spine sized for its cell
+area (56.7 um) overflowed on M2, M4 and M6 by 22,540 tracks at global
+route. A band of 28.1 um left 550, and 32.4 um none over the tracks that the
+global router may use (section 9.10).
+
+The figures of the routed run are these, on the tile's final abstract.
 
 ==============================  ====================
 Item                            Value
 ==============================  ====================
-Tile side T                     82.08 um
-Channel                         10.044 um
-Cells of the top's own          25,159 (6,132 flip-flops)
-Cell area, with scan twins      4,282.9 um2
+Tile side T                     82.35 um
+Channel                         10.098 um
+Cells of the top's own          25,072 (6,132 flip-flops)
+Cell area, with scan twins      4,278.1 um2
 SRAM hold buffers               215.8 um2
-Cell area to place              4,948.5 um2
-Spine                           56.97 um, sized at 44.7%
-Spine after placement           4,712.8 um2, 42.6%
-Core                            358.452 x 230.850 um
-Die                             360.612 x 233.010 um
+Cell area to place              4,943.2 um2
+Spine                           78.84 um, 26.0% of its free area
+Core                            359.694 x 253.260 um
+Die                             362.286 x 255.420 um
 ==============================  ====================
 
-The plan's 330 x 215 um assumed tiles of about 75 um. The die is wider by
-the larger tile and taller by the halos along the tile edges, which the
-spine and the strips need for the tile pins and the port wiring.
+The plan's 330 x 215 um assumed tiles of about 75 um and a spine sized for
+its cells. The die is wider by the larger tile and taller by the routing
+band of the spine and the halos along the tile edges.
 
 9.2 Tiles and SRAMs
 -------------------
@@ -853,10 +911,17 @@ Tile, lane p   Column p div 2. Even lanes in the south row in R0, odd
 SRAMs          Two per column in the spine, centred in its height. The
                SRAM of the even lane stands west in MY and that of the odd
                lane east in R0, so that both pin edges face a feeder gap of
-               10.8 um between them. The gap is centred on the tiles'
+               16.2 um between them. The gap is centred on the tiles'
                snapshot pins and moved west only where the pair would leave
                the core.
 =============  ==========================================================
+
+The SRAM's pins are M4 stubs on its edge, 0.048 um apart, which the router
+reaches only on M4 tracks. Each SRAM therefore stands a whole number of
+rows from the core's edge that also puts its first pin on a track, the one
+nearest the centre of the spine. The feeder gap holds the feeders' registers
+and the hold buffers of both SRAMs' inputs; at 10.8 um the wires from it
+overflowed the SRAMs' edges at global route.
 
 The channels between tiles carry soft placement blockages, so they take
 buffers of the nets that cross them but no logic of the units.
@@ -864,20 +929,27 @@ buffers of the nets that cross them but no logic of the units.
 9.3 Regions
 -----------
 
-The registers of the configuration unit are held in the west 11% of the
+The registers of the configuration unit are held at the west end of the
 spine, beside the configuration and test pins, and those of the sequencer in
-its middle tenth, so that ``seq_step_en`` reaches every tile and SRAM over
-about half the die. The gates that feed only members of a region, up to
-three levels back, join it. The combiner, the tracker and the trims are
-placed by their connections; a region over the middle half of the spine for
-them cost about 160 ps of setup slack in placement.
+its middle, so that ``seq_step_en`` reaches every tile and SRAM over about
+half the die. The gates that feed only members of a region, up to three
+levels back, join it. Legalization keeps every other cell out of a region,
+so each region spans the spine's full height and is only as wide as its
+members need at 50% density, and at least 5.4 um. Its wires then leave
+above and below the SRAMs. The configuration region starts at the core's
+west edge and the sequencer's is centred on the die. The combiner, the
+tracker and the trims are placed by their connections; a region over the
+middle half of the spine for them cost about 160 ps of setup slack in
+placement.
 
 Each port register stands in the strip along its pin edge, over or under the
 column of its lane, with the gate in front of it and the inverter behind it,
 since the scan flip-flops have only QN. The registers of the shared
 ``adc_valid``, ``cor_valid`` and ``trim_stb`` stand at the middle of their
-strip. These regions take no other cells, and the flow puts no buffers of
-its own on the ports, which would stand outside them.
+strip. These regions take no other cells. Every input port gets a buffer
+(``BUFx2_ASAP7_75t_R``) before the regions are drawn, so that the buffer of a
+port register's input joins that register's strip; the flow adds no port
+buffers of its own later, since they would stand outside the regions.
 
 9.4 Pins
 --------
@@ -912,7 +984,8 @@ floorplan, which leaves two patterns of 0.192 um pitch at x = 0.080 and
 0.144 um. M7 has the rule that wires in its preferred direction lie on
 tracks, so the router cannot use the reserved positions. The power grid puts
 no strap on M7, and every via landing on M7 is a piece of minimum-width wire
-on a kept track.
+on a kept track. The global router takes the capacity of M7 from the two
+patterns that are left, 0.096 um a track on average.
 
 9.6 Power grid and static IR drop
 ---------------------------------
@@ -936,8 +1009,10 @@ M9 reaches M6 through stacks of single-cut vias (V6, V7 and V8) wherever an
 M9 strap crosses an M6 strap of its net, the tiles' M6 supply pins included.
 A stack stands on every kept M7 track of the x = 0.080 um pattern inside the
 crossing, so the V6 cuts are 0.192 um apart, and one M8 bar joins the stacks
-of a crossing. A crossing nearer than 1.05 um to an M8 strap of the other net
-gets no stack, since that strap's spacing rule would be broken. The SRAMs'
+of a crossing. Where an M8 strap of the same net covers the crossing, the
+stacks end on that strap, whose own vias reach M9. A crossing nearer than
+1.05 um to any other M8 strap gets no stack, since that strap's spacing rule
+or its via array would be broken. The SRAMs'
 M4 supply bars are crossed by M5 straps and joined to the M6 straps above.
 M8 and M9 are given the extraction rules' resistances (0.0084 and 0.0089
 ohm/um) in the layout estimates, since the platform gives them none.
@@ -980,13 +1055,15 @@ Ports                                           Clock     Input        Output   
 ``trim_code``, ``trim_stb``                     clk                    518 ps    20 fF
 ``s_axis_*``, ``m_axis_*``                      fab_clk   2.0 ns       2.0 ns    5 fF
 ``scan_in``, ``scan_out``                       clk       94 ps        94 ps     5 fF
+``scan_in[7:0]``                                fab_clk   94 ps
 ``scan_en``, ``test_mode``                      clk       94 ps,
                                                           4 periods
 ``rst_n``, ``fab_rst_n``                        own       941 ps max
 ==============================================  ========  ===========  ========  ======
 
-In mode shift the scan ports have 3.0 ns outside the top each way, and the
-other ports keep the budgets of mode func.
+Chains 0 to 7 begin with the fabric flip-flops, so their scan inputs are
+timed against ``fab_clk``. In mode shift the scan ports have 3.0 ns outside
+the top each way, and the other ports keep the budgets of mode func.
 
 The exceptions and their reasons are these.
 
@@ -1001,7 +1078,13 @@ The exceptions and their reasons are these.
   and hold still in mode func. They cross the die from the west edge to
   every scan flip-flop and clock gate, so setup from them has four compute
   periods, and hold is checked at the launching edge.
-- In mode shift, the two case analyses above.
+- In mode shift, the two case analyses above, and no hold check between
+  ``clk`` and ``fab_clk``. Every flip-flop takes SI in that mode, so no path
+  through a D pin between the clocks carries data, and the two trees differ
+  by some 250 ps. The one scan hop between the clocks, from the fabric
+  flip-flops to the compute ones, passes a lockup latch that launches half a
+  period after the fabric edge and keeps 5 ns of hold by its structure.
+  Setup between the clocks stays timed at 10 ns.
 
 9.8 Clock tree
 --------------
@@ -1013,9 +1096,14 @@ registers of the top and the lockup latches. Each tile's insertion delay is
 taken from its timing view, so that the tile's registers and the top's are
 clocked together. The SRAMs' clock pins are taken off the net before the
 tree is built, since the tree builder would give them a macro tree of their
-own that clocks them far earlier than the feeders, and each is joined after
-it to the leaf net of the nearest register that is clocked through the tree
-alone. ``fab_clk`` serves only the configuration unit at the west end.
+own that clocks them far earlier than the feeders. After the tree each SRAM
+gets a copy of the leaf buffer of the nearest register that the ``clk`` port
+reaches through buffers alone, driven from that leaf buffer's input. The
+memory is then clocked with its feeder's registers, and their leaf keeps its
+load; on the leaf net itself the SRAM pin slowed those registers' clock edge
+to 78 ps at TT and put them 55 ps after the mean arrival. A leaf behind a
+clock gate is never taken. ``fab_clk`` serves only the configuration unit at
+the west end.
 
 The tree uses the cells and wire values of the tile (section 7.4). After the
 tree the constraints are read again, so that the port budgets count from the
@@ -1055,3 +1143,29 @@ Lockup latches      40: 32 before the tiles and 8 after the fabric heads
 Shift               ``scan_en`` = 1 and ``test_mode`` = 1, both clocks on one
                     10 ns waveform
 ==================  =========================================================
+
+9.10 Placement, routing and ECO
+-------------------------------
+
+Placement and global routing are judged before detailed routing starts.
+
+- Setup is repaired before detailed placement, as in the tile. Global
+  placement leaves cells over the tiles and inside the regions, which
+  legalization then moves up to 100 um. The improvement pass after
+  legalization may therefore move a cell any distance, which brings these
+  cells back to their logic.
+- At global route, setup and hold are repaired on the parasitics of the
+  global routes, and the moved cells are routed again. The flow's own repair
+  at this stage is off, since it buffers every net that runs over a tile or
+  an SRAM for sharper edges, which no limit asks for; it added 17,576
+  buffers and overflowed the spine.
+- The global router keeps 20% of every layer's tracks for the detailed
+  router. Detailed routing starts only if no gcell edge needs more than all
+  of its tracks, the reserve included.
+- An ECO stage repairs setup and hold on the extracted parasitics of the
+  routed database, routes the changed nets again and places the fillers.
+  It aims at 10 ps of setup and hold slack on the flow's own extraction, and
+  its layout is the one that is signed off.
+
+The platform has no rules for metal fill, so the fill of the layout is its
+filler and decap cells.

@@ -431,7 +431,13 @@ def check_srams(report, layout, macros, net_of, lanes, floorplan):
     by_column = defaultdict(list)
     faults = []
     for sram in srams:
-        writer = driving_block(layout, macros, net_of, net_of.get((sram, "wd_in[0]")), set(tile_lane))
+        # Some bits of the word are written as constants: the first bit
+        # that a tile drives names the lane.
+        writer = None
+        for bit in range(64):
+            writer = driving_block(layout, macros, net_of, net_of.get((sram, f"wd_in[{bit}]")), set(tile_lane))
+            if writer is not None:
+                break
         if writer is None:
             faults.append(f"{sram} written by no tile")
             continue

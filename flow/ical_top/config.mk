@@ -37,11 +37,13 @@ export MACRO_PLACEMENT_TCL           = flow/ical_top/macros.tcl
 export MACRO_PLACE_HALO              = $(TOP_MACRO_HALO) $(TOP_MACRO_HALO)
 export MACRO_ROWS_HALO_X             = $(TOP_MACRO_HALO)
 export MACRO_ROWS_HALO_Y             = $(TOP_MACRO_HALO)
-export TOP_FEEDER_GAP                = 10.8
+export TOP_FEEDER_GAP                = 16.2
 
 # Units held in regions, and the levels of gates that join their registers
 export TOP_REGIONS                   = configuration sequencer
 export TOP_REGION_CONE               = 3
+export TOP_REGION_DENSITY            = 0.50
+export TOP_REGION_MIN_WIDTH          = 5.4
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -64,6 +66,7 @@ export LAYER_PARASITICS_FILE         = flow/ical_top/wire_rc.tcl
 # ----------------------------------------------------------------------------
 export PRE_IO_PLACEMENT_TCL          = flow/ical_top/pins.tcl
 export DONT_BUFFER_PORTS             = 1
+export PORT_BUFFER_CELL              = BUFx2_ASAP7_75t_R
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export PIN_CORNER_KEEPOUT            = 2.0
@@ -76,11 +79,18 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/ical_top/scan_stitch.tcl
 export TILE_SCAN_CHAINS              = 4
 export SCAN_BAND_ROWS                = 5
 export SCAN_LOCKUP_CELL              = DLLx1_ASAP7_75t_R
-export PLACE_DENSITY                 = 0.60
+# The spine is sized for its wires and has room, so cells are spread
+# thinner than the platform's default to ease routing between the SRAMs.
+export PLACE_DENSITY                 = 0.40
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PRE_DETAIL_PLACE_TCL          = flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL         = flow/common/place_report.tcl
+
+# The placer leaves cells over the tiles and in the fenced strips, which
+# legalization moves up to 100 um away. The improvement pass after it may
+# move cells any distance to bring them back.
+export DPO_MAX_DISPLACEMENT          =
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -95,3 +105,19 @@ export CTS_ROOT_CELL                 = BUFx12_ASAP7_75t_L
 # about 50 ps of hold of their own, and the spine keeps room for the
 # buffers that this takes.
 export HOLD_SLACK_MARGIN             = 20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The flow's own repair on global routes buffers every net over a tile or
+# an SRAM; the hook after global routing repairs setup and hold instead.
+export FASTROUTE_TCL                 = flow/ical_top/fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR       = 1
+export POST_GLOBAL_ROUTE_TCL         = flow/ical_top/post_grt.tcl
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The tile's own layout; the SRAM model has none, and the stream leaves it
+# empty.
+export ADDITIONAL_GDS                = $(TOP_TILE_GDS)

@@ -9,7 +9,8 @@ The die holds two rows of four tiles with the spine between them and a
 port-register strip above and below. Its width follows from the tile and
 the channels. The spine is as high as the logic of the top needs at the
 given utilization, beside the SRAMs and their halos, and never lower than
-an SRAM with its halos.
+an SRAM with its halos and a band of horizontal tracks beside it, since the
+SRAMs block M2 to M4 over most of the spine's height in their columns.
 """
 
 import argparse
@@ -20,6 +21,7 @@ import sys
 
 ROW = 0.270   # asap7sc7p5t row height, um
 SITE = 0.054  # asap7sc7p5t site width, um
+PIN_PITCH = 0.048  # M5 track pitch, on which the tile's pins lie
 
 
 def liberty_areas(paths):
@@ -101,6 +103,8 @@ def main():
     parser.add_argument("--margin", type=float, required=True, help="core to die edge, um")
     parser.add_argument("--halo", type=float, required=True, help="rows kept off every macro, um")
     parser.add_argument("--utilization", type=float, required=True, help="of the spine's free area")
+    parser.add_argument("--route-band", type=float, required=True,
+                        help="spine height kept beside each SRAM and its halos for crossing wires, um")
     parser.add_argument("--hold-buffers", type=int, required=True, help="per SRAM input")
     parser.add_argument("--hold-cell", required=True)
     parser.add_argument("--growth", type=float, required=True,
@@ -137,11 +141,17 @@ def main():
     placed = (logic + scan + hold) * (1 + args.growth)
 
     # Columns and width
-    pitch = up(tile_w + args.channel, SITE)
+    # Each tile sits on a whole number of sites and of M5 tracks from the
+    # die's edge, so that its pins lie on the top's tracks. The core's west
+    # edge moves out to that grid.
+    grid_nm = math.lcm(round(SITE * 1000), round(PIN_PITCH * 1000))
+    grid = grid_nm / 1000
+    x_margin = up(args.margin, grid)
+    pitch = up(tile_w + args.channel, grid)
     channel = pitch - tile_w
     core_w = 4 * tile_w + 3 * channel
-    die_w = core_w + 2 * args.margin
-    columns = [args.margin + c * pitch for c in range(4)]
+    die_w = core_w + 2 * x_margin
+    columns = [x_margin + c * pitch for c in range(4)]
 
     # Spine height from the area that the logic needs beside the SRAMs; the
     # rows along the tiles' edges are lost to the halo.
@@ -149,7 +159,7 @@ def main():
     strip = args.strip_rows * ROW + halo
     footprint = srams * (sram_w + 2 * args.halo) * (sram_h + 2 * args.halo)
     spine_area = placed / args.utilization + footprint
-    spine = up(max(spine_area / core_w + 2 * halo, sram_h + 2 * args.halo), ROW)
+    spine = up(max(spine_area / core_w + 2 * halo, sram_h + 2 * args.halo + args.route_band), ROW)
     free = (spine - 2 * halo) * core_w - footprint
 
     core_h = 2 * strip + 2 * tile_h + spine
@@ -163,10 +173,11 @@ def main():
                      f"netlist {logic:.1f} um2, with scan {logic + scan:.1f} um2\n")
         handle.write(f"# {hold:.1f} um2 of SRAM hold buffers, {100 * args.growth:.0f}% growth: "
                      f"{placed:.1f} um2 to place\n")
-        handle.write(f"# spine {spine:.3f} um high, {100 * placed / free:.1f}% of its free area\n")
+        handle.write(f"# spine {spine:.3f} um high, {100 * placed / free:.1f}% of its free area, "
+                     f"{spine - sram_h - 2 * args.halo:.3f} um beside the SRAMs\n")
         handle.write(f"export DIE_AREA = 0 0 {die_w:.3f} {die_h:.3f}\n")
-        handle.write(f"export CORE_AREA = {args.margin:.3f} {args.margin:.3f} "
-                     f"{args.margin + core_w:.3f} {args.margin + core_h:.3f}\n")
+        handle.write(f"export CORE_AREA = {x_margin:.3f} {args.margin:.3f} "
+                     f"{x_margin + core_w:.3f} {args.margin + core_h:.3f}\n")
         handle.write(f"export TOP_TILE_SIZE = {tile_w:.3f}\n")
         handle.write(f"export TOP_CHANNEL = {channel:.3f}\n")
         handle.write(f"export TOP_COLUMNS_X = {' '.join(f'{x:.3f}' for x in columns)}\n")

@@ -16,6 +16,13 @@ proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDefUnits]}]
 }
 
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
 proc on_grid {value step} {
   return [expr {round($value / $step) * $step}]
 }
@@ -87,7 +94,12 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_cell} {
     continue
   }
-  set tile [trace_back [$inst findITerm {wd_in[0]}] "" $tile_cell 4]
+  # Some bits of the word are written as constants, so the first bit that
+  # a tile drives names the lane.
+  set tile ""
+  for {set bit 0} {$bit < 64 && $tile eq ""} {incr bit} {
+    set tile [trace_back [$inst findITerm "wd_in\[$bit\]"] "" $tile_cell 4]
+  }
   if {$tile eq ""} {
     utl::error FLW 932 "no tile writes [$inst getName]"
   }
@@ -137,7 +149,29 @@ lassign $::env(TOP_SPINE_Y) spine_low spine_high
 set sram_master [[dict get $srams 0] getMaster]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
-set sram_y [on_grid [expr {($spine_low + $spine_high - $sram_height) / 2}] $row]
+
+# The SRAM pins are M4 stubs on the macro's edge, which the router reaches
+# only if each lies on an M4 track. The height is therefore a whole number
+# of rows from the core's edge that also puts the first pin on a track.
+set m4 [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4 getGridPatternY 0] track_origin track_count track_step
+set pin_box [lindex [[lindex [[$sram_master findMTerm {wd_in[0]}] getMPins] 0] getGeometry] 0]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set row_step [expr {round($row * [$block getDefUnits])}]
+set core_y [[$block getCoreArea] yMin]
+set period [expr {$row_step * $track_step / [gcd $row_step $track_step]}]
+set first ""
+for {set y $core_y} {$y < $core_y + $period} {incr y $row_step} {
+  if {($y + $pin_y - $track_origin) % $track_step == 0} {
+    set first $y
+    break
+  }
+}
+if {$first eq ""} {
+  utl::error FLW 936 "no row puts the pins of $sram_cell on M4 tracks"
+}
+set centred [expr {($spine_low + $spine_high - $sram_height) / 2 * [$block getDefUnits]}]
+set sram_y [microns [expr {$first + round(($centred - $first) / double($period)) * $period}]]
 
 foreach column {0 1 2 3} {
   set x [lindex $::env(TOP_COLUMNS_X) $column]

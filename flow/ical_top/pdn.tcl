@@ -32,16 +32,22 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing [expr {$half - $m6_
 # ----------------------------------------------------------------------------
 # Mesh: M8 and M9
 # ----------------------------------------------------------------------------
-# Both nets alternate at half the pitch. The M8 pitch is wider than that of
-# M9, since every M8 strap also shades the M6 straps of the other net under
-# it from the via stacks.
-set m9_width 1.6
+# The M9 nets alternate at half the pitch. Every M8 strap lies on an M6
+# strap of its own net, VSS on the first and VDD one and a half M6 pitches
+# further, so that it stands 2.7 um from the M6 straps of the other net and
+# shades none of them from the via stacks. The M8 pitch is two M6 pitches.
+# The ground bumps lie on a grid offset by half a pitch, so the west and
+# east ends of the die are up to 45 um from one; the straps are wide and
+# dense for that reach.
+set m9_width 3.2
 set m9_pitch 10.8
 set m8_width 1.6
-set m8_pitch 21.6
+set m8_pitch [expr {4 * $pitch}]
 
-add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
-  -pitch $m8_pitch -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {0.3 + $pitch}] \
+  -nets VSS
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {0.3 + 2.5 * $pitch}] \
+  -nets VDD
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset 2.0 -extend_to_boundary
 

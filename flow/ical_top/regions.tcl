@@ -4,8 +4,8 @@
 # The registers of each unit, found by their hierarchical names, are held
 # in a region with the gates that feed them alone; the other gates follow.
 # The configuration sits at the west end of the spine beside its pins, and
-# the sequencer in the middle tenth, so that the step enable reaches every
-# tile and SRAM over about half the die. Each port register stands in the
+# the sequencer in the middle, so that the step enable reaches every tile
+# and SRAM over about half the die. Each port register stands in the
 # strip along its edge, under or over the column of its lane, with the gates
 # between it and its pin, in a region that takes no other cells. The ports
 # get no buffers of the flow's own, which would stand outside it.
@@ -20,6 +20,7 @@ lassign $::env(TOP_SPINE_Y) spine_low spine_high
 set spine_low [expr {round($spine_low * $units)}]
 set spine_high [expr {round($spine_high * $units)}]
 set south_top [expr {round($::env(TOP_SOUTH_ROW_Y) * $units)}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set north_bottom [expr {round(($::env(TOP_NORTH_ROW_Y) + $::env(TOP_TILE_SIZE)) * $units)}]
 
 proc span {west width from to} {
@@ -150,8 +151,28 @@ foreach {name box prefixes} $regions {
     utl::error FLW 945 "region $name holds no register of [join $prefixes {, }]"
   }
   set members [fan_in_cone $registers $::env(TOP_REGION_CONE)]
+
+  # Legalization keeps other cells out of a region, so each spans the
+  # spine's height and is only as wide as its members need at the region
+  # density, at the west edge or centred in its span. Full height lets its
+  # wires leave above and below the SRAMs.
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  lassign $box x1 x2 y1 y2
+  set wide [expr {$area / $::env(TOP_REGION_DENSITY) / ($y2 - $y1)}]
+  set wide [expr {min($x2 - $x1, max($wide, $::env(TOP_REGION_MIN_WIDTH) * $units))}]
+  set wide [expr {int(ceil($wide / $site_width)) * $site_width}]
+  if {$x1 > $west} {
+    set x1 [expr {(($x1 + $x2) / 2 - $wide / 2) / $site_width * $site_width}]
+  }
+  set box [list $x1 [expr {$x1 + $wide}] $y1 $y2]
   add_region $block $name INCLUSIVE $box $members
-  utl::info FLW 946 "region $name: [llength $registers] registers of [join $prefixes {, }] and [expr {[llength $members] - [llength $registers]}] gates before them"
+  set gates [expr {[llength $members] - [llength $registers]}]
+  utl::info FLW 946 [format "region %s: %d registers of %s and %d gates before them, %.2f um wide" \
+    $name [llength $registers] [join $prefixes {, }] $gates [expr {double($wide) / $units}]]
 }
 
 # ----------------------------------------------------------------------------

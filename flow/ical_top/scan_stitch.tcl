@@ -114,11 +114,29 @@ foreach inst [$block getInsts] {
   dict lappend flops $port [list $inst {*}[centre $inst]]
 }
 
+# Port behind a net, through the buffer that every input port has
+proc port_behind {net} {
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set next [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 # Lane of each tile from the scan input port that the netlist ties to it
 set tile_of_lane [dict create]
 foreach tile $tiles {
-  set bterms [[[$tile findITerm {scan_in[0]}] getNet] getBTerms]
-  if {![llength $bterms] || ![regexp {^scan_in\[(\d+)\]$} [[lindex $bterms 0] getName] -> bit]} {
+  set port [port_behind [[$tile findITerm {scan_in[0]}] getNet]]
+  if {![regexp {^scan_in\[(\d+)\]$} $port -> bit]} {
     utl::error FLW 962 "[$tile getName]/scan_in\[0\] is not on a scan input port"
   }
   dict set tile_of_lane [expr {$bit / $tile_chains}] $tile
@@ -182,10 +200,9 @@ dict for {chain parts} $segments {
   set lane [expr {$chain / $tile_chains}]
   set tile [dict get $tile_of_lane $lane]
   set tile_in [$tile findITerm "scan_in\[[expr {$chain % $tile_chains}]\]"]
-  set port [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
-  set net [$port getNet]
-  if {$net eq "NULL" || [llength $body] == 0} {
-    utl::error FLW 963 "chain $chain has no input net or no compute flops"
+  set net [$tile_in getNet]
+  if {$net eq "NULL" || [port_behind $net] ne "$::env(SCAN_IN_PORT)\[$chain\]" || [llength $body] == 0} {
+    utl::error FLW 963 "chain $chain has no input net from its port or no compute flops"
   }
   $tile_in disconnect
 

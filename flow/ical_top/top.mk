@@ -1,5 +1,5 @@
 # ============================================================================
-# top.mk   Synthesis, floorplan and placement of the top level
+# top.mk   Synthesis and layout of the top level, through GDS
 # ============================================================================
 # Included by the project Makefile after the tile's targets. The tile's
 # abstract and timing views come from its views target; a run of the top
@@ -23,25 +23,46 @@ TOP_BLACKBOXES  := ical_tile
 TOP_TILE_LEF    ?= $(TILE_VIEWS)/$(TILE).lef
 TOP_TILE_LIB_SS ?= $(TILE_VIEWS)/$(TILE)_ss.lib
 TOP_TILE_LIB_FF ?= $(TILE_VIEWS)/$(TILE)_ff.lib
+TOP_TILE_GDS    ?= $(TILE_RESULTS)/6_final.gds
 TOP_SRAM_LEF    := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 TOP_SRAM_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 TOP_TECH_LEF    := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-# Floorplan targets (the specification, section 10)
-TOP_CHANNEL     := 10.0
-TOP_STRIP_ROWS  := 10
-TOP_MARGIN      := 1.08
-TOP_MACRO_HALO  := 2.16
+# Floorplan targets (the specification, section 9), and the share of the
+# tracks that the global router keeps for the detailed router
+TOP_CHANNEL           := 10.0
+TOP_STRIP_ROWS        := 10
+TOP_MARGIN            := 1.08
+TOP_MACRO_HALO        := 2.16
 TOP_SPINE_UTILIZATION := 0.45
-TOP_HOLD_BUFFERS := 5
-TOP_GROWTH      := 0.10
+TOP_ROUTE_BAND        := 32.40
+TOP_ROUTE_RESERVE     := 0.20
+TOP_HOLD_BUFFERS      := 5
+TOP_GROWTH            := 0.10
 
 TOP_FLOW        = $(FLOW_MAKE) DESIGN_CONFIG=flow/ical_top/config.mk \
                   WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD) TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
-                  TOP_TILE_LIB_SS=$(abspath $(TOP_TILE_LIB_SS)) TOP_TILE_LIB_FF=$(abspath $(TOP_TILE_LIB_FF))
-TOP_HOOKS       := $(wildcard flow/common/*.tcl flow/common/*.mk flow/ical_top/*.tcl flow/ical_top/*.mk)
+                  TOP_TILE_LIB_SS=$(abspath $(TOP_TILE_LIB_SS)) TOP_TILE_LIB_FF=$(abspath $(TOP_TILE_LIB_FF)) \
+                  TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS)) TOP_ROUTE_RESERVE=$(TOP_ROUTE_RESERVE)
 
-.PHONY: synth-top floorplan-top place-top check-floorplan-top early-top
+# Settings and hooks, by the stage that reads them first
+TOP_FLOORPLAN_HOOKS := flow/ical_top/config.mk flow/common/common.mk flow/common/cells.mk \
+                       flow/common/dont_use.tcl flow/common/scan_swap.tcl flow/common/wire_rc.tcl \
+                       flow/ical_top/wire_rc.tcl flow/ical_top/post_floorplan.tcl \
+                       flow/ical_top/m7_reserve.tcl flow/ical_top/regions.tcl flow/ical_top/macros.tcl \
+                       flow/ical_top/pdn.tcl flow/ical_top/via_stacks.tcl flow/ical_top/fastroute.tcl
+TOP_PLACE_HOOKS     := flow/ical_top/pins.tcl flow/ical_top/scan_stitch.tcl \
+                       flow/common/place_repair.tcl flow/common/place_report.tcl
+TOP_CTS_HOOKS       := flow/ical_top/pre_cts.tcl flow/ical_top/post_cts.tcl flow/common/post_cts.tcl
+TOP_ROUTE_HOOKS     := flow/ical_top/post_grt.tcl flow/ical_top/grt_overflow.py
+
+# The ECO aims at these slacks on the flow's own extraction, in ps; they
+# cover the difference to the sign-off's.
+TOP_ECO_SETUP_MARGIN := 10
+TOP_ECO_HOLD_MARGIN  := 10
+
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top \
+        pictures check-floorplan-top early-top top-run
 
 # Synthesis key, as for the tile, with the macros' views
 $(TOP_BUILD)/synth.key: FORCE
@@ -60,15 +81,17 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
 synth-top: $(TOP_BUILD)/synth.v
 
 # Floorplan: outline from the tile and the netlist, macros, grid, M7
-$(TOP_BUILD)/floorplan.mk: $(TOP_BUILD)/synth.v $(TOP_TILE_LEF) flow/ical_top/floorplan_size.py
+$(TOP_BUILD)/floorplan.mk: $(TOP_BUILD)/synth.v $(TOP_TILE_LEF) flow/ical_top/floorplan_size.py \
+                         flow/ical_top/top.mk
 	python3 flow/ical_top/floorplan_size.py --netlist $< --liberty $(SLOW_LIBERTY) \
 	  --scan-map "$(SCAN_FLOP_MAP)" --tile-lef $(TOP_TILE_LEF) --sram-lef $(TOP_SRAM_LEF) \
 	  --channel $(TOP_CHANNEL) --strip-rows $(TOP_STRIP_ROWS) --margin $(TOP_MARGIN) \
-	  --halo $(TOP_MACRO_HALO) --utilization $(TOP_SPINE_UTILIZATION) \
+	  --halo $(TOP_MACRO_HALO) --utilization $(TOP_SPINE_UTILIZATION) --route-band $(TOP_ROUTE_BAND) \
 	  --hold-buffers $(TOP_HOLD_BUFFERS) --hold-cell BUFx2_ASAP7_75t_R --growth $(TOP_GROWTH) \
-	  --output $@
+	  --output $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.mk $(TOP_SDC) $(TOP_HOOKS) \
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/floorplan.mk $(TOP_SDC) $(TOP_FLOORPLAN_HOOKS) \
                                 $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/synth.v $(TOP_RESULTS)/1_2_yosys.v
@@ -78,7 +101,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.mk $(TOP_SDC) $(TOP_HOOKS
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
 # Placement: first placement, chain stitching, pins, timing-driven placement
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_HOOKS)
 	$(TOP_FLOW) do-place
 
 $(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_place.odb
@@ -91,6 +114,74 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/placed.def flow/ical_top/bump_sour
 place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/power_sources.toml
 	@cat $(TOP_REPORTS)/place_checks.txt
 
+# Clock tree: SRAM clocks held off, root in the spine, repair on the tree
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS)
+	$(TOP_FLOW) do-cts
+	@$(call unmatched_constraints,$(TOP_LOGS)/4_1_cts.log)
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+# Global route, with repair on its parasitics. Detailed routing starts only
+# from a global route without overflow.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_HOOKS)
+	rm -f $(TOP_REPORTS)/congestion*.rpt
+	$(TOP_FLOW) do-5_1_grt
+	@python3 flow/ical_top/grt_overflow.py $(TOP_REPORTS)/congestion.rpt \
+	  $(TOP_REPORTS)/congestion_post_repair.rpt --adjustment $(TOP_ROUTE_RESERVE)
+	@cat $(TOP_REPORTS)/grt_checks.txt
+
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+
+# Detailed routing and filler cells
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route-top: $(TOP_RESULTS)/5_route.odb
+
+# Final report and the GDS merge with the tile's layout
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS)
+	$(TOP_FLOW) do-finish do-gds
+
+final-top: $(TOP_RESULTS)/6_final.gds
+
+# ECO: timing repair on the extracted routed database, routed again, then
+# finished and streamed as a flow variant of its own. The sign-off reads
+# this layout.
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/eco
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb flow/ical_top/eco.tcl
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/ical_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO_RESULTS)) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+	@cat $(TOP_REPORTS)/eco_checks.txt
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_TILE_GDS)
+	$(TOP_FLOW) FLOW_VARIANT=eco do-finish do-gds
+
+eco-top: $(TOP_ECO_RESULTS)/6_final.gds
+
+# Pictures of both levels for the documents, drawn by openroad
+PICTURE_LEFS    := $(TOP_TECH_LEF) $(PLATFORM_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
+PICTURE_WIDTH   := 480
+draw_layout      = QT_QPA_PLATFORM=offscreen PICTURE_SCRIPT_DIR=flow/ical_top PICTURE_LEFS="$(PICTURE_LEFS)" \
+                   PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+                   openroad -no_init -exit flow/ical_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+                   || (tail -5 $(TOP_BUILD)/picture.log; exit 1)
+
+doc/images/ical_top.png: $(TOP_ECO_RESULTS)/6_final.gds flow/ical_top/picture.tcl flow/ical_top/picture_view.tcl
+	$(call draw_layout,$(TOP_ECO_RESULTS)/6_final.def,$@)
+
+doc/images/ical_tile.png: $(TILE_RESULTS)/6_final.gds flow/ical_top/picture.tcl flow/ical_top/picture_view.tcl
+	$(call draw_layout,$(TILE_RESULTS)/6_final.def,$@)
+
+pictures: doc/images/ical_top.png doc/images/ical_tile.png
+
+# A script of your own in a layout session of the top's flow:
+# make top-run SCRIPT=file.tcl
+top-run:
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=run
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -101,3 +192,7 @@ check-floorplan-top: $(TOP_BUILD)/placed.def
 
 early-top: $(TOP_BUILD)/placed.def
 	signoff run $(TOP_SIGNOFF) --early $(TOP_BUILD)/placed.def
+
+# The committed list of bump sites, rewritten from the placed top
+bumps-top: $(TOP_BUILD)/power_sources.toml
+	cp $< signoff/ical_top_bumps.toml

@@ -7,8 +7,8 @@
 # inside the crossing. Those tracks lie one reserved-track pitch apart, so
 # the V6 cuts keep the deck's spacing, and each M7 landing is a piece of
 # minimum-width wire on its own track. One M8 bar per crossing joins the
-# stacks; a crossing closer to an M8 strap of the other net than that
-# strap's spacing gets no stack.
+# stacks, or the M8 strap of the same net where one covers the crossing. A
+# crossing closer to any other M8 strap than its spacing gets no stack.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -129,6 +129,28 @@ foreach net $nets {
         continue
       }
 
+      # Under an M8 strap of the same net the stack ends on that strap, whose
+      # own vias reach M9. Near its edge, the stack's V8 cuts would crowd the
+      # strap's via array, so the crossing gets no stack.
+      set onto_strap 0
+      foreach bar [dict get $bars $net] {
+        lassign $bar ox1 oy1 ox2 oy2
+        if {$ox1 >= $x2 + $wide_spacing || $ox2 <= $x1 - $wide_spacing
+            || $oy1 >= $by2 + $wide_spacing || $oy2 <= $by1 - $wide_spacing} {
+          continue
+        }
+        if {$oy1 <= $by1 - $bar_margin && $oy2 >= $by2 + $bar_margin && $ox1 <= $x1 && $ox2 >= $x2} {
+          set onto_strap 1
+        } else {
+          set onto_strap -1
+          break
+        }
+      }
+      if {$onto_strap < 0} {
+        incr shaded
+        continue
+      }
+
       # Tracks inside the crossing
       set first [expr {max(0, ($x1 + $bar_margin - $track_origin + $track_step - 1) / $track_step)}]
       set last [expr {min($track_count - 1, ($x2 - $bar_margin - $track_origin) / $track_step)}]
@@ -139,16 +161,18 @@ foreach net $nets {
       for {set i $first} {$i <= $last} {incr i} {
         set x [expr {$track_origin + $i * $track_step}]
         odb::dbSBox_create $swire $m7 [expr {$x - $landing_half}] $by1 [expr {$x + $landing_half}] $by2 DRCFILL
-        foreach via $vias {
+        foreach via [lrange $vias 0 [expr {$onto_strap ? 1 : 2}]] {
           odb::dbSBox_create $swire $via $x $y STRIPE
         }
         incr stacks
       }
-      set west [expr {$track_origin + $first * $track_step - $bar_margin}]
-      set east [expr {$track_origin + $last * $track_step + $bar_margin}]
-      odb::dbSBox_create $swire $m8 $west $by1 $east $by2 STRIPE
+      if {!$onto_strap} {
+        set west [expr {$track_origin + $first * $track_step - $bar_margin}]
+        set east [expr {$track_origin + $last * $track_step + $bar_margin}]
+        odb::dbSBox_create $swire $m8 $west $by1 $east $by2 STRIPE
+      }
       incr crossings
     }
   }
 }
-utl::info FLW 981 "$stacks via stacks in $crossings crossings of M9 and M6; $shaded crossings shaded by M8 of the other net"
+utl::info FLW 981 "$stacks via stacks in $crossings crossings of M9 and M6; $shaded crossings shaded by M8 straps"

@@ -1,0 +1,65 @@
+# ============================================================================
+# eco.tcl   Timing repair on the extracted, routed top
+# ============================================================================
+# Run in a session of the flow on its routed database. The repaired layout
+# is written as 5_route.odb and 5_route.sdc of the eco variant, which the
+# flow's finishing steps then take as they are. Only cells that the repair
+# adds, resizes or moves, and the nets on them, are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+source flow/common/dont_use.tcl
+
+set checks [open $::env(REPORTS_DIR)/eco_checks.txt w]
+
+# Worst slacks of both corners on the extracted wires. The timer sees an
+# extraction only once it is written and read back as SPEF.
+proc record {checks stage} {
+  set spef $::env(ECO_RESULTS_DIR)/eco_$stage.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  foreach corner {slow fast} {
+    puts $checks [format "%s_%s_setup_ps %.1f" $stage $corner [worst_slack -max -corner $corner]]
+    puts $checks [format "%s_%s_hold_ps %.1f" $stage $corner [worst_slack -min -corner $corner]]
+  }
+  puts $checks [format "%s_setup_tns_ps %.1f" $stage [total_negative_slack -max]]
+  puts $checks [format "%s_hold_tns_ps %.1f" $stage [total_negative_slack -min]]
+  puts $checks "${stage}_slew_violations [sta::max_slew_violation_count]"
+  puts $checks "${stage}_capacitance_violations [sta::max_capacitance_violation_count]"
+  flush $checks
+}
+
+record $checks before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# On the extracted parasitics; the margins cover the difference between
+# this extraction and sign-off's.
+remove_fillers
+set cells_before [llength [[ord::get_db_block] getInsts]]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -output_maze $::env(ECO_RESULTS_DIR)/maze.log -verbose 1
+puts $checks "cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+record $checks after
+close $checks
+
+write_db $::env(ECO_RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/5_route.sdc

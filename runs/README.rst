@@ -1,0 +1,44 @@
+.. ==========================================================================
+.. README.rst   Layout and sign-off runs of both levels
+.. ==========================================================================
+
+====
+Runs
+====
+
+Each run below that decided something has a record of its own in this
+folder, named in the second column. WNS, TNS and hold are the worst setup
+and hold slack in ps at the stage reached: on placement estimates and ideal
+clocks after placement, on global routes after global routing, and on
+extracted wires after routing, at SS for setup and at the worse of SS and FF
+for hold. Overflow counts gcell edges over the global router's capacity,
+and DRC the detailed router's violations. Area is the die's. A dash marks a
+figure that the run did not reach; runs/signoff.csv holds the figures of the
+last whole sign-off run of each level.
+
+The table lists the runs of the top level.
+
+==  ======  =========================  ========  ==========  ========  ==========  =======  ========
+No  Record  Stage reached              WNS       TNS         Hold      Overflow    DRC      Area um2
+==  ======  =========================  ========  ==========  ========  ==========  =======  ========
+1   01      placement                  -45.8     -567.4      -         -           -        84,375
+2   01      placement                  0.0       0           -         -           -        84,375
+3   02      clock tree                 +24.5     0           +20.0     -           -        84,375
+4   04      global route, pin access   -         -           -         -           -        84,375
+5   03      global route               -         -           -         22,540      -        84,375
+6   03      global route               -         -           -         550         -        90,822
+7   03      global route, flow repair  -         -           -         GRT-0232    -        90,822
+8   03      global route               +23.2     0           +20.0     32          -        90,822
+9   03      global route               +18.8     0           +20.0     6           -        92,383
+10  03      global route               +21.8     0           +20.0     11 (0)      -        92,383
+11  04      detailed route, access     -         -           -         11 (0)      -        92,383
+12  04      detailed route             -         -           -         39 (0)      1,173    92,535
+13  05      routed, partial sign-off   +28.3     0           +12.6     17 (0)      0        92,535
+14  02, 05  ECO, partial sign-off      +56.5     0           +17.1     38 (0)      0        92,535
+15  06      ECO, whole sign-off        see 06    see 06      see 06    21 (0)      0        92,535
+==  ======  =========================  ========  ==========  ========  ==========  =======  ========
+
+Records are named top_NN_*.rst and tile_NN_*.rst. From run 10 on, the
+overflow counts edges into the 20% reserve of the global router, and the
+number in brackets those over all of their tracks. Runs 13 to 15 give the
+sign-off command's slacks.
