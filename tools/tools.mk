@@ -25,7 +25,9 @@ endef
 # ----------------------------------------------------------------------------
 # Layout: the open flow's make with the layout tool in place of its own
 # ----------------------------------------------------------------------------
-FLOW_MAKE       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One job: the flow's stages named on one command line must run in order,
+# also when a parallel make calls it.
+FLOW_MAKE       = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
                   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
                   DONT_USE_CELLS="$(LAYOUT_BARRED)"
 
