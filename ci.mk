@@ -26,8 +26,8 @@ ci-early-top: $(TOP_BUILD)/synth.v
 	signoff run signoff/ical_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_DIR)/early_top
 
 ci-layout:
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory check-reset check-scan-tile ci-early-top
+	$(MAKE) --no-print-directory -j 1 ci-flow
+	$(MAKE) --no-print-directory -j 1 check-reset check-scan-tile ci-early-top
 
 ci:
 	@mkdir -p $(CI_DIR)
