@@ -321,3 +321,4 @@ m7-share:
 	python3 scripts/m7_share.py --def $(TARGET_TOP_DEF) --lef $(TOP_TECH_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF) \
 	  --share $(M7_SHARE)
 include ci.mk
+include handoff.mk
