@@ -38,6 +38,21 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
 15  06      ECO, whole sign-off        see 06    see 06      see 06    21 (0)      0        92,535
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
+The table lists the runs of the tile.
+
+==  ======  =========================  ========  ==========  ========  ==========  =======  ========
+No  Record  Stage reached              WNS       TNS         Hold      Overflow    DRC      Area um2
+==  ======  =========================  ========  ==========  ========  ==========  =======  ========
+1   01      placement, no repair       -97.9     -8,826      -         -           -        6,782
+2   01      placement, setup repair    +25.0     0           -         -           -        6,782
+3   01      placement, barred cells    +26.8     0           -         -           -        6,782
+4   01      routed, hold margin 10 ps  +8.6      0           +2.4      -           0        6,782
+5   01      routed, hold margin 20 ps  +10.4     0           +13.3     -           0        6,782
+6   01      placement, final RTL       +20.0     0           -         -           -        6,782
+7   02      whole sign-off             +24.3     0           +11.4     -           0        6,782
+8   03      whole sign-off, passed     +24.3     0           +11.4     -           0        6,782
+==  ======  =========================  ========  ==========  ========  ==========  =======  ========
+
 Records are named top_NN_*.rst and tile_NN_*.rst. From run 10 on, the
 overflow counts edges into the 20% reserve of the global router, and the
 number in brackets those over all of their tracks. Runs 13 to 15 give the

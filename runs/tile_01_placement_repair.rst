@@ -2,9 +2,9 @@
 .. tile_01_placement_repair.rst   Tile placement without and with repair
 .. ==========================================================================
 
-=====================================
+======================================
 Tile placement without and with repair
-=====================================
+======================================
 
 The first tile placements on the full RTL missed the clock badly. The stock
 placement stage only repairs slew and load, so every long path of the

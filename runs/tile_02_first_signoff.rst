@@ -2,9 +2,9 @@
 .. tile_02_first_signoff.rst   First whole sign-off run of the tile
 .. ==========================================================================
 
-=================================
+====================================
 First whole sign-off run of the tile
-=================================
+====================================
 
 The first whole run of ``signoff run signoff/ical_tile.toml`` on the routed
 tile passed every physical and timing check and failed on its configuration

@@ -2,9 +2,9 @@
 .. tile_03_signoff_pass.rst   Whole sign-off run of the tile, passed
 .. ==========================================================================
 
-====================================
+======================================
 Whole sign-off run of the tile, passed
-====================================
+======================================
 
 ``signoff run signoff/ical_tile.toml -j 6 --record`` on commit
 1ee5de5 (RTL of the tile unchanged since the assertion

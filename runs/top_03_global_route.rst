@@ -2,9 +2,9 @@
 .. top_03_global_route.rst   Overflow of the top's spine at global route
 .. ==========================================================================
 
-=========================================
+===========================================
 Overflow of the top's spine at global route
-=========================================
+===========================================
 
 Over the tiles the top has M7 alone, so every horizontal wire of the top
 runs in the spine, the strips or the channels. In each column the two SRAMs
