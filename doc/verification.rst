@@ -17,7 +17,9 @@ and writes no file, uses no DPI and overrides no parameter. A run is chosen
 with ``+test=NAME``, and the compute clock period is taken from
 ``+period_ns``. The last line of a run is ``BENCH PASS`` when every check
 passed, and ``BENCH FAIL`` with the first failure otherwise. A watchdog ends
-a run that hangs with ``BENCH FAIL``.
+a run that hangs with ``BENCH FAIL``. Section numbers refer to the
+Lindi-ICAL block specification, and those called interface sections to the
+Lindi-ICAL interface specification.
 
 The testbench consists of the files below.
 
@@ -78,7 +80,7 @@ Every read that the testbench sends is entered in a queue of expected
 responses, and every beat on ``m_axis`` is matched against the head of that
 queue. A read whose header was accepted before a compute reset, or before
 ``s_axis_tready`` had closed and reopened after it, may be cut by the reset
-(section 7.3). It must then be answered in full, by a cut response, or by a
+(interface section 5). It must then be answered in full, by a cut response, or by a
 lone error beat (0xC0000000 with ``tlast``), and never not at all. A cut
 response is N + 2 beats long: the header, the words sent before the cut, the
 rest as 0, and a closing error beat whose bits 23:16 give the number of
@@ -121,7 +123,7 @@ Unknown values                 After reset, no unknown value on ``cor_valid``,
                                at which ``fab_rst_n`` is low. After ``rst_n``
                                falls it is low within one clk phase, 3 clk
                                cycles and 3 fab_clk cycles (the synchronizer
-                               and the window of section 7.3), stays low
+                               and the window of interface section 5), stays low
                                while ``rst_n`` is low, and reopens within
                                400 fab_clk cycles.
 Responses                      Header with opcode 10, the request's count and
@@ -146,7 +148,7 @@ samples between the neighbouring commits. In each lane a sample for which
 the two sets give different outputs is classed as old or new by the output
 on ``cor_data``, and a sample that matches neither fails the run. The commit
 must separate the old and new samples at the sample driven three cycles
-before ``trim_stb`` (section 6) in every lane. A line is printed for each
+before ``trim_stb`` (interface section 2) in every lane. A line is printed for each
 commit, for example::
 
     COMMIT 3 sample 10084 lanes 0-7 equal
@@ -172,7 +174,7 @@ workload         Six updates of the multi-tone case. Before the  Throughput and
                  ``cor_valid``. Prints the figures of section    sample in all lanes
                  4 and a commit line per commit.
 corners          Host coefficients committed with the loop       Section 2.1,
-                 stopped: rounding ties, both saturation         section 7.1
+                 stopped: rounding ties, both saturation         interface section 3
                  limits, every code and x = -2048 and 2047 in
                  every lane. One ``trim_stb`` for the host
                  commit before the stimulus. The post packets
@@ -185,31 +187,31 @@ saturate         Coefficient and trim steps at their limits;     DR-7
 valid_drop       ``adc_valid`` falls in captures, replays, a     Section 3.1
                  commit cycle and a combine; captures restart.
 stall            Four snapshot reads during replays. Each read   Section 3.1,
-                 returns x2 and x16 of the captured sample,      section 7.2, DR-12
+                 returns x2 and x16 of the captured sample,      interface section 4, DR-12
                  which the testbench finds from the capture
                  rule and the stimulus.
 nocarrier        No carrier, then a carrier outside the pull-in  DR-3
                  range: every step holds, the estimate clamps.
 nyquist          Carrier above fs/2 with the trim polarity bit;  DR-2
                  no trim code reaches 0 or 63.
-host_commit      A host update of all eight lanes while the      Section 7.2,
+host_commit      A host update of all eight lanes while the      Interface section 4,
                  loop runs lands on one commit in every lane.    DR-7
 reset_compute    A 16-cycle compute reset during an update. A    DR-5, DR-6,
-                 long read is held under back-pressure across    section 7.3
+                 long read is held under back-pressure across    interface section 5
                  it and must end in an error beat. A read is
                  presented from the moment ``s_axis_tready``
                  closes and must be answered; a write and read
                  back of ``WINDOW`` follow. Coefficients are 0
                  and y = 16 x afterwards.
 reset_fabric     An 8-cycle fabric reset during a replay. The    DR-5,
-                 held response is dropped, a read presented at   section 7.3
+                 held response is dropped, a read presented at   interface section 5
                  the end of the reset is answered, and the
                  registers written by the configuration read
                  back unchanged. The loop's outputs are not
                  affected.
-axi              Register map: read-write registers in one       Section 7.1,
-                 packet, read-only and unmapped addresses,       section 7.2,
-                 a 256-word read, reads interleaved with         section 6,
+axi              Register map: read-write registers in one       Interface section 3,
+                 packet, read-only and unmapped addresses,       interface section 4,
+                 a 256-word read, reads interleaved with         interface section 2,
                  writes, early ``tlast``, a header-only write,   section 3.3,
                  beats after the N-th, a read without            section 2.1,
                  ``tlast``, unknown opcodes with read headers    section 4.1
@@ -234,7 +236,7 @@ axi              Register map: read-write registers in one       Section 7.1,
                  codes must not move, and ``ESTIMATE`` must
                  stay within ``WINDOW`` of ``CARRIER``.
 axi_reset        Random samples run throughout. A six-cycle      DR-5,
-                 compute reset comes under a held response,      section 7.3
+                 compute reset comes under a held response,      interface section 5
                  with a read presented during it. A second
                  read, taken behind the held response, must
                  end in a lone error beat. A 40-cycle compute
@@ -424,12 +426,12 @@ The items below are not checked by these runs.
   model's files, which hold the last valid value. The specification does not
   define it.
 - The reserved header bits 29:24, the address wrap past 0xFFFF, and the
-  read value of register bits that section 7.2 does not define.
+  read value of register bits that interface section 4 does not define.
 - The effect of the hold bits of ``CONTROL`` on a host commit, the ``PHASE``
   register and the high halves of snapshot words, apart from what the
   model's post reads cover.
 - The cycle in which ``s_axis_tready`` reopens after a reset, which depends
   on the handshake and the reset tree, is only bounded.
-- The orders that section 7.4 leaves free, a read that straddles a commit,
+- The orders that interface section 6 leaves free, a read that straddles a commit,
   and a staging write in the commit cycle.
 - Unknown values, in Verilator, which simulates two states.

@@ -281,7 +281,7 @@ module ical_tb;
   logic [575:0] shadow_staged = '0;
   int           config_host_commits = 0;
 
-  // Follows the write packets of config.hex as section 7.1 reads them
+  // Follows the write packets of config.hex as the interface specification, section 3, reads them
   task automatic parse_config();
     int          remaining;
     logic [15:0] address;
