@@ -946,10 +946,12 @@ Each port register stands in the strip along its pin edge, over or under the
 column of its lane, with the gate in front of it and the inverter behind it,
 since the scan flip-flops have only QN. The registers of the shared
 ``adc_valid``, ``cor_valid`` and ``trim_stb`` stand at the middle of their
-strip. These regions take no other cells. Every input port gets a buffer
-(``BUFx2_ASAP7_75t_R``) before the regions are drawn, so that the buffer of a
-port register's input joins that register's strip; the flow adds no port
-buffers of its own later, since they would stand outside the regions.
+strip. These regions take no other cells. Every port gets a buffer
+(``BUFx2_ASAP7_75t_R``) between it and its logic before the regions are
+drawn, so that the buffer of a port register joins that register's strip.
+The flow adds no port buffers of its own later, since they would stand
+outside the regions, and the buffers are kept as placed, since
+timing-driven placement drops buffers that it finds between cells.
 
 9.4 Pins
 --------
@@ -990,8 +992,11 @@ patterns that are left, 0.096 um a track on average.
 9.6 Power grid and static IR drop
 ---------------------------------
 
-The grid of the top is listed below. VDD and VSS alternate on every strap
-layer at half the pitch.
+The grid of the top is listed below. The pitch is that of each net. VDD
+and VSS alternate at half the pitch on M5, M6 and M9. On M8 each strap lies
+on an M6 strap of its own net, VSS on every fourth VSS strap and VDD 8.1 um
+above it, so that an M8 strap stands 2.7 um from the M6 straps of the other
+net and shades none of them from the via stacks.
 
 =======  ==========  ==========  =========  =================================
 Layer    Direction   Width       Pitch      Extent
@@ -1001,9 +1006,12 @@ M1, M2   horizontal  0.018 um    rows       Rows of the spine, strips and
 M5       vertical    0.12 um     5.4 um     Core outside the tiles; 2.7 um
                                             over the SRAMs
 M6       horizontal  0.288 um    5.4 um     Core outside the tiles
-M8       horizontal  1.6 um      21.6 um    Whole core
-M9       vertical    1.6 um      10.8 um    Whole die, the supply pins
+M8       horizontal  1.8 um      21.6 um    Whole core
+M9       vertical    1.6 um      5.4 um     Whole die, the supply pins
 =======  ==========  ==========  =========  =================================
+
+M8 is kept under 1.805 um, above which the rules ask for two cuts in every
+via to it, and M9 keeps the wide-metal spacing of 1 um at half its pitch.
 
 M9 reaches M6 through stacks of single-cut vias (V6, V7 and V8) wherever an
 M9 strap crosses an M6 strap of its net, the tiles' M6 supply pins included.
@@ -1024,6 +1032,13 @@ centred on the die. Each bump is modelled as points on the M9 straps of its
 net that lie under its 16 um pad, five along each strap. The list of points
 is written from the placed layout for the drop analysis, and every SRAM is
 taken at 3 mW.
+
+The ground bumps' grid leaves the west and east ends of the die up to 45 um
+from a ground bump, so the drop of VSS is the larger. With M8 at 1.6 um
+every 21.6 um and placed without regard to the M6 straps, M9 every 10.8 um,
+the strips under the M8 straps of the other net had no via stack and VDD
+dropped 8.4% there. The grid above brings both rails under the 2.5% of the
+top (section 9.10).
 
 9.7 Clocks and constraints
 --------------------------
@@ -1128,7 +1143,10 @@ its part a segment snakes across bands of five rows.
 A lockup latch (``DLLx1_ASAP7_75t_R``, open while its clock is low) ends every
 segment: after the fabric flip-flops on ``fab_clk``, and before the tile on
 ``clk``. The next flip-flop, on the other clock or behind another tree, then
-takes the bit half a cycle after it was launched.
+takes the bit half a cycle after it was launched. No segment ends on the
+first stage of a synchronizer, because the lockup latch would then be a
+second load on that stage. Such a flip-flop moves ahead of its segment's
+last flip-flop.
 
 ==================  =========================================================
 Item                Rule
@@ -1157,7 +1175,7 @@ Placement and global routing are judged before detailed routing starts.
 - At global route, setup and hold are repaired on the parasitics of the
   global routes, and the moved cells are routed again. The flow's own repair
   at this stage is off, since it buffers every net that runs over a tile or
-  an SRAM for sharper edges, which no limit asks for; it added 17,576
+  an SRAM for sharper edges, which no limit asks for. It added 17,576
   buffers and overflowed the spine.
 - The global router keeps 20% of every layer's tracks for the detailed
   router. Detailed routing starts only if no gcell edge needs more than all
@@ -1169,3 +1187,31 @@ Placement and global routing are judged before detailed routing starts.
 
 The platform has no rules for metal fill, so the fill of the layout is its
 filler and decap cells.
+
+The figures of the signed-off layout are these. Slacks are the sign-off
+command's, on its own extraction with 5% derates. Paths through the SRAMs
+rest on their typical view alone and are estimates, and the tiles are timed
+by their timing views.
+
+==================================  ==========================================
+Item                                Value
+==================================  ==========================================
+Cells of the top's own              37,237 (6,202 flip-flops and latches)
+Hold buffers                        2,667 after the tree, 1,478 at global
+                                    route, 287 in the ECO
+SLVT share                          18.0% of the top's cells, 9.1% of all
+Global route                        no gcell edge over its tracks, 35 into
+                                    the reserve
+Detailed route                      no violation
+Setup slack, func                   +56.9 ps at SS, +281.4 ps at FF
+Hold slack, func                    +43.0 ps at SS, +16.1 ps at FF
+Setup and hold slack, shift         +623.0 ps and +16.1 ps
+Static drop, top alone              VDD 1.17%, VSS 2.18%
+Static drop, top and tile           VDD 1.47%, VSS 2.10%
+Power, workload, TT                 140.0 mW, an estimate on the SRAM's
+                                    typical view and 3 mW each
+==================================  ==========================================
+
+Timed flat with both levels' netlists and parasitics, the step enable, the
+bin broadcast and the commit strobe meet setup and hold at SS and FF with
+at least 182 ps of setup and 32 ps of hold slack.

@@ -35,7 +35,9 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
 12  04      detailed route             -         -           -         39 (0)      1,173    92,535
 13  05      routed, partial sign-off   +28.3     0           +12.6     17 (0)      0        92,535
 14  02, 05  ECO, partial sign-off      +56.5     0           +17.1     38 (0)      0        92,535
-15  06      ECO, whole sign-off        see 06    see 06      see 06    21 (0)      0        92,535
+15  06      ECO, whole sign-off        +59.8     0           +16.3     21 (0)      0        92,535
+16  08      ECO, sign-off to DRC       -         -           -         31 (0)      0        92,535
+17  08      ECO, whole sign-off        +56.9     0           +16.1     35 (0)      0        92,535
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 The table lists the runs of the tile.
@@ -55,5 +57,6 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
 
 Records are named top_NN_*.rst and tile_NN_*.rst. From run 10 on, the
 overflow counts edges into the 20% reserve of the global router, and the
-number in brackets those over all of their tracks. Runs 13 to 15 give the
-sign-off command's slacks.
+number in brackets those over all of their tracks. Runs 13 to 17 give the
+sign-off command's slacks. Runs 16 and 17 have the grid of run record
+top_07_power_grid.rst.

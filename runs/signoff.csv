@@ -19,18 +19,18 @@ ical_top,bench_engines,3
 ical_top,bench_latency_cycles,12
 ical_top,bench_latency_spread_cycles,0
 ical_top,bench_update_cycles,2521
-ical_top,cell_area_um2,5437.14
+ical_top,cell_area_um2,5574.46
 ical_top,core_area_um2,91096.1
 ical_top,die_area_um2,92535.1
 ical_top,excepted_endpoints,12990
 ical_top,exceptions,14
-ical_top,hold_slack_ns,0.016325
+ical_top,hold_slack_ns,0.0161
 ical_top,max_delays_ns,0.941
 ical_top,multicycles,7
 ical_top,period_ns,0.941
-ical_top,power_mw,139.872
-ical_top,setup_slack_ns,0.059751
+ical_top,power_mw,139.987
+ical_top,setup_slack_ns,0.056913
 ical_top,synth_cells,25072
 ical_top,timed_endpoints,35744
 ical_top,update_overhead_cycles,473
-ical_top,wire_length_um,572224
+ical_top,wire_length_um,564623

@@ -42,10 +42,10 @@ lib  = { slow = "build/ical_tile/views/ical_tile_ss.lib", typical = "build/ical_
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+hold   = { scan_en = 0, test_mode = 0, "u_tile*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops, chains and lockup latches are inserted after the floorplan"
+reason = "scan flops, chains and lockup latches are inserted after the floorplan, and each tile's scan inputs are rewired from the scan input ports to the end of a top segment"
 
 [[allow]]
 what   = "latch"

@@ -54,6 +54,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(ECO_RESULTS_DIR)/maze.log -verbose 1
 puts $checks "cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
+set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+puts $checks "router_violations [regexp -all {violation type} [read $drc]]"
+close $drc
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

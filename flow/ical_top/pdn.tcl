@@ -32,16 +32,16 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing [expr {$half - $m6_
 # ----------------------------------------------------------------------------
 # Mesh: M8 and M9
 # ----------------------------------------------------------------------------
-# The M9 nets alternate at half the pitch. Every M8 strap lies on an M6
-# strap of its own net, VSS on the first and VDD one and a half M6 pitches
-# further, so that it stands 2.7 um from the M6 straps of the other net and
-# shades none of them from the via stacks. The M8 pitch is two M6 pitches.
+# Every M8 strap lies on an M6 strap of its own net, VSS on the first and
+# VDD one and a half M6 pitches further, so that it stands 2.7 um from the
+# M6 straps of the other net and shades none of them from the via stacks.
 # The ground bumps lie on a grid offset by half a pitch, so the west and
-# east ends of the die are up to 45 um from one; the straps are wide and
-# dense for that reach.
-set m9_width 3.2
-set m9_pitch 10.8
-set m8_width 1.6
+# east ends of the die are up to 45 um from one. M8 is as wide as single
+# cuts allow (under 1.805 um), and M9 repeats every M6 pitch, its nets
+# alternating at half of it with the wide-metal spacing of 1 um between.
+set m9_width 1.6
+set m9_pitch $pitch
+set m8_width 1.8
 set m8_pitch [expr {4 * $pitch}]
 
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {0.3 + $pitch}] \

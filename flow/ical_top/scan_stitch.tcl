@@ -69,6 +69,21 @@ proc snake {flops band} {
   return $path
 }
 
+# A lockup latch behind a synchronizer's first stage would be a second load
+# on that stage, which the crossing check refuses, so such flops move ahead
+# of the segment's last flop.
+proc end_off_sync {flops} {
+  if {![llength $flops]} {
+    return $flops
+  }
+  set moved {}
+  while {[llength $flops] > 1 && [string match *sync.meta* [[lindex $flops end 0] getName]]} {
+    set moved [linsert $moved 0 [lindex $flops end]]
+    set flops [lrange $flops 0 end-1]
+  }
+  return [concat [lrange $flops 0 end-1] $moved [list [lindex $flops end]]]
+}
+
 proc split_even {items parts} {
   set count [llength $items]
   set pieces {}
@@ -197,6 +212,8 @@ proc add_lockup {block master clock_port after name} {
 set lockups 0
 dict for {chain parts} $segments {
   lassign $parts head body
+  set head [end_off_sync $head]
+  set body [end_off_sync $body]
   set lane [expr {$chain / $tile_chains}]
   set tile [dict get $tile_of_lane $lane]
   set tile_in [$tile findITerm "scan_in\[[expr {$chain % $tile_chains}]\]"]

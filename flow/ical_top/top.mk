@@ -154,12 +154,13 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb flow/ical_top/eco.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/ical_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO_RESULTS)) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
-	@cat $(TOP_REPORTS)/eco_checks.txt
+	@awk '{ print } /^router_violations / && $$2 != 0 { bad = 1 } \
+	      /^after_.*_ps / && $$2 < 0 { bad = 1 } END { exit bad }' $(TOP_REPORTS)/eco_checks.txt
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_TILE_GDS)
 	$(TOP_FLOW) FLOW_VARIANT=eco do-finish do-gds
 
-eco-top: $(TOP_ECO_RESULTS)/6_final.gds
+eco-top: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/power_sources.toml
 
 # Pictures of both levels for the documents, drawn by openroad
 PICTURE_LEFS    := $(TOP_TECH_LEF) $(PLATFORM_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
