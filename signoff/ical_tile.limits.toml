@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 82.350 um square, sized at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6782

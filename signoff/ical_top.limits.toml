@@ -99,3 +99,9 @@ max = 13
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# Outline at RTL freeze: 362.286 x 255.420 um, from tiles sized at 58%
+# utilization and channels within 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 92536
