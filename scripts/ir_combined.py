@@ -7,7 +7,8 @@ tile, one per supply net (NET.voltage.csv: Instance, Terminal, Layer,
 X location, Y location, Voltage), adds the top's drop at each tile instance
 to the tile's own worst drop, and exits 1 if the sum on any rail is over the
 limit, a file or tile instance is missing, or a line cannot be read. The
-drop at the top's own cells is printed, not judged."""
+top's own cells see the top's drop alone; the worst drop of the die is the
+larger of that and the worst sum, and is judged against the same limit."""
 
 import argparse
 import csv
@@ -97,9 +98,15 @@ def main():
               f"{100 * total / args.supply:>7.2f}")
     for net in args.power + args.ground:
         sums = [total for name, place, _, _, total in table if name == net and place != "top's own"]
+        own = [total for name, place, _, _, total in table if name == net and place == "top's own"]
         if sums:
             print(f"{net}: worst {100 * max(sums) / args.supply:.2f}% of {args.supply:g} V "
-                  f"(limit {args.limit:g}%)")
+                  f"at a tile's cells (limit {args.limit:g}%)")
+        if sums and own:
+            die = max(sums + own)
+            print(f"{net}: worst {100 * die / args.supply:.2f}% of {args.supply:g} V at any cell of the die")
+            if 100 * die / args.supply > args.limit:
+                failed.append(f"{net}: {100 * die / args.supply:.2f}% at the top's own cells, over {args.limit:g}%")
     for text in failed:
         print(f"FAIL  {text}")
     print(f"ir_combined: {'PASS' if not failed else 'FAIL'} ({len(failed)} failed)")
