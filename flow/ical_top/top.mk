@@ -162,19 +162,18 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_TILE_GDS)
 
 eco-top: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/power_sources.toml
 
-# Pictures of both levels for the documents, drawn by openroad
-PICTURE_LEFS    := $(TOP_TECH_LEF) $(PLATFORM_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
-PICTURE_WIDTH   := 480
-draw_layout      = QT_QPA_PLATFORM=offscreen PICTURE_SCRIPT_DIR=flow/ical_top PICTURE_LEFS="$(PICTURE_LEFS)" \
-                   PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(PICTURE_WIDTH) \
-                   openroad -no_init -exit flow/ical_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
-                   || (tail -5 $(TOP_BUILD)/picture.log; exit 1)
+# Pictures of both levels for the documents, drawn from the merged GDS
+PYTHON_EXE    ?= python3
+PICTURE_LYT   := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+draw_layout    = mkdir -p $(TOP_BUILD) && $(PYTHON_EXE) flow/ical_top/picture.py --gds $(1) --output $(2) \
+                 --lyt $(PICTURE_LYT) --threads 4 $(3) > $(TOP_BUILD)/picture_$(basename $(notdir $(2))).log 2>&1 \
+                 || (tail -5 $(TOP_BUILD)/picture_$(basename $(notdir $(2))).log; exit 1)
 
-doc/images/ical_top.png: $(TOP_ECO_RESULTS)/6_final.gds flow/ical_top/picture.tcl flow/ical_top/picture_view.tcl
-	$(call draw_layout,$(TOP_ECO_RESULTS)/6_final.def,$@)
+doc/images/ical_top.png: $(TOP_ECO_RESULTS)/6_final.gds flow/ical_top/picture.py
+	$(call draw_layout,$<,$@,--width 1200 --lef $(TOP_SRAM_LEF))
 
-doc/images/ical_tile.png: $(TILE_RESULTS)/6_final.gds flow/ical_top/picture.tcl flow/ical_top/picture_view.tcl
-	$(call draw_layout,$(TILE_RESULTS)/6_final.def,$@)
+doc/images/ical_tile.png: $(TILE_RESULTS)/6_final.gds flow/ical_top/picture.py
+	$(call draw_layout,$<,$@,--width 600 --as-block)
 
 pictures: doc/images/ical_top.png doc/images/ical_tile.png
 
