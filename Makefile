@@ -226,7 +226,7 @@ check-scan-top: $(TILE_BUILD)/placed.def $(TOP_BUILD)/placed.def
 # with the final tile, no top parasitics and ideal clocks; estimates only).
 include tools/targets.mk
 
-.PHONY: target-checks flat-timing clock-flat slvt-share outline-check ir-combined m7-share
+.PHONY: target-checks flat-margin flat-timing clock-flat slvt-share outline-check ir-combined m7-share
 
 TARGETS_DIR      ?= build/targets
 TARGET_DATA      ?= flow
@@ -273,11 +273,11 @@ IR_TILE_FOLDER   ?= build/signoff/$(TILE)/ir
 FLAT_LIBERTY_SS  := $(SLOW_LIBERTY) $(TOP_SRAM_LIB)
 FLAT_LIBERTY_FF  := $(subst _SS_,_FF_,$(SLOW_LIBERTY)) $(TOP_SRAM_LIB)
 
-# A session of a flat script at one corner: $(call flat_session,SCRIPT,CORNER,NAME).
+# A session of a flat script at one corner: $(call flat_session,SCRIPT,CORNER,NAME[,SETTINGS]).
 # The old report goes first, so that a failed session leaves none behind.
 define flat_session
 rm -f $(TARGETS_DIR)/$(3)_$(2).rpt
-FLAT_CORNER=$(2) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" FLAT_TOP_NETLIST=$(TARGET_TOP_NETLIST) \
+$(4) FLAT_CORNER=$(2) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" FLAT_TOP_NETLIST=$(TARGET_TOP_NETLIST) \
 FLAT_BLOCK_NETLIST=$(TARGET_TILE_NETLIST) FLAT_TOP_SPEF=$(call top_spef,$(2)) \
 FLAT_BLOCK_SPEF=$(call tile_spef,$(2)) FLAT_SDC=$(TOP_SDC) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 FLAT_REPORT=$(TARGETS_DIR)/$(3)_$(2).rpt $(call run_timer,$(1),$(TARGETS_DIR)/$(3)_$(2).log)
@@ -293,6 +293,22 @@ flat-timing:
 	python3 scripts/flat_timing.py $(TARGETS_DIR)/flat_timing_SS.rpt $(TARGETS_DIR)/flat_timing_FF.rpt \
 	  --corners SS FF --blocks $(TARGET_TILES) --memories $(TARGET_MEMORIES) --period $(TARGET_PERIOD) \
 	  $(FLAT_ESTIMATE)
+
+# Register slack of the tiles alone and timed flat, at SS and FF: the loss
+# that the tile's setup and hold margins cover (specification, section 7.5)
+MARGIN_WINDOW    ?= 150
+MARGIN_BLOCK     := MARGIN_VIEW=block MARGIN_BLOCK_SDC=$(TILE_SDC) MARGIN_WINDOW=$(MARGIN_WINDOW)
+MARGIN_FLAT      := MARGIN_VIEW=flat MARGIN_BLOCK_SDC=$(TILE_SDC) MARGIN_WINDOW=$(MARGIN_WINDOW)
+
+flat-margin:
+	mkdir -p $(TARGETS_DIR)
+	$(call flat_session,scripts/flat_margin.tcl,SS,flat_margin_block,$(MARGIN_BLOCK))
+	$(call flat_session,scripts/flat_margin.tcl,SS,flat_margin_flat,$(MARGIN_FLAT))
+	$(call flat_session,scripts/flat_margin.tcl,FF,flat_margin_block,$(MARGIN_BLOCK))
+	$(call flat_session,scripts/flat_margin.tcl,FF,flat_margin_flat,$(MARGIN_FLAT))
+	python3 scripts/flat_margin.py \
+	  --block $(TARGETS_DIR)/flat_margin_block_SS.rpt $(TARGETS_DIR)/flat_margin_block_FF.rpt \
+	  --flat $(TARGETS_DIR)/flat_margin_flat_SS.rpt $(TARGETS_DIR)/flat_margin_flat_FF.rpt
 
 # Insertion delay and skew over the registers of both levels
 clock-flat:

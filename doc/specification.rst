@@ -704,10 +704,38 @@ of the RTL stay in place, with their test enables on ``scan_en``. After the
 tree is built the constraints are read again, so that the port budgets take
 the register nearest the mean arrival as their reference.
 
-Repair after the tree aims at 20 ps of hold slack at every register. A block
-timed flat inside its parent loses 4 to 6 ps of hold against the same block
-timed alone, and routing loses some more, so a margin of 10 ps left only
-2.4 ps after routing.
+Repair after the tree keeps the margins of 7.5 at every register.
+
+7.5 Margins for the top's context
+---------------------------------
+
+The tile is closed alone, but its registers are judged again with the whole
+design timed flat, where the timer sees the top's clock tree and every tile
+copy with its parasitics. The two sessions agree on most register paths.
+They differ at the full adders of the engines' accumulators, whose inputs
+switch together in the flat session, so that each such stage takes 11 to
+13 ps more than its table delay (the timer's multiple-input switching term).
+The loss was measured endpoint by endpoint on the sign-off netlists and
+parasitics of both levels (``make flat-margin TARGET_DATA=signoff``, run
+record tile_04), over register paths within 150 ps of failing.
+
+The measured losses are listed below.
+
+=====  ======  ==========  ================  ========================
+Check  Corner  Endpoints   Largest loss      Endpoints losing > 1 ps
+=====  ======  ==========  ================  ========================
+Setup  SS      3,231       50.2 ps           2.1%
+Hold   FF      79,672      20.2 ps           0.1%
+=====  ======  ==========  ================  ========================
+
+Every endpoint that loses more than a few ps lies in an engine's adder
+(``addend_1``). The tile is therefore closed with a setup margin of 55 ps,
+the largest loss with 5 ps for the difference between the layout's
+extraction and sign-off's, and a hold margin of 30 ps, the largest hold
+loss with 10 ps for routing, which lost 9 ps between repair and sign-off at
+a margin of 20 ps. Flat timing of the whole design must then pass at both
+corners, and the tile alone must keep at least 50.2 ps of setup and 20.2 ps
+of hold at sign-off.
 
 8. Tile floorplan
 =================

@@ -48,7 +48,8 @@ export POST_DETAIL_PLACE_TCL         = flow/common/place_report.tcl
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-# Hold inside a block timed flat in its parent comes out 4 to 6 ps worse
-# than in the block alone, and routing takes a few ps more, so repair aims
-# at 20 ps of hold slack.
-export HOLD_SLACK_MARGIN             = 20
+# Margins for the tile's place in the top, derived in the specification,
+# section 7.3: timed flat, an engine adder loses up to 50.2 ps of setup and
+# 20.2 ps of hold against the tile alone.
+export SETUP_SLACK_MARGIN            = 55
+export HOLD_SLACK_MARGIN             = 30
