@@ -3,7 +3,8 @@
 # ============================================================================
 # make signoff rebuilds both levels from the sources to GDS, the top's ECO
 # stage included, runs the sign-off command on the tile and then the top,
-# and the project's own checks. make handoff collects the views that chip
+# recording their figures in runs/signoff.csv, the project's own checks, and
+# draws the pictures of the documents from the same layouts. make handoff collects the views that chip
 # integration takes, in build/handoff.
 
 SIGNOFF_J   := 6
@@ -13,10 +14,11 @@ HANDOFF_DIR := build/handoff
 
 signoff:
 	$(MAKE) --no-print-directory -j 1 final-tile views-tile eco-top
-	signoff run signoff/ical_tile.toml -j $(SIGNOFF_J)
-	signoff run signoff/ical_top.toml -j $(SIGNOFF_J)
+	signoff run signoff/ical_tile.toml -j $(SIGNOFF_J) --record
+	signoff run signoff/ical_top.toml -j $(SIGNOFF_J) --record
 	$(MAKE) --no-print-directory -j 1 check-reset check-scan-tile check-scan-top
-	$(MAKE) --no-print-directory -j 1 target-checks TARGET_DATA=signoff
+	$(MAKE) --no-print-directory -j 1 target-checks flat-margin TARGET_DATA=signoff
+	$(MAKE) --no-print-directory -j 1 pictures
 
 handoff:
 	$(MAKE) --no-print-directory -j 1 views-tile eco-top
