@@ -25,6 +25,18 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+# Scan is off in functional operation, and the tester moves scan_en only
+# with both clocks on the 10 ns waveform. Its network is timed in mode shift
+# alone, so its hold repair needs that mode. The SI pins keep their checks
+# here, since the library gives each check of a scan flip-flop a copy with no
+# condition, so the shift paths still get hold repair.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is held at 1 for the whole test and at 0 outside it.
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
 # Port drive and load
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -49,11 +61,11 @@ set_output_delay {*}$outside -min 0 [get_ports {cor_data[*] cor_valid}]
 set_output_delay {*}$outside -max 518 [get_ports {trim_code[*] trim_stb}]
 set_output_delay {*}$outside -min 0 [get_ports {trim_code[*] trim_stb}]
 
-# Test ports. The chains carry no data in this mode, but the scan ports
-# stay timed, so that the shift paths get hold repair. The chains run
-# between the west edge and flops and tiles anywhere on the die, so the
-# scan ports get a tenth of the period outside. Chains 0 to 7 begin with
-# fabric flops and are timed with the fabric ports.
+# Test ports. The chains carry no data in this mode, but the scan inputs
+# and outputs stay timed, so that the shift paths get hold repair. The
+# chains run between the west edge and flops and tiles anywhere on the die,
+# so these ports get a tenth of the period outside. Chains 0 to 7 begin
+# with fabric flops and are timed with the fabric ports.
 set compute_scan {}
 for {set chain 8} {$chain < 32} {incr chain} {
   lappend compute_scan "scan_in\[$chain\]"
@@ -62,15 +74,6 @@ set_input_delay {*}$outside -max [expr {0.10 * $period}] [get_ports $compute_sca
 set_input_delay {*}$outside -min 0 [get_ports $compute_scan]
 set_output_delay {*}$outside -max [expr {0.10 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-
-# scan_en and test_mode switch only while the tester runs both clocks at
-# 10 ns, and hold still in this mode. They fan out from the west edge to
-# every scan flop and clock gate of the die, so they are given four compute
-# periods for setup and keep the hold check of the launching edge.
-set_input_delay {*}$outside -max [expr {0.10 * $period}] [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
-set_multicycle_path 4 -setup -from [get_ports {scan_en test_mode}]
-set_multicycle_path 3 -hold -from [get_ports {scan_en test_mode}]
 
 # ----------------------------------------------------------------------------
 # Fabric clock interfaces

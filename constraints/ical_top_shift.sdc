@@ -30,9 +30,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # ----------------------------------------------------------------------------
 # Test mode
 # ----------------------------------------------------------------------------
-# Shift: every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-# Test mode is held for the whole test by the tester.
+# Test mode is held at 1 by the tester for the whole test.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
@@ -57,6 +55,10 @@ set_input_delay {*}$outside -max 3000 [get_ports $compute_scan]
 set_input_delay {*}$outside -min 0 [get_ports $compute_scan]
 set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Scan enable, which switches at the shift period between shift and capture
+set_input_delay {*}$outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Functional ports, as in mode func
 set_input_delay {*}$outside -max 376 [get_ports {adc_data[*] adc_valid}]
@@ -86,14 +88,19 @@ set_input_delay {*}$fabric -min 0 $fabric_scan
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-# Every flip-flop takes SI in this mode, so no path between the two clocks
-# through a D pin carries data, and their trees differ by some 250 ps. The
-# one scan hop between the clocks, from the fabric flip-flops to the compute
-# ones, passes a lockup latch that launches half a period after the fabric
-# edge, so it keeps 5 ns of hold by its structure. Hold between the clocks
-# is not checked; setup stays timed at the shift period.
-set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks fab_clk]
+# The scan hops between the clocks run from the lockup latches after the
+# fabric flip-flops to SI pins on clk. Their hold is timed like any other.
+set compute_data [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "lib_pin_name == D"]
+set fabric_data [get_pins -of_objects [all_registers -clock fab_clk -edge_triggered -cells] -filter "lib_pin_name == D"]
+
+# While the chains shift, every flip-flop takes SI, so a path between the
+# clocks into a D pin carries nothing. The timer still checks hold there,
+# because the library gives each check of a scan flip-flop a copy with no
+# condition, so hold is cut on these D pins alone. Setup into them stays
+# timed. A capture across the clocks is not covered, as scan capture has no
+# constraints.
+set_false_path -hold -from [get_clocks fab_clk] -to $compute_data
+set_false_path -hold -from [get_clocks clk] -to $fabric_data
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs

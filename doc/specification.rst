@@ -1079,11 +1079,11 @@ are derated by 10%.
 =======  ============================  ======================  =================================
 Mode     Constraints                   Clocks                  Held by case analysis
 =======  ============================  ======================  =================================
-func     ``ical_top.sdc``              ``clk`` 941 ps,         nothing
-                                       ``fab_clk`` 4.0 ns,
+func     ``ical_top.sdc``              ``clk`` 941 ps,         ``scan_en`` = 0,
+                                       ``fab_clk`` 4.0 ns,     ``test_mode`` = 0
                                        asynchronous
-shift    ``ical_top_shift.sdc``        both 10 ns, one         ``scan_en`` = 1,
-                                       waveform, related       ``test_mode`` = 1
+shift    ``ical_top_shift.sdc``        both 10 ns, one         ``test_mode`` = 1
+                                       waveform, related
 =======  ============================  ======================  =================================
 
 Port budgets count from the mean clock arrival at the registers of their
@@ -1099,35 +1099,71 @@ Ports                                           Clock     Input        Output   
 ``s_axis_*``, ``m_axis_*``                      fab_clk   2.0 ns       2.0 ns    5 fF
 ``scan_in``, ``scan_out``                       clk       94 ps        94 ps     5 fF
 ``scan_in[7:0]``                                fab_clk   94 ps
-``scan_en``, ``test_mode``                      clk       94 ps,
-                                                          4 periods
 ``rst_n``, ``fab_rst_n``                        own       941 ps max
 ==============================================  ========  ===========  ========  ======
 
 Chains 0 to 7 begin with the fabric flip-flops, so their scan inputs are
 timed against ``fab_clk``. In mode shift the scan ports have 3.0 ns outside
-the top each way, and the other ports keep the budgets of mode func.
+the top each way, ``scan_en`` among them as an input on ``clk``, and the
+other ports keep the budgets of mode func.
 
 The exceptions and their reasons are these.
 
-- Between ``clk`` and ``fab_clk`` every path has a bound of 941 ps without
-  clock latency and no hold check. Every crossing passes a two-flop
-  synchronizer or a Gray-coded FIFO pointer, and the bound keeps the bits of
-  a pointer within one compute period of each other.
+- In mode func, every path between ``clk`` and ``fab_clk`` has a bound of
+  941 ps without clock latency and no hold check. Every crossing passes a
+  two-flop synchronizer or a Gray-coded FIFO pointer, and the bound keeps the
+  bits of a pointer within one compute period of each other.
 - ``rst_n`` and ``fab_rst_n`` are asynchronous and enter two-flop
   synchronizers of their own domains. They have an input delay of 0 on that
   domain's clock, a bound of 941 ps without clock latency, and no hold check.
-- ``scan_en`` and ``test_mode`` switch only while both clocks run at 10 ns,
-  and hold still in mode func. They cross the die from the west edge to
-  every scan flip-flop and clock gate, so setup from them has four compute
-  periods, and hold is checked at the launching edge.
-- In mode shift, the two case analyses above, and no hold check between
-  ``clk`` and ``fab_clk``. Every flip-flop takes SI in that mode, so no path
-  through a D pin between the clocks carries data, and the two trees differ
-  by some 250 ps. The one scan hop between the clocks, from the fabric
-  flip-flops to the compute ones, passes a lockup latch that launches half a
-  period after the fabric edge and keeps 5 ns of hold by its structure.
-  Setup between the clocks stays timed at 10 ns.
+- In mode func, ``scan_en`` and ``test_mode`` are held at 0, because scan is
+  off in functional operation. The tester moves ``scan_en`` only with both
+  clocks on the 10 ns waveform, so its network is timed in mode shift. The SI
+  pins keep their setup and hold checks with ``scan_en`` at 0, because the
+  library gives each check of a scan flip-flop a copy with no condition,
+  which case analysis leaves in place. The layout, which is timed in mode
+  func, therefore still repairs the hold of the shift paths.
+- In mode shift, ``test_mode`` is held at 1 for the whole test. Inside the
+  top it reaches only the tiles' ``test_mode`` pins, through buffers, and the
+  tile reads it nowhere, so no timing check depends on it in either mode.
+- In mode shift, hold between ``clk`` and ``fab_clk`` is checked at every SI
+  pin and lockup latch. It is cut only from each clock to the D pins of the
+  other clock's flip-flops. While the chains shift, the scan multiplexer
+  deselects those pins, so they carry nothing, but the timer keeps their
+  hold checks for the reason above. A capture across the clocks is therefore
+  not covered, as scan capture has no constraints. Setup between the clocks
+  stays timed at 10 ns.
+
+The hold figures between the clocks in mode shift are listed below, all on
+one layout of the ECO stage. The slacks of the timed endpoints are those of
+the sign-off timing check (``signoff run signoff/ical_top.toml --only
+timing``). Those of the cut D pins come from a session of the timer on the
+same layout and parasitics, with the constraints of mode shift less the cut.
+
+==============================================  =====  ============  ============
+Hold endpoints in mode shift                    Count  SS            FF
+==============================================  =====  ============  ============
+SI pins on ``clk`` after a lockup latch         8      +4.764 ns     +4.841 ns
+D pins on ``clk`` from ``fab_clk``, cut         38     -190.5 ps     -131.0 ps
+D pins on ``fab_clk`` from ``clk``, cut         56     +317.8 ps     +177.3 ps
+SE pins on ``fab_clk`` from ``scan_en``         168    +361.5 ps     +198.4 ps
+SI pins on ``fab_clk`` from ``clk``             0
+Lockup latch D pins, each from its own clock    40     +72.1 ps      +30.5 ps
+==============================================  =====  ============  ============
+
+The eight scan hops meet hold by almost half a period, since each lockup
+latch launches half a period after the fabric edge. The 38 D pins are the
+first stages of the synchronizers into ``clk`` and the command register of
+the configuration unit (``u_cfg.u_exec.entry``).
+
+On the same layout, mode func keeps all 6,124 SI hold checks with
+``scan_en`` held at 0. The ``scan_en`` network ends at 6,170 pins (the
+flip-flops' SE pins, the clock gates' test enables and the tiles'
+``scan_en``) and in mode shift meets hold by 31.9 ps at FF and setup by
+5.46 ns at SS. Part of that hold slack came from a hold buffer on its
+trunk, placed while mode func still timed the network. The layout is
+repaired in mode func alone, so the hold of the ``scan_en`` network is
+judged by sign-off in mode shift on every new layout.
 
 9.8 Clock tree
 --------------

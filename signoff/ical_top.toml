@@ -55,18 +55,17 @@ reason = "lockup latches end every top scan segment, after the fabric flops and 
 # ----------------------------------------------------------------------------
 # Port budgets of the modes that the limits leave open
 # ----------------------------------------------------------------------------
-# Mode func: the scan ports carry no data but stay timed, a tenth of the
-# period outside the top.
+# Mode func: the scan chains carry no data but stay timed, a tenth of the
+# period outside the top. scan_en and test_mode are held at 0.
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.094]
-output_ns = [0.0, 0.094]
 
 [[timing.port]]
-name = "test_mode"
+name = "scan_out*"
 modes = ["func"]
-input_ns = [0.0, 0.094]
+output_ns = [0.0, 0.094]
 
 # Mode shift: the functional ports keep the budgets of mode func.
 [[timing.port]]
