@@ -124,15 +124,15 @@ reason = "response FIFO words, written on clk and read on fab_clk only once the 
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_reset.u_sync.meta"]
-modes  = ["func"]
-reason = "the compute reset pin is asynchronous and enters a two-flop synchronizer on clk ahead of the reset tree"
+modes  = ["func", "shift"]
+reason = "the compute reset pin is asynchronous and enters a two-flop synchronizer on clk ahead of the reset tree, in scan shift as in operation, since test_mode bypasses no reset"
 
 [[crossing]]
 scheme = "reset"
 from   = ["fab_rst_n"]
 to     = ["u_cfg.u_fab_rst_sync.meta"]
-modes  = ["func"]
-reason = "the fabric reset pin is asynchronous and enters a two-flop synchronizer on fab_clk"
+modes  = ["func", "shift"]
+reason = "the fabric reset pin is asynchronous and enters a two-flop synchronizer on fab_clk, in scan shift as in operation"
 
 # ----------------------------------------------------------------------------
 # Generated files

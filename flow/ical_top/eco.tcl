@@ -42,6 +42,45 @@ record $checks before
 remove_fillers
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
+
+# Electrical repair of two kinds of net alone, with every other net held so
+# that nothing else moves. The repairs pass over nets that case analysis
+# holds constant, and test_mode runs from its port buffer on the west edge to
+# all eight tiles, so its case analysis is lifted here. The output port
+# buffers are kept from the repairs since the floorplan, and one placed with
+# its register in the spine drove scan_out[30] over 200 um.
+set block [ord::get_db_block]
+set repaired [list [[$block findITerm u_tile0/test_mode] getNet]]
+set freed {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  lappend repaired [$bterm getNet]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      [$iterm getInst] setDoNotTouch 0
+      lappend freed [$iterm getInst]
+    }
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {$net ni $repaired && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+unset_case_analysis [get_ports test_mode]
+repair_design -verbose
+set_case_analysis 0 [get_ports test_mode]
+foreach net $held {
+  $net setDoNotTouch 0
+}
+foreach inst $freed {
+  $inst setDoNotTouch 1
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement

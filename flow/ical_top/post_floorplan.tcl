@@ -11,6 +11,14 @@ source flow/ical_top/m7_reserve.tcl
 # after the regions. Timing-driven placement drops buffers that it finds
 # between cells, so these are kept as placed.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+
+# buffer_ports leaves out the inputs that mode func holds by case analysis,
+# and a net driven straight from its port is not repaired. test_mode reached
+# the tiles with a slew of 1.16 ns at SS; the ECO repairs it from this buffer.
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets $port] -buffer_name ${port}_port
+}
+
 set port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {

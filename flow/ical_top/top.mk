@@ -155,7 +155,8 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb flow/ical_top/eco.tcl
 	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO_RESULTS)) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 	@awk '{ print } /^router_violations / && $$2 != 0 { bad = 1 } \
-	      /^after_.*_ps / && $$2 < 0 { bad = 1 } END { exit bad }' $(TOP_REPORTS)/eco_checks.txt
+	      /^after_.*_ps / && $$2 < 0 { bad = 1 } \
+	      /^after_.*_violations / && $$2 != 0 { bad = 1 } END { exit bad }' $(TOP_REPORTS)/eco_checks.txt
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_TILE_GDS)
 	$(TOP_FLOW) FLOW_VARIANT=eco do-finish do-gds
