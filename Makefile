@@ -226,7 +226,8 @@ check-scan-top: $(TILE_BUILD)/placed.def $(TOP_BUILD)/placed.def
 # with the final tile, no top parasitics and ideal clocks; estimates only).
 include tools/targets.mk
 
-.PHONY: target-checks flat-margin flat-timing clock-flat slvt-share outline-check ir-combined m7-share
+.PHONY: target-checks flat-margin flat-timing clock-flat slvt-share outline-check ir-combined m7-share \
+        view-check
 
 TARGETS_DIR      ?= build/targets
 TARGET_DATA      ?= flow
@@ -336,5 +337,45 @@ ir-combined:
 m7-share:
 	python3 scripts/m7_share.py --def $(TARGET_TOP_DEF) --lef $(TOP_TECH_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF) \
 	  --share $(M7_SHARE)
+
+# The top's hand-off views against its routed layout: the pins of the LEF
+# and Liberty views, and the port slacks of the Liberty view against those
+# of the routed top on sign-off's parasitics, within the limits in ps that
+# run record top_10 derives. The reset pins are bounded by a maximum delay
+# that ignores clock latency, which a Liberty check cannot carry: they are
+# shown, not judged.
+VIEW_DIR         ?= build/view_check
+VIEW_LEF         ?= $(TOP_VIEWS)/$(TOP).lef
+VIEW_LIB         ?= $(TOP_VIEWS)/$(TOP)
+VIEW_PESSIMISM   := 5
+VIEW_OPTIMISM    := 5
+VIEW_SIGNOFF     := 2
+VIEW_RESETS      := rst_n fab_rst_n
+view_routed       = VIEW_NETLIST=$(TOP_ECO_RESULTS)/6_final.v VIEW_DESIGN=$(TOP) \
+                    VIEW_LIBERTY="$(FLAT_LIBERTY_$(1)) $(TOP_TILE_LIB_$(1))" \
+                    VIEW_SPEF=build/signoff/$(TOP)/parasitics/$(1).spef
+view_model        = VIEW_NETLIST=$(VIEW_DIR)/wrapper.v VIEW_DESIGN=$(TOP)_wrapper VIEW_MODEL=$(TOP) \
+                    VIEW_LIBERTY="$(FLAT_LIBERTY_$(1)) $(VIEW_LIB)_$(2).lib"
+view_session      = VIEW_SESSION=$(1) VIEW_CORNER=$(2) VIEW_REPORT=$(VIEW_DIR)/$(1)_$(2).rpt $(3) \
+                    $(call run_timer,scripts/view_check.tcl,$(VIEW_DIR)/$(1)_$(2).log)
+define view_corner
+$(call view_session,measure,$(1),$(call view_routed,$(1)) VIEW_SDC=$(TOP_SDC) VIEW_SDC_OUT=$(VIEW_DIR)/measure_$(1).sdc)
+python3 scripts/view_check.py sdc --report $(VIEW_DIR)/measure_$(1).rpt --sdc $(VIEW_DIR)/measure_$(1).sdc \
+  --output $(VIEW_DIR)/numeric_$(1).sdc
+$(call view_session,layout,$(1),$(call view_routed,$(1)) VIEW_SDC=$(VIEW_DIR)/numeric_$(1).sdc)
+$(call view_session,model,$(1),$(call view_model,$(1),$(2)) VIEW_SDC=$(VIEW_DIR)/numeric_$(1).sdc)
+endef
+
+view-check: views-top
+	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
+	python3 scripts/view_check.py pins --design $(TOP) --lef $(VIEW_LEF) --def $(TOP_ECO_RESULTS)/6_final.def \
+	  --liberty $(VIEW_LIB)_ss.lib $(VIEW_LIB)_tt.lib $(VIEW_LIB)_ff.lib --netlist $(TOP_ECO_RESULTS)/6_final.v \
+	  --tracks M7 --tech-lef $(TOP_TECH_LEF) --wrapper $(VIEW_DIR)/wrapper.v
+	$(call view_corner,SS,ss)
+	$(call view_corner,FF,ff)
+	python3 scripts/view_check.py timing --layout $(VIEW_DIR)/layout_SS.rpt $(VIEW_DIR)/layout_FF.rpt \
+	  --model $(VIEW_DIR)/model_SS.rpt $(VIEW_DIR)/model_FF.rpt --pessimism $(VIEW_PESSIMISM) \
+	  --optimism $(VIEW_OPTIMISM) --asynchronous $(VIEW_RESETS) --signoff-tolerance $(VIEW_SIGNOFF) \
+	  --signoff build/signoff/$(TOP)/timing/func/SS/sta.tsv build/signoff/$(TOP)/timing/func/FF/sta.tsv
 include ci.mk
 include handoff.mk

@@ -62,7 +62,7 @@ TOP_ECO_SETUP_MARGIN := 10
 TOP_ECO_HOLD_MARGIN  := 10
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top \
-        pictures check-floorplan-top early-top top-run
+        pictures check-floorplan-top early-top top-run views-top
 
 # Synthesis key, as for the tile, with the macros' views
 $(TOP_BUILD)/synth.key: FORCE
@@ -162,6 +162,57 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_TILE_GDS)
 	$(TOP_FLOW) FLOW_VARIANT=eco do-finish do-gds
 
 eco-top: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/power_sources.toml
+
+# ----------------------------------------------------------------------------
+# Views of the top as a block: LEF, and Liberty at SS, TT and FF
+# ----------------------------------------------------------------------------
+# Written from the ECO layout, a session a corner, as the tile's are, but on
+# sign-off's extraction of the same corner: on the flow's own extraction the
+# views put the port slacks up to 21 ps below and 9 ps above those of the
+# routed top at sign-off (run record top_10). views.tcl reads the parasitics
+# beside the layout, so each session gets a folder of its own that links
+# the layout and the corner's extraction under the flow's names. The SRAM
+# has a typical view only, so every corner's model reads it. The platform's
+# typical cell list is expanded inside the layout flow.
+TOP_TILE_LIB_TT ?= $(TILE_VIEWS)/$(TILE)_tt.lib
+TOP_VIEWS       := $(TOP_BUILD)/views
+TOP_VIEW_SDC    := $(TOP_VIEWS)/$(TOP)_views.sdc
+top_view_spef    = build/signoff/$(TOP)/parasitics/$(1).spef
+top_view_run     = mkdir -p $(TOP_VIEWS)/$(1) && \
+                   ln -sf $(abspath $(TOP_ECO_RESULTS)/6_final.odb) $(TOP_VIEWS)/$(1)/6_final.odb && \
+                   ln -sf $(abspath $(call top_view_spef,$(1))) $(TOP_VIEWS)/$(1)/6_final.spef && \
+                   $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/views.tcl) \
+                   RESULTS_DIR=$(abspath $(TOP_VIEWS)/$(1)) VIEWS_DIR=$(abspath $(TOP_VIEWS)) \
+                   VIEWS_SDC=$(abspath $(TOP_VIEW_SDC)) \
+                   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_TILE_LIB_TT)) $(TOP_SRAM_LIB)'
+
+$(TOP_VIEW_SDC): $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v '^\s*set_driving_cell' $< > $@
+
+$(TOP_VIEWS)/$(TOP)_ss.lib: $(TOP_ECO_RESULTS)/6_final.gds $(call top_view_spef,SS) $(TOP_VIEW_SDC) \
+                            flow/common/views.tcl
+	$(call top_view_run,SS) RUN_LOG_NAME_STEM=views_ss CORNERS=slow VIEW_NAME=ss
+	mv $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_blocked.lef
+
+$(TOP_VIEWS)/$(TOP)_tt.lib: $(TOP_ECO_RESULTS)/6_final.gds $(call top_view_spef,TT) $(TOP_VIEW_SDC) \
+                            $(TOP_TILE_LIB_TT) flow/common/views.tcl
+	$(call top_view_run,TT) RUN_LOG_NAME_STEM=views_tt CORNERS=typical VIEW_NAME=tt
+
+$(TOP_VIEWS)/$(TOP)_ff.lib: $(TOP_ECO_RESULTS)/6_final.gds $(call top_view_spef,FF) $(TOP_VIEW_SDC) \
+                            flow/common/views.tcl
+	$(call top_view_run,FF) RUN_LOG_NAME_STEM=views_ff CORNERS=fast VIEW_NAME=ff
+
+# The abstract blocks every layer in use over the whole outline, M7 too, so
+# the M7 tracks left to the neighbouring channel are opened in it again,
+# once the layout is seen to keep them free.
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_ss.lib scripts/view_tracks.py
+	python3 scripts/m7_share.py --def $(TOP_ECO_RESULTS)/6_final.def --share $(M7_SHARE) \
+	  --lef $(TOP_TECH_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
+	python3 scripts/view_tracks.py --lef $(TOP_VIEWS)/$(TOP)_blocked.lef --def $(TOP_ECO_RESULTS)/6_final.def \
+	  --tech-lef $(TOP_TECH_LEF) --design $(TOP) --layer M7 --output $@
+
+views-top: $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/$(TOP)_tt.lib $(TOP_VIEWS)/$(TOP)_ff.lib
 
 # Pictures of both levels for the documents, drawn from the merged GDS
 PYTHON_EXE    ?= python3
