@@ -11,12 +11,16 @@
 SIGNOFF_J   := 6
 HANDOFF_DIR := build/handoff
 
+# A release run applies the release bars, which compare the figures with
+# runs/signoff.csv, so it records nothing: make signoff RELEASE=1.
+SIGNOFF_RUN := $(if $(filter 1,$(RELEASE)),--release,--record)
+
 .PHONY: signoff handoff
 
 signoff:
 	$(MAKE) --no-print-directory -j 1 final-tile views-tile eco-top
-	signoff run signoff/ical_tile.toml -j $(SIGNOFF_J) --record
-	signoff run signoff/ical_top.toml -j $(SIGNOFF_J) --record
+	signoff run signoff/ical_tile.toml -j $(SIGNOFF_J) $(SIGNOFF_RUN)
+	signoff run signoff/ical_top.toml -j $(SIGNOFF_J) $(SIGNOFF_RUN)
 	$(MAKE) --no-print-directory -j 1 check-reset check-scan-tile check-scan-top
 	$(MAKE) --no-print-directory -j 1 target-checks flat-margin TARGET_DATA=signoff
 	$(MAKE) --no-print-directory -j 1 pictures

@@ -12,9 +12,9 @@ source flow/ical_top/m7_reserve.tcl
 # between cells, so these are kept as placed.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 
-# buffer_ports leaves out the inputs that mode func holds by case analysis,
-# and a net driven straight from its port is not repaired. test_mode reached
-# the tiles with a slew of 1.16 ns at SS; the ECO repairs it from this buffer.
+# buffer_ports leaves out the inputs that mode func holds by case analysis.
+# test_mode reached the tiles with a slew of 1.16 ns at SS; the ECO repairs
+# its net from this buffer.
 foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets $port] -buffer_name ${port}_port
 }
