@@ -236,8 +236,8 @@ axi              Register map: read-write registers in one       Interface secti
                  codes must not move, and ``ESTIMATE`` must
                  stay within ``WINDOW`` of ``CARRIER``.
 axi_reset        Random samples run throughout. A six-cycle      DR-5,
-                 compute reset comes under a held response,      interface section 5
-                 with a read presented during it. A second
+                 compute reset comes under a held response,      interface section 5,
+                 with a read presented during it. A second       section 3.2
                  read, taken behind the held response, must
                  end in a lone error beat. A 40-cycle compute
                  reset cuts a write packet, whose rest is
@@ -254,7 +254,14 @@ axi_reset        Random samples run throughout. A six-cycle      DR-5,
                  to back. Compute registers read 0 after a
                  compute reset and keep their values across a
                  fabric reset. A cut response must carry the
-                 words sent before the cut.
+                 words sent before the cut. Two loop updates on
+                 the same capture of 256 samples, each with a
+                 snapshot read in its replay and the trim steps
+                 held, are separated by a six-cycle compute
+                 reset that reaches the tiles eight cycles into
+                 the correlate slot. Both must commit the same
+                 coefficients, measure the same ``PHASE`` and
+                 take the same number of cycles.
 ===============  ==============================================  ======================
 
 4. Figures
@@ -290,14 +297,14 @@ The results of the last runs are listed below.
 Level       Lines        Branches        Mutants, all     Mutants, control
 ==========  ===========  ==============  ===============  ================
 ical_top    1,642/1,652  716/722         27 of 30         19 of 20
-ical_tile   426/430      152/154         26 of 30         16 of 20
+ical_tile   426/430      152/154         26 of 30         17 of 20
 ==========  ===========  ==============  ===============  ================
 
 5.1 Tests added for survivors
 -----------------------------
 
-Three mutants of the first draw at the top survived the runs of section 3 and
-are now caught by the tests below.
+Three mutants of the first draw at the top and one of the tile survived the
+runs of section 3 and are now caught by the tests below.
 
 =================================  ============================================
 Mutant                             Test
@@ -310,6 +317,14 @@ OR stuck at 0                      each of the accumulator's low 16 bits
                                    alone at a tie in every lane.
 Reset of the staged trim           A host commit after a compute reset must
 accumulators lost                  commit zeros (axi_reset).
+``correlating`` not cleared by     A compute reset in the correlate slot then
+reset or ``seq_clear`` (tile)      leaves the engine pipelines running until
+                                   the next ``seq_finish``, so the cycle that a
+                                   snapshot read steals from the next replay
+                                   moves three recursion results. The update
+                                   after the reset must commit the same
+                                   coefficients as the update on the same
+                                   capture before it (axi_reset).
 =================================  ============================================
 
 5.2 Survivors
@@ -318,7 +333,10 @@ accumulators lost                  commit zeros (axi_reset).
 Every mutant that survives changes no output of ``ical_top`` that any input
 can reach, for the reasons below. Each was also run through all twelve runs
 with a hash of the functional outputs in every clk cycle, which matched that
-of the design without mutants.
+of the design without mutants. The tile's survivors do change the tile's own
+outputs under sequences that the top never issues, such as a bin write in
+the finish slot or a second ``seq_finish`` without a replay, so only a bench
+of the tile alone could catch them.
 
 =================================  ============================================
 Mutant                             Reason
@@ -369,12 +387,6 @@ bin 0 on any index (tile)          lands in Yi of bin 0. With q = 0 and
 Reset of ``issue_index`` at        A replay has 256 R + 8 = 2,056 steps, a
 ``seq_finish`` lost (tile)         multiple of R = 8, so the recursion index
                                    has already wrapped to 0 at ``seq_finish``.
-``correlating`` not cleared by     Only a compute reset inside the correlate
-reset or ``seq_clear`` (tile)      slot leaves it high, until the next
-                                   ``seq_finish``. Meanwhile it only keeps the
-                                   engine pipeline and gradient clocks
-                                   running, and with no correlation issue and
-                                   no ``corr_start`` nothing is launched.
 Gradient ``fresh`` inverted        The inverted flag also feeds its own hold
 (tile)                             path and toggles every cycle. The group
                                    partials arrive 6, 10 and 14 cycles after
@@ -387,8 +399,11 @@ Bit 3 of ``issue_index`` stuck at  Only correlation issues 8 to 11 use bit 3.
                                    terms and group flags of 8 to 11, and the
                                    queue supplies the regressors in order.
                                    The correlation kind then lasts until the
-                                   next ``seq_clear``, with the engine
-                                   pipeline stopped.
+                                   next ``seq_clear``. Its further issues
+                                   only pop the queue, which the next finish
+                                   refills, and their group end would reach
+                                   the gradient unit 18 cycles after
+                                   ``corr_start``, when its clock has stopped.
 =================================  ============================================
 
 5.3 Coverage not reached

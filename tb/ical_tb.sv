@@ -377,7 +377,7 @@ module ical_tb;
   // Sample port
   // ==========================================================================
 
-  typedef enum int {ADC_IDLE, ADC_CASE, ADC_MARKER, ADC_RANDOM, ADC_SWEEP} adc_mode_t;
+  typedef enum int {ADC_IDLE, ADC_CASE, ADC_MARKER, ADC_RANDOM, ADC_SWEEP, ADC_PATTERN} adc_mode_t;
 
   adc_mode_t    adc_mode = ADC_IDLE;
   int           stim_base = 1 << 30;
@@ -388,6 +388,12 @@ module ical_tb;
   logic [31:0]  adc_random = 32'h2545_f491;
   int           adc_valid_pct = 90;
   int           sweep_code = 0;
+
+  // Repeatable capture: 256 valid samples from pattern_base, invalid ones
+  // before and after
+  int           pattern_base = 1 << 30;
+  logic [31:0]  pattern_state = '0;
+  logic [95:0]  pattern_sample [0:255];
 
   // Coefficients for the random sample mode, switching at a host commit
   logic [575:0] random_old = '0;
@@ -448,6 +454,20 @@ module ical_tb;
         end
         sweep_code++;
       end
+      ADC_PATTERN: begin
+        adc_valid = (cyc >= pattern_base && cyc < pattern_base + 256);
+        adc_data = '0;
+        if (cyc == pattern_base) begin
+          pattern_state = 32'h7f4a_7c15;
+        end
+        if (adc_valid) begin
+          for (int p = 0; p < LANES; p++) begin
+            pattern_state = xorshift(pattern_state);
+            adc_data[12*p +: 12] = pattern_state[27:16];
+          end
+          pattern_sample[cyc - pattern_base] = adc_data;
+        end
+      end
       default: begin
         adc_valid = 1'b0;
         adc_data = '0;
@@ -485,6 +505,7 @@ module ical_tb;
   logic [47:0] trim_code_seen [0:MAX_COMMITS-1];
   int          pre_stim_trims = 0;
   int          other_trims = 0;
+  int          other_trim_cycle = 0;
   logic [47:0] last_trim_code;
   bit          trim_code_known = 1'b0;
   int          mismatch_count = 0;
@@ -548,7 +569,7 @@ module ical_tb;
       end
 
       // Random samples, checked against the corrector formula
-      if (sample_cycle >= 0 && mode_history[(cyc + 52) % 64] inside {ADC_RANDOM, ADC_SWEEP} &&
+      if (sample_cycle >= 0 && mode_history[(cyc + 52) % 64] inside {ADC_RANDOM, ADC_SWEEP, ADC_PATTERN} &&
           !in_compute_reset(sample_cycle)) begin
         coefs = (sample_cycle >= random_switch) ? random_new : random_old;
         want = {sample[96], correct_all(sample[95:0], coefs)};
@@ -586,10 +607,11 @@ module ical_tb;
             trim_code_seen[trim_seen] = trim_code;
           end
           trim_seen++;
-        end else if (!(adc_mode inside {ADC_RANDOM, ADC_SWEEP})) begin
+        end else if (!(adc_mode inside {ADC_RANDOM, ADC_SWEEP, ADC_PATTERN})) begin
           pre_stim_trims++;
         end else begin
           other_trims++;
+          other_trim_cycle = cyc;
           if (random_commit_armed) begin
             random_old = (cyc - 3 > random_switch) ? random_new : random_old;
             random_new = random_staged;
@@ -2393,6 +2415,155 @@ module ical_tb;
     end
   endtask
 
+  // Cycles from commit to commit with every sample valid and no cycle
+  // stolen, 275 + 256 R + CL (specification, sections 3.1 and 3.2)
+  function automatic int update_cycles();
+    int r;
+    int y_per_engine;
+    r = 24 / engines;
+    y_per_engine = (6 + engines - 1) / engines;
+    return 275 + 256 * r + (2 * r + 4 * y_per_engine + 8) + 120 + correlate_cycles() + 24;
+  endfunction
+
+  function automatic int correlate_cycles();
+    return (36 + engines - 1) / engines + 10;
+  endfunction
+
+  // Cycles from the first sample of a capture on adc_data to the trim_stb
+  // of its update, one to the tile pins and two from the commit
+  function automatic int capture_to_strobe();
+    return 1 + update_cycles() + 2;
+  endfunction
+
+  // The 256 valid samples of the pattern start in the next cycle but one
+  task automatic start_pattern();
+    mid_cycle();
+    pattern_base = cyc + 2;
+    adc_mode = ADC_PATTERN;
+  endtask
+
+  // One update of the loop on the pattern, with the trim steps held and a
+  // threshold of 0, so that the phase is measured. A snapshot read steals a
+  // cycle of the replay. With keep_running clear the loop stops at the
+  // commit. Returns the coefficients and PHASE after the commit, and the
+  // cycles from the first sample to trim_stb.
+  task automatic pattern_update(bit keep_running, output logic [575:0] coefs, output logic [31:0] phase,
+                                output int length);
+    logic [31:0] words [$];
+    logic [31:0] value;
+    int          strobes;
+    int          lane;
+    int          word;
+
+    pattern_base = 1 << 30;
+    adc_mode = ADC_PATTERN;
+    read_coefs(coefs);
+    random_old = coefs;
+    random_new = coefs;
+
+    // Step shifts 8, 21, 21 and 21, trim and track shifts 0, threshold 0
+    words = {32'h1515_1508, 32'd0, 32'd0, 32'd0};
+    queue_write(REG_STEP_SHIFT, words);
+    words = {32'h13BC_D35B, 32'd20000};
+    queue_write(REG_CARRIER, words);
+    write_reg(REG_CONTROL, 32'h0000_0011);
+    wait_state(8'd2, 600, "pattern update armed");
+    start_pattern();
+    strobes = other_trims;
+
+    // Snapshot read in the replay
+    while (cyc < pattern_base + 1000) begin
+      @(posedge clk);
+    end
+    lane = 5;
+    word = 77;
+    read_reg(REG_SNAPSHOT + 16'(512 * lane) + 16'(2 * word), value);
+    if (value !== snapshot_low(pattern_sample[word][12*lane +: 12])) begin
+      fail($sformatf("snapshot lane %0d word %0d of the pattern reads %h, expected %h", lane, word, value,
+                     snapshot_low(pattern_sample[word][12*lane +: 12])));
+    end
+    if (!keep_running) begin
+      write_reg(REG_CONTROL, 32'h0000_0010);
+    end
+
+    while (other_trims == strobes && cyc < pattern_base + 2 * update_cycles()) begin
+      @(posedge clk);
+    end
+    if (other_trims != strobes + 1) begin
+      fail($sformatf("%0d commits in the update of the pattern", other_trims - strobes));
+    end
+    length = other_trim_cycle - pattern_base;
+    read_coefs(coefs);
+    random_old = coefs;
+    random_new = coefs;
+    read_reg(REG_PHASE, phase);
+  endtask
+
+  // The update after a compute reset in the correlate slot, on the same
+  // capture, must commit the same coefficients and measure the same phase
+  // as the update before it.
+  task automatic reset_in_correlate();
+    logic [575:0] coefs_before;
+    logic [575:0] coefs_after;
+    logic [31:0]  phase_before;
+    logic [31:0]  phase_after;
+    int           length_before;
+    int           length_after;
+    int           target;
+
+    pattern_update(1'b1, coefs_before, phase_before, length_before);
+    if (length_before != capture_to_strobe() + 1) begin
+      fail($sformatf("update with one stolen cycle took %0d cycles from its first sample to trim_stb, expected %0d",
+                     length_before, capture_to_strobe() + 1));
+    end
+    if (coefs_before == '0 || phase_before[16] !== 1'b1) begin
+      fail($sformatf("the pattern moved no coefficient or measured no phase (PHASE %h)", phase_before));
+    end
+
+    // The loop still runs, so the next pattern starts the next capture. Its
+    // seq_corr comes correlate_cycles() + 23 cycles before the commit, which
+    // is the last cycle of the update slot, and trim_stb 2 cycles after the
+    // commit. A reset reaches the tiles 4 cycles after the pin falls, and is
+    // aimed 8 cycles into the correlate slot, while they wait for the sums.
+    start_pattern();
+    target = pattern_base + capture_to_strobe() - (correlate_cycles() + 23 + 2) + 8 - 4;
+    while (cyc < target - 1) begin
+      @(posedge clk);
+    end
+    pulse_compute_reset(6);
+    if (cmp_fall[cmp_resets - 1] < target - 2 || cmp_fall[cmp_resets - 1] > target + 2) begin
+      fail($sformatf("compute reset fell in cycle %0d, meant for %0d in the correlate slot",
+                     cmp_fall[cmp_resets - 1], target));
+    end
+
+    // The reset clears the coefficients
+    random_old = '0;
+    random_new = '0;
+    wait_fab(60);
+
+    pattern_update(1'b0, coefs_after, phase_after, length_after);
+    if (coefs_after !== coefs_before) begin
+      for (int i = 0; i < 32; i++) begin
+        if (coefs_after[18*i +: 18] !== coefs_before[18*i +: 18]) begin
+          fail($sformatf("c%0d of lane %0d is %h after a compute reset in the correlate slot, %h before",
+                         i % 4, i / 4, coefs_after[18*i +: 18], coefs_before[18*i +: 18]));
+          break;
+        end
+      end
+    end
+    if (phase_after !== phase_before) begin
+      fail($sformatf("PHASE %h after a compute reset in the correlate slot, %h before", phase_after, phase_before));
+    end
+    if (length_after != length_before) begin
+      fail($sformatf("update of the pattern took %0d cycles after the reset, %0d before", length_after,
+                     length_before));
+    end
+    $display("NOTE same update before and after a reset in the correlate slot: %0d cycles, PHASE %h, c1 of lane 0 %h",
+             length_before, phase_before, coefs_before[18 +: 18]);
+    mid_cycle();
+    adc_mode = ADC_RANDOM;
+  endtask
+
   task automatic run_axi_reset();
     logic [31:0]  words [$];
     logic [31:0]  value;
@@ -2598,6 +2769,9 @@ module ical_tb;
     wait_fabric_running();
     expect_reg(REG_ID, 32'h1CA1_0000 | engines, 32'hffff_000f, "ID after both resets");
     expect_registers("after both resets", 1'b1, 32'h0);
+
+    // 9. Compute reset in the correlate slot
+    reset_in_correlate();
 
     drain_responses(4000);
     wait_fab(200);

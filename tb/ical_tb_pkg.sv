@@ -24,6 +24,7 @@ package ical_tb_pkg;
   localparam logic [15:0] REG_CARRIER = 16'h0008;
   localparam logic [15:0] REG_WINDOW = 16'h0009;
   localparam logic [15:0] REG_ESTIMATE = 16'h000A;
+  localparam logic [15:0] REG_PHASE = 16'h000B;
   localparam logic [15:0] REG_COEF = 16'h0010;
   localparam logic [15:0] REG_TRIM = 16'h0030;
   localparam logic [15:0] REG_SNAPSHOT = 16'h1000;
