@@ -15,53 +15,54 @@ eight placed copies of the hardened phase tile ``ical_tile`` and eight
 ``fakeram_256x64`` SRAMs of the ASAP7 platform. The ports, the latency and
 the registers are given in the Lindi-ICAL interface specification, and the
 floorplan, grid and clocking in the Lindi-ICAL specification, sections 7
-to 9. The figures that a layout run
-measures are marked below as ``(figure from run NNN)`` until they are filled
-in from the run that is handed over.
+to 9. The figures measured on the layout come from the clean build of run
+record top_11, from which the views are handed over.
 
 2. Hand-off views
 =================
 
-Every view below is built by a make target. The top is laid out from the
-tile's abstract and timing views, so ``make views-tile`` runs before
-``make final-top``. The views and the
-targets that build them are listed below, with the folders
-``build/ical_tile/results/asap7/ical_tile/base`` (tile results) and
-``build/ical_top/results/asap7/ical_top/base`` (top results).
+``make handoff`` builds the views after a whole sign-off run of both levels
+(``make signoff``) and collects them in ``build/handoff``, one folder a
+level, under the names listed below, where ``LEVEL`` stands for
+``ical_top`` or ``ical_tile``. It first checks the top's views
+against its layout (``make view-check``), and stops on a missing or empty
+file.
 
-=====================  ===============  ==================================================
-View                   Target           File
-=====================  ===============  ==================================================
-GDS, top               ``final-top``    Top results, ``6_final.gds``, merged with the
-                                        tile's layout
-GDS, tile              ``final-tile``   Tile results, ``6_final.gds``
-LEF, tile              ``views-tile``   ``build/ical_tile/views/ical_tile.lef``
-Liberty, tile          ``views-tile``   ``build/ical_tile/views/ical_tile_ss.lib``,
-                                        ``_tt.lib`` and ``_ff.lib``
-Netlists               ``final-tile``,  ``6_final.v`` of each level's results
-                       ``final-top``
-SPEF                   ``final-tile``,  ``6_final.spef`` of each level's results
-                       ``final-top``
-SDC                    ``final-tile``,  ``6_final.sdc`` of each level's results (mode
-                       ``final-top``    func), and ``constraints/ical_top_shift.sdc``
-                                        (mode shift)
-=====================  ===============  ==================================================
+===============================================  ===================================================================
+File                                             Contents
+===============================================  ===================================================================
+``LEVEL.gds``                                    Layout. The top's is merged with the tiles' and the SRAMs' layouts.
+``LEVEL.v``                                      Routed netlist
+``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``    Sign-off extraction of each corner
+``LEVEL_flow.spef``                              The layout flow's own extraction
+``LEVEL.sdc``                                    Constraints of mode func, as committed
+``LEVEL_shift.sdc``                              Constraints of mode shift, as committed
+``LEVEL_final.sdc``                              Constraints of mode func in plain commands, as the flow writes them
+``LEVEL.lef``                                    Abstract
+``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``       Timing view at SS (0.63 V, 100 C), TT and FF
+===============================================  ===================================================================
 
-The Liberty views of the tile are written one corner to a session, at SS
-(0.63 V, 100 C), TT and FF, from the routed tile with its extracted
-parasitics. The abstract is written with the SS session and blocks every
-layer that the tile uses over its whole outline, so the top crosses a tile on
-M7 alone.
+The reference model (``model``) and the run records (``runs``) are
+collected beside them. The reference model is described in the Lindi-ICAL
+reference model.
 
-The files in ``constraints/`` read a helper of the sign-off installation that
-places each port delay at the mean clock arrival of its registers. The flow
-writes the constraints of mode func as ``6_final.sdc`` in plain commands,
-with each port delay referred to the register nearest that mean, and that
-file is the one to read outside this repository. Mode shift exists only as
-``constraints/ical_top_shift.sdc``, which needs the helper.
+Every timing view is written one corner to a session, from the routed
+layout, with the constraints of mode func less the driving cells. The tile's
+views read the layout flow's extraction and the top's read sign-off's
+extraction of their corner. An abstract blocks every layer that its level
+uses over the whole outline, with one exception: the top's abstract leaves
+open the M7 tracks kept for the neighbouring channel (section 5). Run record
+top_10 compares the top's views with its layout: the pins and their edges,
+and the port slacks of the top timed from its own timing view, which agree
+with the routed top within 5 ps. The SRAM has a typical view alone, so every
+timing figure that passes an SRAM, and the clock arrivals that the SRAMs'
+clock pins load, are estimates.
 
-The reference model in ``model/`` is handed over with the views. It is
-described in the Lindi-ICAL reference model.
+The files ``LEVEL.sdc`` and ``LEVEL_shift.sdc`` read a helper of the
+sign-off installation that places each port delay at the mean clock arrival
+of the level's registers. ``LEVEL_final.sdc`` gives mode func in plain
+commands, with each port delay referred to the register nearest that mean,
+and is the file to read outside this repository.
 
 3. Outline and pins
 ===================
@@ -69,7 +70,7 @@ described in the Lindi-ICAL reference model.
 The macro is a rectangle of two rows of four tiles with a spine between
 them, sized from the tile's abstract and the top's netlist as derived in the
 specification, section 9.1. Its size at hand-off is
-``(figure from run NNN)`` um. Signal pins lie on three edges, and the east
+362.286 x 255.420 um. Signal pins lie on three edges, and the east
 edge has none. The sides are summarized below, and the places along each
 edge are given in the specification, section 9.4.
 
@@ -111,7 +112,9 @@ The port budgets count from the mean arrival of the clock at the block's port
 registers, so the chip's tree must deliver ``clk`` to the converter's
 registers and to the block's pin with the block's insertion delay taken into
 account. The insertion delay from the ``clk`` pin to the registers is
-``(figure from run NNN)`` ps at SS and ``(figure from run NNN)`` ps at FF.
+349.9 ps at SS and 208.5 ps at FF at the registers' mean, and lies between
+329.9 and 392.5 ps at SS and between 191.3 and 228.1 ps at FF over every
+register and SRAM of both levels, timed flat.
 
 ``rst_n`` and ``fab_rst_n`` are asynchronous, active low, and synchronized
 inside. ``rst_n`` must stay low for at least five ``clk`` cycles and
@@ -141,9 +144,9 @@ SRAM is taken at 3 mW.
 ==========================  ========  ==================================
 Level                       Limit     Measured
 ==========================  ========  ==================================
-Top grid to the tile pins   2.5%      ``(figure from run NNN)``
-Inside a tile               0.5%      ``(figure from run NNN)``
-Both levels combined        3%        ``(figure from run NNN)``
+Top grid to the tile pins   2.5%      1.25% VDD, 2.22% VSS
+Inside a tile               0.5%      0.29% VDD, 0.37% VSS
+Both levels combined        3%        1.53% VDD, 2.29% VSS
 ==========================  ========  ==================================
 
 6. Scan
@@ -156,13 +159,17 @@ fabric flip-flops head chains 0 to 7. A lockup latch ends every segment of
 the top, 40 in all (specification, section 9.9).
 
 In scan shift, ``scan_en`` and ``test_mode`` are 1, and ``clk`` and
-``fab_clk`` are driven as one 10 ns waveform. ``scan_en`` and ``test_mode``
+``fab_clk`` are driven as one 10 ns waveform. The clock gates take their
+test enable from ``scan_en``, so every scan flip-flop is clocked while it
+shifts. ``test_mode`` is held at 1 for the whole test and at 0 outside it.
+The present design reads it nowhere, and it selects the constraints of mode
+shift. ``scan_en`` and ``test_mode``
 switch only while both clocks run at 10 ns. Every link of a chain inverts,
 because the scan flip-flops have only an inverted output.
 ``make check-scan-top`` traces the chains in the placed netlists, writes the
 length and inversion of each to ``build/checks/scan_top/chains.hex``, and
 shifts through every chain in simulation. The longest chain is
-``(figure from run NNN)`` flip-flops.
+1,609 flip-flops, and every chain holds 1,607 to 1,609.
 
 7. Latency
 ==========
@@ -181,9 +188,13 @@ The limits below are known at hand-off.
 - The SRAM has a typical timing view alone. It is derated by 10% at every
   corner instead of 5%, and every timing figure of a path through it is an
   estimate.
-- The make targets build abstract and timing views for the tile only. The
-  top is handed over as GDS, netlist, SPEF and SDC, and has no LEF or
-  Liberty target.
+- The timing views of the top hold the reset pins' bounds only as plain
+  setup arcs, because those bounds ignore clock latency. The bounds of
+  ``rst_n`` and ``fab_rst_n`` come from the layout (run record top_10).
+- The tile's timing views, with which the top is laid out and signed off,
+  read the layout flow's extraction, and differ from the tile on sign-off's
+  extraction by up to 12.1 ps (run record top_10). Flat timing of the whole design on sign-off's
+  extraction covers the difference (specification, section 7.5).
 - Constraints exist for modes func and shift alone. Scan capture has no
   constraints.
 - The tile's RTL ties ``scan_out`` low, because the chains are stitched in
@@ -192,4 +203,5 @@ The limits below are known at hand-off.
 - The carrier tracker pulls in only within about 0.05 of a substream bin of
   the programmed carrier, and the host must keep ``WINDOW`` inside that range
   (specification, section 4.1).
-- The sign-off result of the hand-off run is ``(figure from run NNN)``.
+- The hand-off build gives SIGNOFF PASS at both levels (run record
+  top_11).

@@ -719,23 +719,31 @@ The loss was measured endpoint by endpoint on the sign-off netlists and
 parasitics of both levels (``make flat-margin TARGET_DATA=signoff``, run
 record tile_04), over register paths within 150 ps of failing.
 
-The measured losses are listed below.
+The measured losses are listed below, first on the layouts of run record
+top_08, from which the margins were set, and then on the layouts of the
+clean build of run record top_11, closed with them.
 
-=====  ======  ==========  ================  ========================
-Check  Corner  Endpoints   Largest loss      Endpoints losing > 1 ps
-=====  ======  ==========  ================  ========================
-Setup  SS      3,231       50.2 ps           2.1%
-Hold   FF      79,672      20.2 ps           0.1%
-=====  ======  ==========  ================  ========================
+=====  ======  =========  ==========  ================  ========================
+Check  Corner  Layouts    Endpoints   Largest loss      Endpoints losing > 1 ps
+=====  ======  =========  ==========  ================  ========================
+Setup  SS      top_08     3,231       50.2 ps           2.1%
+Hold   FF      top_08     79,672      20.2 ps           0.1%
+Setup  SS      top_11     2,918       63.2 ps           2.6%
+Hold   FF      top_11     79,064      35.4 ps           0.2%
+=====  ======  =========  ==========  ================  ========================
 
 Every endpoint that loses more than a few ps lies in an engine's adder
 (``addend_1``). The tile is therefore closed with a setup margin of 55 ps,
-the largest loss with 5 ps for the difference between the layout's
-extraction and sign-off's, and a hold margin of 30 ps, the largest hold
-loss with 10 ps for routing, which lost 9 ps between repair and sign-off at
-a margin of 20 ps. Flat timing of the whole design must then pass at both
-corners, and the tile alone must keep at least 50.2 ps of setup and 20.2 ps
-of hold at sign-off.
+the largest loss of top_08 with 5 ps for the difference between the
+layout's extraction and sign-off's, and a hold margin of 30 ps, the largest
+hold loss with 10 ps for routing, which lost 9 ps between repair and
+sign-off at a margin of 20 ps.
+
+The loss follows the layout, so the margins do not bound it. On the
+layouts of top_11 the worst register path of the tiles timed flat keeps
++15.7 ps of setup at SS (an adder endpoint with 79.0 ps alone) and +23.9 ps
+of hold at FF. Flat timing of the whole design is therefore judged on every
+layout, at both corners.
 
 8. Tile floorplan
 =================

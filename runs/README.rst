@@ -38,6 +38,14 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
 15  06      ECO, whole sign-off        +59.8     0           +16.3     21 (0)      0        92,535
 16  08      ECO, sign-off to DRC       -         -           -         31 (0)      0        92,535
 17  08      ECO, whole sign-off        +56.9     0           +16.1     35 (0)      0        92,535
+18  09, 11  clean build, whole         +67.9     0           +0.6      6 (0)       0        92,535
+            sign-off, failed
+19  11      ECO, port buffers only     +34.8     0           +16.6     80 (0)      0        92,535
+20  11      ECO, repair of every net   +25.3     0           +16.6     80 (0)      0        92,535
+21  11      ECO, test_mode and ports,  +41.6     0           +11.5     80 (0)      0        92,535
+            partial sign-off
+22  11      clean build, whole         +41.6     0           +11.5     80 (0)      0        92,535
+            sign-off, passed
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 The table lists the runs of the tile.
@@ -53,10 +61,18 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
 6   01      placement, final RTL       +20.0     0           -         -           -        6,782
 7   02      whole sign-off             +24.3     0           +11.4     -           0        6,782
 8   03      whole sign-off, passed     +24.3     0           +11.4     -           0        6,782
+9   04      routed, margins 55 and     +32.5     0           -         -           -        6,782
+            30 ps, trial
+10  11      clean build, whole         +63.9     0           +22.2     -           0        6,782
+            sign-off, passed
+11  11      clean build, whole         +63.9     0           +22.2     -           0        6,782
+            sign-off, passed
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 Records are named top_NN_*.rst and tile_NN_*.rst. From run 10 on, the
 overflow counts edges into the 20% reserve of the global router, and the
 number in brackets those over all of their tracks. Runs 13 to 17 give the
-sign-off command's slacks. Runs 16 and 17 have the grid of run record
-top_07_power_grid.rst.
+sign-off command's slacks, as do runs 18, 21 and 22; runs 19 and 20 give
+the ECO stage's own figures on its extraction. Runs 16 to 22 have the grid
+of run record top_07_power_grid.rst. Runs 18 and 22 (top) and 10 and 11
+(tile) are the clean builds of commits 874d74b and 78f49f7.
