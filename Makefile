@@ -341,7 +341,9 @@ m7-share:
 # The top's hand-off views against its routed layout: the pins of the LEF
 # and Liberty views, and the port slacks of the Liberty view against those
 # of the routed top on sign-off's parasitics, within the limits in ps that
-# run record top_10 derives. The reset pins are bounded by a maximum delay
+# run record top_10 derives, or 1% of the port's slack where that is more:
+# the model leaves out the timer's term for inputs that switch together,
+# which reached 8 ps on fabric inputs with 1.3 ns of slack (run record top_11). The reset pins are bounded by a maximum delay
 # that ignores clock latency, which a Liberty check cannot carry: they are
 # shown, not judged.
 VIEW_DIR         ?= build/view_check
@@ -349,6 +351,7 @@ VIEW_LEF         ?= $(TOP_VIEWS)/$(TOP).lef
 VIEW_LIB         ?= $(TOP_VIEWS)/$(TOP)
 VIEW_PESSIMISM   := 5
 VIEW_OPTIMISM    := 5
+VIEW_SHARE       := 0.01
 VIEW_SIGNOFF     := 2
 VIEW_RESETS      := rst_n fab_rst_n
 view_routed       = VIEW_NETLIST=$(TOP_ECO_RESULTS)/6_final.v VIEW_DESIGN=$(TOP) \
@@ -375,7 +378,7 @@ view-check: views-top
 	$(call view_corner,FF,ff)
 	python3 scripts/view_check.py timing --layout $(VIEW_DIR)/layout_SS.rpt $(VIEW_DIR)/layout_FF.rpt \
 	  --model $(VIEW_DIR)/model_SS.rpt $(VIEW_DIR)/model_FF.rpt --pessimism $(VIEW_PESSIMISM) \
-	  --optimism $(VIEW_OPTIMISM) --asynchronous $(VIEW_RESETS) --signoff-tolerance $(VIEW_SIGNOFF) \
+	  --optimism $(VIEW_OPTIMISM) --share $(VIEW_SHARE) --asynchronous $(VIEW_RESETS) --signoff-tolerance $(VIEW_SIGNOFF) \
 	  --signoff build/signoff/$(TOP)/timing/func/SS/sta.tsv build/signoff/$(TOP)/timing/func/FF/sta.tsv
 include ci.mk
 include handoff.mk

@@ -8,7 +8,7 @@
 # collects the views that chip integration takes, in build/handoff, after a
 # whole sign-off run of both levels, whose parasitics it hands over too.
 
-SIGNOFF_J   := 6
+SIGNOFF_J   := 10
 HANDOFF_DIR := build/handoff
 
 # A release run applies the release bars, which compare the figures with

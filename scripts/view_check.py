@@ -513,7 +513,8 @@ def command_timing(args):
             gap = None if value is None else value - reference
             if gap is not None and name in args.asynchronous:
                 unjudged.add(name)
-            elif gap is not None and not -args.pessimism <= gap <= args.optimism:
+            elif gap is not None and not (-max(args.pessimism, args.share * reference) <= gap
+                                          <= max(args.optimism, args.share * reference)):
                 problems.append(f"{name}: {side} {value:.2f} ps from the model, {reference:.2f} ps "
                                 f"in the layout ({gap:+.2f} ps)")
             rows[name][side] = (reference, value, gap)
@@ -549,7 +550,8 @@ def command_timing(args):
             low, high = min(entries), max(entries)
             print(f"{side}: {len(entries)} ports timed in both, difference from {low[0]:+.2f} ps ({low[1]}) "
                   f"to {high[0]:+.2f} ps ({high[1]})")
-    print(f"allowed: model at most {args.pessimism:.1f} ps below and {args.optimism:.1f} ps above the layout")
+    print(f"allowed: model at most {args.pessimism:.1f} ps below and {args.optimism:.1f} ps above the layout, "
+          f"or {100 * args.share:g}% of the layout's slack where that is more")
     for name in sorted(unjudged, key=bit_order):
         for side, (reference, value, gap) in rows[name].items():
             if gap is not None:
@@ -654,6 +656,8 @@ def main():
     timing.add_argument("--corners", nargs=2, default=["SS", "FF"])
     timing.add_argument("--pessimism", type=float, required=True, help="ps the model may lie below")
     timing.add_argument("--optimism", type=float, required=True, help="ps the model may lie above")
+    timing.add_argument("--share", type=float, required=True,
+                        help="share of the layout's slack that the model may lie off, where more than the ps")
     timing.add_argument("--asynchronous", nargs="*", default=[],
                         help="ports bounded by a maximum delay that ignores clock latency, shown and not judged")
     timing.add_argument("--signoff", nargs=2, help="sign-off sta.tsv, setup corner then hold")
