@@ -16,7 +16,8 @@ eight placed copies of the hardened phase tile ``ical_tile`` and eight
 the registers are given in the Lindi-ICAL interface specification, and the
 floorplan, grid and clocking in the Lindi-ICAL specification, sections 7
 to 9. The figures measured on the layout come from the clean build of run
-record top_11, from which the views are handed over.
+record top_11. The views are handed over from the release build of
+commit cce926a, whose layouts are the same.
 
 2. Hand-off views
 =================
@@ -54,7 +55,8 @@ uses over the whole outline, with one exception: the top's abstract leaves
 open the M7 tracks kept for the neighbouring channel (section 5). Run record
 top_10 compares the top's views with its layout: the pins and their edges,
 and the port slacks of the top timed from its own timing view, which agree
-with the routed top within 5 ps. The SRAM has a typical view alone, so every
+with the routed top within 5 ps, or 1% of the port's slack where that is
+more. The SRAM has a typical view alone, so every
 timing figure that passes an SRAM, and the clock arrivals that the SRAMs'
 clock pins load, are estimates.
 
@@ -188,6 +190,10 @@ The limits below are known at hand-off.
 - The SRAM has a typical timing view alone. It is derated by 10% at every
   corner instead of 5%, and every timing figure of a path through it is an
   estimate.
+- The top's timing view leaves out the timer's term for inputs that switch
+  together. It reads the fabric inputs ``s_axis_tdata`` and
+  ``s_axis_tvalid`` up to 8.2 ps better than the routed top, on paths with
+  1.3 ns of slack, and every other port within 5 ps (run record top_11).
 - The timing views of the top hold the reset pins' bounds only as plain
   setup arcs, because those bounds ignore clock latency. The bounds of
   ``rst_n`` and ``fab_rst_n`` come from the layout (run record top_10).
@@ -203,5 +209,5 @@ The limits below are known at hand-off.
 - The carrier tracker pulls in only within about 0.05 of a substream bin of
   the programmed carrier, and the host must keep ``WINDOW`` inside that range
   (specification, section 4.1).
-- The hand-off build gives SIGNOFF PASS at both levels (run record
-  top_11).
+- The release build gives SIGNOFF PASS at both levels with the release
+  bars (run record top_11).

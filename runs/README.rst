@@ -46,6 +46,8 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
             partial sign-off
 22  11      clean build, whole         +41.6     0           +11.5     80 (0)      0        92,535
             sign-off, passed
+23  11      release build, e2d031f     +41.6     0           +11.5     80 (0)      0        92,535
+24  11      release build, cce926a     +41.6     0           +11.5     80 (0)      0        92,535
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 The table lists the runs of the tile.
@@ -67,12 +69,15 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
             sign-off, passed
 11  11      clean build, whole         +63.9     0           +22.2     -           0        6,782
             sign-off, passed
+12  11      release build, e2d031f     +63.9     0           +22.2     -           0        6,782
+13  11      release build, cce926a     +63.9     0           +22.2     -           0        6,782
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 Records are named top_NN_*.rst and tile_NN_*.rst. From run 10 on, the
 overflow counts edges into the 20% reserve of the global router, and the
 number in brackets those over all of their tracks. Runs 13 to 17 give the
-sign-off command's slacks, as do runs 18, 21 and 22; runs 19 and 20 give
-the ECO stage's own figures on its extraction. Runs 16 to 22 have the grid
+sign-off command's slacks, as do runs 18 and 21 to 24; runs 19 and 20 give
+the ECO stage's own figures on its extraction. Runs 16 to 24 have the grid
 of run record top_07_power_grid.rst. Runs 18 and 22 (top) and 10 and 11
-(tile) are the clean builds of commits 874d74b and 78f49f7.
+(tile) are the clean builds of commits 874d74b and 78f49f7, and runs 23
+and 24 (top) and 12 and 13 (tile) the release builds.
