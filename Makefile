@@ -18,6 +18,7 @@ TILE_RESULTS     := $(TILE_BUILD)/results/asap7/$(TILE)/base
 TILE_REPORTS     := $(TILE_BUILD)/reports/asap7/$(TILE)/base
 TILE_LOGS        := $(TILE_BUILD)/logs/asap7/$(TILE)/base
 TILE_SDC         := constraints/ical_tile.sdc
+TILE_FLOW_SDC    := flow/ical_tile/repair.sdc
 TILE_SIGNOFF     ?= signoff/ical_tile.toml
 TILE_PACKAGES    := rtl/ical_pkg.sv $(wildcard rtl/ical_tile_pkg.sv)
 TILE_SOURCES     ?= $(TILE_PACKAGES) rtl/ical_clock_gate.sv rtl/ical_sync.sv \
@@ -31,7 +32,8 @@ TILE_FLOW         = $(FLOW_MAKE) DESIGN_CONFIG=flow/ical_tile/config.mk \
                     WORK_HOME=$(TILE_BUILD) TILE_BUILD=$(TILE_BUILD)
 
 # Settings and hooks, by the stage that reads them first
-FLOORPLAN_HOOKS  := flow/ical_tile/config.mk flow/common/common.mk flow/common/cells.mk \
+FLOORPLAN_HOOKS  := flow/ical_tile/config.mk flow/ical_tile/margins.mk $(TILE_FLOW_SDC) $(TILE_SDC) \
+                    flow/common/common.mk flow/common/cells.mk \
                     flow/common/dont_use.tcl flow/common/scan_swap.tcl flow/common/wire_rc.tcl \
                     flow/ical_tile/pdn.tcl
 PLACE_HOOKS      := flow/ical_tile/pins.tcl flow/common/scan_stitch.tcl \
@@ -64,7 +66,7 @@ $(TILE_BUILD)/floorplan.mk: $(TILE_BUILD)/synth.v flow/ical_tile/floorplan_size.
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_BUILD)/floorplan.mk $(FLOORPLAN_HOOKS)
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE_BUILD)/synth.v $(TILE_RESULTS)/1_2_yosys.v
-	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	cp $(TILE_FLOW_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
 	$(TILE_FLOW) SYNTH_NETLIST_FILES=$(TILE_BUILD)/synth.v do-1_synth do-floorplan
 
 floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
@@ -296,10 +298,15 @@ flat-timing:
 	  $(FLAT_ESTIMATE)
 
 # Register slack of the tiles alone and timed flat, at SS and FF: the loss
-# that the tile's setup and hold margins cover (specification, section 7.5)
+# that the tile's repair margins cover (specification, section 7.5). The
+# margins bind setup at SS and hold at FF; hold at SS is judged by its flat
+# slack alone.
+include flow/ical_tile/margins.mk
+unexport SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ACCUMULATOR_SETUP_EXTRA ACCUMULATOR_HOLD_EXTRA
 MARGIN_WINDOW    ?= 150
 MARGIN_BLOCK     := MARGIN_VIEW=block MARGIN_BLOCK_SDC=$(TILE_SDC) MARGIN_WINDOW=$(MARGIN_WINDOW)
 MARGIN_FLAT      := MARGIN_VIEW=flat MARGIN_BLOCK_SDC=$(TILE_SDC) MARGIN_WINDOW=$(MARGIN_WINDOW)
+ACCUMULATOR_ENDS := u_engine\.(addend_1|sum)\[
 
 flat-margin:
 	mkdir -p $(TARGETS_DIR)
@@ -309,7 +316,9 @@ flat-margin:
 	$(call flat_session,scripts/flat_margin.tcl,FF,flat_margin_flat,$(MARGIN_FLAT))
 	python3 scripts/flat_margin.py \
 	  --block $(TARGETS_DIR)/flat_margin_block_SS.rpt $(TARGETS_DIR)/flat_margin_block_FF.rpt \
-	  --flat $(TARGETS_DIR)/flat_margin_flat_SS.rpt $(TARGETS_DIR)/flat_margin_flat_FF.rpt
+	  --flat $(TARGETS_DIR)/flat_margin_flat_SS.rpt $(TARGETS_DIR)/flat_margin_flat_FF.rpt \
+	  --accumulator '$(ACCUMULATOR_ENDS)' --margin setup $(SETUP_SLACK_MARGIN) $(ACCUMULATOR_SETUP_MARGIN) \
+	  --margin hold $(HOLD_SLACK_MARGIN) $(ACCUMULATOR_HOLD_MARGIN) --bind SS:setup FF:hold
 
 # Insertion delay and skew over the registers of both levels
 clock-flat:

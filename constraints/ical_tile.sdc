@@ -9,9 +9,11 @@ source /opt/signoff/sdc.tcl
 # Clock
 # ----------------------------------------------------------------------------
 set period 941
+set setup_uncertainty 28
+set hold_uncertainty 8
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 28 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -4,8 +4,12 @@
 # ============================================================================
 """Compares the reports of flat_margin.tcl for the tile alone and timed flat,
 endpoint by endpoint, and prints the largest loss of setup and hold slack
-with its distribution. Exits 1 on a report that is missing, unfinished or
-has a line it cannot read, or on a side with no endpoint in common."""
+with its distribution, for the accumulator registers and the rest apart.
+At each bound corner and side, every loss must lie within the repair margin
+that its class keeps, and no endpoint may fail timed flat. Exits 1 on a
+loss beyond its margin, a negative flat slack, a report that is missing,
+unfinished or has a line it cannot read, or on a side with no endpoint in
+common."""
 
 import argparse
 import re
@@ -51,15 +55,33 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--block", nargs="+", required=True, help="reports of the tile alone")
     parser.add_argument("--flat", nargs="+", required=True, help="reports timed flat, same corners")
+    parser.add_argument("--accumulator", required=True,
+                        help="regular expression of the accumulator endpoints")
+    parser.add_argument("--margin", nargs=3, action="append", required=True,
+                        metavar=("SIDE", "OTHERS", "ACCUMULATOR"),
+                        help="repair margins in ps of one side, setup or hold")
+    parser.add_argument("--bind", nargs="+", required=True, metavar="CORNER:SIDE",
+                        help="corners and sides whose losses the margins must cover")
     args = parser.parse_args()
+    accumulator = re.compile(args.accumulator)
+    margins = {side: {"others": float(others), "accumulator": float(acc)}
+               for side, others, acc in args.margin}
+    bound = set()
+    for item in args.bind:
+        corner, _, side = item.partition(":")
+        if side not in margins:
+            sys.exit(f"FAIL  --bind {item}: no margin is given for side '{side}'")
+        bound.add((corner, side))
 
     failed = False
+    seen = set()
     for block_path, flat_path in zip(args.block, args.flat):
         (corner, _, window), block = read(block_path)
         (flat_corner, _, _), flat = read(flat_path)
         if corner != flat_corner:
             sys.exit(f"FAIL  corners differ: {block_path} {corner}, {flat_path} {flat_corner}")
         for side in ("setup", "hold"):
+            seen.add((corner, side))
             alone = {end: slack for (kind, _, end), slack in block.items() if kind == side}
             losses = []
             for (kind, instance, end), slack in flat.items():
@@ -83,6 +105,32 @@ def main():
             worst_flat = min(loss[4] for loss in losses)
             worst_alone = min(alone.values())
             print(f"{corner} {side}: worst slack alone {worst_alone:.1f} ps, flat {worst_flat:.1f} ps")
+            if worst_flat < 0:
+                print(f"FAIL  {corner} {side}: an endpoint fails timed flat ({worst_flat:.1f} ps)")
+                failed = True
+
+            # Losses by class against the margins that the class keeps
+            for kind in ("accumulator", "others"):
+                members = [loss for loss in losses if bool(accumulator.search(loss[2])) == (kind == "accumulator")]
+                if not members:
+                    if (corner, side) in bound and kind == "accumulator":
+                        print(f"FAIL  {corner} {side}: no accumulator endpoint matches '{args.accumulator}'")
+                        failed = True
+                    continue
+                top = max(members)
+                line = (f"{corner} {side} {kind}: {len(members)} endpoints, largest loss {top[0]:.1f} ps "
+                        f"at {top[1]}/{top[2]}, flat slack at least {min(m[4] for m in members):.1f} ps")
+                if side not in margins or (corner, side) not in bound:
+                    print(f"{line}; not bound at {corner}")
+                    continue
+                margin = margins[side][kind]
+                if top[0] > margin:
+                    print(f"FAIL  {line}; over the margin of {margin:g} ps")
+                    failed = True
+                else:
+                    print(f"{line}; within the margin of {margin:g} ps")
+    if not bound <= seen:
+        sys.exit(f"FAIL  no report of {sorted(bound - seen)}")
     return 1 if failed else 0
 
 

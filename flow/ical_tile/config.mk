@@ -8,8 +8,8 @@ include flow/common/common.mk
 
 export DESIGN_NAME                   = ical_tile
 export DESIGN_NICKNAME               = ical_tile
-export SDC_FILE                      = constraints/ical_tile.sdc
-export CONSTRAINTS_SDC               = constraints/ical_tile.sdc
+export SDC_FILE                      = flow/ical_tile/repair.sdc
+export CONSTRAINTS_SDC               = flow/ical_tile/repair.sdc
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -49,7 +49,6 @@ export POST_DETAIL_PLACE_TCL         = flow/common/place_report.tcl
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 # Margins for the tile's place in the top, derived in the specification,
-# section 7.3: timed flat, an engine adder loses up to 50.2 ps of setup and
-# 20.2 ps of hold against the tile alone.
-export SETUP_SLACK_MARGIN            = 55
-export HOLD_SLACK_MARGIN             = 30
+# section 7.5. Every register keeps the first two; the accumulator registers
+# of the engines keep the larger pair, through repair.sdc.
+include flow/ical_tile/margins.mk
