@@ -53,7 +53,8 @@ TOP_FLOORPLAN_HOOKS := flow/ical_top/config.mk flow/common/common.mk flow/common
                        flow/ical_top/pdn.tcl flow/ical_top/via_stacks.tcl flow/ical_top/fastroute.tcl
 TOP_PLACE_HOOKS     := flow/ical_top/pins.tcl flow/ical_top/scan_stitch.tcl \
                        flow/common/place_repair.tcl flow/common/place_report.tcl
-TOP_CTS_HOOKS       := flow/ical_top/pre_cts.tcl flow/ical_top/post_cts.tcl flow/common/post_cts.tcl
+TOP_CTS_HOOKS       := flow/ical_top/pre_cts.tcl flow/ical_top/post_cts.tcl flow/common/post_cts.tcl \
+                       flow/ical_top/shift_hold.tcl $(TOP_SHIFT_SDC)
 TOP_ROUTE_HOOKS     := flow/ical_top/post_grt.tcl flow/ical_top/grt_overflow.py
 
 # The ECO aims at these slacks on the flow's own extraction, in ps; they
@@ -114,10 +115,23 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/placed.def flow/ical_top/bump_sour
 place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/power_sources.toml
 	@cat $(TOP_REPORTS)/place_checks.txt
 
-# Clock tree: SRAM clocks held off, root in the spine, repair on the tree
+# Hold repair of mode shift on a stage's database, written back in place:
+# $(call shift_hold,STAGE,DATABASE,ROUTED,SETTINGS)
+define shift_hold
+$(TOP_FLOW) $(4) run RUN_SCRIPT=$(abspath flow/ical_top/shift_hold.tcl) RUN_LOG_NAME_STEM=shift_hold_$(1) \
+  SHIFT_HOLD_STAGE=$(1) SHIFT_HOLD_DB=$(2).odb SHIFT_HOLD_SDC=$(2).sdc SHIFT_HOLD_ROUTED=$(3) \
+  SHIFT_HOLD_CONSTRAINTS=$(TOP_SHIFT_SDC) SHIFT_HOLD_CHECKS=$(abspath $(TOP_REPORTS))/shift_hold_$(1).txt \
+  SHIFT_HOLD_SPEF=$(abspath $(TOP_BUILD))/shift_hold_$(1).spef
+@awk '{ print } /_hold_ps / && $$2 < 0 { bad = 1 } /router_violations / && $$2 != 0 { bad = 1 } \
+      END { exit bad }' $(TOP_REPORTS)/shift_hold_$(1).txt
+endef
+
+# Clock tree: SRAM clocks held off, root in the spine, repair on the tree,
+# then hold repair of mode shift
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS)
 	$(TOP_FLOW) do-cts
 	@$(call unmatched_constraints,$(TOP_LOGS)/4_1_cts.log)
+	$(call shift_hold,cts,4_cts,0,SHIFT_HOLD_OUTPUT=$(abspath $@))
 
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
@@ -149,7 +163,8 @@ final-top: $(TOP_RESULTS)/6_final.gds
 # this layout.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/eco
 
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb flow/ical_top/eco.tcl
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb flow/ical_top/eco.tcl flow/ical_top/shift_hold.tcl \
+                                $(TOP_SHIFT_SDC)
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/ical_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO_RESULTS)) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
@@ -157,6 +172,8 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb flow/ical_top/eco.tcl
 	@awk '{ print } /^router_violations / && $$2 != 0 { bad = 1 } \
 	      /^after_.*_ps / && $$2 < 0 { bad = 1 } \
 	      /^after_.*_violations / && $$2 != 0 { bad = 1 } END { exit bad }' $(TOP_REPORTS)/eco_checks.txt
+	$(call shift_hold,eco,5_route,1,FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  SHIFT_HOLD_OUTPUT=$(abspath $@))
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_TILE_GDS)
 	$(TOP_FLOW) FLOW_VARIANT=eco do-finish do-gds
