@@ -99,23 +99,40 @@ final-tile: $(TILE_RESULTS)/6_final.gds
 # ----------------------------------------------------------------------------
 # Views for the top: LEF, and Liberty at SS, TT and FF, a session a corner
 # ----------------------------------------------------------------------------
+# The Liberty views read sign-off's extraction of each corner, from a run of
+# the sign-off command's parasitics check alone, so that the top is laid out
+# and signed off against the delays that sign-off gives the tile. views.tcl
+# reads the parasitics beside the layout, so each session gets a folder of
+# its own that links the layout and the corner's extraction.
 TILE_VIEWS       := $(TILE_BUILD)/views
 TILE_VIEW_SDC    := $(TILE_VIEWS)/$(TILE)_views.sdc
-TILE_VIEW_RUN     = $(TILE_FLOW) run RUN_SCRIPT=flow/common/views.tcl \
-                    VIEWS_DIR=$(TILE_VIEWS) VIEWS_SDC=$(TILE_VIEW_SDC)
+TILE_EXTRACTION  := $(TILE_BUILD)/extraction
+TILE_EXTRACT_J   := 4
+tile_view_spef    = $(TILE_EXTRACTION)/parasitics/$(1).spef
+tile_view_run     = mkdir -p $(TILE_VIEWS)/$(1) && \
+                    ln -sf $(abspath $(TILE_RESULTS)/6_final.odb) $(TILE_VIEWS)/$(1)/6_final.odb && \
+                    ln -sf $(abspath $(call tile_view_spef,$(1))) $(TILE_VIEWS)/$(1)/6_final.spef && \
+                    $(TILE_FLOW) run RUN_SCRIPT=$(abspath flow/common/views.tcl) \
+                    RESULTS_DIR=$(abspath $(TILE_VIEWS)/$(1)) VIEWS_DIR=$(abspath $(TILE_VIEWS)) \
+                    VIEWS_SDC=$(abspath $(TILE_VIEW_SDC))
+
+$(call tile_view_spef,SS): $(TILE_RESULTS)/6_final.gds $(TILE_SIGNOFF)
+	signoff run $(TILE_SIGNOFF) --only parasitics -j $(TILE_EXTRACT_J) --out $(TILE_EXTRACTION)
+	@for corner in SS TT FF; do test -s $(call tile_view_spef,$$corner) || \
+	  { echo "FAIL no extraction of corner $$corner in $(TILE_EXTRACTION)"; exit 1; }; done
 
 $(TILE_VIEW_SDC): $(TILE_SDC)
 	mkdir -p $(@D)
 	grep -v '^\s*set_driving_cell' $< > $@
 
-$(TILE_VIEWS)/$(TILE)_ss.lib: $(TILE_RESULTS)/6_final.gds $(TILE_VIEW_SDC) flow/common/views.tcl
-	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=views_ss CORNERS=slow VIEW_NAME=ss
+$(TILE_VIEWS)/$(TILE)_ss.lib: $(call tile_view_spef,SS) $(TILE_VIEW_SDC) flow/common/views.tcl
+	$(call tile_view_run,SS) RUN_LOG_NAME_STEM=views_ss CORNERS=slow VIEW_NAME=ss
 
-$(TILE_VIEWS)/$(TILE)_tt.lib: $(TILE_RESULTS)/6_final.gds $(TILE_VIEW_SDC) flow/common/views.tcl
-	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=views_tt CORNERS=typical VIEW_NAME=tt
+$(TILE_VIEWS)/$(TILE)_tt.lib: $(call tile_view_spef,SS) $(TILE_VIEW_SDC) flow/common/views.tcl
+	$(call tile_view_run,TT) RUN_LOG_NAME_STEM=views_tt CORNERS=typical VIEW_NAME=tt
 
-$(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_RESULTS)/6_final.gds $(TILE_VIEW_SDC) flow/common/views.tcl
-	$(TILE_VIEW_RUN) RUN_LOG_NAME_STEM=views_ff CORNERS=fast VIEW_NAME=ff
+$(TILE_VIEWS)/$(TILE)_ff.lib: $(call tile_view_spef,SS) $(TILE_VIEW_SDC) flow/common/views.tcl
+	$(call tile_view_run,FF) RUN_LOG_NAME_STEM=views_ff CORNERS=fast VIEW_NAME=ff
 
 views-tile: $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_tt.lib $(TILE_VIEWS)/$(TILE)_ff.lib
 
