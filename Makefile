@@ -240,12 +240,14 @@ check-scan-top: $(TILE_BUILD)/placed.def $(TOP_BUILD)/placed.def
 # ============================================================================
 # The targets of the requirements that the sign-off command does not measure,
 # on the final data of both levels. TARGET_DATA picks the data: flow (the
-# layout results, the default), signoff (the netlists and parasitics that
-# sign-off writes after a whole run of each level), or placed (the placed top
-# with the final tile, no top parasitics and ideal clocks; estimates only).
+# layout results, with the ECO layout of the top, the default), signoff (the
+# netlists and parasitics that sign-off writes after a whole run of each
+# level), or placed (the placed top with the final tile, no top parasitics
+# and ideal clocks; estimates only).
 include tools/targets.mk
 
 .PHONY: target-checks flat-margin flat-timing clock-flat slvt-share outline-check ir-combined m7-share \
+        capture-crossings \
         view-check
 
 TARGETS_DIR      ?= build/targets
@@ -276,11 +278,11 @@ tile_spef            = $(TILE_RESULTS)/6_final.spef
 FLAT_CLOCKS         := ideal
 FLAT_ESTIMATE       := --estimate
 else ifeq ($(TARGET_DATA),flow)
-TARGET_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+TARGET_TOP_NETLIST  ?= $(TOP_ECO_RESULTS)/6_final.v
 TARGET_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
-TARGET_TOP_DEF      ?= $(TOP_RESULTS)/6_final.def
+TARGET_TOP_DEF      ?= $(TOP_ECO_RESULTS)/6_final.def
 TARGET_TILE_DEF     ?= $(TILE_RESULTS)/6_final.def
-top_spef             = $(TOP_RESULTS)/6_final.spef
+top_spef             = $(TOP_ECO_RESULTS)/6_final.spef
 tile_spef            = $(TILE_RESULTS)/6_final.spef
 else
 $(error TARGET_DATA is flow, signoff or placed, not $(TARGET_DATA))
@@ -303,7 +305,7 @@ FLAT_BLOCK_SPEF=$(call tile_spef,$(2)) FLAT_SDC=$(TOP_SDC) FLAT_CLOCKS=$(FLAT_CL
 FLAT_REPORT=$(TARGETS_DIR)/$(3)_$(2).rpt $(call run_timer,$(1),$(TARGETS_DIR)/$(3)_$(2).log)
 endef
 
-target-checks: flat-timing clock-flat slvt-share outline-check ir-combined m7-share
+target-checks: flat-timing clock-flat slvt-share outline-check ir-combined m7-share capture-crossings
 
 # Step enable, bin broadcast and commit strobe, flat at SS and FF
 flat-timing:
@@ -336,6 +338,18 @@ flat-margin:
 	  --flat $(TARGETS_DIR)/flat_margin_flat_SS.rpt $(TARGETS_DIR)/flat_margin_flat_FF.rpt \
 	  --accumulator '$(ACCUMULATOR_ENDS)' --margin setup $(SETUP_SLACK_MARGIN) $(ACCUMULATOR_SETUP_MARGIN) \
 	  --margin hold $(HOLD_SLACK_MARGIN) $(ACCUMULATOR_HOLD_MARGIN) --bind SS:setup FF:hold
+
+# Scan capture endpoints across the clocks, flat, in mode shift with
+# scan_en held at 0 (integration notes, section 6)
+CAPTURE_REPORT   := $(TARGETS_DIR)/capture_crossings.rpt
+
+capture-crossings:
+	mkdir -p $(TARGETS_DIR)
+	rm -f $(CAPTURE_REPORT)
+	CAPTURE_LIBERTY="$(FLAT_LIBERTY_SS)" CAPTURE_TOP_NETLIST=$(TARGET_TOP_NETLIST) \
+	  CAPTURE_BLOCK_NETLIST=$(TARGET_TILE_NETLIST) CAPTURE_SDC=$(TOP_SHIFT_SDC) CAPTURE_REPORT=$(CAPTURE_REPORT) \
+	  $(call run_timer,scripts/capture_crossings.tcl,$(TARGETS_DIR)/capture_crossings.log)
+	python3 scripts/capture_crossings.py $(CAPTURE_REPORT) --blocks $(TARGET_TILES)
 
 # Insertion delay and skew over the registers of both levels
 clock-flat:

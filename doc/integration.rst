@@ -173,6 +173,58 @@ length and inversion of each to ``build/checks/scan_top/chains.hex``, and
 shifts through every chain in simulation. The longest chain is
 1,609 flip-flops, and every chain holds 1,607 to 1,609.
 
+In a capture cycle ``scan_en`` is 0, ``test_mode`` stays 1 and the tester
+pulses the clocks. Scan capture has no constraints of its own. The
+constraints of mode shift leave ``scan_en`` free, so they time the capture
+paths together with the shift paths. Within one clock every D pin that a
+register of that clock reaches has a setup and a hold check at 10 ns, which
+covers 51,294 D pins on ``clk`` and 161 on ``fab_clk``. A capture within one
+clock is therefore timed, provided that the capture edge comes at least
+10 ns after the last shift edge.
+
+Between the clocks, mode shift times setup at 10 ns but cuts hold at the D
+pins of the other clock's flip-flops, because the scan multiplexer deselects
+them while the chains shift. Timed without the cut, the D pins on ``clk``
+miss hold by up to 190.5 ps at SS when both clocks take the same edge
+(specification, section 9.7). The tester must therefore keep to one of the
+two procedures below.
+
+- Each capture cycle pulses ``clk`` or ``fab_clk``, never both, and a
+  capture edge of one clock comes at least 10 ns after the last edge of the
+  other. A capture across the clocks then has the setup that mode shift
+  times and no hold race.
+- Where both clocks are pulsed in one capture cycle, every capture flip-flop
+  across the clocks is masked. The pattern generator must treat its
+  captured value as unknown, both at unload and in any later capture cycle
+  of the same pattern.
+
+The capture endpoints across the clocks are counted below, on the release
+build's layouts, flat with the ECO layout of the top and the final tile, by
+``make capture-crossings``. Each is a D pin whose fan-in, with ``scan_en``
+at 0 and ``test_mode`` at 1, starts at a flip-flop, latch or SRAM of the
+other clock. The count is made flat because a tile's timing view ends
+every path at the tile's pins. It reads no parasitics, since it depends on
+the netlists alone, and sign-off's netlists give the same figures.
+
+===========  ===========  ===============  ===============  ===========  =====
+From         To           FIFO pointer     Other            Other        Total
+                          synchronizers    synchronizers    flip-flops
+===========  ===========  ===============  ===============  ===========  =====
+``fab_clk``  ``clk``      4                1                33           38
+``clk``      ``fab_clk``  4                2                50           56
+===========  ===========  ===============  ===============  ===========  =====
+
+The synchronizers are the first stages of the FIFO pointer synchronizers
+and of the reset handshake of the configuration unit. The other flip-flops
+are fed from the storage of the two configuration FIFOs. They are the
+command register (``u_cfg.u_exec.entry``, 33 bits) on ``clk``, and on
+``fab_clk`` the response registers of the fabric side (``out_data``,
+``out_last``, ``in_response``, ``response_count``, ``lost`` and
+``outstanding`` of ``u_cfg.u_fabric``, 50 bits). None lies in a tile. These
+94 D pins are those that lose their hold check in mode shift. The eight SI
+pins behind the fabric lockup latches are reached across the clocks through
+the scan path alone, and are not counted.
+
 7. Latency
 ==========
 
@@ -202,7 +254,8 @@ The limits below are known at hand-off.
   extraction by up to 12.1 ps (run record top_10). Flat timing of the whole design on sign-off's
   extraction covers the difference (specification, section 7.5).
 - Constraints exist for modes func and shift alone. Scan capture has no
-  constraints.
+  constraints of its own, and across the clocks it rests on the tester
+  keeping to the procedure of section 6.
 - The tile's RTL ties ``scan_out`` low, because the chains are stitched in
   layout. A simulation of the chip with the block's RTL cannot shift the
   chains, and the netlists are needed for that.
