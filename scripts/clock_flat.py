@@ -4,9 +4,11 @@
 # ============================================================================
 """Reads the reports of clock_flat.tcl, one per corner, and prints the
 insertion delay of the top's registers, the memories and each tile's
-registers, the spread between them, and the skew of related registers.
-Exits 1 if a corner, a tile or the memories are missing, a sink is
-unclocked, a line cannot be read, or a skew is over the limit given."""
+registers, the spread between them, and the skew of related registers with
+the pair that sets it. Exits 1 if a corner, a tile or the memories are
+missing, a sink is unclocked, a line cannot be read, a pair does not give
+its skew, a skew exceeds the spread of the sinks it is taken over, or a
+skew is over the limit given."""
 
 import argparse
 import re
@@ -19,9 +21,15 @@ LINES = {
     "blocks": re.compile(r"blocks (\S+) (\d+)$"),
     "latency": re.compile(rf"latency (\S+) sinks (\d+) min {NUMBER} mean {NUMBER} max {NUMBER}$"),
     "unclocked": re.compile(r"unclocked sinks (\d+)$"),
+    "pairs": re.compile(r"pairs registers (\d+) memories (\d+)$"),
     "skew": re.compile(rf"skew setup {NUMBER} hold {NUMBER}$"),
+    "memory_skew": re.compile(rf"skew memories setup {NUMBER} hold {NUMBER}$"),
+    "pair": re.compile(rf"pair (registers|memories) (setup|hold) (\S+) {NUMBER} (\S+) {NUMBER}$"),
     "end": re.compile(r"end$"),
 }
+
+# Figures are printed to 0.1 ps, so a difference of three may be off by 0.15
+ROUNDING = 0.15
 
 
 def main():
@@ -54,8 +62,8 @@ def main():
                     break
             else:
                 failed.append(f"{path}:{number}: cannot read '{line.strip()}'")
-        if len(found["header"]) != 1 or len(found["end"]) != 1 or len(found["skew"]) != 1:
-            failed.append(f"{path}: no header, skew or end line; the run did not finish")
+        if any(len(found[kind]) != 1 for kind in ("header", "end", "skew", "memory_skew", "pairs")):
+            failed.append(f"{path}: no single header, pairs, skew or end line; the run did not finish")
             continue
         corner, clock, _ = found["header"][0]
         if corner in seen:
@@ -80,6 +88,36 @@ def main():
         low = min(values[1] for values in units.values())
         high = max(values[3] for values in units.values())
         setup, hold = (float(value) for value in found["skew"][0])
+        skews = {"registers": (setup, hold), "memories": tuple(float(value) for value in found["memory_skew"][0])}
+        register_units = [values for unit, values in units.items() if unit != "memories"]
+        spreads = {"registers": max(values[3] for values in register_units) - min(values[1] for values in register_units)
+                   if register_units else 0.0,
+                   "memories": high - low}
+        counts = dict(zip(("registers", "memories"), (int(count) for count in found["pairs"][0])))
+        pairs = {}
+        for kind, check, launch, launch_at, capture, capture_at in found["pair"]:
+            if (kind, check) in pairs:
+                failed.append(f"{corner}: {check} pair of {kind} reported twice")
+            pairs[kind, check] = (launch, float(launch_at), capture, float(capture_at))
+        for kind, (kind_setup, kind_hold) in skews.items():
+            if not counts[kind]:
+                failed.append(f"{corner}: no related pair of {kind}")
+            if max(kind_setup, kind_hold) > spreads[kind] + ROUNDING:
+                failed.append(f"{corner}: skew of {kind} {max(kind_setup, kind_hold):.1f} ps exceeds the "
+                              f"{spreads[kind]:.1f} ps spread of their sinks")
+            for check, skew in (("setup", kind_setup), ("hold", kind_hold)):
+                if (kind, check) not in pairs:
+                    failed.append(f"{corner}: no {check} pair of {kind}")
+                    continue
+                launch, launch_at, capture, capture_at = pairs[kind, check]
+                gap = launch_at - capture_at if check == "setup" else capture_at - launch_at
+                if abs(gap - skew) > ROUNDING:
+                    failed.append(f"{corner}: {check} pair of {kind} {launch} to {capture} is {gap:.1f} ps "
+                                  f"apart, not the {skew:.1f} ps reported")
+                outside = [at for at in (launch_at, capture_at) if not low - ROUNDING <= at <= high + ROUNDING]
+                if outside:
+                    failed.append(f"{corner}: {check} pair of {kind} at {outside[0]:.1f} ps, outside the "
+                                  f"sinks' {low:.1f} to {high:.1f} ps")
         for unit in ["top", "memories"] + tiles:
             if unit in units:
                 sinks, unit_low, mean, unit_high = units[unit]
@@ -87,6 +125,13 @@ def main():
         tile_means = [units[tile][2] for tile in tiles]
         print(f"{corner}: {clock} insertion {low:.1f} to {high:.1f} ps over all sinks, spread {high - low:.1f} ps; "
               f"skew of related registers {setup:.1f} ps (setup), {hold:.1f} ps (hold)")
+        for check in ("setup", "hold"):
+            if ("registers", check) in pairs:
+                launch, launch_at, capture, capture_at = pairs["registers", check]
+                print(f"{corner}: {check} pair {launch} at {launch_at:.1f} ps to {capture} at {capture_at:.1f} ps")
+        print(f"{corner}: skew with a memory at one end {skews['memories'][0]:.1f} ps (setup), "
+              f"{skews['memories'][1]:.1f} ps (hold); related pairs {counts['registers']} of registers, "
+              f"{counts['memories']} with a memory")
         if tile_means and "top" in units:
             print(f"{corner}: tile registers {min(tile_means) - units['top'][2]:+.1f} to "
                   f"{max(tile_means) - units['top'][2]:+.1f} ps from the top's mean")

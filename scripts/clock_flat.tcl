@@ -65,11 +65,14 @@ foreach cell [get_cells -filter "ref_name == $memory" *] {
   dict set sinks [get_full_name $cell]/clk [get_pins [get_full_name $cell]/clk]
 }
 array set latencies {}
+set arrivals {}
+set owners {}
 dict for {name pin} $sinks {
+  set cell [get_cells -of_objects $pin]
   set first [lindex [split $name /] 0]
   if {$first in $blocks} {
     set unit $first
-  } elseif {[get_property [get_cells -of_objects $pin] ref_name] eq $memory} {
+  } elseif {[get_property $cell ref_name] eq $memory} {
     set unit memories
   } else {
     set unit top
@@ -77,9 +80,55 @@ dict for {name pin} $sinks {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {[string is double -strict $early] && [string is double -strict $late] && abs($late) < 1e20} {
-    lappend latencies($unit) [expr {($early + $late) / 2}]
+    set latency [expr {($early + $late) / 2}]
+    lappend latencies($unit) $latency
+    dict set arrivals $pin [list $latency [expr {$unit eq "memories"}]]
+    dict set owners $cell $pin
   } else {
     incr unclocked
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Skew of related registers
+# ----------------------------------------------------------------------------
+# A pair joins a sink's clock pin to each sink clock pin in the fanin of its
+# data pins. Its skew is the difference of their latencies above, so no
+# derate, uncertainty or pessimism removal enters it. Clock gates are no
+# sinks: their clock pins sit ahead of their own branch, and the timer's skew
+# commands pair them with the registers that drive their enables. Pairs with
+# a memory are reported apart, as sign-off counts registers alone. Setup
+# takes a launch later than its capture, hold the reverse.
+set captures {}
+foreach pin [all_registers -data_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[dict exists $owners $cell]} {
+    dict lappend captures $cell $pin
+  }
+}
+array set worst {}
+array set pairs {registers 0 memories 0}
+dict for {cell pins} $captures {
+  set capture [dict get $owners $cell]
+  lassign [dict get $arrivals $capture] capture_latency capture_memory
+  foreach launch [get_fanin -to $pins -startpoints_only] {
+    if {![dict exists $arrivals $launch]} {
+      continue
+    }
+    lassign [dict get $arrivals $launch] launch_latency launch_memory
+    set kind [expr {$launch_memory || $capture_memory ? "memories" : "registers"}]
+    incr pairs($kind)
+    foreach check {setup hold} skew [list [expr {$launch_latency - $capture_latency}] \
+                                          [expr {$capture_latency - $launch_latency}]] {
+      if {![info exists worst($kind,$check)] || $skew > [lindex $worst($kind,$check) 0]} {
+        set worst($kind,$check) [list $skew $launch $launch_latency $capture $capture_latency]
+      }
+    }
+  }
+}
+foreach kind {registers memories} {
+  if {!$pairs($kind)} {
+    error "clock_flat: no related pair of $kind on $clock"
   }
 }
 
@@ -95,8 +144,17 @@ foreach unit [lsort [array names latencies]] {
     [tcl::mathfunc::max {*}$values]]
 }
 
-# Skew of registers joined by a path, uncertainty and pessimism removal in
-# it, for setup and hold
-puts $report [format "skew setup %.1f hold %.1f" [worst_clock_skew -setup] [worst_clock_skew -hold]]
+puts $report "pairs registers $pairs(registers) memories $pairs(memories)"
+puts $report [format "skew setup %.1f hold %.1f" [lindex $worst(registers,setup) 0] \
+  [lindex $worst(registers,hold) 0]]
+puts $report [format "skew memories setup %.1f hold %.1f" [lindex $worst(memories,setup) 0] \
+  [lindex $worst(memories,hold) 0]]
+foreach kind {registers memories} {
+  foreach check {setup hold} {
+    lassign $worst($kind,$check) skew launch launch_latency capture capture_latency
+    puts $report [format "pair %s %s %s %.1f %s %.1f" $kind $check [get_full_name $launch] $launch_latency \
+      [get_full_name $capture] $capture_latency]
+  }
+}
 puts $report end
 close $report
