@@ -42,16 +42,17 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
   > $::env(REPORTS_DIR)/shift_hold_$::env(SHIFT_HOLD_STAGE)_before.rpt
 
 # Repair
-set cells_before [llength [[ord::get_db_block] getInsts]]
 if {$routed} {
   remove_fillers
   global_route -start_incremental
 }
+set cells_before [llength [[ord::get_db_block] getInsts]]
 set margin [expr {$routed ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 repair_timing -hold -hold_margin $margin -verbose
 detailed_placement
 check_placement -verbose
 puts $checks "shift_cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
+flush $checks
 
 if {$routed} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_shift_hold.rpt
