@@ -711,39 +711,62 @@ Repair after the tree keeps the margins of 7.5 at every register.
 
 The tile is closed alone, but its registers are judged again with the whole
 design timed flat, where the timer sees the top's clock tree and every tile
-copy with its parasitics. The two sessions agree on most register paths.
-They differ at the full adders of the engines' accumulators, whose inputs
-switch together in the flat session, so that each such stage takes 11 to
-13 ps more than its table delay (the timer's multiple-input switching term).
-The loss was measured endpoint by endpoint on the sign-off netlists and
-parasitics of both levels (``make flat-margin TARGET_DATA=signoff``, run
-record tile_04), over register paths within 150 ps of failing.
+copy with its parasitics. The two sessions agree on almost every register
+path. They differ at the adders of the engines' stages 1 and 2, where the
+flat session adds the timer's term for gate inputs that switch together
+(multiple-input switching). The stage 1 adder forms ``v - c`` as ``v`` plus
+the complement of ``c`` plus one, so ``c_subtract_0`` reaches each full
+adder of the carry chain both through the complemented operand and through
+the carry, and the stage 2 adder joins the two half products and the
+addend. Timed flat, the term lands where the inputs' timing windows meet,
+and each such full adder takes 11 to 13 ps more than its table delay. Timed
+alone, the tile does not apply it to these arcs, and why the two sessions
+differ is not known (run record tile_04).
 
-The measured losses are listed below, first on the layouts of run record
-top_08, from which the margins were set, and then on the layouts of the
-clean build of run record top_11, closed with them.
+The loss was measured endpoint by endpoint (``make flat-margin``, run
+records tile_04 and tile_05) over register paths within 150 ps of failing.
+It lies almost entirely on the accumulator registers of stages 1 and 2
+(``addend_1`` and ``sum``), so the tile keeps two pairs of repair margins.
+The accumulator registers get theirs through a clock uncertainty on their
+clock pins, in the flow's own copy of the constraints, and every other
+register keeps the flow's margin. The largest losses on the release 1.0
+layouts (flow extraction) are listed below by class, with the margins
+derived from them.
 
-=====  ======  =========  ==========  ================  ========================
-Check  Corner  Layouts    Endpoints   Largest loss      Endpoints losing > 1 ps
-=====  ======  =========  ==========  ================  ========================
-Setup  SS      top_08     3,231       50.2 ps           2.1%
-Hold   FF      top_08     79,672      20.2 ps           0.1%
-Setup  SS      top_11     2,918       63.2 ps           2.6%
-Hold   FF      top_11     79,064      35.4 ps           0.2%
-=====  ======  =========  ==========  ================  ========================
+==========  ======  ============  ===============  ==============================
+Check       Corner  Registers     Largest loss     Margin kept
+==========  ======  ============  ===============  ==============================
+Setup       SS      accumulator   64.0 ps          75 ps, the loss and 10 ps
+Setup       SS      others        0.0 ps           10 ps
+Hold        FF      accumulator   35.9 ps          45 ps, the loss and 10 ps
+Hold        FF      others        3.1 ps           15 ps
+==========  ======  ============  ===============  ==============================
 
-Every endpoint that loses more than a few ps lies in an engine's adder
-(``addend_1``). The tile is therefore closed with a setup margin of 55 ps,
-the largest loss of top_08 with 5 ps for the difference between the
-layout's extraction and sign-off's, and a hold margin of 30 ps, the largest
-hold loss with 10 ps for routing, which lost 9 ps between repair and
-sign-off at a margin of 20 ps.
+The 10 ps on each accumulator margin covers the change of the loss from
+layout to layout and the difference between the flow's extraction and
+sign-off's. The setup margin of the other registers covers their loss of up
+to 3 ps and that difference. The hold margin of the other registers covers
+their loss and the 9 ps that routing took between repair and sign-off at a
+margin of 20 ps. Hold at SS loses up to 64 ps at the accumulators too, but
+these endpoints keep over 110 ps of hold at SS alone, so that corner is
+judged by its flat slack rather than by a margin.
 
-The loss follows the layout, so the margins do not bound it. On the
-layouts of top_11 the worst register path of the tiles timed flat keeps
-+15.7 ps of setup at SS (an adder endpoint with 79.0 ps alone) and +23.9 ps
-of hold at FF. Flat timing of the whole design is therefore judged on every
-layout, at both corners.
+The loss follows the layout, so ``make flat-margin`` judges every layout:
+each class at SS setup and FF hold must lose no more than its margin, and no
+endpoint may fail timed flat. The margins replace the 55 ps of setup and
+30 ps of hold that release 1.0 kept at every register, which took the routed
+tile from 25,449 to 29,556 cells and still did not bound the loss (64.0 ps
+at SS). The goals of release 1.1 follow from that.
+
+==============================  ============================================
+Goal                            Bound
+==============================  ============================================
+Routed tile                     at most 26,000 cells, the plan's estimate
+Tile power, workload at TT      below release 1.0's 11.29 mW
+Top power, workload at TT       below release 1.0's 145.8 mW
+Flat timing                     setup at SS, hold at SS and FF, every tile
+Losses timed flat               within the margins above
+==============================  ============================================
 
 8. Tile floorplan
 =================
@@ -1139,8 +1162,9 @@ The exceptions and their reasons are these.
   other clock's flip-flops. While the chains shift, the scan multiplexer
   deselects those pins, so they carry nothing, but the timer keeps their
   hold checks for the reason above. A capture across the clocks is therefore
-  not covered, as scan capture has no constraints. Setup between the clocks
-  stays timed at 10 ns.
+  not timed for hold, and the tester keeps to the capture procedure of the
+  integration notes, section 6. Setup between the clocks stays timed at
+  10 ns.
 
 The hold figures between the clocks in mode shift are listed below, all on
 one layout of the ECO stage. The slacks of the timed endpoints are those of
@@ -1169,9 +1193,11 @@ On the same layout, mode func keeps all 6,124 SI hold checks with
 flip-flops' SE pins, the clock gates' test enables and the tiles'
 ``scan_en``) and in mode shift meets hold by 31.9 ps at FF and setup by
 5.46 ns at SS. Part of that hold slack came from a hold buffer on its
-trunk, placed while mode func still timed the network. The layout is
-repaired in mode func alone, so the hold of the ``scan_en`` network is
-judged by sign-off in mode shift on every new layout.
+trunk, placed while mode func still timed the network. Since the repairs of
+mode func cannot see that network, the layout repairs hold in mode shift as
+well, in a session of its own after the clock tree (20 ps of margin, on
+placement estimates) and after the ECO (10 ps, on the extracted routes),
+as run record top_13 describes.
 
 9.8 Clock tree
 --------------

@@ -127,3 +127,14 @@ reason = "x16 is x times 16, so its four low bits are 0, and x2 never exceeds 16
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the tile needs no test-mode logic; the port is kept so that every tile meets the top with the same pins"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.1 (specification, section 7.5)
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "placed_cells"
+max    = 26000
+
+[[goal]]
+figure = "power_mw"
+max    = 11.28

@@ -135,6 +135,13 @@ modes  = ["func", "shift"]
 reason = "the fabric reset pin is asynchronous and enters a two-flop synchronizer on fab_clk, in scan shift as in operation"
 
 # ----------------------------------------------------------------------------
+# Goals of release 1.1 (specification, section 7.5)
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "power_mw"
+max    = 145.7
+
+# ----------------------------------------------------------------------------
 # Generated files
 # ----------------------------------------------------------------------------
 [[rebuilt]]
