@@ -1,13 +1,35 @@
 # ============================================================================
 # Makefile   Synthesis, layout, views and checks of the phase tile
 # ============================================================================
-# Stages are plain files under build/, so make reruns a stage only when its
-# inputs change. Synthesis goes by the content of its inputs, not by dates.
+# Every stage is keyed by the content of its inputs, not by dates: a stage is
+# redone when its key differs from the key that its outputs were built from.
 
 include flow/common/cells.mk
 include tools/tools.mk
 
 .DEFAULT_GOAL := place-tile
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+# A key lists the sha256 of a stage's input files, the key of the stage
+# before it among them, and the make settings named. A stage writes its key
+# to a .built file beside it once its recipe has passed. The stage's targets
+# depend on the key alone, and a key equal to its .built file is dated back
+# to 1970, so that file dates never count. Key lines run under make -n too,
+# which then shows the stages that a build would redo.
+# $(call stage_key,FILES,SETTING NAMES)
+define stage_key
++@mkdir -p $(@D) && { sha256sum $(1) && printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } > $@.new
++@mv $@.new $@ && if cmp -s $@ $(@:.key=.built); then touch -d @0 $@; fi
+endef
+
+# A stage drops its record first, so that a run that fails leaves none.
+forget_key        = rm -f $(<:.key=.built)
+record_key        = cp $< $(<:.key=.built)
+
+# Settings of every layout stage that no file holds
+LAYOUT_SETTINGS  := THREADS PNR_EXE FLOW_HOME
 
 # ----------------------------------------------------------------------------
 # Phase tile
@@ -31,6 +53,8 @@ TILE_MARGIN      := 1.08
 TILE_FLOW         = $(FLOW_MAKE) DESIGN_CONFIG=flow/ical_tile/config.mk \
                     WORK_HOME=$(TILE_BUILD) TILE_BUILD=$(TILE_BUILD)
 
+TILE_KEYS        := $(TILE_BUILD)/keys
+
 # Settings and hooks, by the stage that reads them first
 FLOORPLAN_HOOKS  := flow/ical_tile/config.mk flow/ical_tile/margins.mk $(TILE_FLOW_SDC) $(TILE_SDC) \
                     flow/common/common.mk flow/common/cells.mk \
@@ -38,61 +62,86 @@ FLOORPLAN_HOOKS  := flow/ical_tile/config.mk flow/ical_tile/margins.mk $(TILE_FL
                     flow/ical_tile/pdn.tcl
 PLACE_HOOKS      := flow/ical_tile/pins.tcl flow/common/scan_stitch.tcl \
                     flow/common/place_repair.tcl flow/common/place_report.tcl
-ROUTE_HOOKS      := flow/common/post_cts.tcl
+CTS_HOOKS        := flow/common/post_cts.tcl
+FLOORPLAN_SETTINGS := TILE_UTILIZATION TILE_MARGIN SCAN_FLOP_MAP SLOW_LIBERTY $(LAYOUT_SETTINGS)
 
 .PHONY: synth-tile floorplan-tile place-tile route-tile final-tile views-tile \
         equiv-tile check-floorplan-tile check-final-tile early-tile place-checks-tile ci-flow \
         tile-run FORCE
 
-# Synthesis key: rewritten only when a source, the script, the constraints
-# or a library setting has changed, so its date marks a change of content.
-$(TILE_BUILD)/synth.key: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(TILE_SOURCES) tools/synth.tcl tools/tools.mk $(TILE_SDC) flow/common/cells.mk; \
-	   echo "$(SLOW_LIBERTY) $(SYNTH_BARRED)"; } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+# Synthesis: sources, script, constraints and library settings
+$(TILE_KEYS)/synth.key: FORCE
+	$(call stage_key,$(TILE_SOURCES) tools/synth.tcl tools/tools.mk $(TILE_SDC) flow/common/cells.mk,\
+	  SLOW_LIBERTY SYNTH_BARRED THREADS)
 
-$(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.key
+$(TILE_BUILD)/synth.v: $(TILE_KEYS)/synth.key
+	$(forget_key)
 	$(call synthesize,$(TILE),$(TILE_SOURCES),$(TILE_SDC),$@,$(TILE_BUILD)/synth,$(TILE_BUILD)/synth/stages)
+	$(record_key)
 
 synth-tile: $(TILE_BUILD)/synth.v
 
 # Floorplan: outline from the netlist, scan swap, taps and power grid
-$(TILE_BUILD)/floorplan.mk: $(TILE_BUILD)/synth.v flow/ical_tile/floorplan_size.py
-	python3 flow/ical_tile/floorplan_size.py --netlist $< --liberty $(SLOW_LIBERTY) \
-	  --scan-map "$(SCAN_FLOP_MAP)" --utilization $(TILE_UTILIZATION) \
-	  --margin $(TILE_MARGIN) --output $@
+$(TILE_KEYS)/floorplan.key: FORCE | $(TILE_BUILD)/synth.v
+	$(call stage_key,$(TILE_KEYS)/synth.key flow/ical_tile/floorplan_size.py $(TILE_SDC) $(FLOORPLAN_HOOKS),\
+	  $(FLOORPLAN_SETTINGS))
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_BUILD)/floorplan.mk $(FLOORPLAN_HOOKS)
+$(TILE_BUILD)/floorplan.mk $(TILE_RESULTS)/2_floorplan.odb &: $(TILE_KEYS)/floorplan.key
+	$(forget_key)
+	python3 flow/ical_tile/floorplan_size.py --netlist $(TILE_BUILD)/synth.v --liberty $(SLOW_LIBERTY) \
+	  --scan-map "$(SCAN_FLOP_MAP)" --utilization $(TILE_UTILIZATION) \
+	  --margin $(TILE_MARGIN) --output $(TILE_BUILD)/floorplan.mk
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE_BUILD)/synth.v $(TILE_RESULTS)/1_2_yosys.v
 	cp $(TILE_FLOW_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
 	$(TILE_FLOW) SYNTH_NETLIST_FILES=$(TILE_BUILD)/synth.v do-1_synth do-floorplan
+	$(record_key)
 
 floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
 
 # Placement: first placement, chain stitching, pins, timing-driven placement,
 # setup repair and the checks of place_report.tcl
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
-	$(TILE_FLOW) do-place
+$(TILE_KEYS)/place.key: FORCE | $(TILE_RESULTS)/2_floorplan.odb
+	$(call stage_key,$(TILE_KEYS)/floorplan.key $(PLACE_HOOKS))
 
-$(TILE_BUILD)/placed.def: $(TILE_RESULTS)/3_place.odb
-	cp $(TILE_RESULTS)/3_place.def $@
+$(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/placed.def &: $(TILE_KEYS)/place.key
+	$(forget_key)
+	$(TILE_FLOW) do-place
+	cp $(TILE_RESULTS)/3_place.def $(TILE_BUILD)/placed.def
+	$(record_key)
 
 place-tile: $(TILE_BUILD)/placed.def
 	@cat $(TILE_REPORTS)/place_checks.txt
 
-# Clock tree and routing
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/3_place.odb $(ROUTE_HOOKS)
+# Clock tree
+$(TILE_KEYS)/cts.key: FORCE | $(TILE_RESULTS)/3_place.odb
+	$(call stage_key,$(TILE_KEYS)/place.key $(CTS_HOOKS))
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_KEYS)/cts.key
+	$(forget_key)
 	$(TILE_FLOW) do-cts
 	@$(call unmatched_constraints,$(TILE_LOGS)/4_1_cts.log)
+	$(record_key)
+
+# Routing
+$(TILE_KEYS)/route.key: FORCE | $(TILE_RESULTS)/4_cts.odb
+	$(call stage_key,$(TILE_KEYS)/cts.key)
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_KEYS)/route.key
+	$(forget_key)
 	$(TILE_FLOW) do-route
+	$(record_key)
 
 route-tile: $(TILE_RESULTS)/5_route.odb
 
 # Fill, final report and the GDS merge
-$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
+$(TILE_KEYS)/final.key: FORCE | $(TILE_RESULTS)/5_route.odb
+	$(call stage_key,$(TILE_KEYS)/route.key)
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_KEYS)/final.key
+	$(forget_key)
 	$(TILE_FLOW) do-finish do-gds
+	$(record_key)
 
 final-tile: $(TILE_RESULTS)/6_final.gds
 
@@ -116,23 +165,41 @@ tile_view_run     = mkdir -p $(TILE_VIEWS)/$(1) && \
                     RESULTS_DIR=$(abspath $(TILE_VIEWS)/$(1)) VIEWS_DIR=$(abspath $(TILE_VIEWS)) \
                     VIEWS_SDC=$(abspath $(TILE_VIEW_SDC))
 
-$(call tile_view_spef,SS): $(TILE_RESULTS)/6_final.gds $(TILE_SIGNOFF)
+TILE_EXTRACTED    = $(foreach corner,SS TT FF,$(call tile_view_spef,$(corner)))
+
+$(TILE_KEYS)/extraction.key: FORCE | $(TILE_RESULTS)/6_final.gds
+	$(call stage_key,$(TILE_KEYS)/final.key $(TILE_SIGNOFF) signoff/$(TILE).limits.toml,TILE_EXTRACT_J)
+
+$(TILE_EXTRACTED) &: $(TILE_KEYS)/extraction.key
+	$(forget_key)
 	signoff run $(TILE_SIGNOFF) --only parasitics -j $(TILE_EXTRACT_J) --out $(TILE_EXTRACTION)
-	@for corner in SS TT FF; do test -s $(call tile_view_spef,$$corner) || \
-	  { echo "FAIL no extraction of corner $$corner in $(TILE_EXTRACTION)"; exit 1; }; done
+	@for spef in $(TILE_EXTRACTED); do test -s $$spef || \
+	  { echo "FAIL no extraction $$spef in $(TILE_EXTRACTION)"; exit 1; }; done
+	$(record_key)
 
-$(TILE_VIEW_SDC): $(TILE_SDC)
-	mkdir -p $(@D)
-	grep -v '^\s*set_driving_cell' $< > $@
+# The views' constraints are derived like a key, rewritten only when their
+# content changes, and the keys of the corners read them.
+$(TILE_VIEW_SDC): FORCE
+	+@mkdir -p $(@D) && grep -v '^\s*set_driving_cell' $(TILE_SDC) > $@.new
+	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(TILE_VIEWS)/$(TILE)_ss.lib: $(call tile_view_spef,SS) $(TILE_VIEW_SDC) flow/common/views.tcl
+$(TILE_KEYS)/views_%.key: FORCE | $(TILE_EXTRACTED) $(TILE_VIEW_SDC)
+	$(call stage_key,$(TILE_KEYS)/extraction.key $(TILE_VIEW_SDC) flow/common/views.tcl)
+
+$(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE).lef &: $(TILE_KEYS)/views_SS.key
+	$(forget_key)
 	$(call tile_view_run,SS) RUN_LOG_NAME_STEM=views_ss CORNERS=slow VIEW_NAME=ss
+	$(record_key)
 
-$(TILE_VIEWS)/$(TILE)_tt.lib: $(call tile_view_spef,SS) $(TILE_VIEW_SDC) flow/common/views.tcl
+$(TILE_VIEWS)/$(TILE)_tt.lib: $(TILE_KEYS)/views_TT.key
+	$(forget_key)
 	$(call tile_view_run,TT) RUN_LOG_NAME_STEM=views_tt CORNERS=typical VIEW_NAME=tt
+	$(record_key)
 
-$(TILE_VIEWS)/$(TILE)_ff.lib: $(call tile_view_spef,SS) $(TILE_VIEW_SDC) flow/common/views.tcl
+$(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_KEYS)/views_FF.key
+	$(forget_key)
 	$(call tile_view_run,FF) RUN_LOG_NAME_STEM=views_ff CORNERS=fast VIEW_NAME=ff
+	$(record_key)
 
 views-tile: $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_tt.lib $(TILE_VIEWS)/$(TILE)_ff.lib
 

@@ -45,6 +45,8 @@ TOP_FLOW        = $(FLOW_MAKE) DESIGN_CONFIG=flow/ical_top/config.mk \
                   TOP_TILE_LIB_SS=$(abspath $(TOP_TILE_LIB_SS)) TOP_TILE_LIB_FF=$(abspath $(TOP_TILE_LIB_FF)) \
                   TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS)) TOP_ROUTE_RESERVE=$(TOP_ROUTE_RESERVE)
 
+TOP_KEYS        := $(TOP_BUILD)/keys
+
 # Settings and hooks, by the stage that reads them first
 TOP_FLOORPLAN_HOOKS := flow/ical_top/config.mk flow/common/common.mk flow/common/cells.mk \
                        flow/common/dont_use.tcl flow/common/scan_swap.tcl flow/common/wire_rc.tcl \
@@ -56,6 +58,10 @@ TOP_PLACE_HOOKS     := flow/ical_top/pins.tcl flow/ical_top/scan_stitch.tcl \
 TOP_CTS_HOOKS       := flow/ical_top/pre_cts.tcl flow/ical_top/post_cts.tcl flow/common/post_cts.tcl \
                        flow/ical_top/shift_hold.tcl $(TOP_SHIFT_SDC)
 TOP_ROUTE_HOOKS     := flow/ical_top/post_grt.tcl flow/ical_top/grt_overflow.py
+TOP_TILE_VIEWS      := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
+TOP_FLOORPLAN_SETTINGS := TOP_CHANNEL TOP_STRIP_ROWS TOP_MARGIN TOP_MACRO_HALO TOP_SPINE_UTILIZATION \
+                          TOP_ROUTE_BAND TOP_HOLD_BUFFERS TOP_GROWTH TOP_ROUTE_RESERVE TOP_SRAM_LEF \
+                          SCAN_FLOP_MAP SLOW_LIBERTY $(LAYOUT_SETTINGS)
 
 # The ECO aims at these slacks on the flow's own extraction, in ps; they
 # cover the difference to the sign-off's.
@@ -65,52 +71,64 @@ TOP_ECO_HOLD_MARGIN  := 10
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top \
         pictures check-floorplan-top early-top top-run views-top
 
-# Synthesis key, as for the tile, with the macros' views
-$(TOP_BUILD)/synth.key: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(TOP_SOURCES) tools/synth.tcl tools/tools.mk $(TOP_SDC) flow/common/cells.mk \
-	     $(TOP_SRAM_LIB) $(wildcard $(TOP_TILE_LIB_SS)); \
-	   echo "$(SLOW_LIBERTY) $(SYNTH_BARRED) $(TOP_BLACKBOXES)"; } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+# Synthesis key, as for the tile, with the macros' views. Nothing but
+# synth.v may depend on it, since the key takes the libraries of synth.v.
+$(TOP_KEYS)/synth.key: FORCE
+	$(call stage_key,$(TOP_SOURCES) tools/synth.tcl tools/tools.mk $(TOP_SDC) flow/common/cells.mk \
+	  $(TOP_SRAM_LIB) $(wildcard $(TOP_TILE_LIB_SS)),SLOW_LIBERTY SYNTH_BARRED TOP_BLACKBOXES THREADS)
 
-# Macro views come last, since the first library sets the time unit.
+# Macro views come last, since the first library sets the time unit. The
+# tile's view is looked for when the recipe runs, as the key does, because
+# the same make call may have just written it.
+TOP_CELL_LIBERTY := $(SLOW_LIBERTY)
 $(TOP_BUILD)/synth.v: export SYNTH_BLACKBOXES := $(TOP_BLACKBOXES)
-$(TOP_BUILD)/synth.v: SLOW_LIBERTY += $(wildcard $(TOP_TILE_LIB_SS)) $(TOP_SRAM_LIB)
-$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
+$(TOP_BUILD)/synth.v: SLOW_LIBERTY = $(TOP_CELL_LIBERTY) $(wildcard $(TOP_TILE_LIB_SS)) $(TOP_SRAM_LIB)
+$(TOP_BUILD)/synth.v: $(TOP_KEYS)/synth.key
+	$(forget_key)
 	$(call synthesize,$(TOP),$(TOP_SOURCES),$(TOP_SDC),$@,$(TOP_BUILD)/synth,$(TOP_BUILD)/synth/stages)
+	$(record_key)
 
 synth-top: $(TOP_BUILD)/synth.v
 
 # Floorplan: outline from the tile and the netlist, macros, grid, M7
-$(TOP_BUILD)/floorplan.mk: $(TOP_BUILD)/synth.v $(TOP_TILE_LEF) flow/ical_top/floorplan_size.py \
-                         flow/ical_top/top.mk
-	python3 flow/ical_top/floorplan_size.py --netlist $< --liberty $(SLOW_LIBERTY) \
+$(TOP_KEYS)/floorplan.key: FORCE | $(TOP_BUILD)/synth.v $(TOP_TILE_VIEWS)
+	$(call stage_key,$(TOP_KEYS)/synth.key flow/ical_top/floorplan_size.py $(TOP_SDC) $(TOP_FLOORPLAN_HOOKS) \
+	  $(TOP_TILE_VIEWS),$(TOP_FLOORPLAN_SETTINGS))
+
+$(TOP_BUILD)/floorplan.mk $(TOP_RESULTS)/2_floorplan.odb &: $(TOP_KEYS)/floorplan.key
+	$(forget_key)
+	python3 flow/ical_top/floorplan_size.py --netlist $(TOP_BUILD)/synth.v --liberty $(SLOW_LIBERTY) \
 	  --scan-map "$(SCAN_FLOP_MAP)" --tile-lef $(TOP_TILE_LEF) --sram-lef $(TOP_SRAM_LEF) \
 	  --channel $(TOP_CHANNEL) --strip-rows $(TOP_STRIP_ROWS) --margin $(TOP_MARGIN) \
 	  --halo $(TOP_MACRO_HALO) --utilization $(TOP_SPINE_UTILIZATION) --route-band $(TOP_ROUTE_BAND) \
 	  --hold-buffers $(TOP_HOLD_BUFFERS) --hold-cell BUFx2_ASAP7_75t_R --growth $(TOP_GROWTH) \
-	  --output $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/floorplan.mk $(TOP_SDC) $(TOP_FLOORPLAN_HOOKS) \
-                                $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
+	  --output $(TOP_BUILD)/floorplan.mk
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/synth.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) SYNTH_NETLIST_FILES=$(TOP_BUILD)/synth.v do-1_synth do-floorplan
+	$(record_key)
 
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
 # Placement: first placement, chain stitching, pins, timing-driven placement
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_HOOKS)
-	$(TOP_FLOW) do-place
+$(TOP_KEYS)/place.key: FORCE | $(TOP_RESULTS)/2_floorplan.odb
+	$(call stage_key,$(TOP_KEYS)/floorplan.key $(TOP_PLACE_HOOKS))
 
-$(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_place.odb
-	cp $(TOP_RESULTS)/3_place.def $@
+$(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed.def &: $(TOP_KEYS)/place.key
+	$(forget_key)
+	$(TOP_FLOW) do-place
+	cp $(TOP_RESULTS)/3_place.def $(TOP_BUILD)/placed.def
+	$(record_key)
 
 # Supply sources for the drop analysis: the bump sites over the die
-$(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/placed.def flow/ical_top/bump_sources.py
-	python3 flow/ical_top/bump_sources.py --def $< --output $@
+$(TOP_KEYS)/bumps.key: FORCE | $(TOP_BUILD)/placed.def
+	$(call stage_key,$(TOP_KEYS)/place.key flow/ical_top/bump_sources.py)
+
+$(TOP_BUILD)/power_sources.toml: $(TOP_KEYS)/bumps.key
+	$(forget_key)
+	python3 flow/ical_top/bump_sources.py --def $(TOP_BUILD)/placed.def --output $@
+	$(record_key)
 
 place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/power_sources.toml
 	@cat $(TOP_REPORTS)/place_checks.txt
@@ -128,33 +146,53 @@ endef
 
 # Clock tree: SRAM clocks held off, root in the spine, repair on the tree,
 # then hold repair of mode shift
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS)
+$(TOP_KEYS)/cts.key: FORCE | $(TOP_RESULTS)/3_place.odb
+	$(call stage_key,$(TOP_KEYS)/place.key $(TOP_CTS_HOOKS))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts.key
+	$(forget_key)
 	$(TOP_FLOW) do-cts
 	@$(call unmatched_constraints,$(TOP_LOGS)/4_1_cts.log)
 	$(call shift_hold,cts,4_cts,0,SHIFT_HOLD_OUTPUT=$(abspath $@))
+	$(record_key)
 
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
 # Global route, with repair on its parasitics. Detailed routing starts only
 # from a global route without overflow.
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_HOOKS)
+$(TOP_KEYS)/grt.key: FORCE | $(TOP_RESULTS)/4_cts.odb
+	$(call stage_key,$(TOP_KEYS)/cts.key $(TOP_ROUTE_HOOKS))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_KEYS)/grt.key
+	$(forget_key)
 	rm -f $(TOP_REPORTS)/congestion*.rpt
 	$(TOP_FLOW) do-5_1_grt
 	@python3 flow/ical_top/grt_overflow.py $(TOP_REPORTS)/congestion.rpt \
 	  $(TOP_REPORTS)/congestion_post_repair.rpt --adjustment $(TOP_ROUTE_RESERVE)
 	@cat $(TOP_REPORTS)/grt_checks.txt
+	$(record_key)
 
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 
 # Detailed routing and filler cells
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_KEYS)/route.key: FORCE | $(TOP_RESULTS)/5_1_grt.odb
+	$(call stage_key,$(TOP_KEYS)/grt.key)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/route.key
+	$(forget_key)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(record_key)
 
 route-top: $(TOP_RESULTS)/5_route.odb
 
 # Final report and the GDS merge with the tile's layout
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS)
+$(TOP_KEYS)/final.key: FORCE | $(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS)
+	$(call stage_key,$(TOP_KEYS)/route.key $(TOP_TILE_GDS))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_KEYS)/final.key
+	$(forget_key)
 	$(TOP_FLOW) do-finish do-gds
+	$(record_key)
 
 final-top: $(TOP_RESULTS)/6_final.gds
 
@@ -163,8 +201,12 @@ final-top: $(TOP_RESULTS)/6_final.gds
 # this layout.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/eco
 
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb flow/ical_top/eco.tcl flow/ical_top/shift_hold.tcl \
-                                $(TOP_SHIFT_SDC)
+$(TOP_KEYS)/eco.key: FORCE | $(TOP_RESULTS)/5_route.odb
+	$(call stage_key,$(TOP_KEYS)/route.key flow/ical_top/eco.tcl flow/ical_top/shift_hold.tcl $(TOP_SHIFT_SDC),\
+	  TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN)
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_KEYS)/eco.key
+	$(forget_key)
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/ical_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO_RESULTS)) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
@@ -174,9 +216,15 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb flow/ical_top/eco.tcl
 	      /^after_.*_violations / && $$2 != 0 { bad = 1 } END { exit bad }' $(TOP_REPORTS)/eco_checks.txt
 	$(call shift_hold,eco,5_route,1,FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  SHIFT_HOLD_OUTPUT=$(abspath $@))
+	$(record_key)
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_TILE_GDS)
+$(TOP_KEYS)/eco_final.key: FORCE | $(TOP_ECO_RESULTS)/5_route.odb $(TOP_TILE_GDS)
+	$(call stage_key,$(TOP_KEYS)/eco.key $(TOP_TILE_GDS))
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_KEYS)/eco_final.key
+	$(forget_key)
 	$(TOP_FLOW) FLOW_VARIANT=eco do-finish do-gds
+	$(record_key)
 
 eco-top: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/power_sources.toml
 
@@ -203,31 +251,43 @@ top_view_run     = mkdir -p $(TOP_VIEWS)/$(1) && \
                    VIEWS_SDC=$(abspath $(TOP_VIEW_SDC)) \
                    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_TILE_LIB_TT)) $(TOP_SRAM_LIB)'
 
-$(TOP_VIEW_SDC): $(TOP_SDC)
-	mkdir -p $(@D)
-	grep -v '^\s*set_driving_cell' $< > $@
+$(TOP_VIEW_SDC): FORCE
+	+@mkdir -p $(@D) && grep -v '^\s*set_driving_cell' $(TOP_SDC) > $@.new
+	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(TOP_VIEWS)/$(TOP)_ss.lib: $(TOP_ECO_RESULTS)/6_final.gds $(call top_view_spef,SS) $(TOP_VIEW_SDC) \
-                            flow/common/views.tcl
+$(TOP_KEYS)/views_%.key: FORCE | $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEW_SDC) $(TOP_TILE_LIB_TT)
+	$(call stage_key,$(TOP_KEYS)/eco_final.key $(call top_view_spef,$*) $(TOP_VIEW_SDC) \
+	  flow/common/views.tcl $(TOP_TILE_LIB_TT) $(TOP_SRAM_LIB))
+
+$(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/$(TOP)_blocked.lef &: $(TOP_KEYS)/views_SS.key
+	$(forget_key)
 	$(call top_view_run,SS) RUN_LOG_NAME_STEM=views_ss CORNERS=slow VIEW_NAME=ss
 	mv $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_blocked.lef
+	$(record_key)
 
-$(TOP_VIEWS)/$(TOP)_tt.lib: $(TOP_ECO_RESULTS)/6_final.gds $(call top_view_spef,TT) $(TOP_VIEW_SDC) \
-                            $(TOP_TILE_LIB_TT) flow/common/views.tcl
+$(TOP_VIEWS)/$(TOP)_tt.lib: $(TOP_KEYS)/views_TT.key
+	$(forget_key)
 	$(call top_view_run,TT) RUN_LOG_NAME_STEM=views_tt CORNERS=typical VIEW_NAME=tt
+	$(record_key)
 
-$(TOP_VIEWS)/$(TOP)_ff.lib: $(TOP_ECO_RESULTS)/6_final.gds $(call top_view_spef,FF) $(TOP_VIEW_SDC) \
-                            flow/common/views.tcl
+$(TOP_VIEWS)/$(TOP)_ff.lib: $(TOP_KEYS)/views_FF.key
+	$(forget_key)
 	$(call top_view_run,FF) RUN_LOG_NAME_STEM=views_ff CORNERS=fast VIEW_NAME=ff
+	$(record_key)
 
 # The abstract blocks every layer in use over the whole outline, M7 too, so
 # the M7 tracks left to the neighbouring channel are opened in it again,
 # once the layout is seen to keep them free.
-$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_ss.lib scripts/view_tracks.py
+$(TOP_KEYS)/lef.key: FORCE | $(TOP_VIEWS)/$(TOP)_ss.lib
+	$(call stage_key,$(TOP_KEYS)/views_SS.key scripts/m7_share.py scripts/view_tracks.py,M7_SHARE)
+
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_KEYS)/lef.key
+	$(forget_key)
 	python3 scripts/m7_share.py --def $(TOP_ECO_RESULTS)/6_final.def --share $(M7_SHARE) \
 	  --lef $(TOP_TECH_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
 	python3 scripts/view_tracks.py --lef $(TOP_VIEWS)/$(TOP)_blocked.lef --def $(TOP_ECO_RESULTS)/6_final.def \
 	  --tech-lef $(TOP_TECH_LEF) --design $(TOP) --layer M7 --output $@
+	$(record_key)
 
 views-top: $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/$(TOP)_tt.lib $(TOP_VIEWS)/$(TOP)_ff.lib
 
