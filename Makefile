@@ -152,17 +152,21 @@ final-tile: $(TILE_RESULTS)/6_final.gds
 # the sign-off command's parasitics check alone, so that the top is laid out
 # and signed off against the delays that sign-off gives the tile. views.tcl
 # reads the parasitics beside the layout, so each session gets a folder of
-# its own that links the layout and the corner's extraction.
+# its own that links the layout and the corner's extraction. The sessions
+# write raw views, and the final ones are padded where a raw view reads a
+# port better than the routed tile (view_margin, under the view check).
 TILE_VIEWS       := $(TILE_BUILD)/views
+TILE_RAW_VIEWS   := $(TILE_VIEWS)/raw
 TILE_VIEW_SDC    := $(TILE_VIEWS)/$(TILE)_views.sdc
+VIEW_SCRIPTS     := scripts/view_check.py scripts/view_check.tcl scripts/view_margin.py
 TILE_EXTRACTION  := $(TILE_BUILD)/extraction
 TILE_EXTRACT_J   := 4
 tile_view_spef    = $(TILE_EXTRACTION)/parasitics/$(1).spef
-tile_view_run     = mkdir -p $(TILE_VIEWS)/$(1) && \
-                    ln -sf $(abspath $(TILE_RESULTS)/6_final.odb) $(TILE_VIEWS)/$(1)/6_final.odb && \
-                    ln -sf $(abspath $(call tile_view_spef,$(1))) $(TILE_VIEWS)/$(1)/6_final.spef && \
+tile_view_run     = mkdir -p $(TILE_RAW_VIEWS)/$(1) && \
+                    ln -sf $(abspath $(TILE_RESULTS)/6_final.odb) $(TILE_RAW_VIEWS)/$(1)/6_final.odb && \
+                    ln -sf $(abspath $(call tile_view_spef,$(1))) $(TILE_RAW_VIEWS)/$(1)/6_final.spef && \
                     $(TILE_FLOW) run RUN_SCRIPT=$(abspath flow/common/views.tcl) \
-                    RESULTS_DIR=$(abspath $(TILE_VIEWS)/$(1)) VIEWS_DIR=$(abspath $(TILE_VIEWS)) \
+                    RESULTS_DIR=$(abspath $(TILE_RAW_VIEWS)/$(1)) VIEWS_DIR=$(abspath $(TILE_RAW_VIEWS)) \
                     VIEWS_SDC=$(abspath $(TILE_VIEW_SDC))
 
 TILE_EXTRACTED    = $(foreach corner,SS TT FF,$(call tile_view_spef,$(corner)))
@@ -186,22 +190,44 @@ $(TILE_VIEW_SDC): FORCE
 $(TILE_KEYS)/views_%.key: FORCE | $(TILE_EXTRACTED) $(TILE_VIEW_SDC)
 	$(call stage_key,$(TILE_KEYS)/extraction.key $(TILE_VIEW_SDC) flow/common/views.tcl)
 
-$(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE).lef &: $(TILE_KEYS)/views_SS.key
+$(TILE_RAW_VIEWS)/$(TILE)_ss.lib $(TILE_RAW_VIEWS)/$(TILE).lef &: $(TILE_KEYS)/views_SS.key
 	$(forget_key)
 	$(call tile_view_run,SS) RUN_LOG_NAME_STEM=views_ss CORNERS=slow VIEW_NAME=ss
 	$(record_key)
 
-$(TILE_VIEWS)/$(TILE)_tt.lib: $(TILE_KEYS)/views_TT.key
+$(TILE_RAW_VIEWS)/$(TILE)_tt.lib: $(TILE_KEYS)/views_TT.key
 	$(forget_key)
 	$(call tile_view_run,TT) RUN_LOG_NAME_STEM=views_tt CORNERS=typical VIEW_NAME=tt
 	$(record_key)
 
-$(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_KEYS)/views_FF.key
+$(TILE_RAW_VIEWS)/$(TILE)_ff.lib: $(TILE_KEYS)/views_FF.key
 	$(forget_key)
 	$(call tile_view_run,FF) RUN_LOG_NAME_STEM=views_ff CORNERS=fast VIEW_NAME=ff
 	$(record_key)
 
-views-tile: $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_tt.lib $(TILE_VIEWS)/$(TILE)_ff.lib
+# Final views: setup binds at SS and TT, hold at FF
+$(TILE_KEYS)/margin_%.key: FORCE | $(TILE_RAW_VIEWS)/$(TILE)_ss.lib $(TILE_RAW_VIEWS)/$(TILE)_tt.lib \
+                                   $(TILE_RAW_VIEWS)/$(TILE)_ff.lib
+	$(call stage_key,$(TILE_KEYS)/views_$*.key $(VIEW_SCRIPTS) $(TILE_SDC))
+
+$(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE).lef &: $(TILE_KEYS)/margin_SS.key
+	$(forget_key)
+	cp $(TILE_RAW_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE).lef
+	$(call view_margin,TILE,SS,setup,$(TILE_RAW_VIEWS)/$(TILE)_ss.lib,$(TILE_RAW_VIEWS)/margin_SS,$(TILE_VIEWS)/$(TILE)_ss.lib)
+	$(record_key)
+
+$(TILE_VIEWS)/$(TILE)_tt.lib: $(TILE_KEYS)/margin_TT.key
+	$(forget_key)
+	$(call view_margin,TILE,TT,setup,$(TILE_RAW_VIEWS)/$(TILE)_tt.lib,$(TILE_RAW_VIEWS)/margin_TT,$@)
+	$(record_key)
+
+$(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_KEYS)/margin_FF.key
+	$(forget_key)
+	$(call view_margin,TILE,FF,hold,$(TILE_RAW_VIEWS)/$(TILE)_ff.lib,$(TILE_RAW_VIEWS)/margin_FF,$@)
+	$(record_key)
+
+views-tile: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_tt.lib \
+            $(TILE_VIEWS)/$(TILE)_ff.lib
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -315,7 +341,7 @@ include tools/targets.mk
 
 .PHONY: target-checks flat-margin flat-timing clock-flat slvt-share outline-check ir-combined m7-share \
         capture-crossings \
-        view-check
+        view-check view-check-tile view-check-top
 
 TARGETS_DIR      ?= build/targets
 TARGET_DATA      ?= flow
@@ -445,47 +471,95 @@ m7-share:
 	python3 scripts/m7_share.py --def $(TARGET_TOP_DEF) --lef $(TOP_TECH_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF) \
 	  --share $(M7_SHARE)
 
-# The top's hand-off views against its routed layout: the pins of the LEF
-# and Liberty views, and the port slacks of the Liberty view against those
-# of the routed top on sign-off's parasitics, within the limits in ps that
-# run record top_10 derives, or 1% of the port's slack where that is more:
-# the model leaves out the timer's term for inputs that switch together,
-# which reached 8 ps on fabric inputs with 1.3 ns of slack (run record top_11). The reset pins are bounded by a maximum delay
-# that ignores clock latency, which a Liberty check cannot carry: they are
-# shown, not judged.
+# The hand-off views of each level against its routed layout: the pins of
+# the LEF and Liberty views, and the setup and hold slack of every port from
+# the Liberty view of each corner against those of the routed level on
+# sign-off's parasitics, within the limits in ps that run record top_10
+# derives. The raw views leave out the timer's term for inputs that switch
+# together, which read fabric inputs of the top up to 8.2 ps better than the
+# layout (run record top_11), so the final views are padded by what each
+# raw view reads better (run record top_12). The top's reset pins are bounded
+# by a maximum delay that ignores clock latency, which a Liberty check cannot
+# carry: they are shown, not judged, and not padded.
 VIEW_DIR         ?= build/view_check
-VIEW_LEF         ?= $(TOP_VIEWS)/$(TOP).lef
-VIEW_LIB         ?= $(TOP_VIEWS)/$(TOP)
-VIEW_PESSIMISM   := 5
 VIEW_OPTIMISM    := 5
-VIEW_SHARE       := 0.01
 VIEW_SIGNOFF     := 2
-VIEW_RESETS      := rst_n fab_rst_n
-view_routed       = VIEW_NETLIST=$(TOP_ECO_RESULTS)/6_final.v VIEW_DESIGN=$(TOP) \
-                    VIEW_LIBERTY="$(FLAT_LIBERTY_$(1)) $(TOP_TILE_LIB_$(1))" \
-                    VIEW_SPEF=build/signoff/$(TOP)/parasitics/$(1).spef
-view_model        = VIEW_NETLIST=$(VIEW_DIR)/wrapper.v VIEW_DESIGN=$(TOP)_wrapper VIEW_MODEL=$(TOP) \
-                    VIEW_LIBERTY="$(FLAT_LIBERTY_$(1)) $(VIEW_LIB)_$(2).lib"
-view_session      = VIEW_SESSION=$(1) VIEW_CORNER=$(2) VIEW_REPORT=$(VIEW_DIR)/$(1)_$(2).rpt $(3) \
-                    $(call run_timer,scripts/view_check.tcl,$(VIEW_DIR)/$(1)_$(2).log)
-define view_corner
-$(call view_session,measure,$(1),$(call view_routed,$(1)) VIEW_SDC=$(TOP_SDC) VIEW_SDC_OUT=$(VIEW_DIR)/measure_$(1).sdc)
-python3 scripts/view_check.py sdc --report $(VIEW_DIR)/measure_$(1).rpt --sdc $(VIEW_DIR)/measure_$(1).sdc \
-  --output $(VIEW_DIR)/numeric_$(1).sdc
-$(call view_session,layout,$(1),$(call view_routed,$(1)) VIEW_SDC=$(VIEW_DIR)/numeric_$(1).sdc)
-$(call view_session,model,$(1),$(call view_model,$(1),$(2)) VIEW_SDC=$(VIEW_DIR)/numeric_$(1).sdc)
+FLAT_LIBERTY_TT  := $(subst _SS_,_TT_,$(SLOW_LIBERTY)) $(TOP_SRAM_LIB)
+
+# Data of each level
+VIEW_TOP_LEF     ?= $(TOP_VIEWS)/$(TOP).lef
+VIEW_TOP_LIB     ?= $(TOP_VIEWS)/$(TOP)
+VIEW_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
+VIEW_TOP_DEF     ?= $(TOP_ECO_RESULTS)/6_final.def
+VIEW_TOP_SPEF     = build/signoff/$(TOP)/parasitics/$(1).spef
+VIEW_TOP_INSIDE   = $(TOP_TILE_LIB_$(1))
+VIEW_TOP_SDC     := $(TOP_SDC)
+VIEW_TOP_RESETS  := rst_n fab_rst_n
+VIEW_TOP_PESSIMISM := 5
+VIEW_TOP_PINS    := --tracks M7 --tech-lef $(TOP_TECH_LEF)
+VIEW_TILE_LEF    ?= $(TILE_VIEWS)/$(TILE).lef
+VIEW_TILE_LIB    ?= $(TILE_VIEWS)/$(TILE)
+VIEW_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
+VIEW_TILE_DEF    ?= $(TILE_RESULTS)/6_final.def
+VIEW_TILE_SPEF    = $(call tile_view_spef,$(1))
+VIEW_TILE_INSIDE  =
+VIEW_TILE_SDC    := $(TILE_SDC)
+VIEW_TILE_RESETS :=
+VIEW_TILE_PESSIMISM := 5
+VIEW_TILE_PINS   :=
+
+view_routed       = VIEW_NETLIST=$(VIEW_$(1)_NETLIST) VIEW_DESIGN=$($(1)) \
+                    VIEW_LIBERTY="$(FLAT_LIBERTY_$(2)) $(call VIEW_$(1)_INSIDE,$(2))" \
+                    VIEW_SPEF=$(call VIEW_$(1)_SPEF,$(2))
+view_model        = VIEW_NETLIST=$(3)/wrapper.v VIEW_DESIGN=$($(1))_wrapper VIEW_MODEL=$($(1)) \
+                    VIEW_LIBERTY="$(FLAT_LIBERTY_$(2)) $(4)"
+view_session      = VIEW_SESSION=$(1) VIEW_CORNER=$(2) VIEW_REPORT=$(3)/$(1)_$(2).rpt $(4) \
+                    $(call run_timer,scripts/view_check.tcl,$(3)/$(1)_$(2).log)
+
+# Port slacks of the routed level and of one Liberty view at a corner:
+# $(call view_sessions,LEVEL,CORNER,FOLDER,LIBERTY)
+define view_sessions
+$(call view_session,measure,$(2),$(3),$(call view_routed,$(1),$(2)) VIEW_SDC=$(VIEW_$(1)_SDC) \
+  VIEW_SDC_OUT=$(3)/measure_$(2).sdc)
+python3 scripts/view_check.py sdc --report $(3)/measure_$(2).rpt --sdc $(3)/measure_$(2).sdc \
+  --output $(3)/numeric_$(2).sdc
+$(call view_session,layout,$(2),$(3),$(call view_routed,$(1),$(2)) VIEW_SDC=$(3)/numeric_$(2).sdc)
+$(call view_session,model,$(2),$(3),$(call view_model,$(1),$(2),$(3),$(4)) VIEW_SDC=$(3)/numeric_$(2).sdc)
 endef
 
-view-check: views-top
-	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
-	python3 scripts/view_check.py pins --design $(TOP) --lef $(VIEW_LEF) --def $(TOP_ECO_RESULTS)/6_final.def \
-	  --liberty $(VIEW_LIB)_ss.lib $(VIEW_LIB)_tt.lib $(VIEW_LIB)_ff.lib --netlist $(TOP_ECO_RESULTS)/6_final.v \
-	  --tracks M7 --tech-lef $(TOP_TECH_LEF) --wrapper $(VIEW_DIR)/wrapper.v
-	$(call view_corner,SS,ss)
-	$(call view_corner,FF,ff)
-	python3 scripts/view_check.py timing --layout $(VIEW_DIR)/layout_SS.rpt $(VIEW_DIR)/layout_FF.rpt \
-	  --model $(VIEW_DIR)/model_SS.rpt $(VIEW_DIR)/model_FF.rpt --pessimism $(VIEW_PESSIMISM) \
-	  --optimism $(VIEW_OPTIMISM) --share $(VIEW_SHARE) --asynchronous $(VIEW_RESETS) --signoff-tolerance $(VIEW_SIGNOFF) \
-	  --signoff build/signoff/$(TOP)/timing/func/SS/sta.tsv build/signoff/$(TOP)/timing/func/FF/sta.tsv
+# Final view of a corner, padded where the raw view is optimistic:
+# $(call view_margin,LEVEL,CORNER,BINDING CHECK,RAW VIEW,FOLDER,FINAL VIEW)
+define view_margin
+rm -rf $(5) && mkdir -p $(5)
+python3 scripts/view_check.py wrapper --design $($(1)) --netlist $(VIEW_$(1)_NETLIST) --output $(5)/wrapper.v
+$(call view_sessions,$(1),$(2),$(5),$(4))
+python3 scripts/view_margin.py --liberty $(4) --layout $(5)/layout_$(2).rpt --model $(5)/model_$(2).rpt \
+  --sdc $(5)/numeric_$(2).sdc --binds $(3) --unpadded $(VIEW_$(1)_RESETS) --output $(6)
+endef
+
+# $(call view_check,LEVEL,FOLDER)
+define view_check
+rm -rf $(2) && mkdir -p $(2)
+python3 scripts/view_check.py pins --design $($(1)) --lef $(VIEW_$(1)_LEF) --def $(VIEW_$(1)_DEF) \
+  --liberty $(VIEW_$(1)_LIB)_ss.lib $(VIEW_$(1)_LIB)_tt.lib $(VIEW_$(1)_LIB)_ff.lib \
+  --netlist $(VIEW_$(1)_NETLIST) $(VIEW_$(1)_PINS) --wrapper $(2)/wrapper.v
+$(call view_sessions,$(1),SS,$(2),$(VIEW_$(1)_LIB)_ss.lib)
+$(call view_sessions,$(1),TT,$(2),$(VIEW_$(1)_LIB)_tt.lib)
+$(call view_sessions,$(1),FF,$(2),$(VIEW_$(1)_LIB)_ff.lib)
+python3 scripts/view_check.py timing --corners SS TT FF \
+  --layout $(2)/layout_SS.rpt $(2)/layout_TT.rpt $(2)/layout_FF.rpt \
+  --model $(2)/model_SS.rpt $(2)/model_TT.rpt $(2)/model_FF.rpt \
+  --pessimism $(VIEW_$(1)_PESSIMISM) --optimism $(VIEW_OPTIMISM) --asynchronous $(VIEW_$(1)_RESETS) \
+  --signoff-tolerance $(VIEW_SIGNOFF) \
+  --signoff build/signoff/$($(1))/timing/func/SS/sta.tsv build/signoff/$($(1))/timing/func/FF/sta.tsv
+endef
+
+view-check: view-check-tile view-check-top
+
+view-check-tile: views-tile
+	$(call view_check,TILE,$(VIEW_DIR)/$(TILE))
+
+view-check-top: views-top
+	$(call view_check,TOP,$(VIEW_DIR)/$(TOP))
 include ci.mk
 include handoff.mk

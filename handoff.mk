@@ -28,6 +28,8 @@ signoff:
 # ----------------------------------------------------------------------------
 # Views of each level, by the name that they take in the hand-off
 # ----------------------------------------------------------------------------
+# The Liberty views are the final ones, padded by their port margins. The raw
+# views stay in their raw folders.
 HANDOFF_TOP  := $(TOP_ECO_RESULTS)/6_final.gds:$(TOP).gds \
                 $(TOP_ECO_RESULTS)/6_final.v:$(TOP).v \
                 $(TOP_ECO_RESULTS)/6_final.spef:$(TOP)_flow.spef \
@@ -62,6 +64,8 @@ handoff:
 	mkdir -p $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/$(TILE)
 	$(call handoff_copy,$(HANDOFF_DIR)/$(TOP),$(HANDOFF_TOP))
 	$(call handoff_copy,$(HANDOFF_DIR)/$(TILE),$(HANDOFF_TILE))
+	@unpadded=$$(grep -L '^/\* Port margins at' $(HANDOFF_DIR)/*/*.lib); test -z "$$unpadded" || \
+	  { echo "FAIL  hand-off: timing views without their port margins: $$unpadded"; exit 1; }
 	cp -r model runs $(HANDOFF_DIR)/
 	find $(HANDOFF_DIR) -name __pycache__ -prune -exec rm -rf {} +
 	cd $(HANDOFF_DIR) && find . -type f | sort | xargs ls -l

@@ -25,9 +25,9 @@ commit cce926a, whose layouts are the same.
 ``make handoff`` builds the views after a whole sign-off run of both levels
 (``make signoff``) and collects them in ``build/handoff``, one folder a
 level, under the names listed below, where ``LEVEL`` stands for
-``ical_top`` or ``ical_tile``. It first checks the top's views
-against its layout (``make view-check``), and stops on a missing or empty
-file.
+``ical_top`` or ``ical_tile``. It first checks the views of both levels
+against their layouts (``make view-check``), and stops on a missing or empty
+file, or on a timing view without its port margins.
 
 ===============================================  ===================================================================
 File                                             Contents
@@ -48,15 +48,17 @@ collected beside them. The reference model is described in the Lindi-ICAL
 reference model.
 
 Every timing view is written one corner to a session, from the routed
-layout, with the constraints of mode func less the driving cells. The tile's
-views read the layout flow's extraction and the top's read sign-off's
-extraction of their corner. An abstract blocks every layer that its level
+layout, with the constraints of mode func less the driving cells, on
+sign-off's extraction of its corner. Where such a raw view reads a port
+better than the routed level, the arcs of that port and check are padded by
+the difference, rounded up to 1 ps, and the padded arcs are listed in a
+comment at the head of the view (run record top_12). An abstract blocks every layer that its level
 uses over the whole outline, with one exception: the top's abstract leaves
-open the M7 tracks kept for the neighbouring channel (section 5). Run record
-top_10 compares the top's views with its layout: the pins and their edges,
-and the port slacks of the top timed from its own timing view, which agree
-with the routed top within 5 ps, or 1% of the port's slack where that is
-more. The SRAM has a typical view alone, so every
+open the M7 tracks kept for the neighbouring channel (section 5). The view check
+compares each level's views with its layout: the pins and their edges, and
+the setup and hold slack of every port timed from the level's own timing
+view at SS, TT and FF, which must lie within 5 ps of the routed level (run
+records top_10 and top_12). The SRAM has a typical view alone, so every
 timing figure that passes an SRAM, and the clock arrivals that the SRAMs'
 clock pins load, are estimates.
 
@@ -242,16 +244,20 @@ The limits below are known at hand-off.
 - The SRAM has a typical timing view alone. It is derated by 10% at every
   corner instead of 5%, and every timing figure of a path through it is an
   estimate.
-- The top's timing view leaves out the timer's term for inputs that switch
-  together. It reads the fabric inputs ``s_axis_tdata`` and
-  ``s_axis_tvalid`` up to 8.2 ps better than the routed top, on paths with
-  1.3 ns of slack, and every other port within 5 ps (run record top_11).
+- A timing view leaves out the timer's term for inputs that switch
+  together, which read fabric inputs of the top up to 8.2 ps better than the
+  routed top (run record top_11). The views are padded at every port that
+  they read better, by 1 to 5 ps, so at a port's worst path they are never
+  better than the layout, and up to 1 ps worse at most padded ports (run
+  record top_12).
 - The timing views of the top hold the reset pins' bounds only as plain
   setup arcs, because those bounds ignore clock latency. The bounds of
   ``rst_n`` and ``fab_rst_n`` come from the layout (run record top_10).
 - The tile's timing views, with which the top is laid out and signed off,
-  read the layout flow's extraction, and differ from the tile on sign-off's
-  extraction by up to 12.1 ps (run record top_10). Flat timing of the whole design on sign-off's
+  read sign-off's extraction. Against the tile at sign-off they lie within
+  3.6 ps at every port before padding, except ``cfg_we``, whose setup they
+  read 10.4 ps worse at SS (8.4 at TT, 7.8 at FF), which fails the view
+  check (run record top_12). Flat timing of the whole design on sign-off's
   extraction covers the difference (specification, section 7.5).
 - Constraints exist for modes func and shift alone. Scan capture has no
   constraints of its own, and across the clocks it rests on the tester

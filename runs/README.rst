@@ -81,3 +81,5 @@ the ECO stage's own figures on its extraction. Runs 16 to 24 have the grid
 of run record top_07_power_grid.rst. Runs 18 and 22 (top) and 10 and 11
 (tile) are the clean builds of commits 874d74b and 78f49f7, and runs 23
 and 24 (top) and 12 and 13 (tile) the release builds.
+Record top_12 pads the timing views of both levels and checks them on
+the release build's data, with no run of the layout flow.

@@ -11,8 +11,10 @@ pins    compares the LEF abstract with the placed pins of the DEF (name,
         and writes the wrapper netlist of the model sessions.
 sdc     turns the constraints as the measuring session read them into
         numeric ones for the layout and model sessions.
-timing  compares the port slacks of the layout and model sessions, and
-        those of the layout session with the sign-off run's.
+wrapper writes the wrapper netlist alone.
+timing  compares the setup and hold slack of every port in the layout and
+        model sessions of each corner, and those of the layout session with
+        the sign-off run's.
 
 Each exits 1 on a mismatch, and on a file that is missing or unfinished."""
 
@@ -373,6 +375,13 @@ def command_pins(args):
     return 0
 
 
+def command_wrapper(args):
+    ports, names = netlist_ports(args.netlist, args.design)
+    write_wrapper(args.output, args.design, names, ports)
+    print(f"wrapper {args.output}: {len(ports)} port bits of {args.design}")
+    return 0
+
+
 # ----------------------------------------------------------------------------
 # Session reports
 # ----------------------------------------------------------------------------
@@ -483,39 +492,58 @@ def show(value, sign=False):
 
 
 def command_timing(args):
+    if not (len(args.layout) == len(args.model) == len(args.corners)):
+        fail("one layout and one model report a corner")
     layout = [read_report(path, "layout") for path in args.layout]
     model = [read_report(path, "model") for path in args.model]
-    for index, side in enumerate(("setup", "hold")):
-        for report in (layout[index], model[index]):
-            if report["corner"] != args.corners[index]:
-                fail(f"{side} is judged at {args.corners[index]}, a report is at {report['corner']}")
+    for corner, report in zip(args.corners * 2, layout + model):
+        if report["corner"] != corner:
+            fail(f"a report of {corner} is at {report['corner']}")
 
     problems = []
+    extremes = {}
+    for corner, theirs, mine in zip(args.corners, layout, model):
+        problems += compare_corner(args, corner, theirs["slacks"], mine["slacks"], extremes)
+    print(f"allowed: model at most {args.pessimism:.1f} ps below and {args.optimism:.1f} ps above the layout "
+          f"at every port")
+
+    if args.signoff:
+        problems += compare_signoff(args, dict(zip(args.corners, layout)))
+
+    for problem in problems:
+        print(f"FAIL  {problem}")
+    if problems:
+        print(f"FAIL  timing: {len(problems)} problems")
+        return 1
+    ports = len(layout[0]["slacks"])
+    print(f"PASS  timing: {ports} ports compared at {' '.join(args.corners)}")
+    return 0
+
+
+def compare_corner(args, corner, layout, model, extremes):
+    """Setup and hold slack of every port at one corner, judged against the
+    limits, with a line a bus or single port."""
+    problems = []
     unjudged = set()
-    names = set()
-    for report in layout + model:
-        names |= set(report["slacks"])
     rows = {}
-    for name in sorted(names, key=bit_order):
+    for name in sorted(set(layout) | set(model), key=bit_order):
         rows[name] = {}
+        theirs = layout.get(name)
+        mine = model.get(name)
+        if theirs is None or mine is None:
+            problems.append(f"{name}: missing in the {'layout' if theirs is None else 'model'} session at {corner}")
+            continue
         for index, side in enumerate(("setup", "hold")):
-            theirs = layout[index]["slacks"].get(name)
-            mine = model[index]["slacks"].get(name)
-            if theirs is None or mine is None:
-                where = "layout" if theirs is None else "model"
-                problems.append(f"{name}: missing in the {where} session at {args.corners[index]}")
-                continue
             reference, value = theirs[index], mine[index]
             if (reference is None) != (value is None):
                 where = "model" if value is None else "layout"
-                problems.append(f"{name}: {side} untimed in the {where} session")
+                problems.append(f"{name}: {side} untimed in the {where} session at {corner}")
                 continue
             gap = None if value is None else value - reference
             if gap is not None and name in args.asynchronous:
                 unjudged.add(name)
-            elif gap is not None and not (-max(args.pessimism, args.share * reference) <= gap
-                                          <= max(args.optimism, args.share * reference)):
-                problems.append(f"{name}: {side} {value:.2f} ps from the model, {reference:.2f} ps "
+            elif gap is not None and not -args.pessimism <= gap <= args.optimism:
+                problems.append(f"{name}: {side} at {corner} {value:.2f} ps from the model, {reference:.2f} ps "
                                 f"in the layout ({gap:+.2f} ps)")
             rows[name][side] = (reference, value, gap)
 
@@ -524,12 +552,11 @@ def command_timing(args):
     groups = {}
     for name, row in rows.items():
         groups.setdefault(bus_of(name), []).append((name, row))
-    print(f"Port slacks in ps, setup at {args.corners[0]} and hold at {args.corners[1]}: the layout, "
-          f"the model, and the largest difference of a bit (model less layout)")
+    print(f"Port slacks in ps at {corner}: the layout, the model, and the largest difference of a bit "
+          f"(model less layout)")
     header = f"{'Port':<14} {'Bits':>4}  {'Setup':>7} {'model':>7} {'diff':>6}  {'Hold':>7} {'model':>7} {'diff':>6}"
     print(header)
     print("-" * len(header))
-    extremes = {}
     for group, members in sorted(groups.items(), key=lambda item: min(bit_order(name) for name, _ in item[1])):
         cells = []
         for side in ("setup", "hold"):
@@ -539,35 +566,23 @@ def command_timing(args):
             gaps = [(value[2], name) for name, value in values if value[2] is not None and name not in unjudged]
             gap = max(gaps, key=lambda entry: abs(entry[0]))[0] if gaps else None
             for entry in gaps:
-                extremes.setdefault(side, []).append(entry)
+                extremes.setdefault((corner, side), []).append(entry)
             cells.append(f"{show(min(layout_worst) if layout_worst else None):>7} "
                          f"{show(min(model_worst) if model_worst else None):>7} {show(gap, True):>6}")
         mark = "  not judged" if all(name in unjudged for name, _ in members) else ""
         print(f"{group:<14} {len(members):>4}  {cells[0]}  {cells[1]}{mark}")
     for side in ("setup", "hold"):
-        entries = extremes.get(side, [])
+        entries = extremes.get((corner, side), [])
         if entries:
             low, high = min(entries), max(entries)
-            print(f"{side}: {len(entries)} ports timed in both, difference from {low[0]:+.2f} ps ({low[1]}) "
-                  f"to {high[0]:+.2f} ps ({high[1]})")
-    print(f"allowed: model at most {args.pessimism:.1f} ps below and {args.optimism:.1f} ps above the layout, "
-          f"or {100 * args.share:g}% of the layout's slack where that is more")
+            print(f"{side} at {corner}: {len(entries)} ports timed in both, difference from {low[0]:+.2f} ps "
+                  f"({low[1]}) to {high[0]:+.2f} ps ({high[1]})")
     for name in sorted(unjudged, key=bit_order):
         for side, (reference, value, gap) in rows[name].items():
             if gap is not None:
-                print(f"not judged: {name} {side}, a bound from the pin: {reference:.1f} ps in the layout, "
-                      f"{value:.1f} ps from the model ({gap:+.1f} ps)")
-
-    if args.signoff:
-        problems += compare_signoff(args, layout)
-
-    for problem in problems:
-        print(f"FAIL  {problem}")
-    if problems:
-        print(f"FAIL  timing: {len(problems)} problems")
-        return 1
-    print(f"PASS  timing: {len(rows)} ports compared")
-    return 0
+                print(f"not judged: {name} {side} at {corner}, a bound from the pin: {reference:.1f} ps in the "
+                      f"layout, {value:.1f} ps from the model ({gap:+.1f} ps)")
+    return problems
 
 
 def signoff_slacks(path, side):
@@ -603,8 +618,10 @@ def compare_signoff(args, layout):
     header = f"{'Check':<6} {'Port':<18} {'Kind':<7} {'Sign-off':>9} {'Session':>9} {'Diff':>7}"
     print(header)
     print("-" * len(header))
-    for index, (side, path) in enumerate(zip(("setup", "hold"), args.signoff)):
-        session = layout[index]["slacks"]
+    for index, (side, path, corner) in enumerate(zip(("setup", "hold"), args.signoff, args.signoff_corners)):
+        if corner not in layout:
+            fail(f"sign-off's {side} is at {corner}, which the check does not time")
+        session = layout[corner]["slacks"]
         compared = []
         for (kind, name), value in signoff_slacks(path, side).items():
             mine = session.get(name, (None, None))[index]
@@ -650,22 +667,27 @@ def main():
     sdc.add_argument("--sdc", required=True, help="constraints written by the measuring session")
     sdc.add_argument("--output", required=True)
 
+    wrapper = commands.add_parser("wrapper")
+    wrapper.add_argument("--design", required=True)
+    wrapper.add_argument("--netlist", required=True)
+    wrapper.add_argument("--output", required=True)
+
     timing = commands.add_parser("timing")
-    timing.add_argument("--layout", nargs=2, required=True, help="layout reports, setup corner then hold")
-    timing.add_argument("--model", nargs=2, required=True, help="model reports, setup corner then hold")
-    timing.add_argument("--corners", nargs=2, default=["SS", "FF"])
+    timing.add_argument("--layout", nargs="+", required=True, help="layout reports, a corner each")
+    timing.add_argument("--model", nargs="+", required=True, help="model reports, a corner each")
+    timing.add_argument("--corners", nargs="+", required=True)
     timing.add_argument("--pessimism", type=float, required=True, help="ps the model may lie below")
     timing.add_argument("--optimism", type=float, required=True, help="ps the model may lie above")
-    timing.add_argument("--share", type=float, required=True,
-                        help="share of the layout's slack that the model may lie off, where more than the ps")
     timing.add_argument("--asynchronous", nargs="*", default=[],
                         help="ports bounded by a maximum delay that ignores clock latency, shown and not judged")
     timing.add_argument("--signoff", nargs=2, help="sign-off sta.tsv, setup corner then hold")
+    timing.add_argument("--signoff-corners", nargs=2, default=["SS", "FF"])
     timing.add_argument("--signoff-tolerance", type=float, default=5.0, help="ps")
     timing.add_argument("--signoff-ports", type=int, default=3)
 
     args = parser.parse_args()
-    return {"pins": command_pins, "sdc": command_sdc, "timing": command_timing}[args.command](args)
+    commands = {"pins": command_pins, "sdc": command_sdc, "wrapper": command_wrapper, "timing": command_timing}
+    return commands[args.command](args)
 
 
 if __name__ == "__main__":

@@ -238,16 +238,19 @@ eco-top: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/power_sources.toml
 # beside the layout, so each session gets a folder of its own that links
 # the layout and the corner's extraction under the flow's names. The SRAM
 # has a typical view only, so every corner's model reads it. The platform's
-# typical cell list is expanded inside the layout flow.
+# typical cell list is expanded inside the layout flow. The sessions write
+# raw views, and the final ones are padded where a raw view reads a port
+# better than the routed top (view_margin in the Makefile).
 TOP_TILE_LIB_TT ?= $(TILE_VIEWS)/$(TILE)_tt.lib
 TOP_VIEWS       := $(TOP_BUILD)/views
+TOP_RAW_VIEWS   := $(TOP_VIEWS)/raw
 TOP_VIEW_SDC    := $(TOP_VIEWS)/$(TOP)_views.sdc
 top_view_spef    = build/signoff/$(TOP)/parasitics/$(1).spef
-top_view_run     = mkdir -p $(TOP_VIEWS)/$(1) && \
-                   ln -sf $(abspath $(TOP_ECO_RESULTS)/6_final.odb) $(TOP_VIEWS)/$(1)/6_final.odb && \
-                   ln -sf $(abspath $(call top_view_spef,$(1))) $(TOP_VIEWS)/$(1)/6_final.spef && \
+top_view_run     = mkdir -p $(TOP_RAW_VIEWS)/$(1) && \
+                   ln -sf $(abspath $(TOP_ECO_RESULTS)/6_final.odb) $(TOP_RAW_VIEWS)/$(1)/6_final.odb && \
+                   ln -sf $(abspath $(call top_view_spef,$(1))) $(TOP_RAW_VIEWS)/$(1)/6_final.spef && \
                    $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/views.tcl) \
-                   RESULTS_DIR=$(abspath $(TOP_VIEWS)/$(1)) VIEWS_DIR=$(abspath $(TOP_VIEWS)) \
+                   RESULTS_DIR=$(abspath $(TOP_RAW_VIEWS)/$(1)) VIEWS_DIR=$(abspath $(TOP_RAW_VIEWS)) \
                    VIEWS_SDC=$(abspath $(TOP_VIEW_SDC)) \
                    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_TILE_LIB_TT)) $(TOP_SRAM_LIB)'
 
@@ -259,33 +262,55 @@ $(TOP_KEYS)/views_%.key: FORCE | $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEW_SDC) 
 	$(call stage_key,$(TOP_KEYS)/eco_final.key $(call top_view_spef,$*) $(TOP_VIEW_SDC) \
 	  flow/common/views.tcl $(TOP_TILE_LIB_TT) $(TOP_SRAM_LIB))
 
-$(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/$(TOP)_blocked.lef &: $(TOP_KEYS)/views_SS.key
+$(TOP_RAW_VIEWS)/$(TOP)_ss.lib $(TOP_RAW_VIEWS)/$(TOP)_blocked.lef &: $(TOP_KEYS)/views_SS.key
 	$(forget_key)
 	$(call top_view_run,SS) RUN_LOG_NAME_STEM=views_ss CORNERS=slow VIEW_NAME=ss
-	mv $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_blocked.lef
+	mv $(TOP_RAW_VIEWS)/$(TOP).lef $(TOP_RAW_VIEWS)/$(TOP)_blocked.lef
 	$(record_key)
 
-$(TOP_VIEWS)/$(TOP)_tt.lib: $(TOP_KEYS)/views_TT.key
+$(TOP_RAW_VIEWS)/$(TOP)_tt.lib: $(TOP_KEYS)/views_TT.key
 	$(forget_key)
 	$(call top_view_run,TT) RUN_LOG_NAME_STEM=views_tt CORNERS=typical VIEW_NAME=tt
 	$(record_key)
 
-$(TOP_VIEWS)/$(TOP)_ff.lib: $(TOP_KEYS)/views_FF.key
+$(TOP_RAW_VIEWS)/$(TOP)_ff.lib: $(TOP_KEYS)/views_FF.key
 	$(forget_key)
 	$(call top_view_run,FF) RUN_LOG_NAME_STEM=views_ff CORNERS=fast VIEW_NAME=ff
+	$(record_key)
+
+# Final views: setup binds at SS and TT, hold at FF. The routed top is timed
+# with the tile's final views.
+$(TOP_KEYS)/margin_%.key: FORCE | $(TOP_RAW_VIEWS)/$(TOP)_ss.lib $(TOP_RAW_VIEWS)/$(TOP)_tt.lib \
+                                  $(TOP_RAW_VIEWS)/$(TOP)_ff.lib
+	$(call stage_key,$(TOP_KEYS)/views_$*.key $(VIEW_SCRIPTS) $(TOP_SDC) $(TOP_TILE_LIB_SS) \
+	  $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF))
+
+$(TOP_VIEWS)/$(TOP)_ss.lib: $(TOP_KEYS)/margin_SS.key
+	$(forget_key)
+	$(call view_margin,TOP,SS,setup,$(TOP_RAW_VIEWS)/$(TOP)_ss.lib,$(TOP_RAW_VIEWS)/margin_SS,$@)
+	$(record_key)
+
+$(TOP_VIEWS)/$(TOP)_tt.lib: $(TOP_KEYS)/margin_TT.key
+	$(forget_key)
+	$(call view_margin,TOP,TT,setup,$(TOP_RAW_VIEWS)/$(TOP)_tt.lib,$(TOP_RAW_VIEWS)/margin_TT,$@)
+	$(record_key)
+
+$(TOP_VIEWS)/$(TOP)_ff.lib: $(TOP_KEYS)/margin_FF.key
+	$(forget_key)
+	$(call view_margin,TOP,FF,hold,$(TOP_RAW_VIEWS)/$(TOP)_ff.lib,$(TOP_RAW_VIEWS)/margin_FF,$@)
 	$(record_key)
 
 # The abstract blocks every layer in use over the whole outline, M7 too, so
 # the M7 tracks left to the neighbouring channel are opened in it again,
 # once the layout is seen to keep them free.
-$(TOP_KEYS)/lef.key: FORCE | $(TOP_VIEWS)/$(TOP)_ss.lib
+$(TOP_KEYS)/lef.key: FORCE | $(TOP_RAW_VIEWS)/$(TOP)_ss.lib
 	$(call stage_key,$(TOP_KEYS)/views_SS.key scripts/m7_share.py scripts/view_tracks.py,M7_SHARE)
 
 $(TOP_VIEWS)/$(TOP).lef: $(TOP_KEYS)/lef.key
 	$(forget_key)
 	python3 scripts/m7_share.py --def $(TOP_ECO_RESULTS)/6_final.def --share $(M7_SHARE) \
 	  --lef $(TOP_TECH_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
-	python3 scripts/view_tracks.py --lef $(TOP_VIEWS)/$(TOP)_blocked.lef --def $(TOP_ECO_RESULTS)/6_final.def \
+	python3 scripts/view_tracks.py --lef $(TOP_RAW_VIEWS)/$(TOP)_blocked.lef --def $(TOP_ECO_RESULTS)/6_final.def \
 	  --tech-lef $(TOP_TECH_LEF) --design $(TOP) --layer M7 --output $@
 	$(record_key)
 
