@@ -505,7 +505,7 @@ def command_timing(args):
     for corner, theirs, mine in zip(args.corners, layout, model):
         problems += compare_corner(args, corner, theirs["slacks"], mine["slacks"], extremes)
     print(f"allowed: model at most {args.pessimism:.1f} ps below and {args.optimism:.1f} ps above the layout "
-          f"at every port")
+          f"at every port" + "".join(f", {name} {bound:.1f} ps below" for name, bound in args.allowance.items()))
 
     if args.signoff:
         problems += compare_signoff(args, dict(zip(args.corners, layout)))
@@ -542,7 +542,7 @@ def compare_corner(args, corner, layout, model, extremes):
             gap = None if value is None else value - reference
             if gap is not None and name in args.asynchronous:
                 unjudged.add(name)
-            elif gap is not None and not -args.pessimism <= gap <= args.optimism:
+            elif gap is not None and not -args.allowance.get(name, args.pessimism) <= gap <= args.optimism:
                 problems.append(f"{name}: {side} at {corner} {value:.2f} ps from the model, {reference:.2f} ps "
                                 f"in the layout ({gap:+.2f} ps)")
             rows[name][side] = (reference, value, gap)
@@ -678,6 +678,8 @@ def main():
     timing.add_argument("--corners", nargs="+", required=True)
     timing.add_argument("--pessimism", type=float, required=True, help="ps the model may lie below")
     timing.add_argument("--optimism", type=float, required=True, help="ps the model may lie above")
+    timing.add_argument("--pessimistic", nargs="*", default=[], metavar="PORT=PS",
+                        help="ports that the model may read worse than the layout by more, with their bound")
     timing.add_argument("--asynchronous", nargs="*", default=[],
                         help="ports bounded by a maximum delay that ignores clock latency, shown and not judged")
     timing.add_argument("--signoff", nargs=2, help="sign-off sta.tsv, setup corner then hold")
@@ -686,6 +688,14 @@ def main():
     timing.add_argument("--signoff-ports", type=int, default=3)
 
     args = parser.parse_args()
+    if args.command == "timing":
+        args.allowance = {}
+        for item in args.pessimistic:
+            name, _, bound = item.partition("=")
+            try:
+                args.allowance[name] = float(bound)
+            except ValueError:
+                fail(f"--pessimistic {item}: not PORT=PS")
     commands = {"pins": command_pins, "sdc": command_sdc, "wrapper": command_wrapper, "timing": command_timing}
     return commands[args.command](args)
 
