@@ -48,6 +48,10 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
             sign-off, passed
 23  11      release build, e2d031f     +41.6     0           +11.5     80 (0)      0        92,535
 24  11      release build, cce926a     +41.6     0           +11.5     80 (0)      0        92,535
+25  13      clock tree of run 24,      -         -           +20.0     -           -        92,535
+            mode shift repaired
+26  05, 13  new tile margins, whole    +44.8     0           +16.5     23 (0)      0        92,535
+            sign-off, views unpadded
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 The table lists the runs of the tile.
@@ -71,6 +75,8 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
             sign-off, passed
 12  11      release build, e2d031f     +63.9     0           +22.2     -           0        6,782
 13  11      release build, cce926a     +63.9     0           +22.2     -           0        6,782
+14  05      accumulator margins,       +38.3     0           +11.2     -           0        6,782
+            whole sign-off
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 Records are named top_NN_*.rst and tile_NN_*.rst. From run 10 on, the
