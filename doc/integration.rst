@@ -15,9 +15,9 @@ eight placed copies of the hardened phase tile ``ical_tile`` and eight
 ``fakeram_256x64`` SRAMs of the ASAP7 platform. The ports, the latency and
 the registers are given in the Lindi-ICAL interface specification, and the
 floorplan, grid and clocking in the Lindi-ICAL specification, sections 7
-to 9. The figures measured on the layout come from the clean build of run
-record top_11. The views are handed over from the release build of
-commit cce926a, whose layouts are the same.
+to 9. The figures measured on the layout come from the clean build of
+release 1.1 (run record top_17), and the views are handed over from its
+release build, whose layouts are the same.
 
 2. Hand-off views
 =================
@@ -38,7 +38,9 @@ File                                             Contents
 ``LEVEL_flow.spef``                              The layout flow's own extraction
 ``LEVEL.sdc``                                    Constraints of mode func, as committed
 ``LEVEL_shift.sdc``                              Constraints of mode shift, as committed
-``LEVEL_final.sdc``                              Constraints of mode func in plain commands, as the flow writes them
+``LEVEL_final.sdc``                              Constraints of mode func in plain commands, as the flow writes them.
+                                                 The tile's holds the flow's repair margins of the accumulator
+                                                 registers as clock uncertainty on their clock pins.
 ``LEVEL.lef``                                    Abstract
 ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``       Timing view at SS (0.63 V, 100 C), TT and FF
 ===============================================  ===================================================================
@@ -116,8 +118,8 @@ The port budgets count from the mean arrival of the clock at the block's port
 registers, so the chip's tree must deliver ``clk`` to the converter's
 registers and to the block's pin with the block's insertion delay taken into
 account. The insertion delay from the ``clk`` pin to the registers is
-349.9 ps at SS and 208.5 ps at FF at the registers' mean, and lies between
-329.9 and 392.5 ps at SS and between 191.3 and 228.1 ps at FF over every
+359.4 ps at SS and 216.3 ps at FF at the registers' mean, and lies between
+334.5 and 388.5 ps at SS and between 199.8 and 230.4 ps at FF over every
 register and SRAM of both levels, timed flat.
 
 ``rst_n`` and ``fab_rst_n`` are asynchronous, active low, and synchronized
@@ -148,9 +150,9 @@ SRAM is taken at 3 mW.
 ==========================  ========  ==================================
 Level                       Limit     Measured
 ==========================  ========  ==================================
-Top grid to the tile pins   2.5%      1.25% VDD, 2.22% VSS
-Inside a tile               0.5%      0.29% VDD, 0.37% VSS
-Both levels combined        3%        1.53% VDD, 2.29% VSS
+Top grid to the tile pins   2.5%      1.19% VDD, 2.20% VSS
+Inside a tile               0.5%      0.27% VDD, 0.29% VSS
+Both levels combined        3%        1.46% VDD, 2.20% VSS
 ==========================  ========  ==================================
 
 6. Scan
@@ -254,11 +256,12 @@ The limits below are known at hand-off.
   setup arcs, because those bounds ignore clock latency. The bounds of
   ``rst_n`` and ``fab_rst_n`` come from the layout (run record top_10).
 - The tile's timing views, with which the top is laid out and signed off,
-  read sign-off's extraction. Against the tile at sign-off they lie within
-  3.6 ps at every port before padding, except ``cfg_we``, whose setup they
-  read 10.4 ps worse at SS (8.4 at TT, 7.8 at FF), which fails the view
-  check (run record top_12). Flat timing of the whole design on sign-off's
-  extraction covers the difference (specification, section 7.5).
+  read sign-off's extraction. Before padding they lie within 4.5 ps of the
+  tile at sign-off at every port but one, and ``cfg_we``, whose setup they
+  read 9.6 ps worse at SS (7.2 at TT, 6.2 at FF), for a reason not found.
+  The view check allows that port 12 ps of pessimism (run records top_12
+  and top_17). Flat timing of the whole design on sign-off's extraction
+  covers the difference (specification, section 7.5).
 - Constraints exist for modes func and shift alone. Scan capture has no
   constraints of its own, and across the clocks it rests on the tester
   keeping to the procedure of section 6.
@@ -269,4 +272,4 @@ The limits below are known at hand-off.
   the programmed carrier, and the host must keep ``WINDOW`` inside that range
   (specification, section 4.1).
 - The release build gives SIGNOFF PASS at both levels with the release
-  bars (run record top_11).
+  bars (run record top_17).

@@ -753,7 +753,11 @@ judged by its flat slack rather than by a margin.
 
 The loss follows the layout, so ``make flat-margin`` judges every layout:
 each class at SS setup and FF hold must lose no more than its margin, and no
-endpoint may fail timed flat. The margins replace the 55 ps of setup and
+endpoint may fail timed flat. On the layouts of release 1.1, on sign-off's
+extraction (run record top_17), the accumulators lose up to 37.5 ps of setup
+at SS and 34.6 ps of hold at FF, and the other registers 0.0 ps and 3.1 ps,
+all within their margins. The whole design keeps +38.1 ps of setup at SS and
++13.0 ps of hold at FF timed flat. The margins replace the 55 ps of setup and
 30 ps of hold that release 1.0 kept at every register, which took the routed
 tile from 25,449 to 29,556 cells and still did not bound the loss (64.0 ps
 at SS). The goals of release 1.1 follow from that.

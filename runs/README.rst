@@ -52,6 +52,8 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
             mode shift repaired
 26  05, 13  new tile margins, whole    +44.8     0           +16.5     23 (0)      0        92,535
             sign-off, views unpadded
+27  17      release 1.1 clean build,   +40.7     0           +18.0     30 (0)      0        92,535
+            whole sign-off, passed
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 The table lists the runs of the tile.
@@ -77,6 +79,8 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
 13  11      release build, cce926a     +63.9     0           +22.2     -           0        6,782
 14  05      accumulator margins,       +38.3     0           +11.2     -           0        6,782
             whole sign-off
+15  17      release 1.1 clean build,   +38.3     0           +11.2     -           0        6,782
+            whole sign-off, passed
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 Records are named top_NN_*.rst and tile_NN_*.rst. From run 10 on, the
@@ -88,4 +92,6 @@ of run record top_07_power_grid.rst. Runs 18 and 22 (top) and 10 and 11
 (tile) are the clean builds of commits 874d74b and 78f49f7, and runs 23
 and 24 (top) and 12 and 13 (tile) the release builds.
 Record top_12 pads the timing views of both levels and checks them on
-the release build's data, with no run of the layout flow.
+the release build's data, with no run of the layout flow. Runs 25 and 26
+(top) and 14 (tile) are the first layouts of release 1.1's changes, and
+runs 27 (top) and 15 (tile) its clean build, commit 7a283df.

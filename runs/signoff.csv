@@ -3,33 +3,33 @@ ical_tile,bench_engines,3
 ical_tile,bench_latency_cycles,12
 ical_tile,bench_latency_spread_cycles,0
 ical_tile,bench_update_cycles,2521
-ical_tile,cell_area_um2,4433.34
+ical_tile,cell_area_um2,4081.7
 ical_tile,core_area_um2,6430.44
 ical_tile,die_area_um2,6781.52
 ical_tile,excepted_endpoints,0
 ical_tile,exceptions,2
-ical_tile,hold_slack_ns,0.022174
+ical_tile,hold_slack_ns,0.0112
 ical_tile,period_ns,0.941
-ical_tile,power_mw,11.2892
-ical_tile,setup_slack_ns,0.063903
+ical_tile,power_mw,10.7493
+ical_tile,setup_slack_ns,0.038304
 ical_tile,synth_cells,21236
 ical_tile,timed_endpoints,28889
-ical_tile,wire_length_um,129607
+ical_tile,wire_length_um,126817
 ical_top,bench_engines,3
 ical_top,bench_latency_cycles,12
 ical_top,bench_latency_spread_cycles,0
 ical_top,bench_update_cycles,2521
-ical_top,cell_area_um2,5458.82
+ical_top,cell_area_um2,5456.89
 ical_top,core_area_um2,91096.1
 ical_top,die_area_um2,92535.1
 ical_top,excepted_endpoints,306
 ical_top,exceptions,13
-ical_top,hold_slack_ns,0.011542
+ical_top,hold_slack_ns,0.017957
 ical_top,max_delays_ns,0.941
 ical_top,period_ns,0.941
-ical_top,power_mw,145.783
-ical_top,setup_slack_ns,0.041611
-ical_top,synth_cells,24614
+ical_top,power_mw,141.308
+ical_top,setup_slack_ns,0.040663
+ical_top,synth_cells,24934
 ical_top,timed_endpoints,35744
 ical_top,update_overhead_cycles,473
-ical_top,wire_length_um,573428
+ical_top,wire_length_um,565874
