@@ -54,6 +54,7 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
             sign-off, views unpadded
 27  17      release 1.1 clean build,   +40.7     0           +18.0     30 (0)      0        92,535
             whole sign-off, passed
+28  17      release build, b3ad4fd     +40.7     0           +18.0     30 (0)      0        92,535
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 The table lists the runs of the tile.
@@ -81,6 +82,7 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
             whole sign-off
 15  17      release 1.1 clean build,   +38.3     0           +11.2     -           0        6,782
             whole sign-off, passed
+16  17      release build, b3ad4fd     +38.3     0           +11.2     -           0        6,782
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 Records are named top_NN_*.rst and tile_NN_*.rst. From run 10 on, the
@@ -94,4 +96,5 @@ and 24 (top) and 12 and 13 (tile) the release builds.
 Record top_12 pads the timing views of both levels and checks them on
 the release build's data, with no run of the layout flow. Runs 25 and 26
 (top) and 14 (tile) are the first layouts of release 1.1's changes, and
-runs 27 (top) and 15 (tile) its clean build, commit 7a283df.
+runs 27 (top) and 15 (tile) its clean build, commit 7a283df, and runs 28
+(top) and 16 (tile) its release build, commit b3ad4fd.

@@ -43,6 +43,28 @@ which came out byte for byte the same, and the top's views, and both
 levels passed the view check (``PASS  timing: 378 ports`` at the tile and
 ``415 ports`` at the top).
 
+Release build
+=============
+
+Release 1.1 is commit b3ad4fd, which adds to 7a283df the records, the
+pictures and the view check's bound for ``cfg_we`` (run record top_12).
+On a fresh checkout of it with an empty build folder and the same thread
+counts, ``make signoff RELEASE=1`` rebuilt both levels from the sources and
+passed throughout in 77 minutes, and ``make handoff`` then passed in 2.
+
+.. code-block:: text
+
+   SIGNOFF PASS ical_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ical_top: 31 passed; not applicable: frozen, antenna, faults
+   RESET CHECK PASS, SCAN SHIFT PASS (4 and 32 chains), flat_timing, clock_flat,
+   slvt_share, outline_check, ir_combined, m7_share, capture_crossings: PASS
+   PASS  timing: 378 ports compared at SS TT FF      (tile's views)
+   PASS  timing: 415 ports compared at SS TT FF      (top's views)
+
+The 34 figures of ``runs/signoff.csv`` read from the sign-off command's
+reports of this build equal those of the clean build of 7a283df to their
+recorded digits, so the release build repeats its layouts.
+
 Before and after
 ================
 
