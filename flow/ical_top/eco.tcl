@@ -101,7 +101,11 @@ global_connect
 check_placement -verbose
 
 record $checks after
-close $checks
 
 write_db $::env(ECO_RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/5_route.sdc
+
+# Both modes on the written database
+source flow/common/time_modes.tcl
+time_modes $checks eco func $::env(ECO_RESULTS_DIR)/eco_after.spef shift $::env(ECO_SHIFT_SDC)
+close $checks

@@ -48,8 +48,44 @@ if {$routed} {
 }
 set cells_before [llength [[ord::get_db_block] getInsts]]
 set margin [expr {$routed ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+
+# After a functional ECO only the nets that it changed may take hold
+# buffers; every other net and every cell stays as it is.
+set held {}
+set locked {}
+if {[info exists ::env(SHIFT_HOLD_OPEN_NETS)]} {
+  set names [open $::env(SHIFT_HOLD_OPEN_NETS)]
+  set open [dict create]
+  foreach name [split [read $names] "\n"] {
+    dict set open $name 1
+  }
+  close $names
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {![dict exists $open [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
 repair_timing -hold -hold_margin $margin -verbose
+foreach object $held {
+  $object setDoNotTouch 0
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 puts $checks "shift_cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
 flush $checks
@@ -68,6 +104,11 @@ if {$routed} {
 record $checks after $routed
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
   > $::env(REPORTS_DIR)/shift_hold_$::env(SHIFT_HOLD_STAGE)_after.rpt
-close $checks
 
 write_db $::env(SHIFT_HOLD_OUTPUT)
+
+# Both modes on the written database
+source flow/common/time_modes.tcl
+time_modes $checks shift_$::env(SHIFT_HOLD_STAGE) shift [expr {$routed ? $::env(SHIFT_HOLD_SPEF) : ""}] \
+  func $::env(RESULTS_DIR)/$::env(SHIFT_HOLD_SDC)
+close $checks

@@ -56,7 +56,7 @@ TOP_FLOORPLAN_HOOKS := flow/ical_top/config.mk flow/common/common.mk flow/common
 TOP_PLACE_HOOKS     := flow/ical_top/pins.tcl flow/ical_top/scan_stitch.tcl \
                        flow/common/place_repair.tcl flow/common/place_report.tcl
 TOP_CTS_HOOKS       := flow/ical_top/pre_cts.tcl flow/ical_top/post_cts.tcl flow/common/post_cts.tcl \
-                       flow/ical_top/shift_hold.tcl $(TOP_SHIFT_SDC)
+                       flow/ical_top/shift_hold.tcl flow/common/time_modes.tcl $(TOP_SHIFT_SDC)
 TOP_ROUTE_HOOKS     := flow/ical_top/post_grt.tcl flow/ical_top/grt_overflow.py
 TOP_TILE_VIEWS      := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
 TOP_FLOORPLAN_SETTINGS := TOP_CHANNEL TOP_STRIP_ROWS TOP_MARGIN TOP_MACRO_HALO TOP_SPINE_UTILIZATION \
@@ -202,7 +202,8 @@ final-top: $(TOP_RESULTS)/6_final.gds
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/eco
 
 $(TOP_KEYS)/eco.key: FORCE | $(TOP_RESULTS)/5_route.odb
-	$(call stage_key,$(TOP_KEYS)/route.key flow/ical_top/eco.tcl flow/ical_top/shift_hold.tcl $(TOP_SHIFT_SDC),\
+	$(call stage_key,$(TOP_KEYS)/route.key flow/ical_top/eco.tcl flow/ical_top/shift_hold.tcl \
+	  flow/common/time_modes.tcl $(TOP_SHIFT_SDC),\
 	  TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN)
 
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_KEYS)/eco.key
@@ -210,7 +211,7 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_KEYS)/eco.key
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/ical_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO_RESULTS)) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC))
 	@awk '{ print } /^router_violations / && $$2 != 0 { bad = 1 } \
 	      /^after_.*_ps / && $$2 < 0 { bad = 1 } \
 	      /^after_.*_violations / && $$2 != 0 { bad = 1 } END { exit bad }' $(TOP_REPORTS)/eco_checks.txt
@@ -241,15 +242,23 @@ eco-top: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/power_sources.toml
 # typical cell list is expanded inside the layout flow. The sessions write
 # raw views, and the final ones are padded where a raw view reads a port
 # better than the routed top (view_margin in the Makefile).
+# The views and the checks read TOP_LAYOUT, the ECO stage's layout, which the
+# sign-off run TOP_SIGNOFF_NAME judged; a functional ECO points them at its
+# own layout, run and folders.
+TOP_LAYOUT      ?= $(TOP_ECO_RESULTS)
+TOP_LAYOUT_KEY  ?= $(TOP_KEYS)/eco_final.key
+TOP_LAYOUT_VARIANT ?= eco
+TOP_SIGNOFF_NAME ?= $(TOP)
+TOP_VIEW_KEYS   ?= $(TOP_KEYS)
 TOP_TILE_LIB_TT ?= $(TILE_VIEWS)/$(TILE)_tt.lib
-TOP_VIEWS       := $(TOP_BUILD)/views
+TOP_VIEWS       ?= $(TOP_BUILD)/views
 TOP_RAW_VIEWS   := $(TOP_VIEWS)/raw
 TOP_VIEW_SDC    := $(TOP_VIEWS)/$(TOP)_views.sdc
-top_view_spef    = build/signoff/$(TOP)/parasitics/$(1).spef
+top_view_spef    = build/signoff/$(TOP_SIGNOFF_NAME)/parasitics/$(1).spef
 top_view_run     = mkdir -p $(TOP_RAW_VIEWS)/$(1) && \
-                   ln -sf $(abspath $(TOP_ECO_RESULTS)/6_final.odb) $(TOP_RAW_VIEWS)/$(1)/6_final.odb && \
+                   ln -sf $(abspath $(TOP_LAYOUT)/6_final.odb) $(TOP_RAW_VIEWS)/$(1)/6_final.odb && \
                    ln -sf $(abspath $(call top_view_spef,$(1))) $(TOP_RAW_VIEWS)/$(1)/6_final.spef && \
-                   $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/common/views.tcl) \
+                   $(TOP_FLOW) FLOW_VARIANT=$(TOP_LAYOUT_VARIANT) run RUN_SCRIPT=$(abspath flow/common/views.tcl) \
                    RESULTS_DIR=$(abspath $(TOP_RAW_VIEWS)/$(1)) VIEWS_DIR=$(abspath $(TOP_RAW_VIEWS)) \
                    VIEWS_SDC=$(abspath $(TOP_VIEW_SDC)) \
                    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_TILE_LIB_TT)) $(TOP_SRAM_LIB)'
@@ -258,44 +267,44 @@ $(TOP_VIEW_SDC): FORCE
 	+@mkdir -p $(@D) && grep -v '^\s*set_driving_cell' $(TOP_SDC) > $@.new
 	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(TOP_KEYS)/views_%.key: FORCE | $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEW_SDC) $(TOP_TILE_LIB_TT)
-	$(call stage_key,$(TOP_KEYS)/eco_final.key $(call top_view_spef,$*) $(TOP_VIEW_SDC) \
+$(TOP_VIEW_KEYS)/views_%.key: FORCE | $(TOP_LAYOUT)/6_final.gds $(TOP_VIEW_SDC) $(TOP_TILE_LIB_TT)
+	$(call stage_key,$(TOP_LAYOUT_KEY) $(call top_view_spef,$*) $(TOP_VIEW_SDC) \
 	  flow/common/views.tcl $(TOP_TILE_LIB_TT) $(TOP_SRAM_LIB))
 
-$(TOP_RAW_VIEWS)/$(TOP)_ss.lib $(TOP_RAW_VIEWS)/$(TOP)_blocked.lef &: $(TOP_KEYS)/views_SS.key
+$(TOP_RAW_VIEWS)/$(TOP)_ss.lib $(TOP_RAW_VIEWS)/$(TOP)_blocked.lef &: $(TOP_VIEW_KEYS)/views_SS.key
 	$(forget_key)
 	$(call top_view_run,SS) RUN_LOG_NAME_STEM=views_ss CORNERS=slow VIEW_NAME=ss
 	mv $(TOP_RAW_VIEWS)/$(TOP).lef $(TOP_RAW_VIEWS)/$(TOP)_blocked.lef
 	$(record_key)
 
-$(TOP_RAW_VIEWS)/$(TOP)_tt.lib: $(TOP_KEYS)/views_TT.key
+$(TOP_RAW_VIEWS)/$(TOP)_tt.lib: $(TOP_VIEW_KEYS)/views_TT.key
 	$(forget_key)
 	$(call top_view_run,TT) RUN_LOG_NAME_STEM=views_tt CORNERS=typical VIEW_NAME=tt
 	$(record_key)
 
-$(TOP_RAW_VIEWS)/$(TOP)_ff.lib: $(TOP_KEYS)/views_FF.key
+$(TOP_RAW_VIEWS)/$(TOP)_ff.lib: $(TOP_VIEW_KEYS)/views_FF.key
 	$(forget_key)
 	$(call top_view_run,FF) RUN_LOG_NAME_STEM=views_ff CORNERS=fast VIEW_NAME=ff
 	$(record_key)
 
 # Final views: setup binds at SS and TT, hold at FF. The routed top is timed
 # with the tile's final views.
-$(TOP_KEYS)/margin_%.key: FORCE | $(TOP_RAW_VIEWS)/$(TOP)_ss.lib $(TOP_RAW_VIEWS)/$(TOP)_tt.lib \
+$(TOP_VIEW_KEYS)/margin_%.key: FORCE | $(TOP_RAW_VIEWS)/$(TOP)_ss.lib $(TOP_RAW_VIEWS)/$(TOP)_tt.lib \
                                   $(TOP_RAW_VIEWS)/$(TOP)_ff.lib
-	$(call stage_key,$(TOP_KEYS)/views_$*.key $(VIEW_SCRIPTS) $(TOP_SDC) $(TOP_TILE_LIB_SS) \
+	$(call stage_key,$(TOP_VIEW_KEYS)/views_$*.key $(VIEW_SCRIPTS) $(TOP_SDC) $(TOP_TILE_LIB_SS) \
 	  $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF))
 
-$(TOP_VIEWS)/$(TOP)_ss.lib: $(TOP_KEYS)/margin_SS.key
+$(TOP_VIEWS)/$(TOP)_ss.lib: $(TOP_VIEW_KEYS)/margin_SS.key
 	$(forget_key)
 	$(call view_margin,TOP,SS,setup,$(TOP_RAW_VIEWS)/$(TOP)_ss.lib,$(TOP_RAW_VIEWS)/margin_SS,$@)
 	$(record_key)
 
-$(TOP_VIEWS)/$(TOP)_tt.lib: $(TOP_KEYS)/margin_TT.key
+$(TOP_VIEWS)/$(TOP)_tt.lib: $(TOP_VIEW_KEYS)/margin_TT.key
 	$(forget_key)
 	$(call view_margin,TOP,TT,setup,$(TOP_RAW_VIEWS)/$(TOP)_tt.lib,$(TOP_RAW_VIEWS)/margin_TT,$@)
 	$(record_key)
 
-$(TOP_VIEWS)/$(TOP)_ff.lib: $(TOP_KEYS)/margin_FF.key
+$(TOP_VIEWS)/$(TOP)_ff.lib: $(TOP_VIEW_KEYS)/margin_FF.key
 	$(forget_key)
 	$(call view_margin,TOP,FF,hold,$(TOP_RAW_VIEWS)/$(TOP)_ff.lib,$(TOP_RAW_VIEWS)/margin_FF,$@)
 	$(record_key)
@@ -303,14 +312,14 @@ $(TOP_VIEWS)/$(TOP)_ff.lib: $(TOP_KEYS)/margin_FF.key
 # The abstract blocks every layer in use over the whole outline, M7 too, so
 # the M7 tracks left to the neighbouring channel are opened in it again,
 # once the layout is seen to keep them free.
-$(TOP_KEYS)/lef.key: FORCE | $(TOP_RAW_VIEWS)/$(TOP)_ss.lib
-	$(call stage_key,$(TOP_KEYS)/views_SS.key scripts/m7_share.py scripts/view_tracks.py,M7_SHARE)
+$(TOP_VIEW_KEYS)/lef.key: FORCE | $(TOP_RAW_VIEWS)/$(TOP)_ss.lib
+	$(call stage_key,$(TOP_VIEW_KEYS)/views_SS.key scripts/m7_share.py scripts/view_tracks.py,M7_SHARE)
 
-$(TOP_VIEWS)/$(TOP).lef: $(TOP_KEYS)/lef.key
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEW_KEYS)/lef.key
 	$(forget_key)
-	python3 scripts/m7_share.py --def $(TOP_ECO_RESULTS)/6_final.def --share $(M7_SHARE) \
+	python3 scripts/m7_share.py --def $(TOP_LAYOUT)/6_final.def --share $(M7_SHARE) \
 	  --lef $(TOP_TECH_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
-	python3 scripts/view_tracks.py --lef $(TOP_RAW_VIEWS)/$(TOP)_blocked.lef --def $(TOP_ECO_RESULTS)/6_final.def \
+	python3 scripts/view_tracks.py --lef $(TOP_RAW_VIEWS)/$(TOP)_blocked.lef --def $(TOP_LAYOUT)/6_final.def \
 	  --tech-lef $(TOP_TECH_LEF) --design $(TOP) --layer M7 --output $@
 	$(record_key)
 
@@ -339,8 +348,10 @@ top-run:
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-check-floorplan-top: $(TOP_BUILD)/placed.def
-	python3 scripts/check_top_floorplan.py --def $(TOP_BUILD)/placed.def \
+TOP_FLOORPLAN_DEF ?= $(TOP_BUILD)/placed.def
+
+check-floorplan-top: $(TOP_FLOORPLAN_DEF)
+	python3 scripts/check_top_floorplan.py --def $(TOP_FLOORPLAN_DEF) \
 	  --config flow/ical_top/config.mk --floorplan $(TOP_BUILD)/floorplan.mk \
 	  --lef $(PLATFORM_LEF) $(TOP_TILE_LEF) $(TOP_SRAM_LEF) --tech-lef $(TOP_TECH_LEF)
 
