@@ -154,3 +154,96 @@ fix, and the test or run that covers it. Bench runs are named by their
        active coefficients only through an explicit host commit, on one
        ``cmt_stb`` in all tiles.
      - ``host_commit``
+
+2. Findings on ECO 1
+====================
+
+The plan of ECO 1 (specification, section 10) was read by one reviewer who
+had only the requirements, the plan and the released design, and the text
+of the change in the interface specification was read once more by one
+reviewer before its RTL was written. Their findings are listed below, with
+the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1-1
+     - The gates that the change leaves dead are swept, and the frozen
+       placement check then counts each as a removed start cell.
+     - high
+     - The ECO stage lists the removed gates and the new registers, and the
+       frozen table of the ECO's configuration excepts them by name.
+     - Sign-off ``frozen`` and ``rebuilt`` on the ECO top
+   * - E1-2
+     - With one kind of step held by ``CONTROL`` and the other held for
+       range, the lane bits could name lanes of the held kind.
+     - medium
+     - A lane counts only for a kind that this commit holds for range; the
+       example of interface specification section 4.5 reads 0x2010.
+     - ``range_mixed`` case; model test of the example
+   * - E1-3
+     - The 46 new flops in one chain put that segment 46 over the others,
+       against the balance of section 9.9.
+     - medium
+     - The flops are spread over the shortest segments, which end with 193
+       or 194 flops (section 10.3).
+     - Scan shift through the 32 chains and the floorplan and scan check on
+       the ECO layout
+   * - E1-4
+     - A clear on read loses the holds when a fabric reset discards the
+       read's response.
+     - medium
+     - ``SATURATION`` is cleared by a write of 1 alone.
+     - ``axi_reset`` (fabric reset during a read of 0x0007)
+   * - E1-5
+     - A second top bench with mutants beside the released one would take
+       CI past 20 minutes.
+     - medium
+     - CI runs bench, coverage and mutants on the ECO's configuration in
+       place of the released top's, whose RTL is frozen and bench locked.
+     - CI time (README)
+   * - E1-6
+     - The cycle in which a hold meets a clearing write was not tied to
+       anything at the ports, so a bench could not aim at it.
+     - medium
+     - The hold is taken at the end of cycle K + 1, and ``trim_stb`` is high
+       in K + 2 (interface specification, section 4.5).
+     - ``axi_reset`` read and write sweeps around ``trim_stb``
+   * - E1-7
+     - "A coefficient whose bit is set at that commit" also read on bits left
+       by earlier commits, so a later commit's lane could be counted.
+     - medium
+     - The text names the coefficients that this commit holds for range.
+     - ``range_coef`` accumulation, ``axi_reset``
+   * - E1-8
+     - "Never for a step that is held" contradicted the bits, which are all
+       set for steps held for range.
+     - low
+     - The text names holds by ``CONTROL`` and by the magnitude threshold.
+     - ``range_mixed``, ``range_host``
+   * - E1-9
+     - A ``SATURATION`` read in the cycle of a hold had no outcome in the
+       collision table.
+     - low
+     - Row added: that read returns the old value, the next one the hold.
+     - ``axi_reset`` read sweep
+   * - E1-10
+     - "No hold is lost" claimed more than a write-1-to-clear register gives:
+       a later hold of the same bit between a read and its clearing write is
+       cleared with it.
+     - low
+     - The text limits the claim to a hold in the clearing write's cycle and
+       states that lanes and kinds are not paired across commits.
+     - None, a statement of the text
+   * - E1-11
+     - The candidates were written with symbols that the register map does
+       not define, and "bit 3:0" for a field.
+     - low
+     - The symbols of the specification, sections 2.6 and 2.7, and "bits 3:0".
+     - None

@@ -143,7 +143,8 @@ reads 0.
 ========================  ===========  ====  ===============================================
 Address                   Register     Mode  Content
 ========================  ===========  ====  ===============================================
-0x0000                    ID           RO    0x1CA1 in 31:16, ``ENGINES`` in 3:0
+0x0000                    ID           RO    0x1CA1 in 31:16, revision in 7:4,
+                                             ``ENGINES`` in 3:0
 0x0001                    CONTROL      RW    Bits listed in section 4.2
 0x0002                    STATUS       RO    Bits listed in section 4.2
 0x0003                    STEP_SHIFT   RW    sh_0 in 5:0, sh_1 in 13:8, sh_2 in 21:16,
@@ -151,6 +152,8 @@ Address                   Register     Mode  Content
 0x0004                    TRIM_SHIFT   RW    sh_t in 5:0
 0x0005                    TRACK_SHIFT  RW    sh_k in 4:0
 0x0006                    MAG_THRESH   RW    Magnitude threshold in 17:0, unsigned
+0x0007                    SATURATION   W1C   Range holds by kind and lane, from
+                                             release 1.2 (section 4.5)
 0x0008                    CARRIER      RW    F_prog. Writing it also sets the estimate F.
 0x0009                    WINDOW       RW    W
 0x000A                    ESTIMATE     RO    F
@@ -165,6 +168,10 @@ Address                   Register     Mode  Content
 0x1000 + 512 p + 2 i + h  Snapshot     RO    Word i of lane p, the low half at h = 0 and
                                              the high half at h = 1
 ========================  ===========  ====  ===============================================
+
+The revision in ``ID`` bits 7:4 is 0 in release 1.1 and 1 from release 1.2,
+so that software can tell the two designs apart. A write of 1 to a bit of a
+W1C register clears that bit, and a write of 0 leaves it.
 
 The symbols are those of the specification. The coefficients c_j are defined
 in its section 2.1, sh_j in section 2.6, sh_t and A_p in section 2.7, F_prog,
@@ -250,6 +257,53 @@ section 3.1). The words of a capture are written 10 to 265 cycles after its
 start, so a read in the first 10 cycles of a capture or in a restart gap
 returns what the memory holds then. A compute reset does not clear the
 memory.
+
+4.5 Range holds
+---------------
+
+From release 1.2, ``SATURATION`` tells which coefficient or trim step a loop
+commit held for range, and which lanes caused the hold. ``STATUS`` bit 3
+says only that such a hold occurred. The bits are listed below.
+
+=====  ==================  ==================================================
+Bit    Name                Function
+=====  ==================  ==================================================
+3:0    coefficient held    Bit j is set at a loop commit at which the step
+                           of c_j was held because a lane's candidate left
+                           the 18-bit range (specification, section 2.6)
+4      trim held           Set at a loop commit at which the trim step was
+                           held because a lane's candidate left the 12-bit
+                           range (specification, section 2.7)
+15:8   lane                Bit 8 + p is set when lane p caused a hold that
+                           sets bits 3:0 or bit 4 at the same commit
+=====  ==================  ==================================================
+
+Lane p causes a hold when its candidate c_jp - t_jp (specification, section
+2.6) leaves the range of a coefficient j that this commit holds for range, or
+when its trim candidate A_p - t_p (section 2.7) leaves the range at a commit
+that holds the trim step for range. The other bits read 0 and ignore writes.
+
+A bit is set only at a commit that sets ``STATUS`` bit 3: at a loop commit,
+never at a host commit that takes a loop commit's place, and never for a
+step that ``CONTROL`` or a magnitude below ``MAG_THRESH`` holds
+(specification, section 2.8). The bits follow the decision that the step
+itself took. A lane whose candidate is out of range for a step that is held
+in this way sets nothing for that step. With the coefficient steps held, the
+candidate of c_2 in lane 3 out of range and the trim step held for range by
+lane 5, ``SATURATION`` reads 0x2010.
+
+A loop commit in cycle K (specification, section 3.1) sets ``STATUS`` bit 3
+and ``SATURATION`` at the end of cycle K + 1. A read or write that executes
+from cycle K + 2, the cycle in which ``trim_stb`` is high at the port, sees
+the hold, and a write of 1 that executes in cycle K + 1 leaves the bit set.
+
+The bits accumulate over commits until the host writes 1 to them. A
+``STATUS`` read does not clear them, and a write to ``SATURATION`` does not
+clear ``STATUS`` bit 3. Lanes and kinds are not paired across commits, so a
+write of 1 to the bits that an earlier read returned can leave lane bits of
+a later hold without their kind bit. A compute reset clears the register,
+and a fabric reset alone leaves it. The register is not cleared by a read,
+so a response that a fabric reset discards loses no hold.
 
 5. Resets and the crossing
 ==========================
@@ -388,6 +442,8 @@ Commands           Commands not executed before the compute side sees the hold
 Registers          All registers keep their values, and no write pulse is
                    given. A ``STATUS`` read that has executed clears the
                    saturation flag even if its response is discarded.
+                   ``SATURATION`` keeps its bits, also through a read of it
+                   whose response is discarded.
 ``cfg_*``          A ``STEP_SHIFT`` broadcast that has begun completes, so the
                    tiles keep the step shifts that ``STEP_SHIFT`` reads.
 ``trim_stage_*``   No write.
@@ -467,4 +523,16 @@ Saturation at a read          An event in the cycle of a ``STATUS`` read is
                               next one.
 ``STATUS`` read held back     The saturation flag is cleared when the read
                               executes, not when its response leaves.
+Hold at a ``SATURATION``      A hold taken in the cycle in which a write of
+write                         1 to its bit executes (cycle K + 1 of section
+                              4.5) leaves the bit set, so a hold in that
+                              cycle is not lost. The write clears the other
+                              bits that it names. From release 1.2.
+Hold at a ``SATURATION``      A hold taken in the cycle of the read is not
+read                          returned by that read and is returned by the
+                              next. From release 1.2.
+Hold at a ``STATUS`` read     A hold is taken into ``STATUS`` bit 3 and
+                              ``SATURATION`` in the same cycle. The read
+                              leaves ``SATURATION`` as it is, and the case
+                              "Saturation at a read" applies to bit 3.
 ============================  ===============================================
