@@ -276,6 +276,7 @@ tile-run:
 # Top level
 # ----------------------------------------------------------------------------
 include flow/ical_top/top.mk
+include flow/ical_top/eco1.mk
 include flow/common/units.mk
 
 # ----------------------------------------------------------------------------
@@ -291,7 +292,7 @@ CHECKS_DIR        ?= build/checks
 
 # Reset check: both reset pins low for their minimum from the unknown start,
 # in cycles of their own clocks (fab_rst_n from the interface specification, section 5.1)
-RESET_SOURCES     := $(TILE_PACKAGES) $(filter-out $(TILE_PACKAGES),$(sort $(wildcard rtl/*.sv))) \
+RESET_SOURCES     ?= $(TILE_PACKAGES) $(filter-out $(TILE_PACKAGES),$(sort $(wildcard rtl/*.sv))) \
                      tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/ical_reset_tb.sv
 RESET_CLK_CYCLES  := 5
 RESET_FAB_CYCLES := 3
@@ -355,11 +356,11 @@ M7_SHARE         := 1/3
 
 # Data of each level
 ifeq ($(TARGET_DATA),signoff)
-TARGET_TOP_NETLIST  ?= build/signoff/$(TOP)/layout/final.v
+TARGET_TOP_NETLIST  ?= build/signoff/$(TOP_SIGNOFF_NAME)/layout/final.v
 TARGET_TILE_NETLIST ?= build/signoff/$(TILE)/layout/final.v
-TARGET_TOP_DEF      ?= build/signoff/$(TOP)/layout/final.def
+TARGET_TOP_DEF      ?= build/signoff/$(TOP_SIGNOFF_NAME)/layout/final.def
 TARGET_TILE_DEF     ?= build/signoff/$(TILE)/layout/final.def
-top_spef             = build/signoff/$(TOP)/parasitics/$(1).spef
+top_spef             = build/signoff/$(TOP_SIGNOFF_NAME)/parasitics/$(1).spef
 tile_spef            = build/signoff/$(TILE)/parasitics/$(1).spef
 else ifeq ($(TARGET_DATA),placed)
 TARGET_TOP_NETLIST  ?= $(TOP_RESULTS)/3_place.v
@@ -371,17 +372,17 @@ tile_spef            = $(TILE_RESULTS)/6_final.spef
 FLAT_CLOCKS         := ideal
 FLAT_ESTIMATE       := --estimate
 else ifeq ($(TARGET_DATA),flow)
-TARGET_TOP_NETLIST  ?= $(TOP_ECO_RESULTS)/6_final.v
+TARGET_TOP_NETLIST  ?= $(TOP_LAYOUT)/6_final.v
 TARGET_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
-TARGET_TOP_DEF      ?= $(TOP_ECO_RESULTS)/6_final.def
+TARGET_TOP_DEF      ?= $(TOP_LAYOUT)/6_final.def
 TARGET_TILE_DEF     ?= $(TILE_RESULTS)/6_final.def
-top_spef             = $(TOP_ECO_RESULTS)/6_final.spef
+top_spef             = $(TOP_LAYOUT)/6_final.spef
 tile_spef            = $(TILE_RESULTS)/6_final.spef
 else
 $(error TARGET_DATA is flow, signoff or placed, not $(TARGET_DATA))
 endif
 FLAT_CLOCKS      ?= propagated
-IR_TOP_FOLDER    ?= build/signoff/$(TOP)/ir
+IR_TOP_FOLDER    ?= build/signoff/$(TOP_SIGNOFF_NAME)/ir
 IR_TILE_FOLDER   ?= build/signoff/$(TILE)/ir
 
 # Libraries of each corner; the memory has a typical view alone
@@ -493,9 +494,10 @@ FLAT_LIBERTY_TT  := $(subst _SS_,_TT_,$(SLOW_LIBERTY)) $(TOP_SRAM_LIB)
 # Data of each level
 VIEW_TOP_LEF     ?= $(TOP_VIEWS)/$(TOP).lef
 VIEW_TOP_LIB     ?= $(TOP_VIEWS)/$(TOP)
-VIEW_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
-VIEW_TOP_DEF     ?= $(TOP_ECO_RESULTS)/6_final.def
-VIEW_TOP_SPEF     = build/signoff/$(TOP)/parasitics/$(1).spef
+VIEW_TOP_NETLIST ?= $(TOP_LAYOUT)/6_final.v
+VIEW_TOP_DEF     ?= $(TOP_LAYOUT)/6_final.def
+VIEW_TOP_SPEF     = build/signoff/$(TOP_SIGNOFF_NAME)/parasitics/$(1).spef
+VIEW_TOP_SIGNOFF  = $(TOP_SIGNOFF_NAME)
 VIEW_TOP_INSIDE   = $(TOP_TILE_LIB_$(1))
 VIEW_TOP_SDC     := $(TOP_SDC)
 VIEW_TOP_RESETS  := rst_n fab_rst_n
@@ -506,6 +508,7 @@ VIEW_TILE_LIB    ?= $(TILE_VIEWS)/$(TILE)
 VIEW_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
 VIEW_TILE_DEF    ?= $(TILE_RESULTS)/6_final.def
 VIEW_TILE_SPEF    = $(call tile_view_spef,$(1))
+VIEW_TILE_SIGNOFF := $(TILE)
 VIEW_TILE_INSIDE  =
 VIEW_TILE_SDC    := $(TILE_SDC)
 VIEW_TILE_RESETS :=
@@ -556,7 +559,8 @@ python3 scripts/view_check.py timing --corners SS TT FF \
   --pessimism $(VIEW_PESSIMISM) --pessimistic $(VIEW_$(1)_PESSIMISTIC) --optimism $(VIEW_OPTIMISM) \
   --asynchronous $(VIEW_$(1)_RESETS) \
   --signoff-tolerance $(VIEW_SIGNOFF) \
-  --signoff build/signoff/$($(1))/timing/func/SS/sta.tsv build/signoff/$($(1))/timing/func/FF/sta.tsv
+  --signoff build/signoff/$(VIEW_$(1)_SIGNOFF)/timing/func/SS/sta.tsv \
+  build/signoff/$(VIEW_$(1)_SIGNOFF)/timing/func/FF/sta.tsv
 endef
 
 view-check: view-check-tile view-check-top

@@ -1317,3 +1317,113 @@ Power, workload, TT                 140.0 mW, an estimate on the SRAM's
 Timed flat with both levels' netlists and parasitics, the step enable, the
 bin broadcast and the commit strobe meet setup and hold at SS and FF with
 at least 182 ps of setup and 32 ps of hold slack.
+
+10. ECO 1: range holds by kind and lane
+=======================================
+
+Release 1.2 adds the ``SATURATION`` register and the revision field of
+``ID`` (interface specification, sections 4.1 and 4.5) to the signed-off top
+of release 1.1 as a functional ECO. The tiles, their views and the SRAMs do
+not change, and neither do the top's pins, outline, placement or clock tree.
+
+10.1 Logic
+----------
+
+The change adds 46 registers in the compute domain and changes the read data
+of the configuration registers. The registers are listed below.
+
+=======================================  ====  ==================================
+Register                                 Bits  Content
+=======================================  ====  ==================================
+``u_combiner.u_update.range_flags``      4     Coefficients held for range, kept
+                                               when the update slot loads the
+                                               tiles' range flags
+``u_combiner.u_update.range_lanes``      8     Lanes with a range flag set, kept
+                                               at the same step
+``u_combiner.u_trim.range_lanes``        8     Lanes whose trim candidate left
+                                               its range in the removal pass
+``u_combiner.sat_holds``                 13    The hold of a loop commit, beside
+                                               ``sat_event``
+``u_cfg.u_regs.range_holds``             13    ``SATURATION``, bits 15:8 and 4:0
+=======================================  ====  ==================================
+
+Both range units clear their new registers at the start of an update, as
+they clear ``range_hold``, and the units' held steps (coefficient hold,
+trim hold, magnitude below the threshold) leave them 0. ``sat_holds`` takes
+the content only at a loop commit that is not a host commit, in the cycle in
+which ``sat_event`` is set, so ``STATUS`` bit 3 and ``SATURATION`` take a
+hold in the same cycle. The read data of index 7 and of ``ID`` bits 7:4
+change, and with them the 13 bits of the executor's read data register that
+hold them (bits 4:0 and 15:8).
+
+10.2 ECO flow
+-------------
+
+Release 1.1's sources and scripts stay as they are, so the build still makes
+release 1.1's databases, which are signed off as before. The patches of the
+RTL, the testbench, the reference model and the cases are applied to a copy
+of the sources, and the copy is synthesized with the top's settings. The ECO
+stage then works on the database that the top's repair stage signed off, in
+these steps:
+
+1. The released and the patched netlists are simulated on the same random
+   words at their registers, macro outputs and ports, whose names both
+   keep. An endpoint whose value differs is changed: on the patched RTL,
+   the 13 read data bits above, besides the 46 new registers.
+2. The cone of each changed or new endpoint is copied from the patched
+   netlist. A register's, macro's or port's output, and a buffer behind
+   one, is taken from the routed database, from the copy whose driver lies
+   nearest, and so is a gate that the released synthesis built the same
+   way down to the same registers. Every other gate is copied (397 gates),
+   since random words cannot tell apart two gates whose functions differ
+   in rare cases, such as the wide address decode of a register write.
+3. The old inputs of the changed registers are swept back while a gate
+   drives no load.
+4. The new cells are placed at the mean of the cells that they connect to
+   and legalized with every start cell locked.
+5. Each new register becomes its scan twin, takes the clock leaf and the
+   scan enable of the nearest register that shares its clock source, and
+   joins a top segment (section 10.3).
+6. The changed nets alone are repaired, with every start cell and every
+   other net held, to 10 ps of setup and hold slack, and routed again; a
+   second round on the extracted wires follows where the first left less.
+7. Hold in mode shift is repaired on the changed nets alone, and the
+   database is filled, timed in both modes at both corners, and written.
+
+10.3 Scan
+---------
+
+The segments of release 1.1 hold 191 or 192 flip-flops (section 9.9). With
+46 more in 32 segments each must end with 193 or 194, so each segment first
+takes the registers that it lacks of 193 and the rest go to segments of
+193. Within these bounds each register goes to the nearest scan input of a
+segment's compute part, the closest pairs first, and is placed ahead of
+that input. No segment then ends on a new register unless that input was
+the lockup latch's.
+
+10.4 Goals
+----------
+
+The goals of the ECO are derived from the patch's own synthesis and listed
+below. The copied cones hold 397 gates and 46 registers, 443 cells with
+2,153 signal pins, and the released synthesis has 155 gates behind the 13
+changed endpoints.
+
+==============================  ==============================================
+Goal                            Bound
+==============================  ==============================================
+Start cells moved               0
+Start cells resized             0
+Cells added                     at most 886: the 443 cells of the patch, and
+                                at most as many repair buffers
+Cells removed                   at most 155, the released gates behind the
+                                changed endpoints
+Nets routed again               at most 3,039: a net for each signal pin of
+                                the patch, and two for each repair buffer
+Top power, workload at TT       below 145.7 mW, release 1.1's goal
+==============================  ==============================================
+
+The sign-off configuration of the ECO holds these bounds, and its frozen
+table keeps the ports, pins, pin order, outline, placement and clock tree of
+release 1.1's routed top, with the removed gates and the new registers
+excepted by name.
