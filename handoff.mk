@@ -1,12 +1,14 @@
 # ============================================================================
-# handoff.mk   Whole sign-off of both levels and the hand-off views
+# handoff.mk   Whole sign-off of every level and the hand-off views
 # ============================================================================
-# make signoff rebuilds both levels from the sources to GDS, the top's ECO
-# stage included, runs the sign-off command on the tile and then the top,
-# recording their figures in runs/signoff.csv, the project's own checks, and
-# draws the pictures of the documents from the same layouts. make handoff
-# collects the views that chip integration takes, in build/handoff, after a
-# whole sign-off run of both levels, whose parasitics it hands over too.
+# make signoff rebuilds the tile and release 1.1's top from the sources to
+# GDS, the top's repair stage included, then ECO 1 on that top, runs the
+# sign-off command on the tile, the released top and the ECO top, recording
+# their figures in runs/signoff.csv, the project's own checks on both tops,
+# and draws the pictures of the documents from the same layouts. make
+# handoff collects the views that chip integration takes, those of the ECO
+# top and the tile, in build/handoff, after a whole sign-off run of each,
+# whose parasitics it hands over too.
 
 SIGNOFF_J   := 10
 HANDOFF_DIR := build/handoff
@@ -18,11 +20,14 @@ SIGNOFF_RUN := $(if $(filter 1,$(RELEASE)),--release,--record)
 .PHONY: signoff handoff
 
 signoff:
-	$(MAKE) --no-print-directory -j 1 final-tile views-tile eco-top
+	$(MAKE) --no-print-directory -j 1 final-tile views-tile eco-top eco1-top
 	signoff run signoff/ical_tile.toml -j $(SIGNOFF_J) $(SIGNOFF_RUN)
 	signoff run signoff/ical_top.toml -j $(SIGNOFF_J) $(SIGNOFF_RUN)
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_J) $(SIGNOFF_RUN)
 	$(MAKE) --no-print-directory -j 1 check-reset check-scan-tile check-scan-top
+	$(MAKE) --no-print-directory -j 1 eco1-checks
 	$(MAKE) --no-print-directory -j 1 target-checks flat-margin TARGET_DATA=signoff
+	$(MAKE) --no-print-directory -j 1 eco1-target-checks
 	$(MAKE) --no-print-directory -j 1 pictures
 
 # ----------------------------------------------------------------------------
@@ -30,20 +35,24 @@ signoff:
 # ----------------------------------------------------------------------------
 # The Liberty views are the final ones, padded by their port margins. The raw
 # views stay in their raw folders.
-HANDOFF_TOP  := $(TOP_ECO_RESULTS)/6_final.gds:$(TOP).gds \
-                $(TOP_ECO_RESULTS)/6_final.v:$(TOP).v \
-                $(TOP_ECO_RESULTS)/6_final.spef:$(TOP)_flow.spef \
-                $(foreach corner,SS TT FF,build/signoff/$(TOP)/parasitics/$(corner).spef:$(TOP)_$(corner).spef) \
-                $(TOP_ECO_RESULTS)/6_final.sdc:$(TOP)_final.sdc \
+# The top is ECO 1's; its final SDC, as the tile's, is the one that the
+# view check writes from the level's own constraints on the routed netlist,
+# since the flow's final SDC carries the repair margins of the tile's
+# accumulator registers (run record top_18).
+HANDOFF_TOP  := $(ECO_RESULTS)/6_final.gds:$(TOP).gds \
+                $(ECO_RESULTS)/6_final.v:$(TOP).v \
+                $(ECO_RESULTS)/6_final.spef:$(TOP)_flow.spef \
+                $(foreach corner,SS TT FF,build/signoff/$(ECO_NAME)/parasitics/$(corner).spef:$(TOP)_$(corner).spef) \
+                $(ECO_BUILD)/view_check/$(TOP)/measure_SS.sdc:$(TOP)_final.sdc \
                 $(TOP_SDC):$(TOP).sdc \
                 $(TOP_SHIFT_SDC):$(TOP)_shift.sdc \
-                $(TOP_VIEWS)/$(TOP).lef:$(TOP).lef \
-                $(foreach view,ss tt ff,$(TOP_VIEWS)/$(TOP)_$(view).lib:$(TOP)_$(view).lib)
+                $(ECO_BUILD)/views/$(TOP).lef:$(TOP).lef \
+                $(foreach view,ss tt ff,$(ECO_BUILD)/views/$(TOP)_$(view).lib:$(TOP)_$(view).lib)
 HANDOFF_TILE := $(TILE_RESULTS)/6_final.gds:$(TILE).gds \
                 $(TILE_RESULTS)/6_final.v:$(TILE).v \
                 $(TILE_RESULTS)/6_final.spef:$(TILE)_flow.spef \
                 $(foreach corner,SS TT FF,build/signoff/$(TILE)/parasitics/$(corner).spef:$(TILE)_$(corner).spef) \
-                $(TILE_RESULTS)/6_final.sdc:$(TILE)_final.sdc \
+                $(VIEW_DIR)/$(TILE)/measure_SS.sdc:$(TILE)_final.sdc \
                 $(TILE_SDC):$(TILE).sdc \
                 constraints/$(TILE)_shift.sdc:$(TILE)_shift.sdc \
                 $(TILE_VIEWS)/$(TILE).lef:$(TILE).lef \
@@ -59,13 +68,16 @@ done
 endef
 
 handoff:
-	$(MAKE) --no-print-directory -j 1 views-tile eco-top views-top view-check
+	$(MAKE) --no-print-directory -j 1 views-tile eco1-views view-check-tile eco1-view-check
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/$(TILE)
 	$(call handoff_copy,$(HANDOFF_DIR)/$(TOP),$(HANDOFF_TOP))
 	$(call handoff_copy,$(HANDOFF_DIR)/$(TILE),$(HANDOFF_TILE))
 	@unpadded=$$(grep -L '^/\* Port margins at' $(HANDOFF_DIR)/*/*.lib); test -z "$$unpadded" || \
 	  { echo "FAIL  hand-off: timing views without their port margins: $$unpadded"; exit 1; }
-	cp -r model runs $(HANDOFF_DIR)/
+	python3 scripts/sdc_match.py --final $(HANDOFF_DIR)/$(TOP)/$(TOP)_final.sdc --constraints $(TOP_SDC)
+	python3 scripts/sdc_match.py --final $(HANDOFF_DIR)/$(TILE)/$(TILE)_final.sdc --constraints $(TILE_SDC)
+	cp -r $(ECO_SOURCE)/model $(HANDOFF_DIR)/
+	cp -r runs $(HANDOFF_DIR)/
 	find $(HANDOFF_DIR) -name __pycache__ -prune -exec rm -rf {} +
 	cd $(HANDOFF_DIR) && find . -type f | sort | xargs ls -l
