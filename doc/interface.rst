@@ -455,7 +455,11 @@ Registers          All registers keep their values, and no write pulse is
 ==========================
 
 Requests are executed one at a time in stream order, and each word of a
-request is written or sampled in one ``clk`` cycle. A read therefore returns
+request is written or sampled in one ``clk`` cycle. A register write takes
+effect at the end of the cycle in which it executes. A staging write of a
+coefficient or trim accumulator reaches the staged copy one cycle later, and
+the cycle in which a staging write is written, in the table below, is that
+later cycle. A read therefore returns
 what the earlier writes of the stream left, with the exceptions of section
 4.1. A read holds back the requests behind it until all its beats are in the
 response FIFO. A ``STEP_SHIFT`` write reaches every tile as sh_0 to sh_3

@@ -1,5 +1,5 @@
 diff --git a/tb/ical_tb.sv b/tb/ical_tb.sv
-index eb14328..2cb4c5f 100644
+index eb14328..4134e5c 100644
 --- a/tb/ical_tb.sv
 +++ b/tb/ical_tb.sv
 @@ -4,6 +4,10 @@
@@ -310,7 +310,7 @@ index eb14328..2cb4c5f 100644
      drain_responses(4000);
      wait_fab(200);
      if (cmp_ready_closures < cmp_resets - 1) begin
-@@ -2783,6 +2896,338 @@ module ical_tb;
+@@ -2783,6 +2896,342 @@ module ical_tb;
      finish_run();
    endtask
  
@@ -320,12 +320,14 @@ index eb14328..2cb4c5f 100644
 +
 +  // Access placement. d is the cycle of trim_stb less the first clk edge
 +  // after the fabric edge that takes the access's last beat. A read with
-+  // d = RANGE_READ_D executes in cycle K + 2, the first in which the hold is
-+  // seen. A write with d = RANGE_WRITE_D executes in cycle K, so a staging
-+  // write one cycle earlier reaches a host commit and this one stays staged.
-+  // Both values come from a sweep (+range_sweep_low, +range_sweep_high).
++  // d = RANGE_READ_D and a write with d = RANGE_WRITE_D execute in cycle
++  // K + 2, the first in which the hold is seen, and each cycle more of d is
++  // one cycle earlier. Both values were found with a sweep
++  // (+range_sweep_low, +range_sweep_high). The write value is tied to K by
++  // the staging writes below, which reach the staged copy one cycle after
++  // they execute.
 +  localparam int RANGE_READ_D = 7;
-+  localparam int RANGE_WRITE_D = 6;
++  localparam int RANGE_WRITE_D = 3;
 +
 +  int range_sweep_low = 0;
 +  int range_sweep_high = -1;
@@ -556,28 +558,30 @@ index eb14328..2cb4c5f 100644
 +    expect_reg(REG_STATUS, 32'h8, 32'h8, "STATUS bit 3 after the placed reads");
 +
 +    // Write placement, from host commits in the loop commit's place. A
-+    // staging write that executes in cycle K - 1 is committed in K, and one
-+    // in K stays staged. The trim accumulators are used because the trim
-+    // steps are held and they leave the corrected samples alone.
++    // staging write that executes in cycle K - 2 is written in K - 1 and
++    // committed in K. One that executes in K - 1 is written in K and stays
++    // staged. The trim accumulators are used because the trim steps are held
++    // and they leave the corrected samples alone.
 +    write_reg(REG_CONTROL, 32'h0000_0035);
-+    placed_update(8'hff, 1'b1, REG_TRIM + 7, 32'h0000_0100, RANGE_WRITE_D + 1, "staging write in cycle K - 1", tag);
-+    expect_reg(REG_TRIM + 7, 32'h0000_0100, '1, "lane 7 trim accumulator after a staging write in cycle K - 1");
++    placed_update(8'hff, 1'b1, REG_TRIM + 7, 32'h0000_0100, RANGE_WRITE_D + 4, "staging write written in cycle K - 1",
++                  tag);
++    expect_reg(REG_TRIM + 7, 32'h0000_0100, '1, "lane 7 trim accumulator after a staging write written in cycle K - 1");
 +    expect_reg(REG_SATURATION, range_value(8'hf0), '1, "SATURATION after a host commit in a loop commit's place");
 +    expect_reg(REG_STATUS, 32'h0, 32'hc, "STATUS after a host commit in a loop commit's place");
 +    write_reg(REG_CONTROL, 32'h0000_0035);
-+    placed_update(8'hff, 1'b1, REG_TRIM + 7, 32'h0000_0200, RANGE_WRITE_D, "staging write in cycle K", tag);
-+    expect_reg(REG_TRIM + 7, 32'h0000_0100, '1, "lane 7 trim accumulator after a staging write in cycle K");
++    placed_update(8'hff, 1'b1, REG_TRIM + 7, 32'h0000_0200, RANGE_WRITE_D + 3, "staging write written in cycle K", tag);
++    expect_reg(REG_TRIM + 7, 32'h0000_0100, '1, "lane 7 trim accumulator after a staging write written in cycle K");
 +    expect_reg(REG_SATURATION, range_value(8'hf0), '1, "SATURATION after a second host commit");
 +
-+    // A write of 1 in cycle K + 1 keeps the hold of that cycle and clears
-+    // the older bits. One in K + 3 clears them all. A write placed in K + 2
-+    // by this reference also keeps the hold, one cycle later than the
-+    // interface specification gives, so that cycle is left out until the
-+    // staging and SATURATION timing are reconciled.
-+    placed_update(8'h03, 1'b1, REG_SATURATION, 32'hffff_ffff, RANGE_WRITE_D - 1, "write in cycle K + 1", tag);
-+    expect_reg(REG_SATURATION, range_value(8'h03), '1, "SATURATION after a write of 1 in cycle K + 1");
-+    placed_update(8'h0c, 1'b1, REG_SATURATION, 32'hffff_ffff, RANGE_WRITE_D - 3, "write in cycle K + 3", tag);
-+    expect_reg(REG_SATURATION, 32'h0, '1, "SATURATION after a write of 1 in cycle K + 3");
++    // Writes of 1 in cycles K and K + 1 keep the new hold and clear the
++    // older bits. The hold is taken at the end of K + 1, so a write in that
++    // cycle is the collision. One in K + 2 clears them all.
++    placed_update(8'h03, 1'b1, REG_SATURATION, 32'hffff_ffff, RANGE_WRITE_D + 2, "write in cycle K", tag);
++    expect_reg(REG_SATURATION, range_value(8'h03), '1, "SATURATION after a write of 1 in cycle K");
++    placed_update(8'h0c, 1'b1, REG_SATURATION, 32'hffff_ffff, RANGE_WRITE_D + 1, "write in cycle K + 1", tag);
++    expect_reg(REG_SATURATION, range_value(8'h0c), '1, "SATURATION after a write of 1 in cycle K + 1");
++    placed_update(8'h30, 1'b1, REG_SATURATION, 32'hffff_ffff, RANGE_WRITE_D, "write in cycle K + 2", tag);
++    expect_reg(REG_SATURATION, 32'h0, '1, "SATURATION after a write of 1 in cycle K + 2");
 +    expect_reg(REG_STATUS, 32'h8, 32'h8, "STATUS bit 3 after a hold cleared in SATURATION");
 +
 +    // The last update stops the loop at its commit
@@ -643,13 +647,13 @@ index eb14328..2cb4c5f 100644
 +    drain_responses(4000);
 +    expect_reg(REG_SATURATION, 32'h0, '1, "SATURATION after a compute reset");
 +    $display("NOTE range holds: SATURATION checked on %0d loop commits and %0d host commits",
-+             9 + 2 * (range_sweep_high - range_sweep_low + 1), 2 + (range_sweep_high - range_sweep_low + 1));
++             10 + 2 * (range_sweep_high - range_sweep_low + 1), 2 + (range_sweep_high - range_sweep_low + 1));
 +  endtask
 +
    // ==========================================================================
    // Run selection
    // ==========================================================================
-@@ -2792,11 +3237,16 @@ module ical_tb;
+@@ -2792,11 +3241,16 @@ module ical_tb;
        test_name = "workload";
      end
      trace = $test$plusargs("trace");
