@@ -15,16 +15,30 @@ eight placed copies of the hardened phase tile ``ical_tile`` and eight
 ``fakeram_256x64`` SRAMs of the ASAP7 platform. The ports, the latency and
 the registers are given in the Lindi-ICAL interface specification, and the
 floorplan, grid and clocking in the Lindi-ICAL specification, sections 7
-to 9. The figures measured on the layout come from the clean build of
-release 1.1 (run record top_17), and the views are handed over from its
-release build, whose layouts are the same.
+to 9. Release 1.2 is ECO 1 on release 1.1's routed top (section 1.1). The
+figures of the tile and of release 1.1's top come from the clean build of
+release 1.1 (run record top_17), and those of the ECO from run record
+top_18.
+
+1.1 What ECO 1 changed
+----------------------
+
+ECO 1 adds the ``SATURATION`` register at 0x0007 and the revision field of
+``ID`` (interface specification, sections 4.1 and 4.5). Software tells the
+releases apart by ``ID`` bits 7:4, 0 in release 1.1 and 1 from release 1.2.
+Nothing changed at the pins: the ports, their shapes, their order, the
+outline, the placement of every cell of release 1.1 and its clock tree are
+kept, and the sign-off command's frozen check compares them with release
+1.1's routed top. The tile, its views and the SRAMs are unchanged. The
+top's 46 new registers sit in the scan chains (section 6), and the top's
+timing views and netlist are those of the ECO layout.
 
 2. Hand-off views
 =================
 
-``make handoff`` builds the views after a whole sign-off run of both levels
+``make handoff`` builds the views after a whole sign-off run of every level
 (``make signoff``) and collects them in ``build/handoff``, one folder a
-level, under the names listed below, where ``LEVEL`` stands for
+level, the top's from ECO 1, under the names listed below, where ``LEVEL`` stands for
 ``ical_top`` or ``ical_tile``. It first checks the views of both levels
 against their layouts (``make view-check``), and stops on a missing or empty
 file, or on a timing view without its port margins.
@@ -38,15 +52,14 @@ File                                             Contents
 ``LEVEL_flow.spef``                              The layout flow's own extraction
 ``LEVEL.sdc``                                    Constraints of mode func, as committed
 ``LEVEL_shift.sdc``                              Constraints of mode shift, as committed
-``LEVEL_final.sdc``                              Constraints of mode func in plain commands, as the flow writes them.
-                                                 The tile's holds the flow's repair margins of the accumulator
-                                                 registers as clock uncertainty on their clock pins.
+``LEVEL_final.sdc``                              Constraints of mode func in plain commands, written by the timer
+                                                 from the level's own constraints on the routed netlist
 ``LEVEL.lef``                                    Abstract
 ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``       Timing view at SS (0.63 V, 100 C), TT and FF
 ===============================================  ===================================================================
 
-The reference model (``model``) and the run records (``runs``) are
-collected beside them. The reference model is described in the Lindi-ICAL
+The reference model of release 1.2 (``model``) and the run records
+(``runs``) are collected beside them. The reference model is described in the Lindi-ICAL
 reference model.
 
 Every timing view is written one corner to a session, from the routed
@@ -68,7 +81,12 @@ The files ``LEVEL.sdc`` and ``LEVEL_shift.sdc`` read a helper of the
 sign-off installation that places each port delay at the mean clock arrival
 of the level's registers. ``LEVEL_final.sdc`` gives mode func in plain
 commands, with each port delay referred to the register nearest that mean,
-and is the file to read outside this repository.
+and is the file to read outside this repository. It holds the clock
+uncertainty and the derates of the level's constraints and nothing more:
+the hand-off fails on a final SDC that differs from them there. Release 1.1
+handed over the tile's flow SDC, which also carried the flow's repair
+margins of the accumulator registers as clock uncertainty on their clock
+pins.
 
 3. Outline and pins
 ===================
@@ -174,8 +192,14 @@ switch only while both clocks run at 10 ns. Every link of a chain inverts,
 because the scan flip-flops have only an inverted output.
 ``make check-scan-top`` traces the chains in the placed netlists, writes the
 length and inversion of each to ``build/checks/scan_top/chains.hex``, and
-shifts through every chain in simulation. The longest chain is
-1,609 flip-flops, and every chain holds 1,607 to 1,609.
+shifts through every chain in simulation. In release 1.1 every chain holds
+1,607 to 1,609 flip-flops. ECO 1 adds its 46 registers to the shortest
+segments of the top, each ahead of the nearest scan input of a segment,
+so that every segment holds 193 or 194 of the top's flip-flops; every
+chain then holds 1,609 to 1,611, and the order within the segments that
+took a register changes. ``make eco1-checks`` writes the ECO's chains to
+``build/ical_top_eco1/checks/scan_top/chains.hex``, which is the chain
+map to test release 1.2 with.
 
 In a capture cycle ``scan_en`` is 0, ``test_mode`` stays 1 and the tester
 pulses the clocks. Scan capture has no constraints of its own. The

@@ -450,3 +450,85 @@ The items below are not checked by these runs.
 - The orders that interface section 6 leaves free, a read that straddles a commit,
   and a staging write in the commit cycle.
 - Unknown values, in Verilator, which simulates two states.
+
+6. ECO 1
+========
+
+Release 1.2 keeps the released testbench as it is and tests ECO 1 with a
+patched copy of it, run on the patched copy of the RTL in the ECO's own
+configuration. The patch changes the testbench as listed below.
+
+===============================  ==============================================
+Change                           Checks
+===============================  ==============================================
+``ID``                           Read exactly in every run: 0x1CA1 in 31:16,
+                                 0 in 15:8, the revision 1 in 7:4 and
+                                 ``ENGINES`` in 3:0, also in the first reads
+                                 after each reset.
+Unmapped address                 ``axi`` writes and reads 0x000C, where it used
+                                 0x0007, which is now mapped.
+After every case's post reads    ``SATURATION`` is read again and must equal the
+                                 last value that the model's post responses
+                                 gave; a write of 0 leaves it, a write of 1 to
+                                 some bits clears those alone, a write of all
+                                 ones clears it, and ``STATUS`` bit 3 is
+                                 unchanged.
+Cases in sequence                A run may name several cases joined by ``+``,
+                                 with a 16-cycle compute reset between them,
+                                 and each case is checked against its own
+                                 files. The model's three new cases run so,
+                                 and there are still twelve runs.
+``axi_reset``, range holds       Own stimulus forces loop holds of c_0 on
+                                 chosen lanes over 13 commits, each checked
+                                 against an exact value, and places reads and
+                                 writes of ``SATURATION`` at exact distances
+                                 from ``trim_stb`` (interface section 4.5).
+===============================  ==============================================
+
+The cases of the change are tested in the runs listed below.
+
+=========================================  ====================================
+Case                                       Run
+=========================================  ====================================
+Each coefficient bit alone and together,   ``saturate+range_coef+range_mixed``
+each lane bit, accumulation, a write of    (``range_coef``), ``axi_reset``
+0, write 1 to clear
+The trim bit, and the mixed case 0x2010    ``saturate+range_coef+range_mixed``
+                                           (``saturate``, ``range_mixed``)
+A host commit in a loop commit's place     ``host_commit+range_host``,
+sets nothing                               ``axi_reset``
+Coefficient steps held by ``CONTROL`` or  ``axi_reset``, ``range_mixed``
+by the magnitude threshold set nothing
+``STATUS`` read leaves ``SATURATION``, and Every run, ``axi_reset``
+a ``SATURATION`` write leaves bit 3
+Read in K + 1 misses a hold, read in       ``axi_reset``
+K + 2 sees it
+Clearing write in the cycle of the hold    ``axi_reset``
+Compute reset in mid-traffic, read in the  ``axi_reset``
+first cycle after it
+Fabric reset alone during a read of        ``axi_reset``
+0x0007, read in the first cycle after it
+``ID`` revision                            Every run
+=========================================  ====================================
+
+A trim step held by ``CONTROL`` while a trim candidate is out of range is
+not tested: no case drives a trim candidate out of range with
+``CONTROL`` bit 4 set, and the bench's own stimulus cannot force a trim
+hold, which needs a carrier.
+
+A write's executing cycle is placed by a staging write of a trim
+accumulator, whose outcome at a host commit the collision table of the
+interface specification defines. A read's cycle has no such reference, so
+the read boundary rests on the behaviour under test alone.
+
+On the patched copy the sign-off command's bench, coverage and mutants gave
+the results below (run record top_18).
+
+==========  ===========  ==============  ===============  ================
+Level       Lines        Branches        Mutants, all     Mutants, control
+==========  ===========  ==============  ===============  ================
+ECO 1 top   99.40%       99.19%          27 of 30         19 of 20
+==========  ===========  ==============  ===============  ================
+
+No mutant survives in the new logic. The four survivors are the top's
+survivors of section 5.2, drawn again.

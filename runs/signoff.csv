@@ -33,3 +33,21 @@ ical_top,synth_cells,24934
 ical_top,timed_endpoints,35744
 ical_top,update_overhead_cycles,473
 ical_top,wire_length_um,565874
+ical_top-eco1,bench_engines,3
+ical_top-eco1,bench_latency_cycles,12
+ical_top-eco1,bench_latency_spread_cycles,0
+ical_top-eco1,bench_update_cycles,2521
+ical_top-eco1,cell_area_um2,5512.96
+ical_top-eco1,core_area_um2,91096.1
+ical_top-eco1,die_area_um2,92535.1
+ical_top-eco1,excepted_endpoints,306
+ical_top-eco1,exceptions,13
+ical_top-eco1,hold_slack_ns,0.016167
+ical_top-eco1,max_delays_ns,0.941
+ical_top-eco1,period_ns,0.941
+ical_top-eco1,power_mw,141.343
+ical_top-eco1,setup_slack_ns,0.040601
+ical_top-eco1,synth_cells,24569
+ical_top-eco1,timed_endpoints,35974
+ical_top-eco1,update_overhead_cycles,473
+ical_top-eco1,wire_length_um,584548
