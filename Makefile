@@ -524,9 +524,9 @@ view_session      = VIEW_SESSION=$(1) VIEW_CORNER=$(2) VIEW_REPORT=$(3)/$(1)_$(2
                     $(call run_timer,scripts/view_check.tcl,$(3)/$(1)_$(2).log)
 
 # Port slacks of the routed level and of one Liberty view at a corner:
-# $(call view_sessions,LEVEL,CORNER,FOLDER,LIBERTY)
+# $(call view_sessions,LEVEL,CORNER,FOLDER,LIBERTY[,CONSTRAINTS])
 define view_sessions
-$(call view_session,measure,$(2),$(3),$(call view_routed,$(1),$(2)) VIEW_SDC=$(VIEW_$(1)_SDC) \
+$(call view_session,measure,$(2),$(3),$(call view_routed,$(1),$(2)) VIEW_SDC=$(or $(5),$(VIEW_$(1)_SDC)) \
   VIEW_SDC_OUT=$(3)/measure_$(2).sdc)
 python3 scripts/view_check.py sdc --report $(3)/measure_$(2).rpt --sdc $(3)/measure_$(2).sdc \
   --output $(3)/numeric_$(2).sdc
@@ -544,15 +544,29 @@ python3 scripts/view_margin.py --liberty $(4) --layout $(5)/layout_$(2).rpt --mo
   --sdc $(5)/numeric_$(2).sdc --binds $(3) --unpadded $(VIEW_$(1)_RESETS) --output $(6)
 endef
 
+# The level's constraints with the reference registers of its sign-off run
+# in place of the layout tool's own pick, so that the check's sessions and
+# sign-off count the port budgets from the same register:
+# $(call view_reference,LEVEL,CORNER,FOLDER)
+define view_reference
+python3 scripts/view_check.py reference --signoff build/signoff/$(VIEW_$(1)_SIGNOFF)/timing/func/$(2)/sta.tsv \
+  --output $(3)/reference_$(2).tcl
+sed 's#^source /opt/signoff/sdc.tcl$$#&\nsource $(abspath $(3))/reference_$(2).tcl#' $(VIEW_$(1)_SDC) \
+  > $(3)/constraints_$(2).sdc
+grep -q 'reference_$(2).tcl' $(3)/constraints_$(2).sdc
+endef
+
 # $(call view_check,LEVEL,FOLDER)
 define view_check
 rm -rf $(2) && mkdir -p $(2)
 python3 scripts/view_check.py pins --design $($(1)) --lef $(VIEW_$(1)_LEF) --def $(VIEW_$(1)_DEF) \
   --liberty $(VIEW_$(1)_LIB)_ss.lib $(VIEW_$(1)_LIB)_tt.lib $(VIEW_$(1)_LIB)_ff.lib \
   --netlist $(VIEW_$(1)_NETLIST) $(VIEW_$(1)_PINS) --wrapper $(2)/wrapper.v
-$(call view_sessions,$(1),SS,$(2),$(VIEW_$(1)_LIB)_ss.lib)
-$(call view_sessions,$(1),TT,$(2),$(VIEW_$(1)_LIB)_tt.lib)
-$(call view_sessions,$(1),FF,$(2),$(VIEW_$(1)_LIB)_ff.lib)
+$(foreach corner,SS TT FF,$(call view_reference,$(1),$(corner),$(2))
+)
+$(call view_sessions,$(1),SS,$(2),$(VIEW_$(1)_LIB)_ss.lib,$(2)/constraints_SS.sdc)
+$(call view_sessions,$(1),TT,$(2),$(VIEW_$(1)_LIB)_tt.lib,$(2)/constraints_TT.sdc)
+$(call view_sessions,$(1),FF,$(2),$(VIEW_$(1)_LIB)_ff.lib,$(2)/constraints_FF.sdc)
 python3 scripts/view_check.py timing --corners SS TT FF \
   --layout $(2)/layout_SS.rpt $(2)/layout_TT.rpt $(2)/layout_FF.rpt \
   --model $(2)/model_SS.rpt $(2)/model_TT.rpt $(2)/model_FF.rpt \

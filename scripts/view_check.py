@@ -434,6 +434,36 @@ DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+(-?[\d.]+)\s+(.*?)"
 INSIDE = re.compile(r"\[get_(pins|cells|nets)\b")
 
 
+def command_reference(args):
+    """The reference register of each clock in a sign-off run, as a
+    replacement of at_mean_arrival for the measuring session. The timer of
+    the sign-off command and the layout tool rank the registers by their
+    arrival over different sets of sinks and corners, and the two may pick
+    registers whose arrivals differ by a few ps, which the port slacks then
+    take along."""
+    found = {}
+    for line in read_text(args.signoff).splitlines():
+        words = line.split("\t")
+        if words[0] != "sdc" or "-reference_pin" not in words or "-clock" not in words:
+            continue
+        clock = words[words.index("-clock") + 1].removeprefix("clocks:")
+        pin = words[words.index("-reference_pin") + 1].removeprefix("pins:")
+        found.setdefault(clock, set()).add(pin)
+    if not found:
+        fail(f"{args.signoff}: no port delay names a reference register")
+    for clock, pins in found.items():
+        if len(pins) != 1:
+            fail(f"{args.signoff}: clock {clock} refers to {len(pins)} registers")
+    lines = [f"# Reference registers of {args.signoff}", "proc at_mean_arrival {clock} {",
+             "  set pins {"]
+    for clock, pins in sorted(found.items()):
+        lines.append(f"    {clock} {{{next(iter(pins))}}}")
+    lines += ["  }", "  if {![dict exists $pins $clock]} {", "    return [list -clock $clock]", "  }",
+              "  return [list -clock $clock -reference_pin [get_pins [dict get $pins $clock]]]", "}"]
+    Path(args.output).write_text("\n".join(lines) + "\n")
+    print(f"reference: {', '.join(f'{c} {next(iter(p))}' for c, p in sorted(found.items()))}")
+
+
 def command_sdc(args):
     """Numeric port delays for the layout and model sessions. The level's
     constraints count each port budget from the clock arrival at a reference
@@ -667,6 +697,10 @@ def main():
     sdc.add_argument("--sdc", required=True, help="constraints written by the measuring session")
     sdc.add_argument("--output", required=True)
 
+    reference = commands.add_parser("reference")
+    reference.add_argument("--signoff", required=True, help="sign-off sta.tsv of the corner")
+    reference.add_argument("--output", required=True)
+
     wrapper = commands.add_parser("wrapper")
     wrapper.add_argument("--design", required=True)
     wrapper.add_argument("--netlist", required=True)
@@ -696,7 +730,8 @@ def main():
                 args.allowance[name] = float(bound)
             except ValueError:
                 fail(f"--pessimistic {item}: not PORT=PS")
-    commands = {"pins": command_pins, "sdc": command_sdc, "wrapper": command_wrapper, "timing": command_timing}
+    commands = {"pins": command_pins, "sdc": command_sdc, "reference": command_reference,
+                "wrapper": command_wrapper, "timing": command_timing}
     return commands[args.command](args)
 
 
