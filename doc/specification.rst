@@ -1258,7 +1258,8 @@ Segment of chain i  Fabric flip-flops (i < 8), lockup latch, compute
                     flip-flops, lockup latch
 Tile part           Chain i mod 4 of the tile of lane i div 4
 Segment length      Fabric and compute flip-flops together differ by at most
-                    one between chains (191 and 192 in the last run)
+                    one between chains (191 and 192 in release 1.1,
+                    193 and 194 after ECO 1, section 10.3)
 Lockup latches      40: 32 before the tiles and 8 after the fabric heads
 Shift               ``scan_en`` = 1 and ``test_mode`` = 1, both clocks on one
                     10 ns waveform

@@ -55,6 +55,13 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
 27  17      release 1.1 clean build,   +40.7     0           +18.0     30 (0)      0        92,535
             whole sign-off, passed
 28  17      release build, b3ad4fd     +40.7     0           +18.0     30 (0)      0        92,535
+29  18      ECO 1, first whole ECO,    +32.3     0           +3.5      -           0        92,535
+            parasitics and equiv
+            failed
+30  18      ECO 1, cones copied,       +40.6     0           +16.2     -           0        92,535
+            partial sign-off
+31  18      ECO 1, whole sign-off,     +40.6     0           +16.2     -           0        92,535
+            passed, recorded
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 The table lists the runs of the tile.
