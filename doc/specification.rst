@@ -1391,6 +1391,12 @@ these steps:
 7. Hold in mode shift is repaired on the changed nets alone, and the
    database is filled, timed in both modes at both corners, and written.
 
+Synthesis suffixes each register's name with the flop kind that it chose,
+and 612 registers took another kind in the patched synthesis than in the
+released one. The stage therefore also writes the patched netlist with the
+routed names of its registers, and the ECO's sign-off configuration proves
+the ECO layout against that netlist and against the patched RTL.
+
 10.3 Scan
 ---------
 

@@ -65,6 +65,61 @@ ECO top (setup +40.6 ps, hold +16.2 ps).
    PASS  rtl          7 of 7 items passed, 567 s
            note: not a full proof: 118 of 21027 compare points rest on 20000 random cycles
 
+Whole sign-off
+==============
+
+The whole run of the ECO's configuration on the development build passed
+and recorded its figures in ``runs/signoff.csv``; the project's own checks
+on the ECO top passed on the same build.
+
+.. code-block:: text
+
+   SIGNOFF PASS ical_top-eco1: 31 passed; not applicable: antenna, faults, record
+   PASS  goals        12 of 12 items passed, 0 s
+   RESET CHECK PASS: 6143 samples of the outputs known after reset, clk cycles 6 to 4980, 2 commits
+   SCAN SHIFT PASS: 32 chains, 256 bits through each
+   PASS  scan_balance           top segments of 193 to 194 flops
+   check_top_floorplan: 0 failed
+   flat_timing: PASS (0 failed)     clock_flat: PASS (0 failed)
+   slvt_share: PASS                 outline_check: PASS (0 failed)
+   ir_combined: PASS (0 failed)     m7_share: PASS (0 failed)
+   capture_crossings: PASS (0 failed)
+   PASS  timing: 415 ports compared at SS TT FF      (view check of the ECO top)
+
+The table compares release 1.1's top with the ECO top. Slacks and power are
+the sign-off command's, the cell counts its frozen check's against release
+1.1's routed top, and the flat figures and the segments come from the
+target checks and the scan check.
+
+==============================  ===================  ===================
+Figure                          Release 1.1 top      ECO 1 top
+==============================  ===================  ===================
+Cells added                     -                    583
+Cells removed                   -                    129
+Cells resized, moved            -                    0, 0
+Nets routed again               -                    1,502
+Top's own cells                 36,698               37,152
+Setup, func SS / FF             +40.7 / +291.7 ps    +40.6 / +291.7 ps
+Hold, func SS / FF              +40.4 / +18.0 ps     +40.6 / +16.2 ps
+Setup, shift SS                 +610.6 ps            +610.2 ps
+Hold, shift SS / FF             +40.4 / +18.0 ps     +40.6 / +16.2 ps
+Flat, setup SS / hold FF        +38.1 / +13.0 ps     +38.1 / +13.0 ps
+Step enable, flat SS / FF       +149.2 / +505.5 ps   +148.3 / +505.0 ps
+Static IR drop, top             2.20% VSS            2.20% VSS
+Static IR drop, both levels     2.20% VSS            2.20% VSS
+Power, workload at TT           141.3 mW             141.3 mW
+Top segments                    191 to 192 flops     193 to 194 flops
+Chains, tile parts included     1,607 to 1,609       1,609 to 1,611
+SLVT, all cells                 9.56%                9.56%
+==============================  ===================  ===================
+
+The ECO's 397 copied gates, 46 registers, 118 repair buffers and 22 hold
+buffers of mode shift make the 583 added cells. The stage's own counts,
+which leave fill aside as the frozen check does, read 561 added before the
+shift-hold session; the frozen check counts 1,502 nets whose routing
+changed, where the ECO destroyed the wires of 1,156, since the router also
+moves neighbouring wires.
+
 Own checks
 ==========
 
