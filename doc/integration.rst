@@ -295,5 +295,6 @@ The limits below are known at hand-off.
 - The carrier tracker pulls in only within about 0.05 of a substream bin of
   the programmed carrier, and the host must keep ``WINDOW`` inside that range
   (specification, section 4.1).
-- The release build gives SIGNOFF PASS at both levels with the release
-  bars (run record top_17).
+- The release build of release 1.2 gives SIGNOFF PASS at the tile,
+  release 1.1's top and ECO 1's top with the release bars (run record
+  top_18).

@@ -62,6 +62,8 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
             partial sign-off
 31  18      ECO 1, whole sign-off,     +40.6     0           +16.2     -           0        92,535
             passed, recorded
+32  18      release build, 01e4d18,    +40.6     0           +16.2     -           0        92,535
+            ECO 1 and both levels
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 The table lists the runs of the tile.

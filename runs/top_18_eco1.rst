@@ -120,6 +120,36 @@ shift-hold session; the frozen check counts 1,502 nets whose routing
 changed, where the ECO destroyed the wires of 1,156, since the router also
 moves neighbouring wires.
 
+Release build
+=============
+
+On a fresh checkout of commit 1f15f53 with an empty build folder and the
+thread counts pinned (8 layout, 10 sign-off, 4 timer), ``make signoff
+RELEASE=1`` rebuilt every level and passed throughout in 148 minutes 41
+seconds, and ``make handoff`` then passed in 2 minutes. The checkout was
+moved to bd45b51 before the ECO's sign-off run, which adds the recorded
+figures of the ECO (recorded by the development build's whole run above)
+and documents, and to 01e4d18 before the hand-off, which adds the view
+check's reference registers and documents; the sign-off runs read none of
+these files but ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS ical_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ical_top: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS ical_top-eco1: 32 passed; not applicable: antenna, faults
+   RESET CHECK PASS (released and patched RTL), SCAN SHIFT PASS (4, 32 and the ECO's 32 chains),
+   check_top_floorplan: 0 failed (ECO layout), flat_timing, clock_flat, slvt_share, outline_check,
+   ir_combined, m7_share, capture_crossings: PASS (both tops)
+   PASS  timing: 378 ports compared at SS TT FF      (tile's views)
+   PASS  timing: 415 ports compared at SS TT FF      (ECO top's views)
+   ok    sdc_match build/handoff/ical_top/ical_top_final.sdc: the 10 uncertainty and derate settings
+   ok    sdc_match build/handoff/ical_tile/ical_tile_final.sdc: the 6 uncertainty and derate settings
+
+The 6_final.def of the tile and of release 1.1's top equal those of release
+1.1's release build byte for byte, and the ECO's that of the development
+build; of the ECO's 106 sign-off figures only the simulation time differs.
+
 Own checks
 ==========
 
