@@ -10,6 +10,24 @@ include tools/tools.mk
 .DEFAULT_GOAL := place-tile
 
 # ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+# The 8.5 GS/s grade (standard) and the 9.0 GS/s grade (fast) share the
+# function, outline and pins and differ in the compute clock. Each grade
+# builds in folders of its own: make GRADE=fast ...
+GRADE            ?= standard
+ifeq ($(GRADE),standard)
+GRADE_SUFFIX     :=
+CLK_PERIOD_PS    := 941
+else ifeq ($(GRADE),fast)
+GRADE_SUFFIX     := _fast
+CLK_PERIOD_PS    := 888
+else
+$(error GRADE is standard or fast, not $(GRADE))
+endif
+export CLK_PERIOD_PS
+
+# ----------------------------------------------------------------------------
 # Stage keys
 # ----------------------------------------------------------------------------
 # A key lists the sha256 of a stage's input files, the key of the stage
@@ -35,13 +53,14 @@ LAYOUT_SETTINGS  := THREADS PNR_EXE FLOW_HOME
 # Phase tile
 # ----------------------------------------------------------------------------
 TILE             := ical_tile
-TILE_BUILD       := build/ical_tile
+TILE_BUILD       := build/ical_tile$(GRADE_SUFFIX)
+TILE_NAME        := $(TILE)$(GRADE_SUFFIX)
 TILE_RESULTS     := $(TILE_BUILD)/results/asap7/$(TILE)/base
 TILE_REPORTS     := $(TILE_BUILD)/reports/asap7/$(TILE)/base
 TILE_LOGS        := $(TILE_BUILD)/logs/asap7/$(TILE)/base
 TILE_SDC         := constraints/ical_tile.sdc
 TILE_FLOW_SDC    := flow/ical_tile/repair.sdc
-TILE_SIGNOFF     ?= signoff/ical_tile.toml
+TILE_SIGNOFF     ?= signoff/$(TILE_NAME).toml
 TILE_PACKAGES    := rtl/ical_pkg.sv $(wildcard rtl/ical_tile_pkg.sv)
 TILE_SOURCES     ?= $(TILE_PACKAGES) rtl/ical_clock_gate.sv rtl/ical_sync.sv \
                     $(filter-out $(TILE_PACKAGES),$(sort $(wildcard rtl/ical_corrector*.sv \
@@ -63,7 +82,7 @@ FLOORPLAN_HOOKS  := flow/ical_tile/config.mk flow/ical_tile/margins.mk $(TILE_FL
 PLACE_HOOKS      := flow/ical_tile/pins.tcl flow/common/scan_stitch.tcl \
                     flow/common/place_repair.tcl flow/common/place_report.tcl
 CTS_HOOKS        := flow/common/post_cts.tcl
-FLOORPLAN_SETTINGS := TILE_UTILIZATION TILE_MARGIN SCAN_FLOP_MAP SLOW_LIBERTY $(LAYOUT_SETTINGS)
+FLOORPLAN_SETTINGS := TILE_UTILIZATION TILE_MARGIN TILE_FLOORPLAN_CORE SCAN_FLOP_MAP SLOW_LIBERTY $(LAYOUT_SETTINGS)
 
 .PHONY: synth-tile floorplan-tile place-tile route-tile final-tile views-tile \
         equiv-tile check-floorplan-tile check-final-tile early-tile place-checks-tile ci-flow \
@@ -71,13 +90,46 @@ FLOORPLAN_SETTINGS := TILE_UTILIZATION TILE_MARGIN SCAN_FLOP_MAP SLOW_LIBERTY $(
 
 # Synthesis: sources, script, constraints and library settings
 $(TILE_KEYS)/synth.key: FORCE
-	$(call stage_key,$(TILE_SOURCES) tools/synth.tcl tools/tools.mk $(TILE_SDC) flow/common/cells.mk,\
-	  SLOW_LIBERTY SYNTH_BARRED THREADS)
+	$(call stage_key,$(TILE_SOURCES) tools/synth.tcl tools/tools.mk $(TILE_SDC) flow/common/cells.mk \
+	  $(TILE_SYNTH_FALLBACK),\
+	  SLOW_LIBERTY SYNTH_BARRED THREADS CLK_PERIOD_PS)
 
+ifeq ($(GRADE),standard)
 $(TILE_BUILD)/synth.v: $(TILE_KEYS)/synth.key
 	$(forget_key)
 	$(call synthesize,$(TILE),$(TILE_SOURCES),$(TILE_SDC),$@,$(TILE_BUILD)/synth,$(TILE_BUILD)/synth/stages)
 	$(record_key)
+else
+# The grade keeps the standard tile's core, so its own synthesis is taken
+# only within the standard utilization of that core. A larger netlist is
+# dropped, and the tile starts from the standard grade's netlist.
+TILE_KEPT_CORE   := 80.190
+TILE_STANDARD    := build/ical_tile
+TILE_OWN_SYNTH   := $(TILE_BUILD)/own
+TILE_FLOORPLAN_CORE := --core-side $(TILE_KEPT_CORE)
+
+TILE_SYNTH_FALLBACK := $(TILE_STANDARD)/synth.v flow/ical_tile/floorplan_size.py
+
+$(TILE_KEYS)/synth.key: $(TILE_STANDARD)/synth.v
+$(TILE_STANDARD)/synth.v: FORCE
+	$(MAKE) --no-print-directory GRADE=standard synth-tile
+
+$(TILE_BUILD)/synth.v: $(TILE_KEYS)/synth.key
+	$(forget_key)
+	$(call synthesize,$(TILE),$(TILE_SOURCES),$(TILE_SDC),$(TILE_OWN_SYNTH)/synth.v,$(TILE_OWN_SYNTH),$(TILE_OWN_SYNTH)/stages)
+	rm -rf $(TILE_BUILD)/synth
+	python3 flow/ical_tile/floorplan_size.py --netlist $(TILE_OWN_SYNTH)/synth.v --liberty $(SLOW_LIBERTY) \
+	  --scan-map "$(SCAN_FLOP_MAP)" --utilization $(TILE_UTILIZATION) --margin $(TILE_MARGIN) \
+	  --core-side $(TILE_KEPT_CORE) --output $(TILE_OWN_SYNTH)/floorplan.mk \
+	  > $(TILE_OWN_SYNTH)/area.txt; status=$$?; cat $(TILE_OWN_SYNTH)/area.txt; \
+	if [ $$status = 0 ]; then cp -r $(TILE_OWN_SYNTH) $(TILE_BUILD)/synth; \
+	elif [ $$status = 3 ]; then echo "synthesis at $(CLK_PERIOD_PS) ps not taken: the tile starts from $(TILE_STANDARD)/synth.v" \
+	  | tee -a $(TILE_OWN_SYNTH)/area.txt; cp -r $(TILE_STANDARD)/synth $(TILE_BUILD)/synth; \
+	  cp $(TILE_STANDARD)/synth.v $(TILE_BUILD)/synth/synth.v; \
+	else exit $$status; fi
+	cp $(TILE_BUILD)/synth/synth.v $@
+	$(record_key)
+endif
 
 synth-tile: $(TILE_BUILD)/synth.v
 
@@ -90,7 +142,7 @@ $(TILE_BUILD)/floorplan.mk $(TILE_RESULTS)/2_floorplan.odb &: $(TILE_KEYS)/floor
 	$(forget_key)
 	python3 flow/ical_tile/floorplan_size.py --netlist $(TILE_BUILD)/synth.v --liberty $(SLOW_LIBERTY) \
 	  --scan-map "$(SCAN_FLOP_MAP)" --utilization $(TILE_UTILIZATION) \
-	  --margin $(TILE_MARGIN) --output $(TILE_BUILD)/floorplan.mk
+	  --margin $(TILE_MARGIN) $(TILE_FLOORPLAN_CORE) --output $(TILE_BUILD)/floorplan.mk
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE_BUILD)/synth.v $(TILE_RESULTS)/1_2_yosys.v
 	cp $(TILE_FLOW_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
@@ -172,7 +224,7 @@ tile_view_run     = mkdir -p $(TILE_RAW_VIEWS)/$(1) && \
 TILE_EXTRACTED    = $(foreach corner,SS TT FF,$(call tile_view_spef,$(corner)))
 
 $(TILE_KEYS)/extraction.key: FORCE | $(TILE_RESULTS)/6_final.gds
-	$(call stage_key,$(TILE_KEYS)/final.key $(TILE_SIGNOFF) signoff/$(TILE).limits.toml,TILE_EXTRACT_J)
+	$(call stage_key,$(TILE_KEYS)/final.key $(TILE_SIGNOFF) signoff/$(TILE_NAME).limits.toml,TILE_EXTRACT_J)
 
 $(TILE_EXTRACTED) &: $(TILE_KEYS)/extraction.key
 	$(forget_key)
@@ -280,13 +332,38 @@ include flow/ical_top/eco1.mk
 include flow/common/units.mk
 
 # ----------------------------------------------------------------------------
+# Design files of the fast grade
+# ----------------------------------------------------------------------------
+# Copies of the standard grade's design files at the grade's clock, the top's
+# from ECO 1's patched sources, rewritten only when their content changes.
+GRADE_DESIGNS    := $(TILE_BUILD)/design.json $(TOP_BUILD)/design.json
+
+.PHONY: designs
+
+ifeq ($(GRADE),fast)
+grade_design      = +@mkdir -p $(@D) && python3 scripts/grade_design.py --design $(1) \
+                    --period-ps $(CLK_PERIOD_PS) --output $@.new > /dev/null && \
+                    { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+$(TILE_BUILD)/design.json: FORCE
+	$(call grade_design,designs/$(TILE).json)
+
+$(TOP_BUILD)/design.json: FORCE | $(ECO_SOURCE)/design.json
+	$(call grade_design,$(ECO_SOURCE)/design.json)
+
+designs: $(GRADE_DESIGNS)
+else
+designs:
+endif
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 # A four-state reset check of the RTL, and a scan shift through every chain
 # of the placed netlists. Each prints PASS or FAIL and stops make on a FAIL.
 include tools/checks.mk
 
-CHECKS_DIR        ?= build/checks
+CHECKS_DIR        ?= build/checks$(GRADE_SUFFIX)
 
 .PHONY: check-reset check-scan-tile check-scan-top
 
@@ -344,11 +421,11 @@ include tools/targets.mk
         capture-crossings \
         view-check view-check-tile view-check-top
 
-TARGETS_DIR      ?= build/targets
+TARGETS_DIR      ?= build/targets$(GRADE_SUFFIX)
 TARGET_DATA      ?= flow
 TARGET_TILES     := 8
 TARGET_MEMORIES  := 8
-TARGET_PERIOD    := 941
+TARGET_PERIOD    := $(CLK_PERIOD_PS)
 SLVT_LIMIT       := 32
 IR_LIMIT         := 3
 IR_SUPPLY        := 0.70
@@ -357,11 +434,11 @@ M7_SHARE         := 1/3
 # Data of each level
 ifeq ($(TARGET_DATA),signoff)
 TARGET_TOP_NETLIST  ?= build/signoff/$(TOP_SIGNOFF_NAME)/layout/final.v
-TARGET_TILE_NETLIST ?= build/signoff/$(TILE)/layout/final.v
+TARGET_TILE_NETLIST ?= build/signoff/$(TILE_NAME)/layout/final.v
 TARGET_TOP_DEF      ?= build/signoff/$(TOP_SIGNOFF_NAME)/layout/final.def
-TARGET_TILE_DEF     ?= build/signoff/$(TILE)/layout/final.def
+TARGET_TILE_DEF     ?= build/signoff/$(TILE_NAME)/layout/final.def
 top_spef             = build/signoff/$(TOP_SIGNOFF_NAME)/parasitics/$(1).spef
-tile_spef            = build/signoff/$(TILE)/parasitics/$(1).spef
+tile_spef            = build/signoff/$(TILE_NAME)/parasitics/$(1).spef
 else ifeq ($(TARGET_DATA),placed)
 TARGET_TOP_NETLIST  ?= $(TOP_RESULTS)/3_place.v
 TARGET_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
@@ -383,7 +460,7 @@ $(error TARGET_DATA is flow, signoff or placed, not $(TARGET_DATA))
 endif
 FLAT_CLOCKS      ?= propagated
 IR_TOP_FOLDER    ?= build/signoff/$(TOP_SIGNOFF_NAME)/ir
-IR_TILE_FOLDER   ?= build/signoff/$(TILE)/ir
+IR_TILE_FOLDER   ?= build/signoff/$(TILE_NAME)/ir
 
 # Libraries of each corner; the memory has a typical view alone
 FLAT_LIBERTY_SS  := $(SLOW_LIBERTY) $(TOP_SRAM_LIB)
@@ -485,7 +562,7 @@ m7-share:
 # the setup of cfg_we 9.6 to 10.4 ps worse than the layout, for a reason not
 # found; pessimism is safe for the top, so that port alone may lie 12 ps
 # below.
-VIEW_DIR         ?= build/view_check
+VIEW_DIR         ?= build/view_check$(GRADE_SUFFIX)
 VIEW_PESSIMISM   := 5
 VIEW_OPTIMISM    := 5
 VIEW_SIGNOFF     := 2
@@ -508,7 +585,7 @@ VIEW_TILE_LIB    ?= $(TILE_VIEWS)/$(TILE)
 VIEW_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
 VIEW_TILE_DEF    ?= $(TILE_RESULTS)/6_final.def
 VIEW_TILE_SPEF    = $(call tile_view_spef,$(1))
-VIEW_TILE_SIGNOFF := $(TILE)
+VIEW_TILE_SIGNOFF := $(TILE_NAME)
 VIEW_TILE_INSIDE  =
 VIEW_TILE_SDC    := $(TILE_SDC)
 VIEW_TILE_RESETS :=

@@ -8,7 +8,8 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-set period 941
+# The period is a setting of the speed grade: 941 ps at 8.5 GS/s, 888 ps at 9.0 GS/s
+set period $::env(CLK_PERIOD_PS)
 set setup_uncertainty 28
 set hold_uncertainty 8
 create_clock -name clk -period $period [get_ports clk]

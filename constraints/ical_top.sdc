@@ -8,7 +8,8 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-set period 941
+# The period is a setting of the speed grade: 941 ps at 8.5 GS/s, 888 ps at 9.0 GS/s
+set period $::env(CLK_PERIOD_PS)
 create_clock -name clk -period $period [get_ports clk]
 create_clock -name fab_clk -period 4000 [get_ports fab_clk]
 set_clock_uncertainty -setup 28 [get_clocks {clk fab_clk}]

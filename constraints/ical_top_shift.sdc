@@ -112,5 +112,5 @@ set_false_path -hold -from [get_clocks clk] -to $fabric_data
 # synchronizer resolves any arrival.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n fab_rst_n}]
+set_max_delay $::env(CLK_PERIOD_PS) -ignore_clock_latency -from [get_ports {rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fab_rst_n}]

@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--scan-map", required=True, help="pairs plain:scan, blank separated")
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--margin", type=float, required=True, help="core to die edge, um")
+    parser.add_argument("--core-side", type=float,
+                        help="kept core side, um; fails when the netlist needs more at the utilization")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -75,6 +77,13 @@ def main():
     total = logic + scan
 
     side = math.ceil(math.sqrt(total / args.utilization) / ROW_HEIGHT) * ROW_HEIGHT
+    if args.core_side:
+        room = args.utilization * args.core_side ** 2
+        if total > room:
+            print(f"floorplan_size: {total:.1f} um2 with scan exceeds {room:.1f} um2, "
+                  f"{100 * args.utilization:.0f}% of the kept {args.core_side:.3f} um core")
+            sys.exit(3)
+        side = args.core_side
     die = side + 2 * args.margin
     with open(args.output, "w") as handle:
         handle.write(f"# {sum(counts.values())} cells, {flops} flip-flops, "

@@ -14,7 +14,7 @@ ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
 ECO_COPIED      := rtl tb model tests design.json designs
 ECO_SIGNOFF     := signoff/$(ECO).toml
 ECO_RESULTS     := $(TOP_BUILD)/results/asap7/$(TOP)/eco1
-ECO_SOURCES      = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(TOP_SOURCES))
+ECO_SOURCES      = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(TOP_RTL_SOURCES))
 
 .PHONY: eco-source synth-eco eco1-top eco1-frozen
 
@@ -36,12 +36,16 @@ $(ECO_SOURCE)/design.json: $(ECO_KEYS)/source.key
 
 eco-source: $(ECO_SOURCE)/design.json
 
+ifeq ($(GRADE),fast)
+$(TOP_KEYS)/synth.key: | $(ECO_SOURCE)/design.json
+endif
+
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL, with the top's settings
 # ----------------------------------------------------------------------------
 $(ECO_KEYS)/synth.key: FORCE | $(ECO_SOURCE)/design.json
 	$(call stage_key,$(ECO_SOURCES) tools/synth.tcl tools/tools.mk $(TOP_SDC) flow/common/cells.mk \
-	  $(TOP_SRAM_LIB) $(TOP_TILE_LIB_SS),SLOW_LIBERTY SYNTH_BARRED TOP_BLACKBOXES THREADS)
+	  $(TOP_SRAM_LIB) $(TOP_TILE_LIB_SS),SLOW_LIBERTY SYNTH_BARRED TOP_BLACKBOXES THREADS CLK_PERIOD_PS)
 
 $(ECO_BUILD)/synth.v: export SYNTH_BLACKBOXES := $(TOP_BLACKBOXES)
 $(ECO_BUILD)/synth.v: SLOW_LIBERTY = $(TOP_CELL_LIBERTY) $(TOP_TILE_LIB_SS) $(TOP_SRAM_LIB)

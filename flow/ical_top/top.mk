@@ -7,17 +7,25 @@
 # TOP_TILE_LIB_FF at other views of the same tile.
 
 TOP             := ical_top
-TOP_BUILD       := build/ical_top
+TOP_BUILD       := build/ical_top$(GRADE_SUFFIX)
+TOP_NAME        := $(TOP)$(GRADE_SUFFIX)
 TOP_RESULTS     := $(TOP_BUILD)/results/asap7/$(TOP)/base
 TOP_REPORTS     := $(TOP_BUILD)/reports/asap7/$(TOP)/base
 TOP_LOGS        := $(TOP_BUILD)/logs/asap7/$(TOP)/base
 TOP_SDC         := constraints/ical_top.sdc
 TOP_SHIFT_SDC   := constraints/ical_top_shift.sdc
-TOP_SIGNOFF     ?= signoff/ical_top.toml
+TOP_SIGNOFF     ?= signoff/$(TOP_NAME).toml
 
 # The tile is a black box; its own sources are read for its ports alone.
-TOP_SOURCES     ?= $(TILE_PACKAGES) rtl/ical_clock_gate.sv rtl/ical_sync.sv rtl/ical_tile.sv \
+# The fast grade takes ECO 1's function, from the patched copy of the
+# sources (eco1.mk).
+TOP_RTL_SOURCES := $(TILE_PACKAGES) rtl/ical_clock_gate.sv rtl/ical_sync.sv rtl/ical_tile.sv \
                    $(filter-out $(TILE_SOURCES),$(sort $(wildcard rtl/*.sv)))
+ifeq ($(GRADE),standard)
+TOP_SOURCES     ?= $(TOP_RTL_SOURCES)
+else
+TOP_SOURCES     ?= $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(TOP_RTL_SOURCES))
+endif
 TOP_BLACKBOXES  := ical_tile
 
 TOP_TILE_LEF    ?= $(TILE_VIEWS)/$(TILE).lef
@@ -75,7 +83,7 @@ TOP_ECO_HOLD_MARGIN  := 10
 # synth.v may depend on it, since the key takes the libraries of synth.v.
 $(TOP_KEYS)/synth.key: FORCE
 	$(call stage_key,$(TOP_SOURCES) tools/synth.tcl tools/tools.mk $(TOP_SDC) flow/common/cells.mk \
-	  $(TOP_SRAM_LIB) $(wildcard $(TOP_TILE_LIB_SS)),SLOW_LIBERTY SYNTH_BARRED TOP_BLACKBOXES THREADS)
+	  $(TOP_SRAM_LIB) $(wildcard $(TOP_TILE_LIB_SS)),SLOW_LIBERTY SYNTH_BARRED TOP_BLACKBOXES THREADS CLK_PERIOD_PS)
 
 # Macro views come last, since the first library sets the time unit. The
 # tile's view is looked for when the recipe runs, as the key does, because
@@ -248,7 +256,7 @@ eco-top: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/power_sources.toml
 TOP_LAYOUT      ?= $(TOP_ECO_RESULTS)
 TOP_LAYOUT_KEY  ?= $(TOP_KEYS)/eco_final.key
 TOP_LAYOUT_VARIANT ?= eco
-TOP_SIGNOFF_NAME ?= $(TOP)
+TOP_SIGNOFF_NAME ?= $(TOP_NAME)
 TOP_VIEW_KEYS   ?= $(TOP_KEYS)
 TOP_TILE_LIB_TT ?= $(TILE_VIEWS)/$(TILE)_tt.lib
 TOP_VIEWS       ?= $(TOP_BUILD)/views
