@@ -1434,3 +1434,260 @@ The sign-off configuration of the ECO holds these bounds, and its frozen
 table keeps the ports, pins, pin order, outline, placement and clock tree of
 release 1.1's routed top, with the removed gates and the new registers
 excepted by name.
+
+11. The 9.0 GS/s grade
+======================
+
+The 9.0 GS/s grade (``ical_tile_fast``, ``ical_top_fast``) has the function,
+outline and pins of release 1.2 and runs the compute clock at 1.125 GHz. The
+RTL does not change. The tile takes release 1.2's synthesized netlist and
+closes the shorter period in layout, on the floorplan of section 8. The plan
+below rests on release 1.2's signed-off databases timed at 888 ps (run record
+fast_01). Figures marked as estimates are scaled from release 1.2's sign-off
+reports, not measured on a layout of the grade.
+
+11.1 Clock and budgets
+----------------------
+
+``clk`` runs at 888 ps (1.125 GHz). The constraints take the period from
+the grade, and everything else in them stays: 28 ps of setup and 8 ps of
+hold uncertainty, derates of 5% (10% on the SRAM), setup at SS, hold at SS
+and FF, and ``fab_clk`` at 4.0 ns. The crossings between the clocks and the
+asynchronous resets are bounded by one compute period, 888 ps. The sign-off
+limits of the grade take each SRAM at 3.2 mW in the power and drop analyses.
+
+The tile's port budgets stay shares of the period (section 7.2), so the
+tile keeps that share of the 53 ps less. The top's port budgets stay in ps,
+since the chip around it keeps its timing, so the top loses the full 53 ps
+inside. Its scan ports keep their 10% of the period. The budgets at 888 ps
+are listed below with the worst setup slack of each group at SS on release
+1.2's databases.
+
+==============================================  ========  ==========  ==========  =========
+Ports                                           Budget    Inside,     Inside,     Slack at
+                                                outside   941 ps      888 ps      888 ps
+==============================================  ========  ==========  ==========  =========
+Tile ``seq_*``, ``cmt_*``                       45%       490 ps      460 ps      +63.6 ps
+Tile ``bin_*``                                  45%       490 ps      460 ps      +101.7 ps
+Tile ``err_*``                                  45%       490 ps      460 ps      +78.7 ps
+Tile ``res_idx``                                45%       490 ps      460 ps      +63.1 ps
+Tile ``smp_x``, ``smp_valid``                   45%       490 ps      460 ps      +275.0 ps
+Tile ``snap_rdata``                             45%       490 ps      460 ps      +162.0 ps
+Tile ``scan_en``, ``test_mode``, ``scan_in``    45%       490 ps      460 ps      +15.3 ps
+Tile ``cfg_addr`` to ``cfg_rdata``              35%, 40%  207 ps      194 ps      +17.1 ps
+Tile ``rst_n``                                  30%       631 ps      594 ps      +148.6 ps
+Tile ``res_data``, ``snap_wdata``, ``cor_y``    50%       443 ps      416 ps      +142.4 ps
+Top ``adc_data``, ``adc_valid``                 376 ps    537 ps      484 ps      +215.1 ps
+Top ``cor_data``, ``cor_valid``                 424 ps    489 ps      436 ps      +182.3 ps
+Top ``trim_code``, ``trim_stb``                 518 ps    395 ps      342 ps      +93.5 ps
+Top ``scan_in`` on ``clk``                      10%       819 ps      771 ps      +45.7 ps
+``s_axis_*``, ``m_axis_*`` on ``fab_clk``       2.0 ns    unchanged   unchanged   unchanged
+==============================================  ========  ==========  ==========  =========
+
+Every port group meets its budget at 888 ps on release 1.2's layouts. The
+tile's scan enable (into the clock gates' test enables) and its
+configuration read path keep the least, 15 to 17 ps.
+
+11.2 Worst paths at 888 ps
+--------------------------
+
+Release 1.2's tile and ECO top were timed at 888 ps on sign-off's
+extraction: the tile alone with its own constraints, the top alone with the
+tile's timing views, and both flat with every tile copy (run record
+fast_01). Setup at SS is listed below by class. A class is named by its
+endpoints, and TNS and the count take every failing endpoint once.
+
+======================================  =========================  =========================  ===========================
+Class, setup at SS                      Tile alone                 Top alone                  Flat
+                                        WNS / TNS / failing        WNS / TNS / failing        WNS / TNS / failing
+======================================  =========================  =========================  ===========================
+Accumulator recursions                  +55.9 ps / 0 / 0           -                          +36.9 ps / 0 / 0
+(``addend_1``, ``sum``)
+Engine coefficient products             -14.9 ps / -242.0 / 40     -                          -14.9 ps / -1,936.3 / 320
+(``b_0`` to ``product_*``)
+Engine coefficient reads (``b_0``)      +75.3 ps / 0 / 0           -                          +75.3 ps / 0 / 0
+Engines, other                          +41.2 ps / 0 / 0           -                          +41.2 ps / 0 / 0
+Corrector multiplies                    -14.2 ps / -245.8 / 34     -                          -14.2 ps / -1,965.2 / 272
+Tile, other (stepper to results,        -12.6 ps / -29.4 / 5       -                          -12.6 ps / -235.1 / 40
+gradient)
+Tile ports, at their budgets            +15.3 ps / 0 / 0           -                          -
+Step enable, flat                       -                          -                          +95.3 ps / 0 / 0
+Bin broadcast, flat                     -                          -                          +130.2 ps / 0 / 0
+Commit strobe, flat                     -                          -                          +182.6 ps / 0 / 0
+Every top register to a tile            -                          +92.5 ps / 0 / 0           +92.9 ps / 0 / 0
+Every tile output to the top            -                          +75.8 ps / 0 / 0           +77.4 ps / 0 / 0
+Spine SRAM paths                        -                          +88.0 ps / 0 / 0           +88.0 ps / 0 / 0
+Top ports                               -                          +45.7 ps / 0 / 0           +36.1 ps / 0 / 0
+Top, other                              -                          -12.6 ps / -51.8 / 13      -12.6 ps / -51.8 / 13
+Crossings and asynchronous inputs       -                          over +300 ps               over +300 ps
+Whole design                            -14.9 ps / -517.3 / 79     -12.6 ps / -51.8 / 13      -14.9 ps / -4,188.7 / 645
+======================================  =========================  =========================  ===========================
+
+The failing endpoints lie in four places, each within one unit. In every
+engine the coefficient ``b_0`` feeds the two half products (21 endpoints of
+``product_high`` and 19 of ``product_low`` per tile). In the corrector the
+stage 4 and 5 products fail (``x3_s4`` to ``acc_high_s5``, 14 endpoints, and
+``x2_s3`` to ``quadratic_s4``, 12), and stage 3's ``linear_s3`` (7). The
+rest of the tile is one path from the stepper's coefficient to the result
+data and four of the gradient. In the top, the combiner's complex multiplier
+(``u_cmul``, 5 endpoints, -12.6 ps), the trim unit's range lanes of ECO 1 (6,
+-9.0 ps), one step of the update to ``err_data_n`` (-8.7 ps) and one
+configuration path into the tracker (-0.01 ps) fail. Flat, every tile copy
+fails in the same way, and the flat TNS is eight times the tile's and the
+top's own within 2 ps. Every broadcast, port and SRAM path and every
+accumulator meets setup at 888 ps.
+
+Hold does not change with the period. Its worst slack by class is listed
+below.
+
+======================================  =========  =========  =========  =========
+Class, hold                             Tile, SS   Tile, FF   Flat, SS   Flat, FF
+======================================  =========  =========  =========  =========
+Accumulator recursions                  +91.0 ps   +43.5 ps   +53.6 ps   +26.1 ps
+Engine coefficient products             +34.6 ps   +15.1 ps   +34.6 ps   +15.1 ps
+Corrector multiplies                    +36.1 ps   +14.7 ps   +36.1 ps   +14.7 ps
+Tile, other                             +31.4 ps   +13.2 ps   +31.4 ps   +13.2 ps
+Tile inputs, at their budgets           +36.3 ps   +11.7 ps   -          -
+Step enable, flat                       -          -          +71.9 ps   +31.0 ps
+Spine SRAM paths                        -          -          +101.2 ps  +21.1 ps
+Top ports                               -          -          +56.0 ps   +18.7 ps
+Whole design                            +31.4 ps   +11.7 ps   +31.4 ps   +13.0 ps
+======================================  =========  =========  =========  =========
+
+The top alone keeps +40.6 ps of hold at SS and +16.2 ps at FF, as in its
+sign-off run. No hold check fails at 888 ps.
+
+11.3 Means of closure by class
+------------------------------
+
+The grade closes about 15 ps at SS on paths that lie within one unit, so
+the plan changes the cells on those paths and keeps the floorplans, regions
+and clock trees of release 1.2.
+
+The threshold voltage is the first means. The cells that the repair must
+reach were counted on release 1.2's databases as those on every setup path
+below the repair margin at 888 ps, and the SLVT share and the TT leakage
+were computed as if every such cell were swapped to its SLVT twin. The
+counts are listed below against release 1.2's 9.56% SLVT of all cells.
+
+===========================================  ======  ========  ==========  ==========  ============
+Paths counted                                Cells   Not yet   SLVT,       SLVT,       Leakage
+                                                     SLVT      level       all cells   added
+===========================================  ======  ========  ==========  ==========  ============
+Tile, failing at 0 ps                        840     625       10.36%      11.69%      +9.8 uW
+Tile, below 10 ps, accumulators at 50 ps     1,111   854       11.28%      12.48%      +13.5 uW
+Tile, below 10 ps, accumulators at 75 ps     1,369   1,003     11.88%      12.99%      +16.2 uW
+Top's own, below 10 ps                       323     98        18.96%      -           +2.3 uW
+===========================================  ======  ========  ==========  ==========  ============
+
+The share of all cells takes each tile row eight times, with the top's own
+cells of the same kind (38 not yet SLVT on its failing paths, 98 below
+10 ps). Even the widest count stays far below 32%, and its leakage, 0.13 mW
+for the whole design, is under 0.1% of the top's power goal. The 15 ps are
+under 2% of the period, and a quarter of the cells on the failing paths are
+SLVT already. Whether the swaps alone recover them was not timed.
+
+Sizing is the second means, on the full adders of the engines' products and
+the corrector's stages where the swaps fall short. The tile's rule on area
+(11.6) binds the synthesized netlist alone, and the routed release 1.2 tile
+fills 63.9% of its core.
+
+No new placement region is needed. The failing paths stay inside the
+engines, the corrector and the combiner, the broadcasts keep at least 92.9 ps
+flat, and the sequencer and configuration regions of section 9.3 stay as
+they are.
+
+The clock trees stay balanced, and useful skew is only a fallback. The
+uncertainties of 28 and 8 ps stay, and the sign-off clock check bounds the
+spread of the port registers about their mean arrival at 47.05 ps in
+release 1.2's run, 5% of the period, which would be 44.4 ps at 888 ps if the
+bound follows the period. Release 1.2 used 5.7 ps of it in the tile
+and 18.0 ps in the top, at SS. A later clock on the engines' product
+registers would pass setup on to the accumulators, which keep +36.9 ps flat,
+but those registers keep only 15.1 ps of hold at FF, so every picosecond of
+skew needs hold buffers on their D and scan inputs.
+
+The accumulators' repair margins follow from their flat loss at 888 ps, as
+in section 7.5. On release 1.2's databases the loss is that of release 1.1
+(section 7.5) and does not depend on the period. The margins of the grade
+are listed below.
+
+==========  ======  ============  ============  ===============  =============================
+Check       Corner  Registers     Largest loss  Margin, 941 ps   Margin, 888 ps
+==========  ======  ============  ============  ===============  =============================
+Setup       SS      accumulator   37.5 ps       75 ps            50 ps, the loss and 10 ps
+Setup       SS      others        0.5 ps        10 ps            10 ps
+Hold        FF      accumulator   34.6 ps       45 ps            45 ps, the loss and 10 ps
+Hold        FF      others        3.1 ps        15 ps            15 ps
+==========  ======  ============  ============  ===============  =============================
+
+Hold at SS loses up to 61.2 ps at the accumulators, which still keep
++53.6 ps flat, so that corner stays judged by its flat slack. With 50 ps
+of setup margin the accumulators of release 1.2's tile (+55.9 ps alone)
+need no repair at 888 ps, where a margin of 75 ps would send 17 of them to
+repair and add 258 cells to the swap count above. The margin holds only
+while the loss stays under 40 ps. The release 1.0 layouts lost 64.0 ps, so
+``make flat-margin`` judges every layout of the grade, and the margin goes
+back to 75 ps if one loses more.
+
+11.4 Power goals
+----------------
+
+Power is signed off at TT on the workload. Each goal of the grade is
+release 1.2's figure scaled with the clock (1.125 / 1.0625) and given 5%,
+except the SRAMs, which the limits take at 3.2 mW each. The estimate scales
+release 1.2's dynamic power with the clock, keeps its leakage and adds the
+leakage of the widest swap of 11.3. The sign-off run counts each tile at
+the power of its own run, and each SRAM at its Liberty power (24.05 mW for
+all eight) and at the limits' macro power. The top's own logic below
+therefore holds its cells (7.30 mW) and the SRAMs' Liberty power.
+
+==============================  ============  ============  ============
+Part                            Release 1.2   Estimate,     Goal,
+                                941 ps        888 ps        888 ps
+==============================  ============  ============  ============
+Tile                            10.75 mW      11.40 mW      11.95 mW
+Eight tiles                     86.0 mW       91.2 mW       95.6 mW
+Eight SRAMs, limits             24.0 mW       25.6 mW       25.6 mW
+Top's own logic                 31.3 mW       33.1 mW       34.8 mW
+Top                             141.3 mW      149.9 mW      156.0 mW
+==============================  ============  ============  ============
+
+The estimates leave 0.55 mW on the tile and 6.1 mW on the top. Activity is
+that of release 1.2's workload, whose toggles per cycle are taken to stay
+the same at 888 ps. It comes from a run without cell delays, so glitch power
+is in neither figure.
+
+11.5 IR drop
+------------
+
+Static drop scales with the current. The estimate below scales the tile's
+drop by its power (x1.060) and the top's by the SRAMs' 3.2 mW against 3 mW
+(x1.067), which is larger than the top's own scaling (x1.061). It is
+linear and not an analysis.
+
+======================  ===============  ===============  ========
+Rail, level             Release 1.2      Estimate         Share
+======================  ===============  ===============  ========
+VDD, tile alone         0.27% (1.87 mV)  0.28% (1.98 mV)  0.5%
+VSS, tile alone         0.29% (2.01 mV)  0.30% (2.13 mV)  0.5%
+VDD, top alone          1.19% (8.32 mV)  1.27% (8.87 mV)  2.5%
+VSS, top alone          2.20% (15.4 mV)  2.35% (16.5 mV)  2.5%
+VDD, both levels        1.46%            1.55%            3%
+VSS, both levels        2.20%            2.35%            3%
+======================  ===============  ===============  ========
+
+The top's VSS at the SRAM of lane 7 keeps the least, 0.15% (1.0 mV) under
+its share, so the grid of section 9.6 stays, and the drop analysis of the
+first routed top of the grade decides.
+
+11.6 Area and outline
+---------------------
+
+The tile's outline stays at 82.350 um square with an 80.19 um core. The
+synthesized netlist with every flip-flop at its scan twin's area may fill at
+most 58% of that core, 3,729.6 um2. Release 1.2's synthesis needs 3,710.6 um2.
+A synthesis of the tile at 888 ps gave 3,738.8 um2, over the rule, so the
+grade takes release 1.2's netlist, and its floorplan, pins and grid are
+those of section 8. The top's outline, regions and pins follow from the
+tile's abstract and stay those of section 9.

@@ -94,9 +94,20 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
 16  17      release build, b3ad4fd     +38.3     0           +11.2     -           0        6,782
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
-Records are named top_NN_*.rst and tile_NN_*.rst. From run 10 on, the
-overflow counts edges into the 20% reserve of the global router, and the
-number in brackets those over all of their tracks. Runs 13 to 17 give the
+The table lists the runs of the 9.0 GS/s grade. Its figures are flat, both
+levels timed together, at 888 ps.
+
+==  ======  =========================  ========  ==========  ========  ==========  =======  ========
+No  Record  Stage reached              WNS       TNS         Hold      Overflow    DRC      Area um2
+==  ======  =========================  ========  ==========  ========  ==========  =======  ========
+1   01      release 1.2's tile and     -14.9     -4,188.7    +13.0     -           -        92,535
+            ECO top, timed at 888 ps
+==  ======  =========================  ========  ==========  ========  ==========  =======  ========
+
+Records are named top_NN_*.rst, tile_NN_*.rst and, for the 9.0 GS/s grade,
+fast_NN_*.rst. From run 10 on, the overflow counts edges into the 20%
+reserve of the global router, and the number in brackets those over all of
+their tracks. Runs 13 to 17 give the
 sign-off command's slacks, as do runs 18 and 21 to 24; runs 19 and 20 give
 the ECO stage's own figures on its extraction. Runs 16 to 24 have the grid
 of run record top_07_power_grid.rst. Runs 18 and 22 (top) and 10 and 11
