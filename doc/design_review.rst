@@ -247,3 +247,214 @@ the test or run that covers each.
      - low
      - The symbols of the specification, sections 2.6 and 2.7, and "bits 3:0".
      - None
+
+3. Review of the 9.0 GS/s grade's plan
+======================================
+
+The plan of the 9.0 GS/s grade (specification, section 11) was read by one
+reviewer who had only the requirements, the plan and release 1.2 with its
+sign-off reports, before any layout of the grade was judged. Each row below
+gives the fault, a case that shows it, its severity, the proposed fix and
+the test or run that would show it fixed. The last column names the run that
+covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 23 7 22 16 10
+
+   * - Id
+     - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+     - Covered by
+   * - FG-1
+     - The accumulators' setup margin of 50 ps is the loss of one family of
+       layouts and 10 ps, but the loss moves by more than 10 ps between
+       layouts and between copies of one layout.
+     - Release 1.0's layouts, repaired to 55 ps at every register, lost
+       64.0 ps at SS. Release 1.2's tile loses 37.5 ps at ``addend_1[31]``
+       in ``u_tile1`` and at most 28.8 ps anywhere in the other seven
+       copies. A tile of the grade repaired to +50 ps that loses as release
+       1.0 did fails flat by about 14 ps at ``addend_1`` and ``sum``.
+     - high
+     - Keep 75 ps (the release 1.0 loss and 10 ps, section 7.5) for the
+       first layout of the grade, and count its 17 accumulator endpoints and
+       258 more cells in the swap set. Lower the margin to 50 ps only after
+       a routed tile of the grade loses less than 40 ps.
+     - ``make flat-margin`` on the first routed tile of the grade at SS
+       setup and FF hold, and flat timing with no failing endpoint.
+     - open
+   * - FG-2
+     - The SLVT swaps and the sizing act on endpoints whose hold at FF is
+       already at or under the 15 ps margin of the other registers. The plan
+       neither checks hold after the swaps nor counts the hold buffers that
+       they will call for.
+     - The engine products keep +15.1 ps of hold at FF and the corrector
+       multiplies +14.7 ps (section 11.2). A faster cell shared with a short
+       path to ``product_low`` takes these endpoints under 15 ps, and a hold
+       buffer on their D pins adds its delay to setup paths that fail by
+       14.9 ps at SS.
+     - high
+     - Time a trial swap of the counted cells on release 1.2's tile at
+       888 ps in one timer session at SS and FF, and give the hold of the
+       swapped classes beside their setup. Where hold falls under 15 ps, the
+       delay goes on the short branches alone, and those buffers join the
+       cell, area and power figures of sections 11.3 and 11.4.
+     - Trial session at 888 ps with at least +10 ps of setup at SS and
+       +15 ps of hold at FF in both classes, then the grade's tile sign-off
+       timing.
+     - open
+   * - FG-3
+     - The section sizes the closure at about 15 ps, but repair must also
+       keep the 10 ps margin of section 7.5, and whether the swaps recover
+       that much was not timed.
+     - ``b_0[1]`` to ``product_low[40]`` fails by 14.9 ps and must reach
+       +10 ps on the flow's extraction. The repair must therefore gain
+       about 25 ps, 2.8% of the period rather than under 2%, on paths whose
+       cells are a quarter SLVT already.
+     - medium
+     - State 25 ps as the target of the repair, and give the gain of the
+       trial swap of FG-2 on the worst path of each failing class before the
+       first layout.
+     - The trial session of FG-2, with the gain at SS of the worst path of
+       each class.
+     - open
+   * - FG-4
+     - Useful skew on the product registers takes the same time from the
+       accumulators, which the plan judges by their flat slack instead of
+       their repair margin.
+     - The accumulators keep +55.9 ps alone against a margin of 50 ps, so
+       more than 5.9 ps of skew sends them to repair, and the 25 ps of FG-3
+       would leave them at +30.9 ps. The skew also moves the arrival windows
+       at the stage 2 adder, where the loss of section 7.5 arises, so the
+       measured loss no longer applies.
+     - medium
+     - Limit the skew on the product registers to 5 ps, or leave skew out
+       of the plan. A layout that uses skew is judged again with the same
+       margins.
+     - ``make flat-margin`` on any layout of the grade that uses skew, with
+       the skew of each product register listed.
+     - open
+   * - FG-5
+     - The drop estimate scales release 1.2 by the estimated powers instead
+       of the goals, and takes each SRAM at 3.2 mW, while the analysis takes
+       the SRAM at its Liberty power plus the limits' macro power.
+     - Release 1.2's analysis took the SRAM of lane 7, the worst point of
+       VSS, at 6.03 mW (3.03 mW from Liberty and 3 mW from the limits), so
+       about 6.4 mW at 888 ps. At the goals (156.0 against 141.3 mW, x1.104)
+       the top's VSS reaches about 2.43%, 0.5 mV under its 2.5% and within
+       the error of a linear estimate.
+     - medium
+     - Restate section 11.5 at the goals and with the SRAM current that the
+       analysis uses, and correct the 3 mW of section 9.6. Prepare a denser
+       VSS grid over the SRAM ends of the spine, with its own drop run,
+       before the top of the grade is routed, for use if its drop exceeds
+       2.4%.
+     - Sign-off drop check of the first routed top of the grade on both
+       rails, with the SRAM power read from its log.
+     - open
+   * - FG-6
+     - The section does not say how the layouts of the grade are made or
+       from which sources its top is built, yet its figures are those of
+       release 1.2's databases.
+     - The released top's sources lack ``SATURATION`` and the ``ID``
+       revision, which exist only in ECO 1's patch, so a top built from them
+       does not have release 1.2's function. A new run of the flow also
+       gives a new placement, clock tree and chain order, so the 79 and 13
+       failing endpoints, the swap counts and the 37.5 ps loss are not its
+       figures.
+     - medium
+     - State that the grade's top is built by the whole flow from the
+       patched copy of the sources at 888 ps, that a frozen check holds
+       release 1.2's ports, pins, pin order and outline, and that the
+       figures of sections 11.2 and 11.3 are estimates for the new layouts.
+       Say how the 32 chains are balanced without the ECO's rule of
+       section 10.3.
+     - Sign-off of the grade's top with its frozen check, the bench's range
+       cases on its netlist, and the scan shift simulation through the 32
+       chains.
+     - open
+   * - FG-7
+     - The port slacks at 888 ps of section 11.1 do not follow from release
+       1.2's sign-off timing, although a port path's slack changes only by
+       the change of its inside time.
+     - Release 1.2's sign-off gives +60.6 ps from ``cfg_addr`` to
+       ``cfg_rdata`` at SS, so +47.3 ps at 888 ps, not +17.1 ps. Likewise
+       ``res_data`` goes from +185.7 to +159.2 ps (table +142.4),
+       ``cor_data`` from +269.5 to +216.5 ps (+182.3) and ``trim_code``
+       from +172.7 to +119.7 ps (+93.5). The register paths agree within
+       0.3 ps (tile +38.3 ps to -14.7 ps, table -14.9 ps).
+     - low
+     - Find why the timing of run record fast_01 differs on port paths alone
+       (reference pin, extraction or database), correct the table, and name
+       the port group that keeps the least.
+     - Sign-off timing check of release 1.2's databases at 888 ps in a
+       folder of its own, whose port groups match the table within 1 ps.
+     - open
+   * - FG-8
+     - The tables of sections 11.1 and 11.2 leave out port groups, and some
+       counts and sentences do not match the figures.
+     - ``cfg_we`` and ``cfg_wdata`` (40%, 505 ps inside), ``scan_out``
+       (50%) and the top's fabric ``scan_in[7:0]`` (88.8 ps on ``fab_clk``)
+       are missing. The corrector's failing endpoints named in the text add
+       up to 33, not 34. At 45% the tile loses 55% of the 53 ps (29 ps),
+       not "that share". Tile hold at FF is given as +11.7 ps where release
+       1.2's sign-off shows +11.2 ps (``scan_in[1]`` to ``res_data[20]``),
+       though hold does not change with the period. The tile's constraints
+       still give the read path 207 ps, which is 194 ps at 888 ps.
+     - low
+     - Add the rows, correct the count, the sentence and the hold figure,
+       and give the read path's time in the constraints' comment as a share
+       of the period.
+     - The recomputed tables of FG-7.
+     - open
+   * - FG-9
+     - The rest of the specification is kept as it stands, but some of its
+       figures hold only at 8.5 GS/s, and the interface specification still
+       gives ``clk`` as 941 ps.
+     - The pull-in range of section 4.1 is 105 kHz at 8.5 GS/s and about
+       111 kHz at 9.0 GS/s. The latency of 12 cycles is 10.7 ns instead of
+       11.3 ns, and an update of 2,521 cycles takes 2.24 us. A testbench
+       written from the interface specification would clock the grade at
+       941 ps.
+     - low
+     - List in section 11 every figure that changes with the grade, and
+       give the grade's ``clk`` in the interface specification and the
+       integration notes.
+     - The grade's workload run under sign-off at 888 ps, reporting 12 and
+       2,521 cycles, and a reading of the changed sections.
+     - open
+   * - FG-10
+     - The section does not say which of the project's own checks run at
+       888 ps.
+     - The four-state reset simulation's testbench clocks ``clk`` at
+       941 ps, so for the grade it runs the reset handshake at a ratio of
+       4.25 to ``fab_clk`` instead of 4.5.
+     - low
+     - State that the bench's reset cases, which sign-off runs at the
+       grade's period, cover the handshake at the new ratio, and that the
+       four-state check and the scan shift simulation keep their own clocks.
+       The grade's run record says so.
+     - The grade's bench log with ``reset_compute``, ``reset_fabric`` and
+       ``axi_reset`` at 888 ps.
+     - open
+   * - FG-11
+     - The tile's power estimate adds the leakage of the swaps alone, while
+       sizing and the hold buffers of FG-2 add switched power inside a
+       margin of 0.55 mW.
+     - Release 1.0's margins added 4,107 cells and 0.54 mW to the tile
+       (11.29 against 10.75 mW), about 0.14 mW per 1,000 cells at 888 ps,
+       so some 3,900 added cells use the whole margin.
+     - low
+     - Bound the cells that the grade's repair may add to the tile at 3,000
+       and report the added cells with each layout.
+     - Power check of the grade's tile at TT on the workload, with the added
+       cells in the runs table.
+     - open
+
+The step enable, the bin and commit broadcasts, the crossings and
+asynchronous inputs, the latency in cycles, the update length, the SLVT
+share, the power split of the top's goal and the tile's area rule were
+recomputed from the plan and release 1.2's reports and raise no finding.
