@@ -1,16 +1,18 @@
 # ============================================================================
 # handoff.mk   Whole sign-off of every level and the hand-off views
 # ============================================================================
-# make signoff rebuilds the tile and release 1.1's top from the sources to
-# GDS, the top's repair stage included, then ECO 1 on that top, runs the
-# sign-off command on the tile, the released top and the ECO top, recording
-# their figures in runs/signoff.csv, the project's own checks on both tops,
-# and draws the pictures of the documents from the same layouts. make
-# handoff collects the views that chip integration takes, those of the ECO
-# top and the tile, in build/handoff, after a whole sign-off run of each,
-# whose parasitics it hands over too.
+# make signoff rebuilds both speed grades from the sources to GDS: the tile,
+# release 1.1's top with its repair stage and ECO 1 on that top at 8.5 GS/s,
+# and the tile and top at 9.0 GS/s. It runs the sign-off command on all five
+# levels, recording their figures in runs/signoff.csv, the project's own
+# checks on every top, and draws the pictures of the documents from the
+# same layouts. make handoff collects the views that chip integration takes,
+# those of ECO 1's top and the tile, and those of the fast top and tile, in
+# a folder for each grade under build/handoff, after a whole sign-off run of
+# each level, whose parasitics it hands over too.
 
-SIGNOFF_J   := 10
+SIGNOFF_J        := 10
+SIGNOFF_TILE_J   := 5
 HANDOFF_DIR := build/handoff
 
 # A release run applies the release bars, which compare the figures with
@@ -19,44 +21,99 @@ SIGNOFF_RUN := $(if $(filter 1,$(RELEASE)),--release,--record)
 
 .PHONY: signoff handoff
 
-signoff:
+# The layouts of both grades are built side by side, the tiles' sign-off
+# runs go together, and the tops' one after the other, since a top's run
+# takes most of the memory.
+FAST             := $(MAKE) --no-print-directory -j 1 GRADE=fast
+FAST_TOP_NAME    := $(TOP)_fast
+FAST_TOP_LAYOUT  := build/$(FAST_TOP_NAME)/results/asap7/$(TOP)/eco
+FAST_RESET_SOURCES = $(ECO_RESET_SOURCES)
+
+.PHONY: layouts layouts-standard layouts-fast signoff-tiles signoff-tile signoff-tile-fast
+
+layouts-standard:
 	$(MAKE) --no-print-directory -j 1 final-tile views-tile eco-top eco1-top
-	signoff run signoff/ical_tile.toml -j $(SIGNOFF_J) $(SIGNOFF_RUN)
+
+layouts-fast:
+	$(FAST) final-tile views-tile eco-top
+
+layouts:
+	$(MAKE) --no-print-directory -j 1 synth-tile
+	$(MAKE) --no-print-directory -j 2 --output-sync=target layouts-standard layouts-fast
+
+signoff-tile:
+	signoff run signoff/ical_tile.toml -j $(SIGNOFF_TILE_J) $(SIGNOFF_RUN)
+
+signoff-tile-fast:
+	$(FAST) designs
+	signoff run signoff/ical_tile_fast.toml -j $(SIGNOFF_TILE_J) $(SIGNOFF_RUN)
+
+signoff-tiles:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-tile signoff-tile-fast
+
+signoff: layouts
+	$(MAKE) --no-print-directory signoff-tiles
 	signoff run signoff/ical_top.toml -j $(SIGNOFF_J) $(SIGNOFF_RUN)
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_J) $(SIGNOFF_RUN)
+	signoff run signoff/$(FAST_TOP_NAME).toml -j $(SIGNOFF_J) $(SIGNOFF_RUN)
 	$(MAKE) --no-print-directory -j 1 check-reset check-scan-tile check-scan-top
 	$(MAKE) --no-print-directory -j 1 eco1-checks
+	$(FAST) check-reset RESET_SOURCES='$(FAST_RESET_SOURCES)'
+	$(FAST) check-scan-tile check-scan-top SCAN_TOP_NETLIST=$(FAST_TOP_LAYOUT)/6_final.v
+	$(FAST) check-floorplan-top TOP_FLOORPLAN_DEF=$(FAST_TOP_LAYOUT)/6_final.def
 	$(MAKE) --no-print-directory -j 1 target-checks flat-margin TARGET_DATA=signoff
 	$(MAKE) --no-print-directory -j 1 eco1-target-checks
+	$(FAST) target-checks flat-margin TARGET_DATA=signoff
 	$(MAKE) --no-print-directory -j 1 pictures
+
+# Pictures of the released levels of both grades, drawn from the merged GDS
+FAST_TILE_GDS    := build/$(TILE)_fast/results/asap7/$(TILE)/base/6_final.gds
+
+doc/images/ical_top.png: $(ECO_RESULTS)/6_final.gds flow/ical_top/picture.py
+	$(call draw_layout,$<,$@,--width 1200 --lef $(TOP_SRAM_LEF))
+
+doc/images/ical_tile.png: $(TILE_RESULTS)/6_final.gds flow/ical_top/picture.py
+	$(call draw_layout,$<,$@,--width 600 --as-block)
+
+doc/images/ical_top_fast.png: $(FAST_TOP_LAYOUT)/6_final.gds flow/ical_top/picture.py
+	$(call draw_layout,$<,$@,--width 1200 --lef $(TOP_SRAM_LEF))
+
+doc/images/ical_tile_fast.png: $(FAST_TILE_GDS) flow/ical_top/picture.py
+	$(call draw_layout,$<,$@,--width 600 --as-block)
+
+pictures: doc/images/ical_top.png doc/images/ical_tile.png doc/images/ical_top_fast.png \
+          doc/images/ical_tile_fast.png
 
 # ----------------------------------------------------------------------------
 # Views of each level, by the name that they take in the hand-off
 # ----------------------------------------------------------------------------
 # The Liberty views are the final ones, padded by their port margins. The raw
-# views stay in their raw folders.
-# The top is ECO 1's; its final SDC, as the tile's, is the one that the
-# view check writes from the level's own constraints on the routed netlist,
-# since the flow's final SDC carries the repair margins of the tile's
-# accumulator registers (run record top_18).
-HANDOFF_TOP  := $(ECO_RESULTS)/6_final.gds:$(TOP).gds \
-                $(ECO_RESULTS)/6_final.v:$(TOP).v \
-                $(ECO_RESULTS)/6_final.spef:$(TOP)_flow.spef \
-                $(foreach corner,SS TT FF,build/signoff/$(ECO_NAME)/parasitics/$(corner).spef:$(TOP)_$(corner).spef) \
-                $(ECO_BUILD)/view_check/$(TOP)/measure_SS.sdc:$(TOP)_final.sdc \
-                $(TOP_SDC):$(TOP).sdc \
-                $(TOP_SHIFT_SDC):$(TOP)_shift.sdc \
-                $(ECO_BUILD)/views/$(TOP).lef:$(TOP).lef \
-                $(foreach view,ss tt ff,$(ECO_BUILD)/views/$(TOP)_$(view).lib:$(TOP)_$(view).lib)
-HANDOFF_TILE := $(TILE_RESULTS)/6_final.gds:$(TILE).gds \
-                $(TILE_RESULTS)/6_final.v:$(TILE).v \
-                $(TILE_RESULTS)/6_final.spef:$(TILE)_flow.spef \
-                $(foreach corner,SS TT FF,build/signoff/$(TILE)/parasitics/$(corner).spef:$(TILE)_$(corner).spef) \
-                $(VIEW_DIR)/$(TILE)/measure_SS.sdc:$(TILE)_final.sdc \
-                $(TILE_SDC):$(TILE).sdc \
-                constraints/$(TILE)_shift.sdc:$(TILE)_shift.sdc \
-                $(TILE_VIEWS)/$(TILE).lef:$(TILE).lef \
-                $(foreach view,ss tt ff,$(TILE_VIEWS)/$(TILE)_$(view).lib:$(TILE)_$(view).lib)
+# views stay in their raw folders. The standard grade's top is ECO 1's. A
+# level's final SDC is the one that the view check writes from the level's
+# own constraints on the routed netlist, since the flow's final SDC carries
+# the repair margins of the tile's accumulator registers (run record top_18).
+# The constraints go over with the grade's period in place of its setting.
+FAST_BUILD_TILE  := build/$(TILE)_fast
+FAST_TILE_LAYOUT := $(FAST_BUILD_TILE)/results/asap7/$(TILE)/base
+
+# $(call handoff_top,LAYOUT,SIGNOFF NAME,VIEW CHECK,VIEWS)
+handoff_top       = $(1)/6_final.gds:$(TOP).gds $(1)/6_final.v:$(TOP).v $(1)/6_final.spef:$(TOP)_flow.spef \
+                    $(foreach corner,SS TT FF,build/signoff/$(2)/parasitics/$(corner).spef:$(TOP)_$(corner).spef) \
+                    $(3)/$(TOP)/measure_SS.sdc:$(TOP)_final.sdc $(4)/$(TOP).lef:$(TOP).lef \
+                    $(foreach view,ss tt ff,$(4)/$(TOP)_$(view).lib:$(TOP)_$(view).lib)
+# $(call handoff_tile,LAYOUT,SIGNOFF NAME,VIEW CHECK,VIEWS)
+handoff_tile      = $(1)/6_final.gds:$(TILE).gds $(1)/6_final.v:$(TILE).v $(1)/6_final.spef:$(TILE)_flow.spef \
+                    $(foreach corner,SS TT FF,build/signoff/$(2)/parasitics/$(corner).spef:$(TILE)_$(corner).spef) \
+                    $(3)/$(TILE)/measure_SS.sdc:$(TILE)_final.sdc $(4)/$(TILE).lef:$(TILE).lef \
+                    $(foreach view,ss tt ff,$(4)/$(TILE)_$(view).lib:$(TILE)_$(view).lib)
+
+HANDOFF_STANDARD_TOP  := $(call handoff_top,$(ECO_RESULTS),$(ECO_NAME),$(ECO_BUILD)/view_check,$(ECO_BUILD)/views)
+HANDOFF_STANDARD_TILE := $(call handoff_tile,$(TILE_RESULTS),$(TILE),build/view_check,$(TILE_VIEWS))
+HANDOFF_FAST_TOP      := $(call handoff_top,$(FAST_TOP_LAYOUT),$(FAST_TOP_NAME),build/view_check_fast,\
+                           build/$(FAST_TOP_NAME)/views)
+HANDOFF_FAST_TILE     := $(call handoff_tile,$(FAST_TILE_LAYOUT),$(TILE)_fast,build/view_check_fast,\
+                           $(FAST_BUILD_TILE)/views)
+HANDOFF_CONSTRAINTS   := $(TOP_SDC):$(TOP).sdc $(TOP_SHIFT_SDC):$(TOP)_shift.sdc
 
 # Copies SOURCE:NAME pairs into a folder; a missing or empty source fails.
 define handoff_copy
@@ -67,16 +124,35 @@ for pair in $(2); do \
 done
 endef
 
+# The constraints of a level at a grade's period: $(call handoff_constraints,FOLDER,PAIRS,PERIOD)
+define handoff_constraints
+for pair in $(2); do \
+  source=$${pair%%:*}; name=$${pair##*:}; \
+  grep -q 'CLK_PERIOD_PS' $$source || { echo "FAIL  hand-off: $$source does not take the period setting"; exit 1; }; \
+  sed 's/$$::env(CLK_PERIOD_PS)/$(3)/g' $$source > $(1)/$$name; \
+done
+endef
+
+# The hand-off of one grade: $(call handoff_grade,GRADE,TOP PAIRS,TILE PAIRS,PERIOD)
+define handoff_grade
+mkdir -p $(HANDOFF_DIR)/$(1)/$(TOP) $(HANDOFF_DIR)/$(1)/$(TILE)
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(TOP),$(2))
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(TILE),$(3))
+$(call handoff_constraints,$(HANDOFF_DIR)/$(1)/$(TOP),$(HANDOFF_CONSTRAINTS),$(4))
+$(call handoff_constraints,$(HANDOFF_DIR)/$(1)/$(TILE),$(TILE_SDC):$(TILE).sdc,$(4))
+cp constraints/$(TILE)_shift.sdc $(HANDOFF_DIR)/$(1)/$(TILE)/$(TILE)_shift.sdc
+CLK_PERIOD_PS=$(4) python3 scripts/sdc_match.py --final $(HANDOFF_DIR)/$(1)/$(TOP)/$(TOP)_final.sdc --constraints $(TOP_SDC)
+CLK_PERIOD_PS=$(4) python3 scripts/sdc_match.py --final $(HANDOFF_DIR)/$(1)/$(TILE)/$(TILE)_final.sdc --constraints $(TILE_SDC)
+endef
+
 handoff:
 	$(MAKE) --no-print-directory -j 1 views-tile eco1-views view-check-tile eco1-view-check
+	$(FAST) views-tile views-top view-check-tile view-check-top
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/$(TILE)
-	$(call handoff_copy,$(HANDOFF_DIR)/$(TOP),$(HANDOFF_TOP))
-	$(call handoff_copy,$(HANDOFF_DIR)/$(TILE),$(HANDOFF_TILE))
-	@unpadded=$$(grep -L '^/\* Port margins at' $(HANDOFF_DIR)/*/*.lib); test -z "$$unpadded" || \
+	$(call handoff_grade,standard,$(HANDOFF_STANDARD_TOP),$(HANDOFF_STANDARD_TILE),941)
+	$(call handoff_grade,fast,$(HANDOFF_FAST_TOP),$(HANDOFF_FAST_TILE),888)
+	@unpadded=$$(grep -L '^/\* Port margins at' $(HANDOFF_DIR)/*/*/*.lib); test -z "$$unpadded" || \
 	  { echo "FAIL  hand-off: timing views without their port margins: $$unpadded"; exit 1; }
-	python3 scripts/sdc_match.py --final $(HANDOFF_DIR)/$(TOP)/$(TOP)_final.sdc --constraints $(TOP_SDC)
-	python3 scripts/sdc_match.py --final $(HANDOFF_DIR)/$(TILE)/$(TILE)_final.sdc --constraints $(TILE_SDC)
 	cp -r $(ECO_SOURCE)/model $(HANDOFF_DIR)/
 	cp -r runs $(HANDOFF_DIR)/
 	find $(HANDOFF_DIR) -name __pycache__ -prune -exec rm -rf {} +

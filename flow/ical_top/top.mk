@@ -340,14 +340,6 @@ draw_layout    = mkdir -p $(TOP_BUILD) && $(PYTHON_EXE) flow/ical_top/picture.py
                  --lyt $(PICTURE_LYT) --threads 4 $(3) > $(TOP_BUILD)/picture_$(basename $(notdir $(2))).log 2>&1 \
                  || (tail -5 $(TOP_BUILD)/picture_$(basename $(notdir $(2))).log; exit 1)
 
-doc/images/ical_top.png: $(TOP_ECO_RESULTS)/6_final.gds flow/ical_top/picture.py
-	$(call draw_layout,$<,$@,--width 1200 --lef $(TOP_SRAM_LEF))
-
-doc/images/ical_tile.png: $(TILE_RESULTS)/6_final.gds flow/ical_top/picture.py
-	$(call draw_layout,$<,$@,--width 600 --as-block)
-
-pictures: doc/images/ical_top.png doc/images/ical_tile.png
-
 # A script of your own in a layout session of the top's flow:
 # make top-run SCRIPT=file.tcl
 top-run:
