@@ -492,11 +492,13 @@ flat-timing:
 # margins bind setup at SS and hold at FF; hold at SS is judged by its flat
 # slack alone.
 include flow/ical_tile/margins.mk
-unexport SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ACCUMULATOR_SETUP_EXTRA ACCUMULATOR_HOLD_EXTRA
+unexport SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ACCUMULATOR_SETUP_EXTRA ACCUMULATOR_HOLD_EXTRA GRADIENT_HOLD_EXTRA
 MARGIN_WINDOW    ?= 150
 MARGIN_BLOCK     := MARGIN_VIEW=block MARGIN_BLOCK_SDC=$(TILE_SDC) MARGIN_WINDOW=$(MARGIN_WINDOW)
 MARGIN_FLAT      := MARGIN_VIEW=flat MARGIN_BLOCK_SDC=$(TILE_SDC) MARGIN_WINDOW=$(MARGIN_WINDOW)
 ACCUMULATOR_ENDS := u_engine\.(addend_1|sum)\[
+GRADIENT_ENDS    := u_gradient\.(total|arrivals|fresh|group_done)
+MARGIN_CLASSES   := $(if $(GRADIENT_HOLD_EXTRA),--class gradient '$(GRADIENT_ENDS)' $(SETUP_SLACK_MARGIN) $(GRADIENT_HOLD_MARGIN))
 
 flat-margin:
 	mkdir -p $(TARGETS_DIR)
@@ -507,7 +509,7 @@ flat-margin:
 	python3 scripts/flat_margin.py \
 	  --block $(TARGETS_DIR)/flat_margin_block_SS.rpt $(TARGETS_DIR)/flat_margin_block_FF.rpt \
 	  --flat $(TARGETS_DIR)/flat_margin_flat_SS.rpt $(TARGETS_DIR)/flat_margin_flat_FF.rpt \
-	  --accumulator '$(ACCUMULATOR_ENDS)' --margin setup $(SETUP_SLACK_MARGIN) $(ACCUMULATOR_SETUP_MARGIN) \
+	  --accumulator '$(ACCUMULATOR_ENDS)' $(MARGIN_CLASSES) --margin setup $(SETUP_SLACK_MARGIN) $(ACCUMULATOR_SETUP_MARGIN) \
 	  --margin hold $(HOLD_SLACK_MARGIN) $(ACCUMULATOR_HOLD_MARGIN) --bind SS:setup FF:hold
 
 # Scan capture endpoints across the clocks, flat, in mode shift with

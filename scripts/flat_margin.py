@@ -4,7 +4,8 @@
 # ============================================================================
 """Compares the reports of flat_margin.tcl for the tile alone and timed flat,
 endpoint by endpoint, and prints the largest loss of setup and hold slack
-with its distribution, for the accumulator registers and the rest apart.
+with its distribution, for the accumulator registers, any further class of
+endpoints with margins of its own, and the rest apart.
 At each bound corner and side, every loss must lie within the repair margin
 that its class keeps, and no endpoint may fail timed flat. Exits 1 on a
 loss beyond its margin, a negative flat slack, a report that is missing,
@@ -60,12 +61,26 @@ def main():
     parser.add_argument("--margin", nargs=3, action="append", required=True,
                         metavar=("SIDE", "OTHERS", "ACCUMULATOR"),
                         help="repair margins in ps of one side, setup or hold")
+    parser.add_argument("--class", nargs=4, action="append", default=[], dest="classes",
+                        metavar=("NAME", "PATTERN", "SETUP", "HOLD"),
+                        help="further endpoints with margins of their own in ps, matched first")
     parser.add_argument("--bind", nargs="+", required=True, metavar="CORNER:SIDE",
                         help="corners and sides whose losses the margins must cover")
     args = parser.parse_args()
     accumulator = re.compile(args.accumulator)
     margins = {side: {"others": float(others), "accumulator": float(acc)}
                for side, others, acc in args.margin}
+    patterns = [(name, re.compile(pattern)) for name, pattern, _, _ in args.classes]
+    patterns.append(("accumulator", accumulator))
+    for name, _, setup, hold in args.classes:
+        if name in ("accumulator", "others"):
+            sys.exit(f"FAIL  --class {name}: the name is taken")
+        for side, value in (("setup", setup), ("hold", hold)):
+            if side in margins:
+                margins[side][name] = float(value)
+
+    def kind_of(end):
+        return next((name for name, pattern in patterns if pattern.search(end)), "others")
     bound = set()
     for item in args.bind:
         corner, _, side = item.partition(":")
@@ -110,11 +125,11 @@ def main():
                 failed = True
 
             # Losses by class against the margins that the class keeps
-            for kind in ("accumulator", "others"):
-                members = [loss for loss in losses if bool(accumulator.search(loss[2])) == (kind == "accumulator")]
+            for kind in [name for name, _ in patterns] + ["others"]:
+                members = [loss for loss in losses if kind_of(loss[2]) == kind]
                 if not members:
-                    if (corner, side) in bound and kind == "accumulator":
-                        print(f"FAIL  {corner} {side}: no accumulator endpoint matches '{args.accumulator}'")
+                    if (corner, side) in bound and kind != "others":
+                        print(f"FAIL  {corner} {side}: no {kind} endpoint matches its pattern")
                         failed = True
                     continue
                 top = max(members)

@@ -15,3 +15,9 @@ source constraints/ical_tile.sdc
 set accumulator [get_pins {g_engine*.u_engine.addend_1*/CLK g_engine*.u_engine.sum*/CLK}]
 set_clock_uncertainty -setup [expr {$setup_uncertainty + $::env(ACCUMULATOR_SETUP_EXTRA)}] $accumulator
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(ACCUMULATOR_HOLD_EXTRA)}] $accumulator
+
+# Gradient margins, where the grade keeps them
+if {$::env(GRADIENT_HOLD_EXTRA) ne ""} {
+  set gradient [get_pins {u_gradient.total*/CLK u_gradient.arrivals*/CLK u_gradient.fresh*/CLK u_gradient.group_done*/CLK}]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(GRADIENT_HOLD_EXTRA)}] $gradient
+}
