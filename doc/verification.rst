@@ -476,7 +476,7 @@ After every case's post reads    ``SATURATION`` is read again and must equal the
 Cases in sequence                A run may name several cases joined by ``+``,
                                  with a 16-cycle compute reset between them,
                                  and each case is checked against its own
-                                 files. The model's three new cases run so,
+                                 files. The model's four new cases run so,
                                  and there are still twelve runs.
 ``axi_reset``, range holds       Own stimulus forces loop holds of c_0 on
                                  chosen lanes over 13 commits, each checked
@@ -487,34 +487,69 @@ Cases in sequence                A run may name several cases joined by ``+``,
 
 The cases of the change are tested in the runs listed below.
 
-=========================================  ====================================
-Case                                       Run
-=========================================  ====================================
-Each coefficient bit alone and together,   ``saturate+range_coef+range_mixed``
-each lane bit, accumulation, a write of    (``range_coef``), ``axi_reset``
+===========================================  ==========================================
+Case                                         Run
+===========================================  ==========================================
+Each coefficient bit alone and together,     ``saturate+range_coef+range_mixed``
+each lane bit, accumulation, a write of      (``range_coef``), ``axi_reset``
 0, write 1 to clear
-The trim bit, and the mixed case 0x2010    ``saturate+range_coef+range_mixed``
-                                           (``saturate``, ``range_mixed``)
-A host commit in a loop commit's place     ``host_commit+range_host``,
-sets nothing                               ``axi_reset``
-Coefficient steps held by ``CONTROL`` or  ``axi_reset``, ``range_mixed``
+The trim bit, and the mixed case 0x2010      ``saturate+range_coef+range_mixed``
+                                             (``saturate``, ``range_mixed``)
+A host commit in a loop commit's place       ``host_commit+range_host+range_trim_hold``
+sets nothing                                 (``range_host``), ``axi_reset``
+Coefficient steps held by ``CONTROL`` or     ``axi_reset``, ``range_mixed``
 by the magnitude threshold set nothing
-``STATUS`` read leaves ``SATURATION``, and Every run, ``axi_reset``
+Trim step held by ``CONTROL`` with a trim    ``host_commit+range_host+range_trim_hold``
+candidate out of range sets nothing,         (``range_trim_hold``)
+beside a coefficient hold for range
+``STATUS`` read leaves ``SATURATION``, and   Every run, ``axi_reset``
 a ``SATURATION`` write leaves bit 3
-Read in K + 1 misses a hold, read in       ``axi_reset``
+Read in K + 1 misses a hold, read in         ``axi_reset``
 K + 2 sees it
-Clearing write in the cycle of the hold    ``axi_reset``
-Compute reset in mid-traffic, read in the  ``axi_reset``
+Clearing write in the cycle of the hold      ``axi_reset``
+Compute reset in mid-traffic, read in the    ``axi_reset``
 first cycle after it
-Fabric reset alone during a read of        ``axi_reset``
+Fabric reset alone during a read of          ``axi_reset``
 0x0007, read in the first cycle after it
-``ID`` revision                            Every run
-=========================================  ====================================
+``ID`` revision                              Every run
+===========================================  ==========================================
 
-A trim step held by ``CONTROL`` while a trim candidate is out of range is
-not tested: no case drives a trim candidate out of range with
-``CONTROL`` bit 4 set, and the bench's own stimulus cannot force a trim
-hold, which needs a carrier.
+The case ``range_trim_hold`` starts as ``range_mixed`` does: c_2 of lane 3
+is staged at its upper limit against a second-order error that drives it
+higher, and lane 5 samples 30 ps early with its trim accumulator at 2047.
+``CONTROL`` is 0x11 instead (enable and trim hold). The case has 5,258
+cycles and two commits. At both commits lane 5's trim candidate leaves the
+12-bit range (2,482 and 2,477), and lane 3's c_2 candidate leaves the 18-bit
+range, so c_2 is held for range while c_0, c_1 and c_3 take their steps and
+the trim codes stay. The post reads must find ``STATUS`` bit 3 set and
+``SATURATION`` at 0x0804, with bit 4 and lane bit 13 clear, because the
+trim step was held by ``CONTROL`` and not for range. The generator asserts
+these values on the model before it writes the files.
+
+The released case folders stay as released, so the case reaches the patched
+copy's ``tests/cases/range_trim_hold/`` through a patch of its own,
+``eco/tests_trim_hold.patch``. Its files are written by ``python3
+model/gen_cases.py range_trim_hold`` in the patched copy, and the patch must
+be written again from them whenever the model or the generator changes. The
+model tests of the patched copy regenerate the case and fail when it differs
+from the patched files.
+
+The case was run on two copies of the patched RTL with one fault each, with
+the results below. Every other run passed on both copies.
+
+=======================================  ==============  ==========================================
+Fault                                    ``SATURATION``  Failed runs
+=======================================  ==============  ==========================================
+The trim unit reports a hold for range   0x2814          ``host_commit+range_host+range_trim_hold``,
+whatever ``CONTROL`` bit 4                               ``axi_reset`` (``STATUS`` bit 3)
+The combiner takes the trim unit's lane  0x2804          ``host_commit+range_host+range_trim_hold``
+bits without its hold for range
+=======================================  ==============  ==========================================
+
+The trim unit's ``range_lanes`` is still loaded while ``CONTROL`` holds the
+trim step, although specification section 10.1 says that held steps leave
+it at 0. The combiner takes it only with the unit's hold for range, so
+neither ``SATURATION`` nor any port shows it.
 
 A write's executing cycle is placed by a staging write of a trim
 accumulator, whose outcome at a host commit the collision table of the
@@ -532,3 +567,6 @@ ECO 1 top   99.40%       99.19%          27 of 30         19 of 20
 
 No mutant survives in the new logic. The four survivors are the top's
 survivors of section 5.2, drawn again.
+
+With ``range_trim_hold`` added, the same checks gave the same figures. The
+twelve runs took 20.1 s of simulation, against 18.7 s without the case.

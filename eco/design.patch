@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 450824b..881ed37 100644
+index 450824b..1cfe025 100644
 --- a/design.json
 +++ b/design.json
 @@ -72,6 +72,9 @@
@@ -23,7 +23,7 @@ index 450824b..881ed37 100644
        "+test=nocarrier",
        "+test=nyquist",
 -      "+test=host_commit",
-+      "+test=host_commit+range_host",
++      "+test=host_commit+range_host+range_trim_hold",
        "+test=reset_compute",
        "+test=reset_fabric",
        "+test=axi",

@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 6cb4299..d37170f 100644
+index 6cb4299..9287cfa 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -18,7 +18,7 @@ from . import packets
@@ -11,7 +11,7 @@ index 6cb4299..d37170f 100644
  from .stimulus import TRIM_LATENCY, Converter, Mismatch, Tone, carrier_word
  
  MAX_CYCLES = 16384
-@@ -430,6 +430,178 @@ def case_reset_fabric(engines):
+@@ -430,6 +430,204 @@ def case_reset_fabric(engines):
      return case
  
  
@@ -187,16 +187,43 @@ index 6cb4299..d37170f 100644
 +    return case
 +
 +
++# Lane 5's trim candidate leaves the range at both updates, as in range_mixed,
++# but CONTROL holds the trim step, so only c2's hold by lane 3 is recorded.
++def case_range_trim_hold(engines):
++    update = IcalBlock(engines).update_cycles
++    coefs, trims = edge_start()
++    config = staged_writes(coefs, trims) + packets.write_packet(0x0001, [4])
++    config += settings_writes(carrier_word(GENERAL_CARRIER), 1 | 16, RANGE_SHIFTS)
++    end = commit_cycle(engines, 2) + 200
++    case = Case("range_trim_hold", end + 16, config, edge_converter(), always_valid_until(end - 1),
++                post=standard_post(), commit_spacing=update)
++
++    def check(result):
++        commits = result.block.commits
++        assert len(commits) == 2
++        for commit in commits:
++            report = commit.report
++            assert report.trim_proposed[5] > 2047 and not report.trim_applied
++            assert report.proposed[2][3] > 131071 and report.applied == [True, True, False, True]
++            assert not report.host and report.holds == hold_word([2], [3]) == 0x0804
++        assert result.block.loop.trims == trims
++        registers = [word for _, word in result.post_responses][1:13]
++        assert registers[2] & 8 and registers[7] == 0x0804
++    case.check = check
++    return case
++
++
  BUILDERS = {
      "workload": case_workload,
      "corners": case_corners,
-@@ -441,6 +613,9 @@ BUILDERS = {
+@@ -441,6 +639,10 @@ BUILDERS = {
      "host_commit": case_host_commit,
      "reset_compute": case_reset_compute,
      "reset_fabric": case_reset_fabric,
 +    "range_coef": case_range_coef,
 +    "range_mixed": case_range_mixed,
 +    "range_host": case_range_host,
++    "range_trim_hold": case_range_trim_hold,
  }
  
  
