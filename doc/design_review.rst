@@ -258,6 +258,69 @@ gives the fault, a case that shows it, its severity, the proposed fix and
 the test or run that would show it fixed. The last column names the run that
 covers the row.
 
+An earlier reading of the grade's plan, before section 11 was written, gave
+the four findings below. Their fixes are in the grade's limits and settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 23 7 22 16 10
+
+   * - Id
+     - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+     - Covered by
+   * - SG-1
+     - The SRAM's power was taken at release 1.2's clock.
+     - The limits gave each SRAM 3 mW at 1.0625 GHz. At 1.125 GHz its power
+       grows with the clock to about 3.2 mW, which the power and drop
+       analyses of the grade would have left out.
+     - medium
+     - Take each SRAM at 3.2 mW in the grade's locked limits (done).
+     - Sign-off power and drop checks of the grade's top, with 3.2 mW per
+       SRAM in their logs.
+     - open
+   * - SG-2
+     - The tile's area headroom in the kept outline was not checked.
+     - The outline stays 82.350 um square with an 80.19 um core, and the
+       synthesized netlist with scan may fill 58% of it, 3,729.6 um2.
+       Release 1.2 needs 3,710.6 um2, 19 um2 under the rule, and a
+       synthesis at 888 ps gave 3,738.8 um2.
+     - medium
+     - Hold the grade's tile to the 3,729.6 um2 rule, and start from the
+       standard netlist where the grade's own synthesis exceeds it.
+     - Area of the grade's synthesized tile against the rule, and sign-off
+       of the tile of the grade.
+     - open
+   * - SG-3
+     - The power goals left no room for closure.
+     - Goals scaled exactly with the clock leave nothing for the SLVT swaps,
+       sizing and hold buffers that repair at 888 ps adds.
+     - medium
+     - Give each goal 5% more energy per sample than release 1.2 (done:
+       11.95 mW for the tile and 156.0 mW for the top).
+     - Sign-off power checks of the grade's tile and top at TT on the
+       workload.
+     - open
+   * - SG-4
+     - The period was typed into the constraints, the checks, the scan
+       budgets and the bench clock.
+     - 941 ps stood as a number in the constraints of both levels, the
+       reset bound of mode shift, the scan port budgets of the sign-off
+       configurations and the design file's clock, so parts of a grade at
+       888 ps would have been timed or simulated at 941 ps.
+     - high
+     - Make the period a setting of the grade, read by the constraints, the
+       sign-off modes, the flat checks, the hand-off and the design file
+       (done).
+     - Sign-off timing of the grade with a period of 0.888 ns in every mode
+       of func, and the hand-off's constraints with 888 ps written in.
+     - open
+
+The findings of the review itself are listed below.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 17 23 7 22 16 10

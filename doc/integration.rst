@@ -33,13 +33,37 @@ kept, and the sign-off command's frozen check compares them with release
 top's 46 new registers sit in the scan chains (section 6), and the top's
 timing views and netlist are those of the ECO layout.
 
+1.2 Speed grades
+----------------
+
+The block is built in two speed grades, 8.5 GS/s (standard) and 9.0 GS/s
+(fast). They share the function, the outline, the pins and the pin order,
+so either drops into the same place on the chip, and they differ in the
+compute clock and the power, as listed below. The layouts of the fast grade
+are made at 888 ps (specification, section 11).
+
+=============================  ====================  ====================
+Item                           8.5 GS/s              9.0 GS/s
+=============================  ====================  ====================
+``clk``                        941 ps (1.0625 GHz)   888 ps (1.125 GHz)
+Power goal of the top, TT      145.7 mW              156.0 mW
+Power goal of the tile, TT     11.28 mW              11.95 mW
+SRAM macro power, limits       3 mW                  3.2 mW
+Hand-off folder                ``standard``          ``fast``
+=============================  ====================  ====================
+
+Every figure in cycles is the same in both grades, and the figures in time
+scale with the clock (specification, section 11.7).
+
 2. Hand-off views
 =================
 
 ``make handoff`` builds the views after a whole sign-off run of every level
 (``make signoff``) and collects them in ``build/handoff``, one folder a
-level, the top's from ECO 1, under the names listed below, where ``LEVEL`` stands for
-``ical_top`` or ``ical_tile``. It first checks the views of both levels
+grade and level (``standard/ical_top``, ``standard/ical_tile``,
+``fast/ical_top``, ``fast/ical_tile``), the standard top's from ECO 1, under
+the names listed below, where ``LEVEL`` stands for ``ical_top`` or
+``ical_tile``. It first checks the views of both levels
 against their layouts (``make view-check``), and stops on a missing or empty
 file, or on a timing view without its port margins.
 
@@ -50,8 +74,8 @@ File                                             Contents
 ``LEVEL.v``                                      Routed netlist
 ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``    Sign-off extraction of each corner
 ``LEVEL_flow.spef``                              The layout flow's own extraction
-``LEVEL.sdc``                                    Constraints of mode func, as committed
-``LEVEL_shift.sdc``                              Constraints of mode shift, as committed
+``LEVEL.sdc``                                    Constraints of mode func, with the grade's period written in
+``LEVEL_shift.sdc``                              Constraints of mode shift, the top's with the grade's period written in
 ``LEVEL_final.sdc``                              Constraints of mode func in plain commands, written by the timer
                                                  from the level's own constraints on the routed netlist
 ``LEVEL.lef``                                    Abstract
@@ -126,7 +150,8 @@ The block has two clocks, listed below.
 Clock        Source                 Pin
 ===========  =====================  ==========================================
 ``clk``      Sample-clock divider,  Middle of the south edge, in the channel
-             941 ps                 between columns 1 and 2
+             941 ps at 8.5 GS/s,    between columns 1 and 2
+             888 ps at 9.0 GS/s
 ``fab_clk``  Fabric, 4.0 ns,        West edge, beside the spine
              asynchronous to
              ``clk``
@@ -162,8 +187,10 @@ landing on those tracks, and the chip routes that bus there.
 The grid is fed at the chip's bump sites, in the pattern given in the
 specification, section 9.6. The drop analysis of the block assumes that
 pattern, so a chip with another bump pattern needs a new analysis. The static IR drop
-limit of 3% per rail is shared between the levels, as listed below, and every
-SRAM is taken at 3 mW.
+limit of 3% per rail is shared between the levels, as listed below. Every
+SRAM is taken at its Liberty power on the workload plus the limits' macro
+power, 3 mW at 8.5 GS/s and 3.2 mW at 9.0 GS/s, so about 6.0 mW and
+6.4 mW. The figures below are those of release 1.2 at 8.5 GS/s.
 
 ==========================  ========  ==================================
 Level                       Limit     Measured
@@ -257,7 +284,7 @@ the scan path alone, and are not counted.
 ==========
 
 The latency from ``adc_data`` to ``cor_data`` is 12 ``clk`` cycles in every
-lane, and it depends on no data, state or configuration (interface
+lane (11.3 ns at 8.5 GS/s, 10.7 ns at 9.0 GS/s), and it depends on no data, state or configuration (interface
 specification, section 2.1). The converter's budget allows 13. A commit
 takes effect on the same sample in all eight lanes, and ``trim_stb`` marks
 it (interface specification, section 2.2).

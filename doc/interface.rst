@@ -29,8 +29,10 @@ are given in the specification, section 9.7.
 =================  =====  ===  =====  ========  ============  ======================================
 Port               Width  Dir  Edge   Clock     Budget        Function
 =================  =====  ===  =====  ========  ============  ======================================
-``clk``            1      in   south                          Compute clock, 941 ps (1.0625 GHz),
-                                                              from the sample-clock divider
+``clk``            1      in   south                          Compute clock from the sample-clock
+                                                              divider, 941 ps (1.0625 GHz) at
+                                                              8.5 GS/s, 888 ps (1.125 GHz) at
+                                                              9.0 GS/s
 ``rst_n``          1      in   south  clk       asynchronous  Compute reset, active low
 ``fab_clk``        1      in   west                           Fabric clock, 4.0 ns (250 MHz),
                                                               asynchronous to ``clk``
@@ -59,6 +61,11 @@ Port               Width  Dir  Edge   Clock     Budget        Function
 ``scan_in``        32     in   west   clk       94 ps         Scan chain inputs
 ``scan_out``       32     out  west   clk       94 ps         Scan chain outputs
 =================  =====  ===  =====  ========  ============  ======================================
+
+The block is built in two speed grades, 8.5 GS/s and 9.0 GS/s, with the
+same ports, function and budgets. The scan ports' budgets are a tenth of the
+``clk`` period, 94 ps at 8.5 GS/s and 88.8 ps at 9.0 GS/s, and the table
+gives those of 8.5 GS/s.
 
 ``rst_n`` and ``fab_rst_n`` may fall and rise at any time, and each is
 synchronized by two flip-flops of its own clock. The resets act

@@ -1093,8 +1093,10 @@ The supply enters at the chip's bumps, on a square grid of 50 um for each
 rail, the ground grid offset by 25 um in both directions and the pattern
 centred on the die. Each bump is modelled as points on the M9 straps of its
 net that lie under its 16 um pad, five along each strap. The list of points
-is written from the placed layout for the drop analysis, and every SRAM is
-taken at 3 mW.
+is written from the placed layout for the drop analysis. Every SRAM is
+taken at its Liberty power on the workload plus the macro power of the
+limits (3 mW), about 6.0 mW each (6.03 mW at the SRAM of lane 7 in release
+1.2).
 
 The ground bumps' grid leaves the west and east ends of the die up to 45 um
 from a ground bump, so the drop of VSS is the larger. With M8 at 1.6 um
@@ -1439,130 +1441,175 @@ excepted by name.
 ======================
 
 The 9.0 GS/s grade (``ical_tile_fast``, ``ical_top_fast``) has the function,
-outline and pins of release 1.2 and runs the compute clock at 1.125 GHz. The
-RTL does not change. The tile takes release 1.2's synthesized netlist and
-closes the shorter period in layout, on the floorplan of section 8. The plan
-below rests on release 1.2's signed-off databases timed at 888 ps (run record
-fast_01). Figures marked as estimates are scaled from release 1.2's sign-off
-reports, not measured on a layout of the grade.
+outline, pins and pin order of release 1.2 and runs the compute clock at
+1.125 GHz (888 ps). The RTL does not change. Both levels are built with
+``make GRADE=fast``, in folders of their own, and the constraints take the
+period from the setting ``CLK_PERIOD_PS``, which make sets for each grade
+and the sign-off modes set in their variables.
+
+The tile's own synthesis at 888 ps gave 3,738.8 um2 with scan, over the
+limit of 3,729.6 um2 (58% of the 80.19 um core, section 11.6). The tile of
+the grade therefore starts from the synthesized netlist of the standard
+grade and is laid out on the floorplan of section 8. The top is synthesized
+at 888 ps from ECO 1's patched copy of the sources and laid out by the whole
+flow of section 9, with the same floorplan script, grid, pins, clock tree
+structure, scan and repair stages. Its sign-off configuration holds a frozen
+table that keeps the ports, pins, pin order and outline of release 1.2's
+routed top. The 32 chains of the top are stitched by the top's scan stage
+of section 9.9, as in release 1.1, and not by the ECO's rule of section
+10.3. The tile keeps the repair margins of release 1.2 (section 7.5), and
+adds the accumulators' hold margin on the gradient's accumulation registers
+(11.3). No useful skew is used.
+
+Every layout of the grade is new, with its own placement, clock tree and
+chain order. The slacks, failing endpoints, swap counts and losses below
+were measured on release 1.2's signed-off databases timed at 888 ps (run
+record fast_01), and stand as estimates for the layouts of the grade.
+Figures marked as estimates are scaled from release 1.2's sign-off reports.
 
 11.1 Clock and budgets
 ----------------------
 
-``clk`` runs at 888 ps (1.125 GHz). The constraints take the period from
-the grade, and everything else in them stays: 28 ps of setup and 8 ps of
-hold uncertainty, derates of 5% (10% on the SRAM), setup at SS, hold at SS
-and FF, and ``fab_clk`` at 4.0 ns. The crossings between the clocks and the
-asynchronous resets are bounded by one compute period, 888 ps. The sign-off
-limits of the grade take each SRAM at 3.2 mW in the power and drop analyses.
+``clk`` runs at 888 ps (1.125 GHz). Everything else in the constraints
+stays: 28 ps of setup and 8 ps of hold uncertainty, derates of 5% (10% on
+the SRAM), setup at SS, hold at SS and FF, and ``fab_clk`` at 4.0 ns. The
+crossings between the clocks and the asynchronous resets are bounded by one
+compute period, 888 ps. The sign-off limits of the grade take each SRAM at
+a macro power of 3.2 mW.
 
-The tile's port budgets stay shares of the period (section 7.2), so the
-tile keeps that share of the 53 ps less. The top's port budgets stay in ps,
-since the chip around it keeps its timing, so the top loses the full 53 ps
-inside. Its scan ports keep their 10% of the period. The budgets at 888 ps
-are listed below with the worst setup slack of each group at SS on release
-1.2's databases.
+The tile's port budgets stay shares of the period (section 7.2), and the
+tile keeps the rest of the period less the uncertainty. An input with 45%
+outside therefore loses 55% of the 53 ps (29 ps), an output with 50% loses
+26.5 ps, and the read path from ``cfg_addr`` to ``cfg_rdata``, with 75%
+outside, loses 13 ps. The top's port budgets stay in ps, since the chip
+around it keeps its timing, so the top loses the full 53 ps inside. Its
+scan ports keep 10% of the period, 88.8 ps.
 
-==============================================  ========  ==========  ==========  =========
-Ports                                           Budget    Inside,     Inside,     Slack at
-                                                outside   941 ps      888 ps      888 ps
-==============================================  ========  ==========  ==========  =========
-Tile ``seq_*``, ``cmt_*``                       45%       490 ps      460 ps      +63.6 ps
-Tile ``bin_*``                                  45%       490 ps      460 ps      +101.7 ps
-Tile ``err_*``                                  45%       490 ps      460 ps      +78.7 ps
-Tile ``res_idx``                                45%       490 ps      460 ps      +63.1 ps
-Tile ``smp_x``, ``smp_valid``                   45%       490 ps      460 ps      +275.0 ps
-Tile ``snap_rdata``                             45%       490 ps      460 ps      +162.0 ps
-Tile ``scan_en``, ``test_mode``, ``scan_in``    45%       490 ps      460 ps      +15.3 ps
-Tile ``cfg_addr`` to ``cfg_rdata``              35%, 40%  207 ps      194 ps      +17.1 ps
-Tile ``rst_n``                                  30%       631 ps      594 ps      +148.6 ps
-Tile ``res_data``, ``snap_wdata``, ``cor_y``    50%       443 ps      416 ps      +142.4 ps
-Top ``adc_data``, ``adc_valid``                 376 ps    537 ps      484 ps      +215.1 ps
-Top ``cor_data``, ``cor_valid``                 424 ps    489 ps      436 ps      +182.3 ps
-Top ``trim_code``, ``trim_stb``                 518 ps    395 ps      342 ps      +93.5 ps
-Top ``scan_in`` on ``clk``                      10%       819 ps      771 ps      +45.7 ps
-``s_axis_*``, ``m_axis_*`` on ``fab_clk``       2.0 ns    unchanged   unchanged   unchanged
-==============================================  ========  ==========  ==========  =========
+The budgets at 888 ps are listed below with the worst setup slack of each
+group at SS, from sign-off's timing check of release 1.2's databases at
+888 ps. A group's slack is that of its worst endpoint, with the worst path
+of each endpoint.
+
+====================================================  ========  ==========  ==========  ==========
+Ports                                                 Budget    Inside,     Inside,     Slack at
+                                                      outside   941 ps      888 ps      888 ps
+====================================================  ========  ==========  ==========  ==========
+Tile ``seq_*``, ``cmt_*``                             45%       490 ps      460 ps      +63.5 ps
+Tile ``bin_*``                                        45%       490 ps      460 ps      +101.6 ps
+Tile ``err_*``                                        45%       490 ps      460 ps      +78.7 ps
+Tile ``res_idx``                                      45%       490 ps      460 ps      +63.0 ps
+Tile ``smp_x``, ``smp_valid``                         45%       490 ps      460 ps      +274.8 ps
+Tile ``snap_rdata``                                   45%       490 ps      460 ps      +162.2 ps
+Tile ``scan_en``, ``test_mode``                       45%       490 ps      460 ps      +15.0 ps
+Tile ``scan_in``                                      45%       490 ps      460 ps      +263.2 ps
+Tile ``cfg_we``, ``cfg_wdata``                        40%       537 ps      505 ps      +180.5 ps
+Tile ``cfg_addr`` to ``cfg_rdata``                    35%, 40%  207 ps      194 ps      +47.3 ps
+Tile ``rst_n``                                        30%       631 ps      594 ps      +148.6 ps
+Tile ``res_data``, ``res_valid``, ``snap_wdata``,     50%       443 ps      416 ps      +159.2 ps
+``cor_y``, ``cor_valid``
+Tile ``scan_out``                                     50%       443 ps      416 ps      +224.8 ps
+Top ``adc_data``, ``adc_valid``                       376 ps    537 ps      484 ps      +229.4 ps
+Top ``cor_data``, ``cor_valid``                       424 ps    489 ps      436 ps      +216.5 ps
+Top ``trim_code``, ``trim_stb``                       518 ps    395 ps      342 ps      +119.7 ps
+Top ``scan_in[31:8]`` on ``clk``                      10%       819 ps      771 ps      +47.9 ps
+Top ``scan_out`` on ``clk``                           10%       819 ps      771 ps      +169.8 ps
+Top ``scan_in[7:0]`` on ``fab_clk``                   10%       3,878 ps    3,883 ps    +3,731.9 ps
+``s_axis_*``, ``m_axis_*`` on ``fab_clk``             2.0 ns    unchanged   unchanged   unchanged
+====================================================  ========  ==========  ==========  ==========
 
 Every port group meets its budget at 888 ps on release 1.2's layouts. The
-tile's scan enable (into the clock gates' test enables) and its
-configuration read path keep the least, 15 to 17 ps.
+tile's scan enable, into the clock gates' test enables, keeps the least
+(+15.0 ps), and ``test_mode`` reaches no register of the tile. The read path
+keeps +47.3 ps, and at the top the scan inputs on ``clk`` keep the least
+(+47.9 ps).
 
 11.2 Worst paths at 888 ps
 --------------------------
 
 Release 1.2's tile and ECO top were timed at 888 ps on sign-off's
-extraction: the tile alone with its own constraints, the top alone with the
-tile's timing views, and both flat with every tile copy (run record
-fast_01). Setup at SS is listed below by class. A class is named by its
-endpoints, and TNS and the count take every failing endpoint once.
+extraction: the tile alone, and the top alone with the tile's timing views,
+by sign-off's timing check, and both flat with every tile copy, in timer
+sessions of the project (run record fast_01). Setup at SS is listed below by
+class. A class is named by its endpoints, and TNS and the count take every
+failing endpoint once.
 
 ======================================  =========================  =========================  ===========================
 Class, setup at SS                      Tile alone                 Top alone                  Flat
                                         WNS / TNS / failing        WNS / TNS / failing        WNS / TNS / failing
 ======================================  =========================  =========================  ===========================
-Accumulator recursions                  +55.9 ps / 0 / 0           -                          +36.9 ps / 0 / 0
+Accumulator recursions                  +58.0 ps / 0 / 0           -                          +36.9 ps / 0 / 0
 (``addend_1``, ``sum``)
-Engine coefficient products             -14.9 ps / -242.0 / 40     -                          -14.9 ps / -1,936.3 / 320
+Engine coefficient products             -14.7 ps / -178.5 / 33     -                          -14.9 ps / -1,936.3 / 320
 (``b_0`` to ``product_*``)
 Engine coefficient reads (``b_0``)      +75.3 ps / 0 / 0           -                          +75.3 ps / 0 / 0
-Engines, other                          +41.2 ps / 0 / 0           -                          +41.2 ps / 0 / 0
-Corrector multiplies                    -14.2 ps / -245.8 / 34     -                          -14.2 ps / -1,965.2 / 272
-Tile, other (stepper to results,        -12.6 ps / -29.4 / 5       -                          -12.6 ps / -235.1 / 40
+Engines, other                          +41.3 ps / 0 / 0           -                          +41.2 ps / 0 / 0
+Corrector multiplies                    -13.9 ps / -182.4 / 31     -                          -14.2 ps / -1,965.2 / 272
+Tile, other (stepper to results,        -12.4 ps / -27.7 / 4       -                          -12.6 ps / -235.1 / 40
 gradient)
-Tile ports, at their budgets            +15.3 ps / 0 / 0           -                          -
+Tile ports, at their budgets            +15.0 ps / 0 / 0           -                          -
 Step enable, flat                       -                          -                          +95.3 ps / 0 / 0
 Bin broadcast, flat                     -                          -                          +130.2 ps / 0 / 0
 Commit strobe, flat                     -                          -                          +182.6 ps / 0 / 0
 Every top register to a tile            -                          +92.5 ps / 0 / 0           +92.9 ps / 0 / 0
-Every tile output to the top            -                          +75.8 ps / 0 / 0           +77.4 ps / 0 / 0
-Spine SRAM paths                        -                          +88.0 ps / 0 / 0           +88.0 ps / 0 / 0
-Top ports                               -                          +45.7 ps / 0 / 0           +36.1 ps / 0 / 0
-Top, other                              -                          -12.6 ps / -51.8 / 13      -12.6 ps / -51.8 / 13
+Every tile output to the top            -                          +75.7 ps / 0 / 0           +77.4 ps / 0 / 0
+Spine SRAM paths                        -                          +88.1 ps / 0 / 0           +88.0 ps / 0 / 0
+Top ports                               -                          +47.9 ps / 0 / 0           +36.1 ps / 0 / 0
+Top, other                              -                          -12.4 ps / -47.5 / 10      -12.6 ps / -51.8 / 13
 Crossings and asynchronous inputs       -                          over +300 ps               over +300 ps
-Whole design                            -14.9 ps / -517.3 / 79     -12.6 ps / -51.8 / 13      -14.9 ps / -4,188.7 / 645
+Whole design                            -14.7 ps / -388.5 / 68     -12.4 ps / -47.5 / 10      -14.9 ps / -4,188.7 / 645
 ======================================  =========================  =========================  ===========================
 
 The failing endpoints lie in four places, each within one unit. In every
-engine the coefficient ``b_0`` feeds the two half products (21 endpoints of
-``product_high`` and 19 of ``product_low`` per tile). In the corrector the
-stage 4 and 5 products fail (``x3_s4`` to ``acc_high_s5``, 14 endpoints, and
-``x2_s3`` to ``quadratic_s4``, 12), and stage 3's ``linear_s3`` (7). The
-rest of the tile is one path from the stepper's coefficient to the result
-data and four of the gradient. In the top, the combiner's complex multiplier
-(``u_cmul``, 5 endpoints, -12.6 ps), the trim unit's range lanes of ECO 1 (6,
--9.0 ps), one step of the update to ``err_data_n`` (-8.7 ps) and one
-configuration path into the tracker (-0.01 ps) fail. Flat, every tile copy
-fails in the same way, and the flat TNS is eight times the tile's and the
-top's own within 2 ps. Every broadcast, port and SRAM path and every
-accumulator meets setup at 888 ps.
+engine the coefficient ``b_0`` feeds the two half products (17 endpoints of
+``product_low`` and 16 of ``product_high`` in the tile). In the corrector
+the stage 4 and 5 products fail (``x3_s4`` to ``acc_high_s5`` and
+``acc_sticky_s5``, 13 endpoints, and ``x2_s3`` to ``quadratic_s4``, 12), and
+stage 3's ``linear_s3`` (6). The rest of the tile is one path from the
+stepper's coefficient to the result data, two of the gradient's stages and
+one into its total. In the top, the combiner's complex multiplier
+(``u_cmul``, 5 endpoints, -12.4 ps), the trim unit's range lanes of ECO 1
+(4, -8.3 ps) and one step of the update to ``err_data_n`` (-8.7 ps) fail.
+The flat column comes from the sessions, which read every failing path of
+the tile 0.2 to 0.4 ps worse than sign-off and some passing ones far worse
+(run record fast_01), so its counts are upper bounds. Flat, every tile copy
+fails in the same way. Every broadcast, port and SRAM path and every
+accumulator meets setup at 888 ps. At the top, sign-off's check of the
+tile's minimum period at its clock pin (902.9 ps in the tile's views of
+release 1.2) fails by 14.9 ps in all eight copies, which is the tile's own
+setup failure seen through its views.
 
 Hold does not change with the period. Its worst slack by class is listed
-below.
+below, alone from sign-off's check and flat from the sessions.
 
 ======================================  =========  =========  =========  =========
 Class, hold                             Tile, SS   Tile, FF   Flat, SS   Flat, FF
 ======================================  =========  =========  =========  =========
 Accumulator recursions                  +91.0 ps   +43.5 ps   +53.6 ps   +26.1 ps
 Engine coefficient products             +34.6 ps   +15.1 ps   +34.6 ps   +15.1 ps
+Engine coefficient reads (``b_0``)      +36.3 ps   +13.9 ps   -          -
+Engines, other                          +34.3 ps   +13.0 ps   -          -
 Corrector multiplies                    +36.1 ps   +14.7 ps   +36.1 ps   +14.7 ps
-Tile, other                             +31.4 ps   +13.2 ps   +31.4 ps   +13.2 ps
-Tile inputs, at their budgets           +36.3 ps   +11.7 ps   -          -
+Tile, other                             +31.3 ps   +13.2 ps   +31.4 ps   +13.2 ps
+Tile inputs, at their budgets           +36.8 ps   +11.2 ps   -          -
 Step enable, flat                       -          -          +71.9 ps   +31.0 ps
 Spine SRAM paths                        -          -          +101.2 ps  +21.1 ps
 Top ports                               -          -          +56.0 ps   +18.7 ps
-Whole design                            +31.4 ps   +11.7 ps   +31.4 ps   +13.0 ps
+Whole design                            +31.3 ps   +11.2 ps   +31.4 ps   +13.0 ps
 ======================================  =========  =========  =========  =========
 
-The top alone keeps +40.6 ps of hold at SS and +16.2 ps at FF, as in its
-sign-off run. No hold check fails at 888 ps.
+The tile's worst hold at FF is ``scan_in[1]`` to the SI pin of
+``u_results.res_data[20]``, +11.2 ps, as in release 1.2's sign-off. The top
+alone keeps +40.6 ps of hold at SS and +16.2 ps at FF. No hold check fails
+at 888 ps.
 
 11.3 Means of closure by class
 ------------------------------
 
-The grade closes about 15 ps at SS on paths that lie within one unit, so
-the plan changes the cells on those paths and keeps the floorplans, regions
-and clock trees of release 1.2.
+The worst path of the tile fails by 14.7 ps at SS and must reach the 10 ps
+setup margin of section 7.5, so the repair of the grade aims at about 25 ps
+on the failing classes, 2.8% of the period. The paths lie within one unit,
+so the plan changes the cells on those paths and keeps the floorplans,
+regions and clock trees of release 1.2.
 
 The threshold voltage is the first means. The cells that the repair must
 reach were counted on release 1.2's databases as those on every setup path
@@ -1575,60 +1622,67 @@ Paths counted                                Cells   Not yet   SLVT,       SLVT,
                                                      SLVT      level       all cells   added
 ===========================================  ======  ========  ==========  ==========  ============
 Tile, failing at 0 ps                        840     625       10.36%      11.69%      +9.8 uW
-Tile, below 10 ps, accumulators at 50 ps     1,111   854       11.28%      12.48%      +13.5 uW
 Tile, below 10 ps, accumulators at 75 ps     1,369   1,003     11.88%      12.99%      +16.2 uW
 Top's own, below 10 ps                       323     98        18.96%      -           +2.3 uW
 ===========================================  ======  ========  ==========  ==========  ============
 
 The share of all cells takes each tile row eight times, with the top's own
 cells of the same kind (38 not yet SLVT on its failing paths, 98 below
-10 ps). Even the widest count stays far below 32%, and its leakage, 0.13 mW
-for the whole design, is under 0.1% of the top's power goal. The 15 ps are
-under 2% of the period, and a quarter of the cells on the failing paths are
-SLVT already. Whether the swaps alone recover them was not timed.
+10 ps). The second row is the set of the grade, with the accumulators at
+their margin of 75 ps, which in the sessions sends 17 of their endpoints to
+repair and adds 258 cells to the count. Its share stays far below 32%, and its leakage,
+0.13 mW for the whole design, is under 0.1% of the top's power goal. A
+quarter of the cells on the failing paths are SLVT already, and whether the
+swaps alone recover 25 ps was not timed.
 
 Sizing is the second means, on the full adders of the engines' products and
 the corrector's stages where the swaps fall short. The tile's rule on area
 (11.6) binds the synthesized netlist alone, and the routed release 1.2 tile
-fills 63.9% of its core.
+fills 63.9% of its core. The repair of the grade may add at most 3,000
+cells to the tile, hold buffers included, and the added cells are reported
+with each layout. Release 1.0's margins added 4,107 cells and 0.54 mW to
+the tile, about 0.14 mW per 1,000 cells at 888 ps, so the bound keeps the
+switched power of repair near 0.42 mW, inside the 0.55 mW that the tile's
+estimate leaves under its goal (11.4).
 
 No new placement region is needed. The failing paths stay inside the
 engines, the corrector and the combiner, the broadcasts keep at least 92.9 ps
 flat, and the sequencer and configuration regions of section 9.3 stay as
 they are.
 
-The clock trees stay balanced, and useful skew is only a fallback. The
-uncertainties of 28 and 8 ps stay, and the sign-off clock check bounds the
-spread of the port registers about their mean arrival at 47.05 ps in
-release 1.2's run, 5% of the period, which would be 44.4 ps at 888 ps if the
-bound follows the period. Release 1.2 used 5.7 ps of it in the tile
-and 18.0 ps in the top, at SS. A later clock on the engines' product
-registers would pass setup on to the accumulators, which keep +36.9 ps flat,
-but those registers keep only 15.1 ps of hold at FF, so every picosecond of
-skew needs hold buffers on their D and scan inputs.
+The clock trees stay balanced, and no useful skew is used. A later clock on
+the engines' product registers would take the same time from the
+accumulators, which are judged by their repair margin, and would move the
+arrival windows at the stage 2 adder, where the loss of section 7.5 arises.
+The uncertainties of 28 and 8 ps stay.
 
-The accumulators' repair margins follow from their flat loss at 888 ps, as
-in section 7.5. On release 1.2's databases the loss is that of release 1.1
-(section 7.5) and does not depend on the period. The margins of the grade
-are listed below.
+The repair margins of release 1.2 are kept, with one addition, as listed
+below. The accumulators'
+margin of 75 ps is the release 1.0 loss and 10 ps (section 7.5). Release
+1.2's databases lose 37.5 ps at 888 ps, as at 941 ps, since the loss does
+not depend on the period, but that is the loss of one family of layouts,
+and the loss moves by more than 10 ps between layouts.
 
-==========  ======  ============  ============  ===============  =============================
-Check       Corner  Registers     Largest loss  Margin, 941 ps   Margin, 888 ps
-==========  ======  ============  ============  ===============  =============================
-Setup       SS      accumulator   37.5 ps       75 ps            50 ps, the loss and 10 ps
-Setup       SS      others        0.5 ps        10 ps            10 ps
-Hold        FF      accumulator   34.6 ps       45 ps            45 ps, the loss and 10 ps
-Hold        FF      others        3.1 ps        15 ps            15 ps
-==========  ======  ============  ============  ===============  =============================
+==========  ======  ============  ============  ============  ============
+Check       Corner  Registers     Largest loss  Margin,       Margin,
+                                                941 ps        888 ps
+==========  ======  ============  ============  ============  ============
+Setup       SS      accumulator   37.5 ps       75 ps         75 ps
+Setup       SS      others        0.5 ps        10 ps         10 ps
+Hold        FF      accumulator   34.6 ps       45 ps         45 ps
+Hold        FF      gradient      3.1 ps        15 ps         45 ps
+Hold        FF      others        3.1 ps        15 ps         15 ps
+==========  ======  ============  ============  ============  ============
+
+The gradient's total and arrival count are accumulator recursions too. On
+the grade's first layout their hold paths through the full adders lost
+18.5 ps at FF timed flat, over the margin of the other registers, so the
+grade keeps the accumulators' hold margin on them as well.
 
 Hold at SS loses up to 61.2 ps at the accumulators, which still keep
-+53.6 ps flat, so that corner stays judged by its flat slack. With 50 ps
-of setup margin the accumulators of release 1.2's tile (+55.9 ps alone)
-need no repair at 888 ps, where a margin of 75 ps would send 17 of them to
-repair and add 258 cells to the swap count above. The margin holds only
-while the loss stays under 40 ps. The release 1.0 layouts lost 64.0 ps, so
-``make flat-margin`` judges every layout of the grade, and the margin goes
-back to 75 ps if one loses more.
++53.6 ps flat, so that corner stays judged by its flat slack. ``make
+flat-margin`` judges every layout of the grade against these margins, with
+setup at SS and hold at FF.
 
 11.4 Power goals
 ----------------
@@ -1653,33 +1707,42 @@ Top's own logic                 31.3 mW       33.1 mW       34.8 mW
 Top                             141.3 mW      149.9 mW      156.0 mW
 ==============================  ============  ============  ============
 
-The estimates leave 0.55 mW on the tile and 6.1 mW on the top. Activity is
-that of release 1.2's workload, whose toggles per cycle are taken to stay
-the same at 888 ps. It comes from a run without cell delays, so glitch power
-is in neither figure.
+The estimates leave 0.55 mW on the tile and 6.1 mW on the top. The
+switched power of the cells that the repair adds is not in the estimate,
+and the bound of 11.3 keeps it within the tile's 0.55 mW. Activity is that
+of release 1.2's workload, whose toggles per cycle are taken to stay the
+same at 888 ps. It comes from a run without cell delays, so glitch power is
+in neither figure.
 
 11.5 IR drop
 ------------
 
-Static drop scales with the current. The estimate below scales the tile's
-drop by its power (x1.060) and the top's by the SRAMs' 3.2 mW against 3 mW
-(x1.067), which is larger than the top's own scaling (x1.061). It is
+Static drop scales with the current. The estimate below scales release
+1.2's drop by the goals of 11.4: the tile's by 11.95 / 10.75 (x1.112) and
+the top's by 156.0 / 141.3 (x1.104). The drop analysis takes each SRAM at
+its Liberty power plus the limits' macro power. In release 1.2 that was
+6.03 mW at the SRAM of lane 7, the worst point of VSS (3.03 mW from
+Liberty and 3 mW from the limits), and at the grade it is about 6.41 mW
+(3.21 and 3.2 mW, x1.063), which the top's scaling covers. The estimate is
 linear and not an analysis.
 
 ======================  ===============  ===============  ========
 Rail, level             Release 1.2      Estimate         Share
 ======================  ===============  ===============  ========
-VDD, tile alone         0.27% (1.87 mV)  0.28% (1.98 mV)  0.5%
-VSS, tile alone         0.29% (2.01 mV)  0.30% (2.13 mV)  0.5%
-VDD, top alone          1.19% (8.32 mV)  1.27% (8.87 mV)  2.5%
-VSS, top alone          2.20% (15.4 mV)  2.35% (16.5 mV)  2.5%
-VDD, both levels        1.46%            1.55%            3%
-VSS, both levels        2.20%            2.35%            3%
+VDD, tile alone         0.27% (1.87 mV)  0.30% (2.08 mV)  0.5%
+VSS, tile alone         0.29% (2.01 mV)  0.32% (2.23 mV)  0.5%
+VDD, top alone          1.19% (8.32 mV)  1.31% (9.19 mV)  2.5%
+VSS, top alone          2.20% (15.4 mV)  2.43% (17.0 mV)  2.5%
+VDD, both levels        1.46%            1.61%            3%
+VSS, both levels        2.20%            2.43%            3%
 ======================  ===============  ===============  ========
 
-The top's VSS at the SRAM of lane 7 keeps the least, 0.15% (1.0 mV) under
-its share, so the grid of section 9.6 stays, and the drop analysis of the
-first routed top of the grade decides.
+The top's VSS at the SRAM of lane 7 keeps the least, 0.07% (0.5 mV) under
+its share, which is within the error of a linear estimate. The grid of
+section 9.6 stays, and the drop analysis of the first routed top of the
+grade decides. If that top drops more than 2.4% on VSS, the VSS grid over
+the SRAM ends of the spine is made denser and analysed again before
+sign-off.
 
 11.6 Area and outline
 ---------------------
@@ -1688,6 +1751,42 @@ The tile's outline stays at 82.350 um square with an 80.19 um core. The
 synthesized netlist with every flip-flop at its scan twin's area may fill at
 most 58% of that core, 3,729.6 um2. Release 1.2's synthesis needs 3,710.6 um2.
 A synthesis of the tile at 888 ps gave 3,738.8 um2, over the rule, so the
-grade takes release 1.2's netlist, and its floorplan, pins and grid are
+grade takes release 1.2's netlist (``build/ical_tile_fast/own/area.txt``
+keeps the figure of its own synthesis), and its floorplan, pins and grid are
 those of section 8. The top's outline, regions and pins follow from the
 tile's abstract and stay those of section 9.
+
+11.7 Figures that change with the grade
+---------------------------------------
+
+Every figure in cycles stays, and the figures in time scale with the clock.
+Those of the rest of the specification that change are listed below,
+besides the tile's port budgets (11.1) and the power and drop (11.4 and
+11.5).
+
+==================================  ===============  ===============
+Figure                              8.5 GS/s         9.0 GS/s
+==================================  ===============  ===============
+``clk`` period                      941 ps           888 ps
+Pull-in range (section 4.1)         105 kHz          111 kHz
+Latency, 12 cycles                  11.3 ns          10.7 ns
+Update, 2,521 cycles (section 3.2)  2.37 us          2.24 us
+Top scan port budgets (9.7)         94 ps            88.8 ps
+Crossings and reset bounds (9.7)    941 ps           888 ps
+==================================  ===============  ===============
+
+11.8 Own checks at 888 ps
+-------------------------
+
+Sign-off runs every bench at the first clock's period of the design file,
+and the grade's design files give ``clk`` 888 ps, so the workload, its
+latency, update length and power, and the bench's reset cases
+(``reset_compute``, ``reset_fabric``, ``axi_reset``) run at the grade's
+period. The reset cases therefore cover the reset handshake at the new
+ratio of 4.5 ``clk`` cycles to a ``fab_clk`` cycle. The project's flat
+checks (``make GRADE=fast flat-timing flat-margin``) take the period from
+the grade's setting. The four-state reset check and the scan shift
+simulation keep the clocks of their own testbenches, 941 ps and 10 ns, since
+those testbenches do not change. The four-state check thus runs the
+handshake at a ratio of 4.25, and the scan shift does not depend on the
+compute period.

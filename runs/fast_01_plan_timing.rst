@@ -144,6 +144,69 @@ Accumulator loss, SS setup      37.5 ps             37.5 ps
 Accumulator loss, FF hold       34.6 ps             34.6 ps
 ==============================  ==================  ==================
 
+Sign-off timing at 888 ps
+=========================
+
+The port slacks of the class sessions did not follow from release 1.2's
+sign-off timing, so both databases were timed again at 888 ps by the
+sign-off command's own timing check. Its configurations, outside the
+project, take the grade's limits and shared settings with release 1.2's
+netlists, layouts, tile views and design files at 888 ps:
+
+.. code-block:: text
+
+   signoff run <fg7>/tile.toml --only timing -j 4 --out <fg7>/tile_out
+   signoff run <fg7>/top.toml --only timing -j 4 --out <fg7>/top_out
+
+   fail setup/func/SS: -0.014696 ns (at least 0), g_engine[2].u_engine.b_0[1]$_DFF_P_/QN to
+        g_engine[2].u_engine.product_low[40]$_DFF_P_/D; 68 of 17153 endpoints miss, by 0.3885 ns in all
+   output_setup/func/SS: 0.047306 ns, cfg_addr[0] to cfg_rdata[1]
+   hold/func/FF: 0.0112 ns, scan_in[1] to u_results.res_data[20]$_DFF_P_/SI
+   fail setup/func/SS: -0.012399 ns (at least 0), u_combiner.u_cmul.b_re_q[1]$_DFF_P_/QN to
+        u_combiner.u_cmul.sum_im[37]$_DFF_P_/D; 10 of 14634 endpoints miss, by 0.04752 ns in all
+   fail min_period/func/SS: -0.014901 ns (at least 0), u_tile0/clk; 8 of 8 endpoints miss
+
+Every port group of sign-off at 888 ps is its 941 ps slack less the change
+of its inside time (29.2 ps at 45%, 26.5 ps at 50%, 13.3 ps on the read
+path), so the check follows the period. Against the sessions, the worst
+path of every input group agrees within 0.3 ps, and paths from input ports
+agree within 0.4 ps at all but 58 of 14,674 endpoints. Every path to an
+output port is 16.6 to 22.7 ps better in sign-off, at setup and at hold
+alike, and the read path 30.2 ps. A change of the same sign at setup and
+hold points to clock reconvergence pessimism. A session report of the read
+path shows it: there the port delays refer to
+``g_engine[1].u_engine.states[84]``, behind a clock gate, where sign-off
+takes the register at the mean arrival (``g_engine[2].u_engine.queue[44]``,
+192.5 ps), and the session removes none of the pessimism of the reference's
+own clock path, launched late (207.5 ps) and captured early (177.4 ps),
+30.1 ps apart. Sign-off's read path is better by that amount. Some register paths
+also read up to 48 ps better in sign-off, chiefly into the accumulators
+(226 endpoints over 1 ps), and every failing one 0.2 to 0.4 ps better, so
+the tile fails at 68 endpoints instead of 79 and the top at 10 instead of
+13. Why those register paths differ was not traced, since sign-off reports
+its five worst paths alone.
+
+===================================  =============  =============
+Figure at 888 ps, SS                 Sessions       Sign-off
+===================================  =============  =============
+``cfg_addr`` to ``cfg_rdata``        +17.1 ps       +47.3 ps
+Tile ``res_data``                    +142.4 ps      +159.2 ps
+Tile scan enable                     +15.3 ps       +15.0 ps
+Top ``cor_data``                     +182.3 ps      +216.5 ps
+Top ``trim_code``                    +93.5 ps       +119.7 ps
+Top ``adc_data``                     +215.1 ps      +229.4 ps
+Tile setup, failing                  -14.9 ps, 79   -14.7 ps, 68
+Top setup, failing                   -12.6 ps, 13   -12.4 ps, 10
+Tile hold, FF                        +11.7 ps       +11.2 ps
+===================================  =============  =============
+
+The specification's port table (section 11.1) and the tile and top columns
+of its class tables (section 11.2) now give sign-off's figures. The flat
+column stays that of the sessions, since sign-off times each level alone.
+The top's minimum period check fails because the tile's views of release
+1.2 give its clock pin a minimum period of 902.9 ps, its own worst setup
+path, so it fails with the tile.
+
 Unchecked
 =========
 
