@@ -69,7 +69,7 @@ set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {res_data[*
 set_output_delay {*}$outside -min 0 [get_ports {res_data[*] res_valid}]
 
 # Configuration: cfg_rdata follows cfg_addr through the read multiplexer, so
-# the two budgets leave the tile 207 ps for that path.
+# the two budgets leave the tile a quarter of the period for that path.
 set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports {cfg_we cfg_wdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_we cfg_wdata[*]}]
 set_input_delay {*}$outside -max [expr {0.35 * $period}] [get_ports {cfg_addr[*]}]
