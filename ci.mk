@@ -1,41 +1,109 @@
 # ============================================================================
 # ci.mk   Continuous integration targets
 # ============================================================================
-# Four groups run side by side, each with its own output folder: the
-# model's tests, the benches with coverage and mutants, the tile's flow
-# through placement with its checks and the own checks, and the top's early
-# sign-off on its synthesized netlist, which CI does not place. The top's
-# RTL is frozen at release 1.1 and its bench locked, so the top's bench,
-# coverage and mutants run on the patched copy of ECO 1, and the released
-# top keeps its lock and design checks.
+# One make runs every group side by side, each with its own output folder.
+# The top's RTL is frozen at release 1.1 and its bench locked, so the top's
+# bench, coverage and mutants run on the patched copy of ECO 1, and the
+# released top keeps its lock and design checks. CI does not place the top:
+# its early sign-off reads the synthesized netlist.
 
-CI_DIR       := build/ci
-CI_SIGNOFF_J := 4
+CI_DIR          := build/ci
 
-.PHONY: ci ci-model ci-bench-top ci-bench-tile ci-layout ci-early-top
+# Cores of each sign-off run. The bench runs of ECO 1 and of the tile hold
+# the machine for most of CI, and ECO 1's mutants are the longest chain, so
+# it gets the most. The early runs go one level after the other within each
+# grade, in the order their inputs are ready.
+CI_BENCH_TOP_J  := 10
+CI_BENCH_TILE_J := 5
+CI_CHECK_J      := 2
+CI_EARLY_J      := 3
 
-ci-model: eco-source
+# Jobs of the make that runs the groups: each target pins its own threads,
+# so this only lets every group start at once.
+CI_JOBS         := 16
+
+.PHONY: ci ci-groups ci-model ci-bench-top ci-bench-tile ci-layout ci-grade \
+        ci-model-released ci-model-eco1 ci-design-top ci-bench-eco1 \
+        ci-early-tile ci-early-top ci-grade-designs ci-grade-synth ci-grade-place \
+        ci-design-fast ci-early-top-fast ci-early-tile-fast
+
+# ----------------------------------------------------------------------------
+# Model
+# ----------------------------------------------------------------------------
+ci-model: ci-model-released ci-model-eco1
+
+ci-model-released:
 	python3 -m pytest -q tests/model
+
+ci-model-eco1: eco-source
 	cd $(ECO_SOURCE) && python3 -m pytest -q tests/model
 
-ci-bench-top: eco-source
-	signoff run signoff/ical_top.toml --only lock,design -j $(CI_SIGNOFF_J) --out $(CI_DIR)/design_top
+# ----------------------------------------------------------------------------
+# Benches, coverage and mutants
+# ----------------------------------------------------------------------------
+ci-bench-top: ci-bench-eco1 ci-design-top
+
+ci-bench-eco1: eco-source
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants \
-	  -j $(CI_SIGNOFF_J) --out $(CI_DIR)/bench_eco1
+	  -j $(CI_BENCH_TOP_J) --out $(CI_DIR)/bench_eco1
+
+ci-design-top:
+	signoff run signoff/ical_top.toml --only lock,design -j $(CI_CHECK_J) --out $(CI_DIR)/design_top
 
 ci-bench-tile:
 	signoff run signoff/ical_tile.toml --only lock,design,bench,coverage,mutants \
-	  -j $(CI_SIGNOFF_J) --out $(CI_DIR)/bench_tile
+	  -j $(CI_BENCH_TILE_J) --out $(CI_DIR)/bench_tile
+
+# ----------------------------------------------------------------------------
+# Standard grade: tile through placement, own checks, early sign-off
+# ----------------------------------------------------------------------------
+# The stages are prerequisites of this make, not of a make of their own, so
+# that each stage key is written once while the checks run side by side.
+ci-layout: place-checks-tile check-floorplan-tile equiv-tile check-scan-tile check-reset \
+           ci-early-tile ci-early-top
 
 ci-early-top: $(TOP_BUILD)/synth.v
-	signoff run signoff/ical_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_DIR)/early_top
+	signoff run signoff/ical_top.toml --early $(TOP_BUILD)/synth.v -j $(CI_EARLY_J) --out $(CI_DIR)/early_top
 
-ci-layout:
-	$(MAKE) --no-print-directory -j 1 ci-flow
-	$(MAKE) --no-print-directory -j 1 check-reset check-scan-tile ci-early-top
+ci-early-tile: $(TILE_BUILD)/placed.def | ci-early-top
+	signoff run $(TILE_SIGNOFF) --early $(TILE_BUILD)/placed.def -j $(CI_EARLY_J) --out $(CI_DIR)/early_tile
+
+# ----------------------------------------------------------------------------
+# Fast grade: design files, lock and design, early sign-off of both levels,
+# and the tile through placement with its placement and floorplan checks
+# ----------------------------------------------------------------------------
+# The grade's makes follow one another: each reads ECO 1's source key, and
+# the tile's synthesis first makes the standard netlist in a make of its own,
+# so none of them may start before this make has written those keys.
+ci-grade: ci-design-fast ci-early-top-fast ci-early-tile-fast
+
+ci-grade-designs: eco-source
+	$(MAKE) --no-print-directory -j 1 GRADE=fast designs
+
+ci-grade-synth: ci-grade-designs
+	$(MAKE) --no-print-directory -j 1 GRADE=fast synth-top
+
+ci-grade-place: ci-grade-synth $(TILE_BUILD)/synth.v
+	$(MAKE) --no-print-directory -j 1 GRADE=fast place-tile place-checks-tile check-floorplan-tile
+
+ci-design-fast: ci-grade-designs
+	signoff run signoff/ical_tile_fast.toml --only lock,design -j $(CI_CHECK_J) --out $(CI_DIR)/design_tile_fast
+	signoff run signoff/ical_top_fast.toml --only lock,design -j $(CI_CHECK_J) --out $(CI_DIR)/design_top_fast
+
+ci-early-top-fast: ci-grade-synth
+	signoff run signoff/ical_top_fast.toml --early build/ical_top_fast/synth.v \
+	  -j $(CI_EARLY_J) --out $(CI_DIR)/early_top_fast
+
+ci-early-tile-fast: ci-grade-place | ci-early-top-fast
+	signoff run signoff/ical_tile_fast.toml --early build/ical_tile_fast/placed.def \
+	  -j $(CI_EARLY_J) --out $(CI_DIR)/early_tile_fast
+
+# ----------------------------------------------------------------------------
+# All groups, the longest chain first
+# ----------------------------------------------------------------------------
+ci-groups: ci-bench-top ci-bench-tile ci-layout ci-grade ci-model
 
 ci:
 	@mkdir -p $(CI_DIR)
 	$(MAKE) --no-print-directory eco-source
-	$(MAKE) --no-print-directory -j 4 --output-sync=target \
-	  ci-model ci-bench-top ci-bench-tile ci-layout
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-groups
