@@ -92,6 +92,29 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(ECO_RESULTS_DIR)/maze.log -verbose 1
+
+# A second repair where the routed layout misses the setup margin. The first
+# times its new nets on global routes alone, and on a long port net that it
+# buffered for slew the routed wires came out 23 ps short of the estimate
+# (run record fast_02). This one times the extracted wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_RESULTS_DIR)/eco_routed.spef
+read_spef $::env(ECO_RESULTS_DIR)/eco_routed.spef
+set routed_setup [worst_slack -max -corner slow]
+if {$routed_setup < $::env(ECO_SETUP_MARGIN)} {
+  utl::info FLW 960 [format "routed setup %.1f ps is under the margin: repair on the extracted wires" $routed_setup]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_routed.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -output_maze $::env(ECO_RESULTS_DIR)/maze.log -verbose 1
+  puts $checks [format "routed_slow_setup_ps %.1f" $routed_setup]
+}
+
 puts $checks "cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
 set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
 puts $checks "router_violations [regexp -all {violation type} [read $drc]]"
