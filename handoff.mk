@@ -38,7 +38,7 @@ layouts-fast:
 	$(FAST) final-tile views-tile eco-top
 
 layouts:
-	$(MAKE) --no-print-directory -j 1 synth-tile
+	$(MAKE) --no-print-directory -j 1 synth-tile eco-source
 	$(MAKE) --no-print-directory -j 2 --output-sync=target layouts-standard layouts-fast
 
 signoff-tile:
