@@ -69,3 +69,7 @@ max    = 156.0
 [[rebuilt]]
 committed = "signoff/ical_top_bumps.toml"
 built     = "build/ical_top_fast/power_sources.toml"
+
+[[rebuilt]]
+committed = "flow/ical_top/release_1_2_pins.tcl"
+built     = "build/ical_top_eco1/release_1_2_pins.tcl"

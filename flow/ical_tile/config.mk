@@ -52,3 +52,11 @@ export POST_DETAIL_PLACE_TCL         = flow/common/place_report.tcl
 # section 7.5. Every register keeps the first two; the accumulator registers
 # of the engines keep the larger pair, through repair.sdc.
 include flow/ical_tile/margins.mk
+
+# The fast grade's repair took the buffer of cmt_host out for time, so that
+# grade keeps its port buffers through repair (run record fast_03).
+ifeq ($(GRADE),fast)
+export KEEP_PORT_BUFFERS             = 1
+else
+export KEEP_PORT_BUFFERS             = 0
+endif

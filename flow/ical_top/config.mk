@@ -72,6 +72,18 @@ export IO_PLACER_V                   = M5
 export PIN_CORNER_KEEPOUT            = 2.0
 export PLACE_PINS_ARGS               = -corner_avoidance $(PIN_CORNER_KEEPOUT) -min_distance 2 -min_distance_in_tracks
 
+# The fast grade drops into release 1.2's place on the chip, so it takes the
+# pins of release 1.2's routed top as they are (make eco1-pins writes them).
+GRADE                               ?= standard
+ifeq ($(GRADE),fast)
+export TOP_PIN_PLACEMENT             = flow/ical_top/release_1_2_pins.tcl
+else
+export TOP_PIN_PLACEMENT             =
+endif
+
+# The top's port buffers are kept from the floorplan on (post_floorplan.tcl)
+export KEEP_PORT_BUFFERS             = 0
+
 # ----------------------------------------------------------------------------
 # Placement and scan
 # ----------------------------------------------------------------------------

@@ -16,7 +16,7 @@ ECO_SIGNOFF     := signoff/$(ECO).toml
 ECO_RESULTS     := $(TOP_BUILD)/results/asap7/$(TOP)/eco1
 ECO_SOURCES      = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(TOP_RTL_SOURCES))
 
-.PHONY: eco-source synth-eco eco1-top eco1-frozen
+.PHONY: eco-source synth-eco eco1-top eco1-frozen eco1-pins
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -113,7 +113,23 @@ $(ECO_FROZEN): $(ECO_KEYS)/frozen.key
 eco1-frozen: $(ECO_FROZEN)
 	cp $< signoff/$(ECO)_frozen.toml
 
-eco1-top: $(ECO_RESULTS)/6_final.gds $(ECO_FROZEN)
+eco1-top: $(ECO_RESULTS)/6_final.gds $(ECO_FROZEN) $(ECO_PINS)
+
+# The pins of the routed ECO top, release 1.2's, which the fast grade's top
+# takes as they are; make eco1-pins copies them to flow/.
+ECO_PINS        := $(ECO_BUILD)/release_1_2_pins.tcl
+
+$(ECO_KEYS)/pins.key: FORCE | $(ECO_RESULTS)/6_final.gds
+	$(call stage_key,$(ECO_KEYS)/eco1_final.key scripts/pin_placement.py)
+
+$(ECO_PINS): $(ECO_KEYS)/pins.key
+	$(forget_key)
+	python3 scripts/pin_placement.py --def $(ECO_RESULTS)/6_final.def \
+	  --source "release 1.2's routed top (make eco1-pins)" --output $@
+	$(record_key)
+
+eco1-pins: $(ECO_PINS)
+	cp $< flow/ical_top/release_1_2_pins.tcl
 
 # ----------------------------------------------------------------------------
 # Views and own checks of the ECO top

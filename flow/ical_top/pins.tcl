@@ -7,6 +7,14 @@
 # middle of the south edge, the configuration and test ports on the west
 # edge beside the spine.
 
+# A level that keeps another layout's pins places each pin as that one had
+# it, fixed, and sets no constraints.
+if {$::env(TOP_PIN_PLACEMENT) ne ""} {
+  source $::env(TOP_PIN_PLACEMENT)
+  utl::info FLW 962 "pins placed as in $::env(TOP_PIN_PLACEMENT)"
+  return
+}
+
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 set tile $::env(TOP_TILE_SIZE)

@@ -61,7 +61,7 @@ TOP_FLOORPLAN_HOOKS := flow/ical_top/config.mk flow/common/common.mk flow/common
                        flow/ical_top/wire_rc.tcl flow/ical_top/post_floorplan.tcl \
                        flow/ical_top/m7_reserve.tcl flow/ical_top/regions.tcl flow/ical_top/macros.tcl \
                        flow/ical_top/pdn.tcl flow/ical_top/via_stacks.tcl flow/ical_top/fastroute.tcl
-TOP_PLACE_HOOKS     := flow/ical_top/pins.tcl flow/ical_top/scan_stitch.tcl \
+TOP_PLACE_HOOKS     := flow/ical_top/pins.tcl flow/ical_top/release_1_2_pins.tcl flow/ical_top/scan_stitch.tcl \
                        flow/common/place_repair.tcl flow/common/place_report.tcl
 TOP_CTS_HOOKS       := flow/ical_top/pre_cts.tcl flow/ical_top/post_cts.tcl flow/common/post_cts.tcl \
                        flow/ical_top/shift_hold.tcl flow/common/time_modes.tcl $(TOP_SHIFT_SDC)
