@@ -12,7 +12,6 @@
 # each level, whose parasitics it hands over too.
 
 SIGNOFF_J        := 10
-SIGNOFF_TILE_J   := 5
 HANDOFF_DIR := build/handoff
 
 # A release run applies the release bars, which compare the figures with
@@ -21,40 +20,31 @@ SIGNOFF_RUN := $(if $(filter 1,$(RELEASE)),--release,--record)
 
 .PHONY: signoff handoff
 
-# The layouts of both grades are built side by side, the tiles' sign-off
-# runs go together, and the tops' one after the other, since a top's run
-# takes most of the memory.
+# The layouts of both grades are built side by side, then the sign-off runs
+# go one after the other, since a top's run takes most of the memory: the
+# standard grade's levels first, then the fast grade's.
 FAST             := $(MAKE) --no-print-directory -j 1 GRADE=fast
 FAST_TOP_NAME    := $(TOP)_fast
 FAST_TOP_LAYOUT  := build/$(FAST_TOP_NAME)/results/asap7/$(TOP)/eco
 FAST_RESET_SOURCES = $(ECO_RESET_SOURCES)
 
-.PHONY: layouts layouts-standard layouts-fast signoff-tiles signoff-tile signoff-tile-fast
+.PHONY: layouts layouts-standard layouts-fast
 
 layouts-standard:
 	$(MAKE) --no-print-directory -j 1 final-tile views-tile eco-top eco1-top
 
 layouts-fast:
-	$(FAST) final-tile views-tile eco-top
+	$(FAST) final-tile views-tile eco-top designs
 
 layouts:
 	$(MAKE) --no-print-directory -j 1 synth-tile eco-source
 	$(MAKE) --no-print-directory -j 2 --output-sync=target layouts-standard layouts-fast
 
-signoff-tile:
-	signoff run signoff/ical_tile.toml -j $(SIGNOFF_TILE_J) $(SIGNOFF_RUN)
-
-signoff-tile-fast:
-	$(FAST) designs
-	signoff run signoff/ical_tile_fast.toml -j $(SIGNOFF_TILE_J) $(SIGNOFF_RUN)
-
-signoff-tiles:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-tile signoff-tile-fast
-
 signoff: layouts
-	$(MAKE) --no-print-directory signoff-tiles
+	signoff run signoff/ical_tile.toml -j $(SIGNOFF_J) $(SIGNOFF_RUN)
 	signoff run signoff/ical_top.toml -j $(SIGNOFF_J) $(SIGNOFF_RUN)
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_J) $(SIGNOFF_RUN)
+	signoff run signoff/$(TILE)_fast.toml -j $(SIGNOFF_J) $(SIGNOFF_RUN)
 	signoff run signoff/$(FAST_TOP_NAME).toml -j $(SIGNOFF_J) $(SIGNOFF_RUN)
 	$(MAKE) --no-print-directory -j 1 check-reset check-scan-tile check-scan-top
 	$(MAKE) --no-print-directory -j 1 eco1-checks
