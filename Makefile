@@ -352,6 +352,9 @@ $(TOP_BUILD)/design.json: FORCE | $(ECO_SOURCE)/design.json
 	$(call grade_design,$(ECO_SOURCE)/design.json)
 
 designs: $(GRADE_DESIGNS)
+
+# The tile's extraction is a sign-off run, which reads the design file
+$(TILE_KEYS)/extraction.key: | $(TILE_BUILD)/design.json
 else
 designs:
 endif

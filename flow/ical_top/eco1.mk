@@ -113,11 +113,11 @@ $(ECO_FROZEN): $(ECO_KEYS)/frozen.key
 eco1-frozen: $(ECO_FROZEN)
 	cp $< signoff/$(ECO)_frozen.toml
 
-eco1-top: $(ECO_RESULTS)/6_final.gds $(ECO_FROZEN) $(ECO_PINS)
-
 # The pins of the routed ECO top, release 1.2's, which the fast grade's top
 # takes as they are; make eco1-pins copies them to flow/.
 ECO_PINS        := $(ECO_BUILD)/release_1_2_pins.tcl
+
+eco1-top: $(ECO_RESULTS)/6_final.gds $(ECO_FROZEN) $(ECO_PINS)
 
 $(ECO_KEYS)/pins.key: FORCE | $(ECO_RESULTS)/6_final.gds
 	$(call stage_key,$(ECO_KEYS)/eco1_final.key scripts/pin_placement.py)
