@@ -79,7 +79,7 @@ FLOORPLAN_HOOKS  := flow/ical_tile/config.mk flow/ical_tile/margins.mk $(TILE_FL
                     flow/common/common.mk flow/common/cells.mk \
                     flow/common/dont_use.tcl flow/common/scan_swap.tcl flow/common/wire_rc.tcl \
                     flow/ical_tile/pdn.tcl
-PLACE_HOOKS      := flow/ical_tile/pins.tcl flow/common/scan_stitch.tcl \
+PLACE_HOOKS      := flow/ical_tile/pins.tcl flow/common/scan_stitch.tcl flow/common/port_buffers.tcl \
                     flow/common/place_repair.tcl flow/common/place_report.tcl
 CTS_HOOKS        := flow/common/post_cts.tcl
 FLOORPLAN_SETTINGS := TILE_UTILIZATION TILE_MARGIN TILE_FLOORPLAN_CORE SCAN_FLOP_MAP SLOW_LIBERTY $(LAYOUT_SETTINGS)

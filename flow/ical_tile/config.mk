@@ -53,10 +53,11 @@ export POST_DETAIL_PLACE_TCL         = flow/common/place_report.tcl
 # of the engines keep the larger pair, through repair.sdc.
 include flow/ical_tile/margins.mk
 
-# The fast grade's repair took the buffer of cmt_host out for time, so that
-# grade keeps its port buffers through repair (run record fast_03).
+# The fast grade's timing-driven placement took the buffer of cmt_host out,
+# so that grade buffers its ports ahead of placement and holds the buffers
+# (run record fast_03).
 ifeq ($(GRADE),fast)
-export KEEP_PORT_BUFFERS             = 1
-else
-export KEEP_PORT_BUFFERS             = 0
+export PRE_GLOBAL_PLACE_TCL          = flow/common/port_buffers.tcl
+export PORT_BUFFER_CELL              = BUFx4_ASAP7_75t_SL
+export DONT_BUFFER_PORTS             = 1
 endif

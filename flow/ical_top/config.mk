@@ -7,6 +7,8 @@
 
 include flow/common/common.mk
 
+GRADE                               ?= standard
+
 export DESIGN_NAME                   = ical_top
 export DESIGN_NICKNAME               = ical_top
 export SDC_FILE                      = constraints/ical_top.sdc
@@ -33,6 +35,14 @@ export FAST_LIB_FILES                = $(BC_NLDM_LIB_FILES) $(TOP_TILE_LIB_FF) $
 include $(TOP_BUILD)/floorplan.mk
 
 export POST_FLOORPLAN_TCL            = flow/ical_top/post_floorplan.tcl
+
+# The floorplan stage repairs setup on wire-load estimates. At the fast
+# grade's period it resized 7,597 cells there, and without the barred list
+# it took 2,391 of the barred fractional-drive cells. The standard grade's
+# floorplan finds nothing to repair, and its stage stays as released.
+ifeq ($(GRADE),fast)
+export PRE_FLOORPLAN_TCL             = flow/common/dont_use.tcl
+endif
 export MACRO_PLACEMENT_TCL           = flow/ical_top/macros.tcl
 export MACRO_PLACE_HALO              = $(TOP_MACRO_HALO) $(TOP_MACRO_HALO)
 export MACRO_ROWS_HALO_X             = $(TOP_MACRO_HALO)
@@ -74,15 +84,11 @@ export PLACE_PINS_ARGS               = -corner_avoidance $(PIN_CORNER_KEEPOUT) -
 
 # The fast grade drops into release 1.2's place on the chip, so it takes the
 # pins of release 1.2's routed top as they are (make eco1-pins writes them).
-GRADE                               ?= standard
 ifeq ($(GRADE),fast)
 export TOP_PIN_PLACEMENT             = flow/ical_top/release_1_2_pins.tcl
 else
 export TOP_PIN_PLACEMENT             =
 endif
-
-# The top's port buffers are kept from the floorplan on (post_floorplan.tcl)
-export KEEP_PORT_BUFFERS             = 0
 
 # ----------------------------------------------------------------------------
 # Placement and scan
