@@ -107,6 +107,7 @@ TILE_KEPT_CORE   := 80.190
 TILE_STANDARD    := build/ical_tile
 TILE_OWN_SYNTH   := $(TILE_BUILD)/own
 TILE_FLOORPLAN_CORE := --core-side $(TILE_KEPT_CORE)
+TILE_FLOORPLAN_KEPT := --kept-die 82.350 --start-area 3729.6
 
 TILE_SYNTH_FALLBACK := $(TILE_STANDARD)/synth.v flow/ical_tile/floorplan_size.py
 
@@ -299,12 +300,12 @@ place-checks-tile: $(TILE_BUILD)/placed.def
 check-floorplan-tile: $(TILE_BUILD)/placed.def
 	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/placed.def \
 	  --config flow/ical_tile/config.mk --floorplan $(TILE_BUILD)/floorplan.mk \
-	  --lef $(PLATFORM_LEF)
+	  --lef $(PLATFORM_LEF) $(TILE_FLOORPLAN_KEPT)
 
 check-final-tile: $(TILE_RESULTS)/6_final.gds
 	python3 scripts/check_floorplan.py --def $(TILE_RESULTS)/6_final.def \
 	  --config flow/ical_tile/config.mk --floorplan $(TILE_BUILD)/floorplan.mk \
-	  --lef $(PLATFORM_LEF)
+	  --lef $(PLATFORM_LEF) $(TILE_FLOORPLAN_KEPT)
 
 early-tile: $(TILE_BUILD)/placed.def
 	signoff run $(TILE_SIGNOFF) --early $(TILE_BUILD)/placed.def

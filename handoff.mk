@@ -51,6 +51,7 @@ signoff: layouts
 	$(FAST) check-reset RESET_SOURCES='$(FAST_RESET_SOURCES)'
 	$(FAST) check-scan-tile check-scan-top SCAN_TOP_NETLIST=$(FAST_TOP_LAYOUT)/6_final.v
 	$(FAST) check-floorplan-top TOP_FLOORPLAN_DEF=$(FAST_TOP_LAYOUT)/6_final.def
+	$(FAST) check-final-tile
 	$(MAKE) --no-print-directory -j 1 target-checks flat-margin TARGET_DATA=signoff
 	$(MAKE) --no-print-directory -j 1 eco1-target-checks
 	$(FAST) target-checks flat-margin TARGET_DATA=signoff

@@ -448,6 +448,9 @@ def main():
     parser.add_argument("--config", required=True, help="the tile's flow settings")
     parser.add_argument("--floorplan", required=True, help="make fragment with DIE_AREA and CORE_AREA")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--kept-die", type=float, help="die side in um that the level must keep")
+    parser.add_argument("--start-area", type=float,
+                        help="most synthesized area in um2, scan twins counted, that the level may start from")
     args = parser.parse_args()
 
     settings = read_make_settings([args.config])
@@ -459,6 +462,17 @@ def main():
 
     report = Report()
     core = check_outline(report, layout, floorplan)
+    if args.kept_die is not None:
+        width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+        report.check(abs(width - args.kept_die) < 0.001 and abs(height - args.kept_die) < 0.001, "outline_kept",
+                     f"die {width:.3f} x {height:.3f} um, kept at {args.kept_die:.3f} um")
+    if args.start_area is not None:
+        with open(args.floorplan) as handle:
+            found = re.search(r"with scan ([\d.]+) um2", handle.read())
+        area = float(found.group(1)) if found else None
+        report.check(area is not None and area <= args.start_area, "start_area",
+                     f"synthesized {area if area is not None else 'unknown'} um2 with scan, "
+                     f"at most {args.start_area:.1f} um2")
     check_cells(report, layout, macros, core, settings)
     check_pins(report, layout, settings)
     check_supplies(report, layout, settings)
