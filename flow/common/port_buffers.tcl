@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 }
 set port_nets {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getNet] eq "NULL"} {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {
     continue
   }
   foreach iterm [[$bterm getNet] getITerms] {
