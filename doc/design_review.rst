@@ -281,7 +281,7 @@ the four findings below. Their fixes are in the grade's limits and settings.
      - Take each SRAM at 3.2 mW in the grade's locked limits (done).
      - Sign-off power and drop checks of the grade's top, with 3.2 mW per
        SRAM in their logs.
-     - open
+     - Locked limits of the grade (3.2 mW an SRAM); the grade top's sign-off drop check and the combined drop check, run record fast_03
    * - SG-2
      - The tile's area headroom in the kept outline was not checked.
      - The outline stays 82.350 um square with an 80.19 um core, and the
@@ -293,7 +293,7 @@ the four findings below. Their fixes are in the grade's limits and settings.
        standard netlist where the grade's own synthesis exceeds it.
      - Area of the grade's synthesized tile against the rule, and sign-off
        of the tile of the grade.
-     - open
+     - The fast tile's floorplan check (outline_kept, start_area), run records fast_02 and fast_03
    * - SG-3
      - The power goals left no room for closure.
      - Goals scaled exactly with the clock leave nothing for the SLVT swaps,
@@ -303,7 +303,7 @@ the four findings below. Their fixes are in the grade's limits and settings.
        11.95 mW for the tile and 156.0 mW for the top).
      - Sign-off power checks of the grade's tile and top at TT on the
        workload.
-     - open
+     - Power goals of 11.95 and 156.0 mW in the grade's configurations, met in the sign-off runs of run record fast_03
    * - SG-4
      - The period was typed into the constraints, the checks, the scan
        budgets and the bench clock.
@@ -317,7 +317,7 @@ the four findings below. Their fixes are in the grade's limits and settings.
        (done).
      - Sign-off timing of the grade with a period of 0.888 ns in every mode
        of func, and the hand-off's constraints with 888 ps written in.
-     - open
+     - CLK_PERIOD_PS in the constraints, checks and design files; sign-off runs at 888 ps, run record fast_03
 
 The findings of the review itself are listed below.
 
@@ -348,7 +348,7 @@ The findings of the review itself are listed below.
        a routed tile of the grade loses less than 40 ps.
      - ``make flat-margin`` on the first routed tile of the grade at SS
        setup and FF hold, and flat timing with no failing endpoint.
-     - open
+     - Margins kept at 75/45 ps (specification, section 11.3); make flat-margin on the grade's layouts, run records fast_02 and fast_03
    * - FG-2
      - The SLVT swaps and the sizing act on endpoints whose hold at FF is
        already at or under the 15 ps margin of the other registers. The plan
@@ -368,7 +368,7 @@ The findings of the review itself are listed below.
      - Trial session at 888 ps with at least +10 ps of setup at SS and
        +15 ps of hold at FF in both classes, then the grade's tile sign-off
        timing.
-     - open
+     - Hold of the grade's tile at FF after repair in its sign-off run, and flat hold, run record fast_03
    * - FG-3
      - The section sizes the closure at about 15 ps, but repair must also
        keep the 10 ps margin of section 7.5, and whether the swaps recover
@@ -383,7 +383,7 @@ The findings of the review itself are listed below.
        first layout.
      - The trial session of FG-2, with the gain at SS of the worst path of
        each class.
-     - open
+     - Setup of the grade's tile at SS in its sign-off run, run record fast_03; no trial swap was timed
    * - FG-4
      - Useful skew on the product registers takes the same time from the
        accumulators, which the plan judges by their flat slack instead of
@@ -399,7 +399,7 @@ The findings of the review itself are listed below.
        margins.
      - ``make flat-margin`` on any layout of the grade that uses skew, with
        the skew of each product register listed.
-     - open
+     - No useful skew (specification, section 11.3); make clock-flat on the grade's layouts, run record fast_03
    * - FG-5
      - The drop estimate scales release 1.2 by the estimated powers instead
        of the goals, and takes each SRAM at 3.2 mW, while the analysis takes
@@ -417,7 +417,7 @@ The findings of the review itself are listed below.
        2.4%.
      - Sign-off drop check of the first routed top of the grade on both
        rails, with the SRAM power read from its log.
-     - open
+     - Section 11.5 restated at the goals; the grade top's sign-off drop check, run record fast_03
    * - FG-6
      - The section does not say how the layouts of the grade are made or
        from which sources its top is built, yet its figures are those of
@@ -438,7 +438,7 @@ The findings of the review itself are listed below.
      - Sign-off of the grade's top with its frozen check, the bench's range
        cases on its netlist, and the scan shift simulation through the 32
        chains.
-     - open
+     - Introduction of section 11; the grade top's frozen check, bench and scan shift through 32 chains, run record fast_03
    * - FG-7
      - The port slacks at 888 ps of section 11.1 do not follow from release
        1.2's sign-off timing, although a port path's slack changes only by
@@ -455,7 +455,7 @@ The findings of the review itself are listed below.
        the port group that keeps the least.
      - Sign-off timing check of release 1.2's databases at 888 ps in a
        folder of its own, whose port groups match the table within 1 ps.
-     - open
+     - Sign-off's timing of release 1.2 at 888 ps, run record fast_01
    * - FG-8
      - The tables of sections 11.1 and 11.2 leave out port groups, and some
        counts and sentences do not match the figures.
@@ -472,7 +472,7 @@ The findings of the review itself are listed below.
        and give the read path's time in the constraints' comment as a share
        of the period.
      - The recomputed tables of FG-7.
-     - open
+     - The tables of sections 11.1 and 11.2 recomputed, run record fast_01
    * - FG-9
      - The rest of the specification is kept as it stands, but some of its
        figures hold only at 8.5 GS/s, and the interface specification still
@@ -488,7 +488,7 @@ The findings of the review itself are listed below.
        integration notes.
      - The grade's workload run under sign-off at 888 ps, reporting 12 and
        2,521 cycles, and a reading of the changed sections.
-     - open
+     - Section 11.7, the interface specification and the integration notes; the workload at 888 ps in the grade's bench, run record fast_03
    * - FG-10
      - The section does not say which of the project's own checks run at
        888 ps.
@@ -502,7 +502,7 @@ The findings of the review itself are listed below.
        The grade's run record says so.
      - The grade's bench log with ``reset_compute``, ``reset_fabric`` and
        ``axi_reset`` at 888 ps.
-     - open
+     - Section 11.8; the bench's reset cases at 888 ps in the grade top's sign-off run, run record fast_03
    * - FG-11
      - The tile's power estimate adds the leakage of the swaps alone, while
        sizing and the hold buffers of FG-2 add switched power inside a
@@ -515,7 +515,7 @@ The findings of the review itself are listed below.
        and report the added cells with each layout.
      - Power check of the grade's tile at TT on the workload, with the added
        cells in the runs table.
-     - open
+     - Bound of 3,000 added cells (section 11.3); tile cells and power in the grade's sign-off run, run record fast_03
 
 The step enable, the bin and commit broadcasts, the crossings and
 asynchronous inputs, the latency in cycles, the update length, the SLVT

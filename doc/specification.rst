@@ -1790,3 +1790,35 @@ simulation keep the clocks of their own testbenches, 941 ps and 10 ns, since
 those testbenches do not change. The four-state check thus runs the
 handshake at a ratio of 4.25, and the scan shift does not depend on the
 compute period.
+
+11.9 Layout of the grade
+------------------------
+
+The layouts of the grade needed four changes to the flow beyond the period,
+each made for the fast grade alone, so that the standard grade's stages stay
+as released (run record fast_02). They are listed below.
+
+==================================  ==================================================
+Change                              Cause
+==================================  ==================================================
+Gradient hold margin of 45 ps       The gradient's total and arrival count lost
+                                    18.5 ps of hold at FF timed flat (11.3).
+Tile ports buffered ahead of        Timing-driven placement took the synthesis buffer
+placement and held                  behind ``cmt_host`` out, which left the port's
+                                    logic unbuffered. Every port that carries data
+                                    gets a BUFx4 SLVT buffer that placement and
+                                    repair keep, and the port's own net is held.
+Top pins taken from release 1.2     The pin placer follows the cells, and moved 335
+                                    pins by up to 1.7 um. The top places every pin
+                                    as release 1.2's routed top has it, fixed.
+Barred cells at the top's           The floorplan stage repairs setup on wire-load
+floorplan                           estimates. At 888 ps it resized 7,597 cells and,
+                                    without the barred list, took 2,391
+                                    fractional-drive cells.
+==================================  ==================================================
+
+The top's repair stage also gained a second round on the extracted wires
+where the routed layout misses its setup margin, which the standard grade's
+layouts never do. No RTL, margin of release 1.2 or exception was changed or
+given away. The results of the grade are listed in the README's table of
+the 9.0 GS/s grade and in run record fast_03.
