@@ -15,6 +15,22 @@ ical_tile,setup_slack_ns,0.038304
 ical_tile,synth_cells,21236
 ical_tile,timed_endpoints,28889
 ical_tile,wire_length_um,126817
+ical_tile_fast,bench_engines,3
+ical_tile_fast,bench_latency_cycles,12
+ical_tile_fast,bench_latency_spread_cycles,0
+ical_tile_fast,bench_update_cycles,2521
+ical_tile_fast,cell_area_um2,4120.61
+ical_tile_fast,core_area_um2,6430.44
+ical_tile_fast,die_area_um2,6781.52
+ical_tile_fast,excepted_endpoints,0
+ical_tile_fast,exceptions,2
+ical_tile_fast,hold_slack_ns,0.011274
+ical_tile_fast,period_ns,0.888
+ical_tile_fast,power_mw,11.4582
+ical_tile_fast,setup_slack_ns,0.02463
+ical_tile_fast,synth_cells,21236
+ical_tile_fast,timed_endpoints,28889
+ical_tile_fast,wire_length_um,125495
 ical_top,bench_engines,3
 ical_top,bench_latency_cycles,12
 ical_top,bench_latency_spread_cycles,0
