@@ -67,3 +67,21 @@ ical_top-eco1,synth_cells,24569
 ical_top-eco1,timed_endpoints,35974
 ical_top-eco1,update_overhead_cycles,473
 ical_top-eco1,wire_length_um,584548
+ical_top_fast,bench_engines,3
+ical_top_fast,bench_latency_cycles,12
+ical_top_fast,bench_latency_spread_cycles,0
+ical_top_fast,bench_update_cycles,2521
+ical_top_fast,cell_area_um2,5542.35
+ical_top_fast,core_area_um2,91096.1
+ical_top_fast,die_area_um2,92535.1
+ical_top_fast,excepted_endpoints,306
+ical_top_fast,exceptions,13
+ical_top_fast,hold_slack_ns,0.017262
+ical_top_fast,max_delays_ns,0.888
+ical_top_fast,period_ns,0.888
+ical_top_fast,power_mw,150.666
+ical_top_fast,setup_slack_ns,0.030334
+ical_top_fast,synth_cells,24770
+ical_top_fast,timed_endpoints,35974
+ical_top_fast,update_overhead_cycles,473
+ical_top_fast,wire_length_um,590645
