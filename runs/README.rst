@@ -102,10 +102,28 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 1   01      release 1.2's tile and     -14.9     -4,188.7    +13.0     -           -        92,535
             ECO top, timed at 888 ps
+2   02      first layouts, flow's      +18.4     0           +12.2     -           0        92,535
+            data, flat margins failed
+3   02      tile 2, top 2's repair     -23.1     -23.1       +17.4     -           0        92,535
+            stage failed (top alone)
+4   02      top 2, second repair       +15.6     0           +12.2     -           0        92,535
+            round
+5   02, 03  tile 2 and top 2, whole    -         -           -         -           0        92,535
+            sign-off failed
+6   02      top 3, release 1.2's       +25.6     0           +17.3     -           0        92,535
+            pins, repair stage failed
+            (top alone)
+7   02      tile 8 and top 4, flow's   +17.2     0           +11.9     -           0        92,535
+            data
+8   03      tile 8 and top 4, whole    +24.0     0           +11.6     -           0        92,535
+            sign-off, recorded
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 Records are named top_NN_*.rst, tile_NN_*.rst and, for the 9.0 GS/s grade,
-fast_NN_*.rst. From run 10 on, the overflow counts edges into the 20%
+fast_NN_*.rst. Runs 3 and 6 of the grade give the top's repair stage alone,
+on the flow's extraction, and run 5 the failed whole runs (tile 2 on
+``electrical``, top 2 on ``frozen``). Run 8 gives flat timing on the sign-off
+command's netlists and extraction. From run 10 on, the overflow counts edges into the 20%
 reserve of the global router, and the number in brackets those over all of
 their tracks. Runs 13 to 17 give the
 sign-off command's slacks, as do runs 18 and 21 to 24; runs 19 and 20 give
