@@ -117,12 +117,14 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
             data
 8   03      tile 8 and top 4, whole    +24.0     0           +11.6     -           0        92,535
             sign-off, recorded
+9   03      release build, fd8f916,    +24.0     0           +11.6     -           0        92,535
+            all five levels
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 Records are named top_NN_*.rst, tile_NN_*.rst and, for the 9.0 GS/s grade,
 fast_NN_*.rst. Runs 3 and 6 of the grade give the top's repair stage alone,
 on the flow's extraction, and run 5 the failed whole runs (tile 2 on
-``electrical``, top 2 on ``frozen``). Run 8 gives flat timing on the sign-off
+``electrical``, top 2 on ``frozen``). Runs 8 and 9 give flat timing on the sign-off
 command's netlists and extraction. From run 10 on, the overflow counts edges into the 20%
 reserve of the global router, and the number in brackets those over all of
 their tracks. Runs 13 to 17 give the

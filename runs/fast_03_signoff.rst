@@ -72,3 +72,70 @@ floorplan and scan check (segments of 193 to 194 flops), the four-state
 reset check on the patched RTL and the tile's floorplan check (kept die and
 start area) passed on the development build as well.
 
+
+Release run
+===========
+
+Release 1.3 was built on a fresh checkout with an empty build folder by
+``make signoff RELEASE=1 SIGNOFF_J=14`` and then ``make handoff``. The run
+began on commit c983061. The fast levels' release bars compare with figures
+that the development build's whole runs recorded, and those runs ended
+while the release run was under way, so the checkout was moved to fd8f916
+by commits that add the two levels' records and change documents alone,
+before the fast levels' runs read them. Five earlier starts of the release
+run were stopped, each when a fault of the grade showed or the order of the
+runs changed: the fast top's pins and the tile's port buffers, the order
+of the sign-off runs, the fast tile's extraction without its design file,
+the top's barred cells and slew, and the filler supply pins. Their build
+folders were emptied before the next start.
+
+.. code-block:: text
+
+   SIGNOFF PASS ical_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ical_top: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS ical_top-eco1: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS ical_tile_fast: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ical_top_fast: 32 passed; not applicable: antenna, faults
+   real    216m8.364s
+
+Every check of the project's own passed: the four-state reset check on the
+released and the patched RTL, scan shift through the tile's 4 and each
+top's 32 chains, the top's floorplan and scan check on ECO 1's and on the
+fast top's layout, the fast tile's floorplan check, and flat timing, flat
+margins, clock flat, SLVT, outline, combined drop, M7 and capture
+crossings on each top. The layouts of release 1.2's three levels equal
+release 1.2's release build (6_final.def compared), those of the grade
+equal the development build's, and the pictures drawn by the run equal the
+committed ones.
+
+=======================  ==========  ==========  ==========  ==========  ==========
+Figure                   ical_tile   ical_top    ECO 1 top   fast tile   fast top
+=======================  ==========  ==========  ==========  ==========  ==========
+Setup at SS, ps          +38.3       +40.7       +40.6       +24.6       +30.3
+Hold, ps                 +11.2       +18.0       +16.2       +11.3       +17.3
+Power at TT, mW          10.75       141.31      141.34      11.46       150.67
+Checks passed            28          31          32          28          32
+=======================  ==========  ==========  ==========  ==========  ==========
+
+``make handoff`` then wrote the views of both grades and checked them
+against their layouts. The view checks of the standard tile (378 ports),
+ECO 1's top (415) and the fast tile (378) passed, and every pin check
+passed. The fast top's failed on one port, so the hand-off folders were
+not collected:
+
+.. code-block:: text
+
+   hold: 245 output ports, session less sign-off from -2.91 to +0.11 ps
+   FAIL  s_axis_tready: hold 90.43 ps in the layout session, 93.34 ps at sign-off
+   FAIL  timing: 1 problems
+
+The check times the routed top in a session of its own on sign-off's
+extraction, with sign-off's reference registers (``fab_clk`` at
+``u_cfg.u_fabric.out_last``, the same in both), and demands that the
+session's port slacks lie within 2 ps of sign-off's. Setup at the same port
+agrees within 0.3 ps, and hold at SS differs by 6.8 ps (198.71 against
+205.51 ps). The difference is thus in the
+hold side of one output on ``fab_clk`` alone, and its cause, such as a
+different removal of clock path pessimism between the launch register and
+the reference register, was not traced in this run. The 2 ps agreement was
+not widened.
