@@ -134,8 +134,11 @@ extraction, with sign-off's reference registers (``fab_clk`` at
 ``u_cfg.u_fabric.out_last``, the same in both), and demands that the
 session's port slacks lie within 2 ps of sign-off's. Setup at the same port
 agrees within 0.3 ps, and hold at SS differs by 6.8 ps (198.71 against
-205.51 ps). The difference is thus in the
-hold side of one output on ``fab_clk`` alone, and its cause, such as a
-different removal of clock path pessimism between the launch register and
-the reference register, was not traced in this run. The 2 ps agreement was
-not widened.
+205.51 ps). The difference is thus in the hold side of one output on
+``fab_clk`` alone, larger at SS than at FF. That is the pattern of the
+pessimism on the clock path that the launch register shares with the
+reference register: sign-off, with the reference register named in the
+constraints, can remove it, while the check's layout session reads
+numeric constraints built from that register's absolute arrival, which
+cannot. This cause comes from reasoning and was not traced by a run. The
+2 ps agreement was not widened.
