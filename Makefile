@@ -604,17 +604,19 @@ view_routed       = VIEW_NETLIST=$(VIEW_$(1)_NETLIST) VIEW_DESIGN=$($(1)) \
 view_model        = VIEW_NETLIST=$(3)/wrapper.v VIEW_DESIGN=$($(1))_wrapper VIEW_MODEL=$($(1)) \
                     VIEW_LIBERTY="$(FLAT_LIBERTY_$(2)) $(4)"
 view_session      = VIEW_SESSION=$(1) VIEW_CORNER=$(2) VIEW_REPORT=$(3)/$(1)_$(2).rpt $(4) \
-                    $(call run_timer,scripts/view_check.tcl,$(3)/$(1)_$(2).log)
+                    $(call $(or $(5),run_timer),scripts/view_check.tcl,$(3)/$(1)_$(2).log)
 
-# Port slacks of the routed level and of one Liberty view at a corner:
-# $(call view_sessions,LEVEL,CORNER,FOLDER,LIBERTY[,CONSTRAINTS])
+# Port slacks of the routed level and of one Liberty view at a corner, in
+# the layout tool's timer or in the one named by TIMER (run_view_timer for
+# the hand-off check, which compares them with sign-off's):
+# $(call view_sessions,LEVEL,CORNER,FOLDER,LIBERTY[,CONSTRAINTS[,TIMER]])
 define view_sessions
 $(call view_session,measure,$(2),$(3),$(call view_routed,$(1),$(2)) VIEW_SDC=$(or $(5),$(VIEW_$(1)_SDC)) \
-  VIEW_SDC_OUT=$(3)/measure_$(2).sdc)
+  VIEW_SDC_OUT=$(3)/measure_$(2).sdc,$(6))
 python3 scripts/view_check.py sdc --report $(3)/measure_$(2).rpt --sdc $(3)/measure_$(2).sdc \
   --output $(3)/numeric_$(2).sdc
-$(call view_session,layout,$(2),$(3),$(call view_routed,$(1),$(2)) VIEW_SDC=$(3)/numeric_$(2).sdc)
-$(call view_session,model,$(2),$(3),$(call view_model,$(1),$(2),$(3),$(4)) VIEW_SDC=$(3)/numeric_$(2).sdc)
+$(call view_session,layout,$(2),$(3),$(call view_routed,$(1),$(2)) VIEW_SDC=$(3)/numeric_$(2).sdc,$(6))
+$(call view_session,model,$(2),$(3),$(call view_model,$(1),$(2),$(3),$(4)) VIEW_SDC=$(3)/numeric_$(2).sdc,$(6))
 endef
 
 # Final view of a corner, padded where the raw view is optimistic:
@@ -647,9 +649,9 @@ python3 scripts/view_check.py pins --design $($(1)) --lef $(VIEW_$(1)_LEF) --def
   --netlist $(VIEW_$(1)_NETLIST) $(VIEW_$(1)_PINS) --wrapper $(2)/wrapper.v
 $(foreach corner,SS TT FF,$(call view_reference,$(1),$(corner),$(2))
 )
-$(call view_sessions,$(1),SS,$(2),$(VIEW_$(1)_LIB)_ss.lib,$(2)/constraints_SS.sdc)
-$(call view_sessions,$(1),TT,$(2),$(VIEW_$(1)_LIB)_tt.lib,$(2)/constraints_TT.sdc)
-$(call view_sessions,$(1),FF,$(2),$(VIEW_$(1)_LIB)_ff.lib,$(2)/constraints_FF.sdc)
+$(call view_sessions,$(1),SS,$(2),$(VIEW_$(1)_LIB)_ss.lib,$(2)/constraints_SS.sdc,run_view_timer)
+$(call view_sessions,$(1),TT,$(2),$(VIEW_$(1)_LIB)_tt.lib,$(2)/constraints_TT.sdc,run_view_timer)
+$(call view_sessions,$(1),FF,$(2),$(VIEW_$(1)_LIB)_ff.lib,$(2)/constraints_FF.sdc,run_view_timer)
 python3 scripts/view_check.py timing --corners SS TT FF \
   --layout $(2)/layout_SS.rpt $(2)/layout_TT.rpt $(2)/layout_FF.rpt \
   --model $(2)/model_SS.rpt $(2)/model_TT.rpt $(2)/model_FF.rpt \

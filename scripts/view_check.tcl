@@ -6,7 +6,9 @@
 # parasitics, and writes each clock's reference register with its arrivals,
 # and the constraints as read. layout and model time the routed level, or a
 # wrapper around its Liberty view, with the numeric constraints that
-# view_check.py derives from those.
+# view_check.py derives from those. The script keeps to OpenSTA's commands:
+# the flow's margin sessions run it in the layout tool, the hand-off check
+# in OpenSTA.
 
 foreach name {VIEW_SESSION VIEW_CORNER VIEW_LIBERTY VIEW_NETLIST VIEW_DESIGN VIEW_SDC VIEW_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -79,6 +81,8 @@ proc worst {side args} {
 }
 
 if {$session eq "measure"} {
+  # A timing search first: OpenSTA answers a pin's arrival only after one
+  find_timing_paths -path_delay min_max -group_path_count 1
   foreach clock [all_clocks] {
     set name [get_full_name $clock]
     set words [at_mean_arrival $name]
