@@ -649,12 +649,18 @@ python3 scripts/view_check.py pins --design $($(1)) --lef $(VIEW_$(1)_LEF) --def
   --netlist $(VIEW_$(1)_NETLIST) $(VIEW_$(1)_PINS) --wrapper $(2)/wrapper.v
 $(foreach corner,SS TT FF,$(call view_reference,$(1),$(corner),$(2))
 )
-$(call view_sessions,$(1),SS,$(2),$(VIEW_$(1)_LIB)_ss.lib,$(2)/constraints_SS.sdc,run_view_timer)
-$(call view_sessions,$(1),TT,$(2),$(VIEW_$(1)_LIB)_tt.lib,$(2)/constraints_TT.sdc,run_view_timer)
-$(call view_sessions,$(1),FF,$(2),$(VIEW_$(1)_LIB)_ff.lib,$(2)/constraints_FF.sdc,run_view_timer)
+mkdir -p $(2)/signoff_timer
+$(call view_sessions,$(1),SS,$(2),$(VIEW_$(1)_LIB)_ss.lib,$(2)/constraints_SS.sdc)
+$(call view_sessions,$(1),TT,$(2),$(VIEW_$(1)_LIB)_tt.lib,$(2)/constraints_TT.sdc)
+$(call view_sessions,$(1),FF,$(2),$(VIEW_$(1)_LIB)_ff.lib,$(2)/constraints_FF.sdc)
+$(call view_sessions,$(1),SS,$(2)/signoff_timer,$(VIEW_$(1)_LIB)_ss.lib,$(2)/constraints_SS.sdc,run_view_timer)
+$(call view_sessions,$(1),TT,$(2)/signoff_timer,$(VIEW_$(1)_LIB)_tt.lib,$(2)/constraints_TT.sdc,run_view_timer)
+$(call view_sessions,$(1),FF,$(2)/signoff_timer,$(VIEW_$(1)_LIB)_ff.lib,$(2)/constraints_FF.sdc,run_view_timer)
 python3 scripts/view_check.py timing --corners SS TT FF \
   --layout $(2)/layout_SS.rpt $(2)/layout_TT.rpt $(2)/layout_FF.rpt \
   --model $(2)/model_SS.rpt $(2)/model_TT.rpt $(2)/model_FF.rpt \
+  --timer-layout $(2)/signoff_timer/layout_SS.rpt $(2)/signoff_timer/layout_TT.rpt $(2)/signoff_timer/layout_FF.rpt \
+  --timer-model $(2)/signoff_timer/model_SS.rpt $(2)/signoff_timer/model_TT.rpt $(2)/signoff_timer/model_FF.rpt \
   --pessimism $(VIEW_PESSIMISM) --pessimistic $(VIEW_$(1)_PESSIMISTIC) --optimism $(VIEW_OPTIMISM) \
   --asynchronous $(VIEW_$(1)_RESETS) \
   --signoff-tolerance $(VIEW_SIGNOFF) \

@@ -13,8 +13,9 @@ sdc     turns the constraints as the measuring session read them into
         numeric ones for the layout and model sessions.
 wrapper writes the wrapper netlist alone.
 timing  compares the setup and hold slack of every port in the layout and
-        model sessions of each corner, and those of the layout session with
-        the sign-off run's.
+        model sessions of each corner. Sessions in the sign-off run's timer
+        compare the layout with the sign-off run's slacks, and the model
+        with that layout, where it may not read better.
 
 Each exits 1 on a mismatch, and on a file that is missing or unfinished."""
 
@@ -538,7 +539,24 @@ def command_timing(args):
           f"at every port" + "".join(f", {name} {bound:.1f} ps below" for name, bound in args.allowance.items()))
 
     if args.signoff:
-        problems += compare_signoff(args, dict(zip(args.corners, layout)))
+        if not (args.timer_layout and args.timer_model):
+            fail("--signoff needs the layout and model sessions in the sign-off run's timer")
+        if not (len(args.timer_layout) == len(args.timer_model) == len(args.corners)):
+            fail("one layout and one model report a corner in the sign-off run's timer")
+        timer_layout = [read_report(path, "layout") for path in args.timer_layout]
+        timer_model = [read_report(path, "model") for path in args.timer_model]
+        for corner, report in zip(args.corners * 2, timer_layout + timer_model):
+            if report["corner"] != corner:
+                fail(f"a report of {corner} is at {report['corner']}")
+        print("In the sign-off run's timer, the model less the layout, and the layout less the layout "
+              "tool's, in ps")
+        header = f"{'Corner':<6} {'Check':<6} {'Model from':>10} {'to':>8}  {'worst':<18} {'Timers from':>11} {'to':>8}"
+        print(header)
+        print("-" * len(header))
+        for corner, mine, theirs, tool in zip(args.corners, timer_model, timer_layout, layout):
+            problems += compare_timer(args, corner, theirs["slacks"], mine["slacks"], tool["slacks"])
+        print(f"allowed: model at most {args.optimism:.1f} ps above the layout in the sign-off run's timer")
+        problems += compare_signoff(args, dict(zip(args.corners, timer_layout)))
 
     for problem in problems:
         print(f"FAIL  {problem}")
@@ -615,6 +633,42 @@ def compare_corner(args, corner, layout, model, extremes):
     return problems
 
 
+def compare_timer(args, corner, layout, model, tool):
+    """The model against the layout in the sign-off run's timer, where it
+    may lie below but not above, and the layout's slacks in that timer
+    against the layout tool's, shown alone."""
+    problems = []
+    for index, side in enumerate(("setup", "hold")):
+        gaps = []
+        timers = []
+        for name in sorted(set(layout) | set(model), key=bit_order):
+            theirs = layout.get(name, (None, None))[index]
+            mine = model.get(name, (None, None))[index]
+            if name not in layout or name not in model:
+                problems.append(f"{name}: missing in a session of the sign-off run's timer at {corner}")
+                continue
+            if (theirs is None) != (mine is None):
+                problems.append(f"{name}: {side} untimed in one session of the sign-off run's timer at {corner}")
+                continue
+            if theirs is None:
+                continue
+            if tool.get(name, (None, None))[index] is not None:
+                timers.append((theirs - tool[name][index], name))
+            if name in args.asynchronous:
+                continue
+            gaps.append((mine - theirs, name))
+            if mine - theirs > args.optimism:
+                problems.append(f"{name}: {side} at {corner} {mine:.2f} ps from the model, {theirs:.2f} ps in "
+                                f"the layout in the sign-off run's timer ({mine - theirs:+.2f} ps)")
+        if not gaps:
+            fail(f"no port timed at {corner} {side} in the sign-off run's timer")
+        low, high = min(gaps), max(gaps)
+        timer_low, timer_high = (min(timers)[0], max(timers)[0]) if timers else (0.0, 0.0)
+        print(f"{corner:<6} {side:<6} {low[0]:>+10.2f} {high[0]:>+8.2f}  {low[1]:<18} "
+              f"{timer_low:>+11.2f} {timer_high:>+8.2f}")
+    return problems
+
+
 def signoff_slacks(path, side):
     """Worst sign-off slack in ps at each output port, and of the endpoints
     whose worst path starts at each input port, from sta.tsv."""
@@ -638,13 +692,14 @@ def signoff_slacks(path, side):
 
 
 def compare_signoff(args, layout):
-    """The layout session against the sign-off run. At an output both give
+    """The layout session in the sign-off run's timer against the sign-off
+    run. At an output both give
     the port's worst path. At an input sign-off lists only the endpoints
     whose worst path starts there, so its figure may lie above the
     session's, never below."""
     problems = []
-    print(f"Sign-off against the layout session in ps, the {args.signoff_ports} ports of each kind "
-          f"with the least sign-off slack")
+    print(f"Sign-off against the layout session in its timer in ps, the {args.signoff_ports} ports of each "
+          f"kind with the least sign-off slack")
     header = f"{'Check':<6} {'Port':<18} {'Kind':<7} {'Sign-off':>9} {'Session':>9} {'Diff':>7}"
     print(header)
     print("-" * len(header))
@@ -717,6 +772,8 @@ def main():
     timing.add_argument("--asynchronous", nargs="*", default=[],
                         help="ports bounded by a maximum delay that ignores clock latency, shown and not judged")
     timing.add_argument("--signoff", nargs=2, help="sign-off sta.tsv, setup corner then hold")
+    timing.add_argument("--timer-layout", nargs="+", help="layout reports in the sign-off run's timer, a corner each")
+    timing.add_argument("--timer-model", nargs="+", help="model reports in the sign-off run's timer, a corner each")
     timing.add_argument("--signoff-corners", nargs=2, default=["SS", "FF"])
     timing.add_argument("--signoff-tolerance", type=float, default=5.0, help="ps")
     timing.add_argument("--signoff-ports", type=int, default=3)
