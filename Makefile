@@ -649,7 +649,7 @@ python3 scripts/view_check.py pins --design $($(1)) --lef $(VIEW_$(1)_LEF) --def
   --netlist $(VIEW_$(1)_NETLIST) $(VIEW_$(1)_PINS) --wrapper $(2)/wrapper.v
 $(foreach corner,SS TT FF,$(call view_reference,$(1),$(corner),$(2))
 )
-mkdir -p $(2)/signoff_timer
+mkdir -p $(2)/signoff_timer && cp $(2)/wrapper.v $(2)/signoff_timer/wrapper.v
 $(call view_sessions,$(1),SS,$(2),$(VIEW_$(1)_LIB)_ss.lib,$(2)/constraints_SS.sdc)
 $(call view_sessions,$(1),TT,$(2),$(VIEW_$(1)_LIB)_tt.lib,$(2)/constraints_TT.sdc)
 $(call view_sessions,$(1),FF,$(2),$(VIEW_$(1)_LIB)_ff.lib,$(2)/constraints_FF.sdc)
