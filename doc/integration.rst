@@ -96,8 +96,11 @@ uses over the whole outline, with one exception: the top's abstract leaves
 open the M7 tracks kept for the neighbouring channel (section 5). The view check
 compares each level's views with its layout: the pins and their edges, and
 the setup and hold slack of every port timed from the level's own timing
-view at SS, TT and FF, which must lie within 5 ps of the routed level (run
-records top_10 and top_12). The SRAM has a typical view alone, so every
+view at SS, TT and FF. In the layout tool's timer these must lie within
+5 ps of the routed level, and in the sign-off command's timer never more
+than 5 ps above it, where that timer's session of the routed level must
+match the sign-off run's port slacks within 2 ps (run records top_10,
+top_12 and fast_04). The SRAM has a typical view alone, so every
 timing figure that passes an SRAM, and the clock arrivals that the SRAMs'
 clock pins load, are estimates.
 
@@ -302,7 +305,10 @@ The limits below are known at hand-off.
   routed top (run record top_11). The views are padded at every port that
   they read better, by 1 to 5 ps, so at a port's worst path they are never
   better than the layout, and up to 1 ps worse at most padded ports (run
-  record top_12).
+  record top_12). The sign-off command's timer has no such term, and in
+  it the views read up to 17.5 ps worse than the routed level (hold of
+  ``s_axis_tvalid`` at SS on the fast top) and never more than 0.36 ps
+  better (run record fast_04).
 - The timing views of the top hold the reset pins' bounds only as plain
   setup arcs, because those bounds ignore clock latency. The bounds of
   ``rst_n`` and ``fab_rst_n`` come from the layout (run record top_10).

@@ -138,3 +138,6 @@ the release build's data, with no run of the layout flow. Runs 25 and 26
 (top) and 14 (tile) are the first layouts of release 1.1's changes, and
 runs 27 (top) and 15 (tile) its clean build, commit 7a283df, and runs 28
 (top) and 16 (tile) its release build, commit b3ad4fd.
+Record fast_04 traces the fast top's view check miss and checks the
+hand-off views of both grades on release 1.3's release build, with no run
+of the layout flow.

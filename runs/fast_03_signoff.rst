@@ -141,4 +141,7 @@ reference register: sign-off, with the reference register named in the
 constraints, can remove it, while the check's layout session reads
 numeric constraints built from that register's absolute arrival, which
 cannot. This cause comes from reasoning and was not traced by a run. The
-2 ps agreement was not widened.
+2 ps agreement was not widened. Run record fast_04 traced the difference
+to the layout tool's term for gate inputs that switch together, not to the
+clock path, and the hand-off passed once the check compared with sign-off
+in the sign-off command's own timer.
