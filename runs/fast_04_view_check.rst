@@ -22,20 +22,19 @@ the constraints of the level and sign-off's reference register
 (``u_cfg.u_fabric.out_last``), OpenSTA gives sign-off's figure exactly.
 The table gives the worst hold path to the port in each session.
 
-=====================================  ==================  ========  ========  ========
-Session                                Start               Arrival   Required  Slack
-=====================================  ==================  ========  ========  ========
-Layout tool, numeric constraints       ``wr_gray[0]``      143.05    52.61     +90.43
-Layout tool, reference register        ``wr_gray[0]``      143.05    57.02     +86.03
-Layout tool, reference register,       ``state[0]``        145.96    57.02     +88.94
-inputs switching one by one
-OpenSTA, reference register            ``state[0]``        145.98    52.64     +93.34
-Sign-off run                           ``state[0]``        -         -         +93.34
-=====================================  ==================  ========  ========  ========
+==============================================  ==============  ========  ========  ========
+Session                                         Start           Arrival   Required  Slack
+==============================================  ==============  ========  ========  ========
+Layout tool, numeric constraints                ``wr_gray[0]``  143.05    52.61     +90.43
+Layout tool, reference register                 ``wr_gray[0]``  143.05    57.02     +86.03
+Layout tool, reference register, no joint term  ``state[0]``    145.96    57.02     +88.94
+OpenSTA, reference register                     ``state[0]``    145.98    52.64     +93.34
+Sign-off run                                    ``state[0]``    -         -         +93.34
+==============================================  ==============  ========  ========  ========
 
 The difference lies in the data path. The layout tool's timer adds a term
-for the inputs of a gate that switch together, which OpenSTA does not
-have. On the path from the command FIFO's ``wr_gray[0]`` it made the
+for the inputs of a gate that switch together (the joint term in the
+table), which OpenSTA does not have. On the path from the command FIFO's ``wr_gray[0]`` it made the
 ``OA331x1`` gate's B3 to Y arc 14.8 ps against OpenSTA's 17.7 ps, so that
 path arrived 3.3 ps earlier and became the worst one. With the term turned
 off, the layout tool's arrival equalled OpenSTA's within 0.03 ps. The
