@@ -421,7 +421,7 @@ check-scan-top: $(TILE_BUILD)/placed.def $(TOP_BUILD)/placed.def
 # and ideal clocks; estimates only).
 include tools/targets.mk
 
-.PHONY: target-checks flat-margin flat-timing clock-flat slvt-share outline-check ir-combined m7-share \
+.PHONY: target-checks flat-margin flat-timing flat-timing-signoff-timer clock-flat slvt-share outline-check ir-combined m7-share \
         capture-crossings \
         view-check view-check-tile view-check-top
 
@@ -470,14 +470,15 @@ IR_TILE_FOLDER   ?= build/signoff/$(TILE_NAME)/ir
 FLAT_LIBERTY_SS  := $(SLOW_LIBERTY) $(TOP_SRAM_LIB)
 FLAT_LIBERTY_FF  := $(subst _SS_,_FF_,$(SLOW_LIBERTY)) $(TOP_SRAM_LIB)
 
-# A session of a flat script at one corner: $(call flat_session,SCRIPT,CORNER,NAME[,SETTINGS]).
+# A session of a flat script at one corner, in the layout tool's timer or
+# in TIMER: $(call flat_session,SCRIPT,CORNER,NAME[,SETTINGS[,TIMER]]).
 # The old report goes first, so that a failed session leaves none behind.
 define flat_session
 rm -f $(TARGETS_DIR)/$(3)_$(2).rpt
 $(4) FLAT_CORNER=$(2) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" FLAT_TOP_NETLIST=$(TARGET_TOP_NETLIST) \
 FLAT_BLOCK_NETLIST=$(TARGET_TILE_NETLIST) FLAT_TOP_SPEF=$(call top_spef,$(2)) \
 FLAT_BLOCK_SPEF=$(call tile_spef,$(2)) FLAT_SDC=$(TOP_SDC) FLAT_CLOCKS=$(FLAT_CLOCKS) \
-FLAT_REPORT=$(TARGETS_DIR)/$(3)_$(2).rpt $(call run_timer,$(1),$(TARGETS_DIR)/$(3)_$(2).log)
+FLAT_REPORT=$(TARGETS_DIR)/$(3)_$(2).rpt $(call $(or $(5),run_timer),$(1),$(TARGETS_DIR)/$(3)_$(2).log)
 endef
 
 target-checks: flat-timing clock-flat slvt-share outline-check ir-combined m7-share capture-crossings
@@ -488,6 +489,18 @@ flat-timing:
 	$(call flat_session,scripts/flat_timing.tcl,SS,flat_timing)
 	$(call flat_session,scripts/flat_timing.tcl,FF,flat_timing)
 	python3 scripts/flat_timing.py $(TARGETS_DIR)/flat_timing_SS.rpt $(TARGETS_DIR)/flat_timing_FF.rpt \
+	  --corners SS FF --blocks $(TARGET_TILES) --memories $(TARGET_MEMORIES) --period $(TARGET_PERIOD) \
+	  $(FLAT_ESTIMATE)
+
+# The same in the sign-off command's timer, which has no term for inputs
+# that switch together: a cross-check of the figures above, run by hand
+# (run record fast_04)
+flat-timing-signoff-timer:
+	mkdir -p $(TARGETS_DIR)
+	$(call flat_session,scripts/flat_timing.tcl,SS,flat_timing_signoff_timer,FLAT_LINK=,run_view_timer)
+	$(call flat_session,scripts/flat_timing.tcl,FF,flat_timing_signoff_timer,FLAT_LINK=,run_view_timer)
+	python3 scripts/flat_timing.py $(TARGETS_DIR)/flat_timing_signoff_timer_SS.rpt \
+	  $(TARGETS_DIR)/flat_timing_signoff_timer_FF.rpt \
 	  --corners SS FF --blocks $(TARGET_TILES) --memories $(TARGET_MEMORIES) --period $(TARGET_PERIOD) \
 	  $(FLAT_ESTIMATE)
 

@@ -49,7 +49,9 @@ foreach file $::env(FLAT_LIBERTY) {
 }
 read_verilog $::env(FLAT_BLOCK_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design -hier $top
+# The layout tool keeps the tiles' hierarchy for their parasitics only when
+# asked; OpenSTA always keeps it and takes no such option (FLAT_LINK empty)
+link_design {*}[expr {[info exists ::env(FLAT_LINK)] ? $::env(FLAT_LINK) : "-hier"}] $top
 
 set blocks [lsort [lmap cell [get_cells -filter "ref_name == $block" *] {get_full_name $cell}]]
 set memories [lsort [lmap cell [get_cells -filter "ref_name == $memory" *] {get_full_name $cell}]]
