@@ -123,3 +123,30 @@ at every level. The views are thus nowhere more than 0.36 ps
 optimistic in the sign-off command's timer, and up to 17.5 ps pessimistic
 where the layout tool's term lands on a port's path. The hand-off folder's
 copy of the run records is that of cb0ef7b, which lacks this record.
+
+Flat timing in the sign-off timer
+=================================
+
+Flat timing is judged in the layout tool, whose term for inputs that switch
+together sign-off's timer lacks. ``make flat-timing-signoff-timer`` times
+a top flat in OpenSTA with the same script and judges it as ``make
+flat-timing`` does. It ran on the release build (commit 01bb8e6) for
+release 1.1's top, ECO 1's top and the fast top, and passed at all three.
+The table compares the figures that bind with the layout tool's, in ps.
+
+==============  =========================  ===============  ===============
+Top             Figure                     Layout tool      OpenSTA
+==============  =========================  ===============  ===============
+Release 1.1     design setup, SS           +38.1            +38.3
+                design hold, FF            +13.0            +13.0
+ECO 1           design setup, SS           +38.1            +38.3
+                design hold, FF            +13.0            +13.0
+Fast            design setup, SS           +24.0            +24.6
+                design hold, FF            +11.6            +11.6
+                step enable setup, SS      +184.9           +184.6
+                commit setup, SS           +148.2           +148.0
+==============  =========================  ===============  ===============
+
+No group of the three tops reads more than 0.3 ps worse in OpenSTA than in
+the layout tool (the fast top's step enable at SS), so the flat figures of
+the README stand within 0.3 ps in the sign-off command's timer.
