@@ -149,4 +149,6 @@ Fast            design setup, SS           +24.0            +24.6
 
 No group of the three tops reads more than 0.3 ps worse in OpenSTA than in
 the layout tool (the fast top's step enable at SS), so the flat figures of
-the README stand within 0.3 ps in the sign-off command's timer.
+the README stand within 0.3 ps in the sign-off command's timer. The judge
+failed, as it should, on a copy of the fast top's OpenSTA report at SS
+with the design's setup slack set to -1.0 ps.
