@@ -329,7 +329,9 @@ tile-run:
 # Top level
 # ----------------------------------------------------------------------------
 include flow/ical_top/top.mk
+include flow/common/spares.mk
 include flow/ical_top/eco1.mk
+include flow/ical_top/eco2.mk
 include flow/common/units.mk
 
 # ----------------------------------------------------------------------------
@@ -349,8 +351,8 @@ grade_design      = +@mkdir -p $(@D) && python3 scripts/grade_design.py --design
 $(TILE_BUILD)/design.json: FORCE
 	$(call grade_design,designs/$(TILE).json)
 
-$(TOP_BUILD)/design.json: FORCE | $(ECO_SOURCE)/design.json
-	$(call grade_design,$(ECO_SOURCE)/design.json)
+$(TOP_BUILD)/design.json: FORCE | $(BASE_SOURCE)/design.json
+	$(call grade_design,$(BASE_SOURCE)/design.json)
 
 designs: $(GRADE_DESIGNS)
 

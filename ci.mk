@@ -23,20 +23,23 @@ CI_EARLY_J      := 3
 CI_JOBS         := 16
 
 .PHONY: ci ci-groups ci-model ci-bench-top ci-bench-tile ci-layout ci-grade \
-        ci-model-released ci-model-eco1 ci-design-top ci-bench-eco1 \
+        ci-model-released ci-model-eco1 ci-model-eco2 ci-design-top ci-bench-eco1 \
         ci-early-tile ci-early-top ci-grade-designs ci-grade-synth ci-grade-place \
         ci-design-fast ci-early-top-fast ci-early-tile-fast
 
 # ----------------------------------------------------------------------------
 # Model
 # ----------------------------------------------------------------------------
-ci-model: ci-model-released ci-model-eco1
+ci-model: ci-model-released ci-model-eco1 ci-model-eco2
 
 ci-model-released:
 	python3 -m pytest -q tests/model
 
 ci-model-eco1: eco-source
 	cd $(ECO_SOURCE) && python3 -m pytest -q tests/model
+
+ci-model-eco2: eco2-source
+	cd $(ECO2_SOURCE) && python3 -m pytest -q tests/model
 
 # ----------------------------------------------------------------------------
 # Benches, coverage and mutants
@@ -72,12 +75,12 @@ ci-early-tile: $(TILE_BUILD)/placed.def | ci-early-top
 # Fast grade: design files, lock and design, early sign-off of both levels,
 # and the tile through placement with its placement and floorplan checks
 # ----------------------------------------------------------------------------
-# The grade's makes follow one another: each reads ECO 1's source key, and
+# The grade's makes follow one another: each reads the base's source key, and
 # the tile's synthesis first makes the standard netlist in a make of its own,
 # so none of them may start before this make has written those keys.
 ci-grade: ci-design-fast ci-early-top-fast ci-early-tile-fast
 
-ci-grade-designs: eco-source
+ci-grade-designs: eco-source base-source
 	$(MAKE) --no-print-directory -j 1 GRADE=fast designs
 
 ci-grade-synth: ci-grade-designs
@@ -105,5 +108,5 @@ ci-groups: ci-bench-top ci-bench-tile ci-layout ci-grade ci-model
 
 ci:
 	@mkdir -p $(CI_DIR)
-	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory eco-source base-source eco2-source
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-groups

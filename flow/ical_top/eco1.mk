@@ -36,10 +36,6 @@ $(ECO_SOURCE)/design.json: $(ECO_KEYS)/source.key
 
 eco-source: $(ECO_SOURCE)/design.json
 
-ifeq ($(GRADE),fast)
-$(TOP_KEYS)/synth.key: | $(ECO_SOURCE)/design.json
-endif
-
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL, with the top's settings
 # ----------------------------------------------------------------------------

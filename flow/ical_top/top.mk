@@ -18,13 +18,13 @@ TOP_SIGNOFF     ?= signoff/$(TOP_NAME).toml
 
 # The tile is a black box; its own sources are read for its ports alone.
 # The fast grade takes ECO 1's function, from the patched copy of the
-# sources (eco1.mk).
+# sources with the base's revision cells (eco2.mk).
 TOP_RTL_SOURCES := $(TILE_PACKAGES) rtl/ical_clock_gate.sv rtl/ical_sync.sv rtl/ical_tile.sv \
                    $(filter-out $(TILE_SOURCES),$(sort $(wildcard rtl/*.sv)))
 ifeq ($(GRADE),standard)
 TOP_SOURCES     ?= $(TOP_RTL_SOURCES)
 else
-TOP_SOURCES     ?= $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(TOP_RTL_SOURCES))
+TOP_SOURCES     ?= $(BASE_SOURCES)
 endif
 TOP_BLACKBOXES  := ical_tile
 
