@@ -355,6 +355,22 @@ def check_layers(report, layout, settings):
     report.check(not above, "layers_used", f"wires and pins on {', '.join(sorted(used)) or 'no layer'}")
 
 
+def idle_spares(layout, net_of, flops):
+    """Spare flops of the base, off the chains until an ECO takes one: D and
+    SI on a tie cell, Q and QN open."""
+    def tied(net):
+        terms = layout.nets.get(net, {"terms": []})["terms"]
+        return any(layout.components.get(instance, ("", None))[0].startswith("TIE") for instance, _ in terms)
+
+    def open_output(instance, pin):
+        net = net_of.get((instance, pin))
+        return net is None or layout.nets.get(net, {"terms": []})["terms"] == [(instance, pin)]
+
+    return {name for name in flops if name.startswith("spare_")
+            and tied(net_of.get((name, "D"))) and tied(net_of.get((name, "SI")))
+            and open_output(name, "QN") and open_output(name, "Q")}
+
+
 def check_scan(report, layout, settings):
     twins = dict(pair.split(":") for pair in settings.get("SCAN_FLOP_MAP", "").split())
     if not twins:
@@ -423,9 +439,11 @@ def check_scan(report, layout, settings):
             length += 1
             net = net_of.get((nexts[0], "QN"))
         lengths.append(length)
-    missing = len(scan_flops) - len(seen)
+    spares = idle_spares(layout, net_of, scan_flops - seen)
+    missing = len(scan_flops) - len(seen) - len(spares)
     report.check(not broken and missing == 0 and len(lengths) == chains, "scan_chains",
-                 f"{len(lengths)} chains of {', '.join(map(str, lengths))} flops, {missing} flops in no chain"
+                 f"{len(lengths)} chains of {', '.join(map(str, lengths))} flops, {missing} flops in no chain, "
+                 f"{len(spares)} idle spare flops (D and SI tied, Q open)"
                  + (f"; {broken[0]}" if broken else ""))
     report.check(lengths and max(lengths) - min(lengths) <= 1, "scan_balance",
                  f"lengths differ by {max(lengths) - min(lengths) if lengths else 'n/a'}")
