@@ -1822,3 +1822,197 @@ where the routed layout misses its setup margin, which the standard grade's
 layouts never do. No RTL, margin of release 1.2 or exception was changed or
 given away. The results of the grade are listed in the README's table of
 the 9.0 GS/s grade and in run record fast_03.
+
+12. Mask base of the 9.0 GS/s grade and ECO 2
+=============================================
+
+The 9.0 GS/s grade's tile and top are laid out again as the grade's mask
+base. Function, outline, pins and pin order stay those of release 1.3, and
+``ID`` still reads revision 1. Both levels carry spare cells, and the top
+drives each bit of the revision field from a cell of its own, so that later
+changes can be made in metal alone. ECO 2 is the first such change, on the
+base top. The 8.5 GS/s grade (release 1.2) keeps its function and revision.
+
+12.1 Function of ECO 2
+----------------------
+
+The delay lines of the 9.0 GS/s converter sample ``trim_stb`` at half the
+compute clock, so a strobe one cycle long can be missed. From ECO 2, at
+9.0 GS/s, ``trim_stb`` is high for two cycles at every commit, loop and host
+commits alike. The new ``trim_code`` is driven in the first cycle and held in
+the second, and the first corrected sample of the commit stays the one on
+``adc_data`` three cycles before the strobe's first cycle. A compute reset
+ends the strobe in the next cycle. A fabric reset alone does not touch it.
+
+Two commits must never come closer than four cycles, so that two strobes
+are always separated by at least two low cycles. The least distances
+between two commit strobes (``cmt_stb``) are listed below by the state in
+which the second commit is requested.
+
+====================================  ===============  ===============
+Second commit                         Before ECO 2     From ECO 2
+====================================  ===============  ===============
+Loop commit after a loop commit       one update       one update
+                                      (2,521 cycles)   (2,521 cycles)
+Host commit in a running loop         served at the    served at the
+                                      next loop        next loop
+                                      commit           commit
+Host commit while stopped, after a    1 cycle          4 cycles
+loop commit (``CONTROL.enable``
+cleared during the update)
+Host commit while stopped, after a    a ``CONTROL``    a ``CONTROL``
+host commit                           write            write
+====================================  ===============  ===============
+
+The one-cycle case is the fault that ECO 2 removes. A host commit request
+that arrives in the cycle after the update's loop commit, with the loop
+stopping, is served at once by the stopped state's branch of the sequencer,
+so ``cmt_stb`` is high in two consecutive cycles and the RTL's own
+``a_commit_single`` assertion fires. In the released tops the second strobe
+then merges with the first. From ECO 2 the sequencer holds such a request
+(``STATUS.host_pending`` stays set) until the fourth cycle after the
+previous commit and then serves it.
+
+The logic changes are listed below. ``commit_recent`` is ``trim_stb`` of the
+trim unit, high in the two cycles after a commit strobe.
+
+=========================================  ====================================
+Register                                   Next value from ECO 2
+=========================================  ====================================
+``u_trim.strobe_second`` (new)             ``commit``, cleared by reset
+``trim_stb``                               ``commit`` or ``strobe_second``
+``u_sequencer.cmt_stb``                    ``commit_d`` and spaced
+``u_sequencer.cmt_host``                   ``commit_d`` and ``commit_host_d``
+                                           and spaced
+``u_sequencer.host_pending_q``             kept while a commit is not spaced
+``u_cfg.u_regs`` revision field            2
+=========================================  ====================================
+
+Spaced means that neither ``cmt_stb`` nor ``commit_recent`` is high. Every
+other register and port keeps its function.
+
+12.2 Revision cells
+-------------------
+
+Each bit of ``ID`` bits 7:4 is driven by an ``ical_revision_bit`` wrapper,
+which holds a tie-high and a tie-low cell and connects one of them. Both
+cells are kept through synthesis and held from the floorplan on, and after
+global placement both ties of a bit are placed beside the gate of the read
+multiplexer that reads the bit. Changing a bit then moves the gate's input
+from one tie's output to the other's, a change in metal 1 to metal 4 and
+their vias alone. Revision 1 is 0001, revision 2 is 0010, so ECO 2 moves
+bits 4 and 5 of ``ID``.
+
+12.3 Spare cells
+----------------
+
+Small fixes need inversions, two- and three-input gates, a complex gate to
+merge a term into an existing one, buffers to drive a moved load, delay for
+hold, and now and then a register. Each cluster therefore holds the 18
+cells below and a tie-low cell of its own (2.27 um2 of cells).
+
+=========================================  =====  =======================
+Cell                                       Count  Use
+=========================================  =====  =======================
+``SDFHx1``                                 2      register, the design's
+                                                  own scan flop
+``INVx1``                                  2      inversion
+``BUFx2``, ``BUFx4``                       2, 1   drive and hold delay
+``NAND2x1``, ``NOR2x1``, ``AND2x2``,       1 each two-input terms
+``OR2x2``, ``XOR2x1``
+``AND3x1``                                 1      three-input term
+``AO21x1``, ``OA21x2``, ``AOI21x1``,       1 each a term merged into an
+``OAI21x1``, ``AO22x1``                           existing one
+=========================================  =====  =======================
+
+Clusters stand on a square grid over the core, moved off the macros, and
+one more at the centre of each unit most likely to change: in the tile the
+stepper and the control logic, in the top the configuration registers, the
+sequencer, the trim and commit logic and the two port register banks. The
+grid pitch sets the largest distance from a core point to a cluster, p/√2
+for pitch p where no cluster was moved. The figures below are those of the
+placement stages of the base (flow report FLW-0974).
+
+=====================  ==========  ==========
+Figure                 Tile        Top
+=====================  ==========  ==========
+Grid pitch             16 um       50 um
+Largest distance by    11.3 um     35.4 um
+the grid
+Clusters               27          32
+Spare cells            513         608
+Spare area             61.4 um2    72.8 um2
+Share of cell area     1.60%       1.49%
+=====================  ==========  ==========
+
+The spares are added after global placement, so the tile's outline is
+sized from the synthesized netlist and its start-area rule is judged
+without them. Spare flops are clocked from the clock port's net, so the tree
+builder gives each a leaf, and their scan enable joins the net of the base
+that drives most scan enables. D and the scan input are tied low and the
+outputs stay open, so the flops stay off the scan chains until an ECO takes
+one, and a later change touches no clock or scan-enable net. Gate inputs
+are tied to the cluster's tie cell and outputs stay open. Spares, ties and
+tie nets are held against repair and resizing.
+
+12.4 ECO 2 in metal
+-------------------
+
+The ECO is a scripted stage on the base top's routed database. It finds the
+spares nearest each change by query, connects them, and routes the changed
+nets alone with every other net held. The cells that it takes are listed
+below.
+
+======================  =================================================
+Spare                   Connection
+======================  =================================================
+``SDFHx1``              ``strobe_second``: D on the net that drives
+                        ``trim_stb``'s D today (``commit`` with the reset),
+                        scan input from ``trim_stb``'s output, its output to
+                        the scan input that ``trim_stb`` drove
+``AOI21x1``             ``trim_stb``'s new D from the inverted commit, the
+                        new register's inverted output and the active-high
+                        reset
+``NAND2x1``             not spaced, from the inverted outputs of ``cmt_stb``
+                        and ``trim_stb``
+``AND3x1`` (2)          new D of ``cmt_stb`` and of ``cmt_host``: the old D,
+                        and the inverted outputs of ``cmt_stb`` and
+                        ``trim_stb``
+``AO21x1``              new D of ``host_pending_q``: its old D, or the old
+                        D of ``cmt_host`` while not spaced
+======================  =================================================
+
+The two revision bits that change move their gate inputs between the ties.
+The touched nets are the five old D nets, the five new D nets, the outputs
+of ``cmt_stb``, ``trim_stb`` and the new register, the NAND's output, the
+inverted commit, the reset net, the tie nets of the clusters whose spares
+are taken, and the four tie output nets of the two revision bits. The plan
+changes metal 1 to metal 4 and vias 1 to 3 alone, and holds metal 5 and
+above, since the top routes its clock on M4 to M7 and its pins lie on M5.
+The ECO script refuses a net whose base wiring leaves M1 to M4, and the
+dry run on the first routed base shows whether the plan holds. The router
+rewires a touched net whole and may move its neighbours, so the goal bounds
+the nets routed again at 40: the 23 touched nets and up to 17 neighbours.
+The ECO adds, removes, moves and resizes no cell.
+
+12.5 Clock, scan, reset and hold of the new register
+----------------------------------------------------
+
+The new register's clock pin is on a leaf of the base's tree, and its scan
+enable on the base's scan enable, so neither net changes. It joins the
+chain that runs through ``trim_stb``, right after it, so the chain grows by
+one and the design keeps full scan. Its reset is synchronous, through the
+same D net as ``trim_stb``'s today. Its D input is driven from the net that
+met hold at ``trim_stb``, and its output reaches ``trim_stb`` through one
+gate at the same clock source, so no hold buffer is planned. The timing of
+the changed paths at 888 ps at both corners is measured on the ECO layout
+and recorded in its run record.
+
+12.6 Timing at 888 ps
+---------------------
+
+The strobe's path to the south port keeps its register and output net, so
+its slack against the 518 ps budget (section 11.1) stays the base's. The
+new paths are register to register within the sequencer and trim units,
+each with one gate of logic added, and are timed at both corners on the ECO
+layout.
