@@ -32,3 +32,11 @@ $(if $(CELL_MODELS),,$(error FAIL no cell models under $(FLOW_HOME)))$(SIM_EXE) 
   if [ $$status -eq 0 ] && grep -q "$(6)" $(3); then grep "$(6)" $(3); \
   else tail -25 $(3); echo "FAIL see $(3)"; exit 1; fi
 endef
+
+# ----------------------------------------------------------------------------
+# RTL with kit cells, a run whose verdict a table reads later:
+# $(call simulate_verdict,FILELIST,TOP,LOG,PLUSARGS)
+# ----------------------------------------------------------------------------
+define simulate_verdict
+$(SIM_EXE) sim -nospecify -f $(1) --top $(2) $(SIM_OPTIONS) $(4) > $(3) 2>&1; echo "simulator exit $$?" >> $(3)
+endef
