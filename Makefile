@@ -692,3 +692,4 @@ view-check-top: views-top
 	$(call view_check,TOP,$(VIEW_DIR)/$(TOP))
 include ci.mk
 include handoff.mk
+include flow/common/own_checks_spares.mk

@@ -88,6 +88,8 @@ ci-grade-synth: ci-grade-designs
 
 ci-grade-place: ci-grade-synth $(TILE_BUILD)/synth.v
 	$(MAKE) --no-print-directory -j 1 GRADE=fast place-tile place-checks-tile check-floorplan-tile
+	$(MAKE) --no-print-directory -j 1 GRADE=fast check-scan-tile spare-check-tile check-bad-spares \
+	  check-bad-scan-spares check-bad-floorplan-spares SPARE_TILE_DEF=build/ical_tile_fast/placed.def
 
 ci-design-fast: ci-grade-designs
 	signoff run signoff/ical_tile_fast.toml --only lock,design -j $(CI_CHECK_J) --out $(CI_DIR)/design_tile_fast

@@ -14,6 +14,8 @@ import re
 import sys
 from collections import defaultdict
 
+from check_floorplan import idle_spares
+
 # ----------------------------------------------------------------------------
 # Targets (the specification, section 10)
 # ----------------------------------------------------------------------------
@@ -694,12 +696,14 @@ def check_scan(report, layout, macros, net_of, lanes):
             faults.append(f"chain {chain}: scan_out[{chain}] is not the tile's chain output")
     scan_flops = [name for name, (master, _) in layout.components.items() if master.startswith("SDF")]
     plain = [name for name, (master, _) in layout.components.items() if re.match(r"(DFF|DHL)", master)]
+    idle = idle_spares(layout, net_of, scan_flops)
     report.check(not faults, "scan_chains",
                  f"{chains} chains through {sum(lengths)} of {len(scan_flops)} top flops into the tiles"
                  + (f"; {faults[0]}" if faults else ""))
-    report.check(not plain and sum(lengths) == len(scan_flops), "scan_flops",
-                 f"{len(plain)} flip-flops or latches without scan, {len(scan_flops) - sum(lengths)} scan flops "
-                 "in no chain")
+    report.check(not plain and sum(lengths) + len(idle) == len(scan_flops), "scan_flops",
+                 f"{len(plain)} flip-flops or latches without scan, "
+                 f"{len(scan_flops) - sum(lengths) - len(idle)} scan flops in no chain, "
+                 f"{len(idle)} idle spare flops (D and SI tied, Q open)")
     report.check(lengths and max(lengths) - min(lengths) <= 2, "scan_balance",
                  f"top segments of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
 

@@ -534,6 +534,19 @@ def trace(design, index, scan_in, scan_out, block_chains):
             net = connected[out_pin]
 
 
+def idle_spare(design, name, connected):
+    """A spare flop of the base, off the chains until an ECO takes one: D
+    and SI driven by a tie cell, and no load on its outputs."""
+    def tied(pin):
+        driver = design.driver.get(connected.get(pin))
+        return driver is not None and driver[0] in design.cells \
+            and stem(design.cells[driver[0]][0]).startswith("TIE")
+
+    outputs = [net for pin, net in connected.items() if pin in ("Q", "QN")]
+    return name.startswith("spare_") and tied("D") and tied("SI") \
+        and not any(design.sinks.get(net) for net in outputs)
+
+
 def check_design(design, chains, scan_in, scan_out, scan_enable, block_chains):
     traced = [trace(design, index, scan_in, scan_out, block_chains) for index in range(chains)]
     errors = []
@@ -546,10 +559,15 @@ def check_design(design, chains, scan_in, scan_out, scan_enable, block_chains):
         on_chain.update(chain.elements)
     missing = []
     plain = []
+    idle = []
     for name, (master, connected) in design.cells.items():
         kind = stem(master)
         if SCAN_FLOP.match(kind):
-            if name not in on_chain:
+            if name in on_chain:
+                continue
+            if idle_spare(design, name, connected):
+                idle.append(name)
+            else:
                 missing.append(name)
         elif PLAIN_FLOP.match(kind):
             plain.append(name)
@@ -559,6 +577,7 @@ def check_design(design, chains, scan_in, scan_out, scan_enable, block_chains):
         errors.append(f"{len(missing)} scan flops or latches on no chain, e.g. {', '.join(missing[:3])}")
     if plain:
         errors.append(f"{len(plain)} flops without scan, e.g. {', '.join(plain[:3])}")
+    design.idle_spares = idle
 
     # Scan enable at every scan flop and clock gate
     wrong = []
@@ -575,7 +594,8 @@ def check_design(design, chains, scan_in, scan_out, scan_enable, block_chains):
 
 def report(title, design, traced, errors):
     flops = sum(1 for master, _ in design.cells.values() if SCAN_FLOP.match(stem(master)))
-    print(f"{title}: {flops} scan flops")
+    idle = getattr(design, "idle_spares", [])
+    print(f"{title}: {flops} scan flops" + (f", {len(idle)} of them idle spares off the chains" if idle else ""))
     print(f"{'chain':>5}  {'length':>6}  {'inverts':>7}  {'lockups':>7}  clocks (flops)")
     for chain in traced:
         domains = ", ".join(f"{domain} ({count})" for domain, count in chain.domains)
