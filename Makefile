@@ -111,6 +111,13 @@ TILE_FLOORPLAN_KEPT := --kept-die 82.350 --start-area 3729.6
 
 TILE_SYNTH_FALLBACK := $(TILE_STANDARD)/synth.v flow/ical_tile/floorplan_size.py
 
+# The flow's sessions take the reference register of the port budgets at
+# the slow corner alone, as sign-off does at that corner (run record
+# base_02). make reference-check compares the two registers' arrivals.
+TILE_PORT_REFERENCE := slow
+TILE_FLOW        += PORT_REFERENCE_CORNER=$(TILE_PORT_REFERENCE)
+FLOORPLAN_SETTINGS += TILE_PORT_REFERENCE
+
 $(TILE_KEYS)/synth.key: $(TILE_STANDARD)/synth.v
 $(TILE_STANDARD)/synth.v: FORCE
 	$(MAKE) --no-print-directory GRADE=standard synth-tile
@@ -693,3 +700,22 @@ view-check-top: views-top
 include ci.mk
 include handoff.mk
 include flow/common/own_checks_spares.mk
+
+# ----------------------------------------------------------------------------
+# Reference register of the port budgets
+# ----------------------------------------------------------------------------
+# The register that sign-off takes at the slow corner and the one that the
+# flow takes, timed in a session of the flow on the final tile. Passes when
+# their arrivals at that corner differ by REFERENCE_LIMIT_PS at most.
+REFERENCE_STA      ?= build/signoff/$(TILE_NAME)/timing/func/SS/sta.tsv
+REFERENCE_LIMIT_PS := 1.0
+
+.PHONY: reference-check
+
+reference-check:
+	@pins=$$(grep -o -P '\-reference_pin\tpins:\S+' $(REFERENCE_STA) | sort -u | cut -d: -f2-); \
+	  test $$(echo "$$pins" | grep -c .) -eq 1 || { echo "FAIL $(REFERENCE_STA): no single reference register"; exit 1; }; \
+	  $(TILE_FLOW) run RUN_SCRIPT=$(abspath flow/common/reference_check.tcl) RUN_LOG_NAME_STEM=reference_check \
+	    REFERENCE_SIGNOFF_PIN="$$(echo "$$pins" | tr '$$' '?')" REFERENCE_LIMIT_PS=$(REFERENCE_LIMIT_PS) > /dev/null 2>&1; \
+	  grep -E '^(PASS|FAIL) reference' $(TILE_LOGS)/reference_check.log || { echo "FAIL no verdict in $(TILE_LOGS)/reference_check.log"; exit 1; }; \
+	  grep -q '^PASS reference' $(TILE_LOGS)/reference_check.log

@@ -36,6 +36,31 @@ set_load 5 [all_outputs]
 # clock arrival at the tile's registers (the specification, section 7.2).
 set outside [at_mean_arrival clk]
 
+# With several corners in one session, at_mean_arrival ranks the registers
+# by their distance from the mean at every corner, and can take one that
+# sign-off, which times a corner at a time, finds far from its mean. Where
+# the grade's flow settings name a corner, the flow takes the register
+# nearest that corner's mean, as sign-off does at that corner. A session of
+# that corner alone ranks the registers there already.
+if {[info exists ::env(PORT_REFERENCE_CORNER)] && $::env(PORT_REFERENCE_CORNER) ne ""
+    && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set sinks [::clock_arrival::sinks clk]
+  set corner $::env(PORT_REFERENCE_CORNER)
+  if {[dict size $sinks] > 1 && [dict exists $sinks $corner]} {
+    set arrivals [dict get $sinks $corner]
+    set mean [::clock_arrival::mean $arrivals]
+    set reference ""
+    set gap inf
+    dict for {pin arrival} $arrivals {
+      if {abs($arrival - $mean) < $gap} {
+        set reference $pin
+        set gap [expr {abs($arrival - $mean)}]
+      }
+    }
+    set outside [list -clock clk -reference_pin $reference]
+  }
+}
+
 # Sequencer broadcast
 set sequencer [get_ports {seq_step_en seq_clear seq_finish seq_corr cmt_stb cmt_host}]
 set_input_delay {*}$outside -max [expr {0.45 * $period}] $sequencer

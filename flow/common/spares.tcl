@@ -2,12 +2,13 @@
 # spares.tcl   Spare cell clusters for metal-only changes
 # ============================================================================
 # Sourced after global placement. A cluster of SPARE_CELLS stands at each
-# point of a grid of SPARE_PITCH um over the core, moved off the macros, and
-# at the centre of each unit of SPARE_UNITS. Gate inputs, flop data and scan
+# point of a grid of SPARE_PITCH um over the core, moved off the macros, every
+# SPARE_PITCH um along the strips of SPARE_STRIPS, and at the centre of each
+# unit of SPARE_UNITS. Gate inputs, flop data and scan
 # inputs are tied low by the cluster's own tie cell, and outputs stay open.
 # Flops are clocked from the clock port's net, so the tree builder gives them
-# a leaf, and their scan enable joins the base's, so that a later change
-# touches neither net.
+# a leaf, and their scan enable joins the nearest leaf of the base's, so
+# that a later change touches neither net.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -27,27 +28,34 @@ foreach name [concat $::env(SPARE_CELLS) $::env(SPARE_TIE_CELL)] {
   dict set masters $name $master
 }
 
-# Nets that the flops join
+# Nets that the flops join. The scan enable is taken from the leaf of its
+# buffer tree nearest each cluster: hung on one net, the spares of the whole
+# top made a wire that no repair touches, since case analysis holds it.
 set clock_net [[$block findBTerm $::env(SPARE_CLOCK_PORT)] getNet]
-set enables [dict create]
+set enable_sinks {}
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SE]
   if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$inst getMaster] isSequential]} {
-    dict incr enables [[$iterm getNet] getName]
+    lappend enable_sinks [list [[$inst getBBox] xCenter] [[$inst getBBox] yCenter] [$iterm getNet]]
   }
 }
-set enable_net ""
-set most 0
-dict for {name count} $enables {
-  if {$count > $most} {
-    set enable_net $name
-    set most $count
-  }
-}
-if {$enable_net eq ""} {
+if {![llength $enable_sinks]} {
   utl::error FLW 971 "no scan enable net found for the spare flops"
 }
-set enable_net [$block findNet $enable_net]
+
+proc nearest_enable {sinks x y} {
+  set best ""
+  set best_distance inf
+  foreach sink $sinks {
+    lassign $sink sx sy net
+    set d [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  return $best
+}
 
 # Macro boxes, with the halo. A strip narrower than SPARE_MIN_GAP between a
 # macro and the core's edge holds the port cells and no cluster, so the box
@@ -104,6 +112,31 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
   }
 }
 
+# Strips along the pin edges take only their own members, so each gets
+# clusters of its own inside it, one every pitch
+set strip_patterns [expr {[info exists ::env(SPARE_STRIPS)] ? $::env(SPARE_STRIPS) : ""}]
+foreach region [$block getRegions] {
+  set strip 0
+  foreach pattern $strip_patterns {
+    if {[string match $pattern [$region getName]]} {
+      set strip 1
+    }
+  }
+  if {!$strip} {
+    continue
+  }
+  foreach box [$region getBoundaries] {
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMax] - [$box xMin] < $pitch} {
+      lappend sites [list [expr {([$box xMin] + [$box xMax]) / 2}] $y [$region getName]]
+      continue
+    }
+    for {set x [expr {[$box xMin] + $pitch / 2}]} {$x < [$box xMax]} {incr x $pitch} {
+      lappend sites [list $x $y [$region getName]]
+    }
+  }
+}
+
 # Units most likely to change, at the centre of their cells
 foreach unit $::env(SPARE_UNITS) {
   set count 0
@@ -143,6 +176,7 @@ foreach site $sites {
   }
   lappend spares $tie
 
+  set enable_net [nearest_enable $enable_sinks $x $y]
   set index 0
   foreach name $::env(SPARE_CELLS) {
     set master [dict get $masters $name]
@@ -166,6 +200,20 @@ foreach site $sites {
     lappend spares $inst
   }
   utl::info FLW 973 "$cluster at ([expr {double($x) / $units}], [expr {double($y) / $units}]) um, $origin"
+}
+
+# A cluster that stands in a region joins it, since legalization keeps every
+# other cell out
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    foreach inst $spares {
+      set location [$inst getLocation]
+      if {[lindex $location 0] >= [$box xMin] && [lindex $location 0] < [$box xMax]
+          && [lindex $location 1] >= [$box yMin] && [lindex $location 1] < [$box yMax]} {
+        $region addInst $inst
+      }
+    }
+  }
 }
 
 global_connect
