@@ -719,3 +719,44 @@ reference-check:
 	    REFERENCE_SIGNOFF_PIN="$$(echo "$$pins" | tr '$$' '?')" REFERENCE_LIMIT_PS=$(REFERENCE_LIMIT_PS) > /dev/null 2>&1; \
 	  grep -E '^(PASS|FAIL) reference' $(TILE_LOGS)/reference_check.log || { echo "FAIL no verdict in $(TILE_LOGS)/reference_check.log"; exit 1; }; \
 	  grep -q '^PASS reference' $(TILE_LOGS)/reference_check.log
+
+# ----------------------------------------------------------------------------
+# Adjacent-commit case on every top
+# ----------------------------------------------------------------------------
+# A host commit request swept round the loop's last commit, on release 1.1,
+# ECO 1, the 9.0 GS/s base and ECO 2, each at its grade's clock. The locked
+# benches of the released tops cannot take the case, so it runs here, and
+# its failures on those tops stand as listed misses.
+ADJACENT_DIR      := build/adjacent
+ADJACENT_OFFSETS  := -1 0 1 2 3 4
+ADJACENT_DESIGNS  := release11:design.json:0.941 eco1:$(ECO_SOURCE)/design.json:0.941 \
+                     base:$(BASE_SOURCE)/design.json:0.888 eco2:$(ECO2_SOURCE)/design.json:0.888
+ADJACENT_MODELS   := $(CELL_MODELS) tb/models/fakeram_256x64.sv
+
+.PHONY: adjacent-check check-bad-adjacent
+
+adjacent-check: $(ECO_SOURCE)/design.json $(BASE_SOURCE)/design.json $(ECO2_SOURCE)/design.json
+	rm -rf $(ADJACENT_DIR) && mkdir -p $(ADJACENT_DIR)
+	for entry in $(ADJACENT_DESIGNS); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; design=$${rest%%:*}; period=$${rest#*:}; \
+	  python3 scripts/adjacent_check.py files --design $$design --bench bench/ical_adjacent_tb.sv \
+	    --models $(ADJACENT_MODELS) --output $(ADJACENT_DIR)/$$name.f || exit 1; \
+	  for offset in $(ADJACENT_OFFSETS); do \
+	    $(call simulate_verdict,$(ADJACENT_DIR)/$$name.f,ical_adjacent_tb,$(ADJACENT_DIR)/$${name}_offset_$$offset.log,\
+	      +first=$$offset +last=$$offset +period_ns=$$period); \
+	  done; \
+	done
+	python3 scripts/adjacent_check.py table --logs $(ADJACENT_DIR) --misses bench/adjacent_misses.txt \
+	  > $(ADJACENT_DIR)/table.txt; status=$$?; cat $(ADJACENT_DIR)/table.txt; exit $$status
+
+# The table on the same logs with a miss left out of the list, and with a
+# passing run listed as a miss: both must fail.
+check-bad-adjacent:
+	grep -v '^eco1 ' bench/adjacent_misses.txt > $(ADJACENT_DIR)/misses_short.txt
+	cp bench/adjacent_misses.txt $(ADJACENT_DIR)/misses_long.txt && echo 'eco2 1' >> $(ADJACENT_DIR)/misses_long.txt
+	for list in short long; do \
+	  python3 scripts/adjacent_check.py table --logs $(ADJACENT_DIR) --misses $(ADJACENT_DIR)/misses_$$list.txt \
+	    > $(ADJACENT_DIR)/bad_$$list.txt; status=$$?; grep UNEXPECTED $(ADJACENT_DIR)/bad_$$list.txt; \
+	  grep -q '^ADJACENT FAIL' $(ADJACENT_DIR)/bad_$$list.txt && test $$status -eq 1 || exit 1; \
+	done
+	@echo "check-bad-adjacent: PASS (both bad lists fail)"

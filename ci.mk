@@ -25,7 +25,7 @@ CI_JOBS         := 16
 .PHONY: ci ci-groups ci-model ci-bench-top ci-bench-tile ci-layout ci-grade \
         ci-model-released ci-model-eco1 ci-model-eco2 ci-design-top ci-bench-eco1 \
         ci-early-tile ci-early-top ci-grade-designs ci-grade-synth ci-grade-place \
-        ci-design-fast ci-early-top-fast ci-early-tile-fast
+        ci-design-fast ci-early-top-fast ci-early-tile-fast ci-adjacent
 
 # ----------------------------------------------------------------------------
 # Model
@@ -106,7 +106,11 @@ ci-early-tile-fast: ci-grade-place | ci-early-top-fast
 # ----------------------------------------------------------------------------
 # All groups, the longest chain first
 # ----------------------------------------------------------------------------
-ci-groups: ci-bench-top ci-bench-tile ci-layout ci-grade ci-model
+# The adjacent-commit case on every top, with its listed misses
+ci-adjacent: eco-source base-source eco2-source
+	$(MAKE) --no-print-directory -j 1 adjacent-check check-bad-adjacent
+
+ci-groups: ci-bench-top ci-bench-tile ci-layout ci-grade ci-model ci-adjacent
 
 ci:
 	@mkdir -p $(CI_DIR)

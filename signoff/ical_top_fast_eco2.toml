@@ -92,3 +92,11 @@ max    = 156.0
 committed = "signoff/ical_top_bumps.toml"
 built     = "build/ical_top_fast/power_sources.toml"
 
+# ----------------------------------------------------------------------------
+# Host commit swept round the loop's last commit
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "ical_adjacent_tb"
+files    = ["bench/ical_adjacent_tb.sv"]
+plusargs = ["+first=-1 +last=-1", "+first=0 +last=0", "+first=1 +last=1",
+            "+first=2 +last=2", "+first=3 +last=3", "+first=4 +last=4"]
