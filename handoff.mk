@@ -3,10 +3,10 @@
 # ============================================================================
 # make signoff rebuilds both speed grades from the sources to GDS: the tile,
 # release 1.1's top with its repair stage and ECO 1 on that top at 8.5 GS/s,
-# and the tile and top at 9.0 GS/s. It runs the sign-off command on all five
-# levels, recording their figures in runs/signoff.csv, the project's own
-# checks on every top, and draws the pictures of the documents from the
-# same layouts. make handoff collects the views that chip integration takes,
+# and the base tile and top with ECO 2 on that top at 9.0 GS/s. It runs the
+# sign-off command on all six levels, recording their figures in
+# runs/signoff.csv, the project's own checks on every top, and draws the
+# pictures of the documents from the same layouts. make handoff collects the views that chip integration takes,
 # those of ECO 1's top and the tile, and those of the fast top and tile, in
 # a folder for each grade under build/handoff, after a whole sign-off run of
 # each level, whose parasitics it hands over too.
@@ -34,7 +34,7 @@ layouts-standard:
 	$(MAKE) --no-print-directory -j 1 final-tile views-tile eco-top eco1-top
 
 layouts-fast:
-	$(FAST) final-tile views-tile eco-top designs
+	$(FAST) final-tile views-tile eco-top designs eco2-top synth-eco2 eco2-design
 
 layouts:
 	$(MAKE) --no-print-directory -j 1 synth-tile eco-source
@@ -46,6 +46,7 @@ signoff: layouts
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_J) $(SIGNOFF_RUN)
 	signoff run signoff/$(TILE)_fast.toml -j $(SIGNOFF_J) $(SIGNOFF_RUN)
 	signoff run signoff/$(FAST_TOP_NAME).toml -j $(SIGNOFF_J) $(SIGNOFF_RUN)
+	signoff run signoff/$(FAST_TOP_NAME)_eco2.toml -j $(SIGNOFF_J) $(SIGNOFF_RUN)
 	$(MAKE) --no-print-directory -j 1 check-reset check-scan-tile check-scan-top
 	$(MAKE) --no-print-directory -j 1 eco1-checks
 	$(FAST) check-reset RESET_SOURCES='$(FAST_RESET_SOURCES)'
@@ -55,6 +56,8 @@ signoff: layouts
 	$(MAKE) --no-print-directory -j 1 target-checks flat-margin TARGET_DATA=signoff
 	$(MAKE) --no-print-directory -j 1 eco1-target-checks
 	$(FAST) target-checks flat-margin TARGET_DATA=signoff
+	$(FAST) reference-check spare-check-tile spare-check-top eco2-checks eco2-target-checks eco2-masks
+	$(MAKE) --no-print-directory -j 1 adjacent-check
 	$(MAKE) --no-print-directory -j 1 pictures
 
 # Pictures of the released levels of both grades, drawn from the merged GDS
