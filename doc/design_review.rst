@@ -521,3 +521,260 @@ The step enable, the bin and commit broadcasts, the crossings and
 asynchronous inputs, the latency in cycles, the update length, the SLVT
 share, the power split of the top's goal and the tile's area rule were
 recomputed from the plan and release 1.2's reports and raise no finding.
+
+4. Review of the mask base and ECO 2
+====================================
+
+The plan of the grade's mask base and of ECO 2 was read twice. A first
+reading, by one reviewer with the requirements, the plan and the released
+design, gave the five findings MO-1 to MO-5, whose fixes the plan took
+before section 12 of the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 23 7 22 16 10
+
+   * - Id
+     - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+     - Covered by
+   * - MO-1
+     - Commits can come one cycle apart, so two-cycle strobes would merge.
+     - ``CONTROL.enable`` cleared during an update and a host commit
+       request in the cycle after the loop's last commit: ``cmt_stb`` high
+       in two consecutive cycles, and ``a_commit_single`` fires.
+     - high
+     - ECO 2 spaces commits by at least four cycles (section 12.1), and a
+       case sweeps the request on every top.
+     - The adjacent-commit bench at offsets -1 to 4 on release 1.1, ECO 1,
+       the base and ECO 2.
+     - ``make adjacent-check``: offset 0 fails on the three released
+       designs (listed misses), ECO 2 passes all six; ECO 2's own bench,
+       run ``axi``; run record base_02
+   * - MO-2
+     - Patches beside ECO 1's in ``eco/`` would enter ECO 1's copy and the
+       base.
+     - Release 1.2 would no longer rebuild from its sources, and ECO 2
+       would find its change already made.
+     - high
+     - Each copy takes its own patches: ``base/`` after ``eco/``, and
+       ``eco2/`` after both.
+     - The copies built from a clean checkout, and release 1.2's model
+       tests on ECO 1's copy.
+     - CI (model tests of all three copies); run record base_01
+   * - MO-3
+     - Holding metal 5 and above conflicts with a new register on a clock
+       leaf and with rerouted nets.
+     - The clock runs on M4 to M7 and the pins on M5, and the router
+       rewires a touched net whole.
+     - high
+     - Spare flops are clocked and scan-enabled in the base, the ECO's nets
+       are kept in M2 to M4 in the base and refused otherwise, and a dry
+       run judges it.
+     - The ECO stage's layer check, the layer comparison and the frozen
+       check on the first routed base.
+     - Dry run: 12 touched nets in M1 to M4, masks M2 to M4 and V1 to V3,
+       frozen passed with 18 nets rerouted; run record base_02
+   * - MO-4
+     - The locked four-state reset check demands one ``trim_stb`` cycle for
+       a host commit.
+     - On ECO 2 it fails with "host commit gave 2 trim_stb pulses".
+     - medium
+     - ECO 2's copy counts strobes by their rising edge and checks their
+       length.
+     - The copy on ECO 2, and on a one-cycle and a three-cycle strobe.
+     - ``eco2/reset_tb.patch``; ``make eco2-checks``; run record base_02
+   * - MO-5
+     - Spare flops with a tied clock are unclocked registers and
+       unconstrained endpoints.
+     - CI's placement gate fails on them.
+     - medium
+     - Spare flops are clocked from the tree and join the scan enable.
+     - The placement gate and the spare check's clock and scan-enable
+       items.
+     - CI (fast tile placed); spare check on both routed levels; run record base_02
+
+The second reading covered section 12 as written, by one reviewer who had
+only the requirements, the specification and the released design, before
+any layout of the base was judged. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 23 7 22 16 10
+
+   * - Id
+     - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+     - Covered by
+   * - R12-1
+     - The net list names nets by function alone, and the reset net and the
+       commit broadcast cannot stay in M1 to M4.
+     - The reset tree and the ``cmt_stb`` tree run on M5 to M7 across the
+       spine, and the D net of ``cmt_stb`` used M5 on the first base.
+     - high
+     - The ECO's nets are found by query, with the reset and commit taps
+       taken from the tree net nearest the change, and kept in M2 to M4 in
+       the base before global routing. The active-high reset is the QN of
+       ``u_reset.core_rst_n``.
+     - The ECO stage's list of touched nets with their layers.
+     - First dry run: 3 nets outside M1 to M4, refused; second: none
+       (section 12.4); run record base_02
+   * - R12-2
+     - "Every other net held" contradicts neighbours that the router may
+       move.
+     - A rewired clock neighbour would change M5 to M7.
+     - high
+     - Neighbours may move only within the changed layers. The frozen check
+       holds M5 to M9 and V4 to V8, and the goal bounds the nets rerouted.
+     - The frozen check and the layer comparison.
+     - 18 nets rerouted (goal 40), no layer above M4 changed; run record base_02
+   * - R12-3
+     - The timing section gives no figures and misses the commit broadcast
+       and the path to the south port register.
+     - Both source nets gain loads and are rewired.
+     - high
+     - Section 12.6 gives the slacks of the ECO top at both corners, and
+       the flat commit strobe is timed on it.
+     - Sign-off timing of the ECO top and its target checks.
+     - Run record base_02
+   * - R12-4
+     - The hold argument for the new register is wrong, and the new scan
+       hops are not considered.
+     - A direct flop-to-flop scan hop has 26 ps of hold at FF with no skew.
+     - high
+     - The new register stands in the sequencer's cluster, and both modes
+       are timed on the ECO layout; a delay cell is in every cluster if a
+       hop fails.
+     - Hold of modes func and shift at FF on the ECO top.
+     - Scan hops +42.1 and +37.0 ps at FF, top hold +16.9 ps in sign-off
+       (section 12.5); run record base_02
+   * - R12-5
+     - Spare clusters conflict with the exclusive regions and port strips.
+     - A cluster at a region's centre is moved out by legalization.
+     - medium
+     - Strip clusters are members of their strip's region, and so are the
+       clusters of the configuration registers and the sequencer.
+     - The top's floorplan check on the base and the ECO.
+     - ``check-floorplan-top`` on both; run record base_02
+   * - R12-6
+     - The distance figures cannot be met as stated and the check has no
+       limit.
+     - The tile's grid leaves 11.45 um, not 11.3 um; the top's strips were
+       90 um from a cluster.
+     - medium
+     - Reach defined and limited (12 um, 40 um), with clusters in the
+       strips (section 12.3).
+     - The spare check on each routed level.
+     - 11.4 um and 37.8 um; run record base_02
+   * - R12-7
+     - Chain lengths are not stated, and the balance rule may break.
+     - One flop added to a long segment.
+     - medium
+     - Section 12.5 states the segment lengths of the ECO top; idle spares
+       are counted apart from the chains.
+     - Scan checks and the scan shift through 32 chains on the ECO top.
+     - ``make eco2-checks``; run record base_02
+   * - R12-8
+     - SRAMs block M2 to M4 in the spine, so the nearest spare may be
+       unreachable.
+     - A cluster across an SRAM pair from the sequencer.
+     - medium
+     - One cluster serves the whole change, the sequencer's unit cluster
+       beside ``cmt_stb``.
+     - The ECO's route without violations.
+     - 0 router violations; run record base_02
+   * - R12-9
+     - The host-commit latency from ECO 2 is not stated.
+     - A request held for spacing comes up to three cycles later.
+     - medium
+     - Stated in section 12.1 and the interface specification, section 4.3.
+     - The adjacent-commit case on ECO 2.
+     - ECO 2's strobe at S+4 for offsets 0 to 3; run record base_02
+   * - R12-10
+     - The pins are said to lie on M5, but the west edge has them on M4.
+     - M4 changes near the west pins.
+     - medium
+     - Corrected in section 12.4; pins stay frozen.
+     - The frozen check's pins item.
+     - Frozen check of the dry run; run record base_02
+   * - R12-11
+     - The net count cannot be derived, and two AND3 cells need two
+       clusters.
+     - Four old D nets, not five.
+     - medium
+     - ``cmt_host`` takes an AND2 of its old D and ``cmt_stb``'s new D, so
+       one cluster serves the change; the net list is the stage's.
+     - The ECO stage's touched-net list and the equivalence check.
+     - 12 touched nets of the base plus 6 new; rtl check of the ECO top; run record base_02
+   * - R12-12
+     - The patch order of ECO 2's copy is not stated.
+     - ``eco2/rtl.patch`` does not apply to ECO 1's copy alone.
+     - medium
+     - ECO 2's copy takes ECO 1's, the base's, then its own patches
+       (``flow/ical_top/eco2.mk``).
+     - The copy built in CI.
+     - CI
+   * - R12-13
+     - The spares' power is not estimated.
+     - 0.7 uW a clocked spare flop.
+     - medium
+     - Estimated in section 12.3 and measured in sign-off.
+     - Sign-off power of both levels.
+     - Run record base_02
+   * - R12-14
+     - The share has no stated denominator.
+     - 61.4 / 1.60% matches no stated area.
+     - low
+     - Defined in section 12.3.
+     - The spare check.
+     - Run record base_02
+   * - R12-15
+     - The mix has no delay cell.
+     - Hold fixes in metal need one.
+     - low
+     - ``HB1xp67`` in every cluster.
+     - The spare check's count by kind.
+     - Run record base_02
+   * - R12-16
+     - ``trim_stb`` names two registers.
+     - ``u_trim.trim_stb`` and ``u_south.trim_stb``.
+     - low
+     - Full names in section 12.
+     - A reading of section 12.
+     - Section 12
+   * - R12-17
+     - What the checks are told about the spares is not stated.
+     - Equivalence and structure must accept spares without a waiver.
+     - low
+     - Names and the rule of each check in section 12.3.
+     - Sign-off of the base levels and the ECO top.
+     - Run record base_02
+   * - R12-18
+     - The spacing table gives no figure for a host commit after a host
+       commit and lacks a row.
+     - Two ``CONTROL`` writes are at least four cycles apart.
+     - low
+     - Figure and row added to section 12.1.
+     - A reading of the sequencer and the command unit.
+     - Section 12.1
+   * - R12-19
+     - The cluster's tie cell drives 39 inputs with no stated figure.
+     - Slew, capacitance and fanout limits.
+     - low
+     - A tie cell has no timing arc; the net stays within the cluster and is
+       held (section 12.3).
+     - Sign-off's electrical check.
+     - Run record base_02
+   * - R12-20
+     - A tool's report code is cited outside ``tools/``.
+     - "FLW-0974" in section 12.3.
+     - low
+     - The run record is cited instead.
+     - A reading of section 12.
+     - Section 12.3

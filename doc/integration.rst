@@ -55,6 +55,40 @@ Hand-off folder                ``standard``          ``fast``
 Every figure in cycles is the same in both grades, and the figures in time
 scale with the clock (specification, section 11.7).
 
+1.3 Revisions and ECO 2
+-----------------------
+
+Software tells the designs apart by ``ID`` bits 7:4, as listed below.
+
+=================================  ==========  ===============================
+Design                             Revision    ``trim_stb`` at a commit
+=================================  ==========  ===============================
+Release 1.1, 8.5 GS/s              0           one cycle
+ECO 1 (release 1.2), 8.5 GS/s      1           one cycle
+9.0 GS/s base (release 1.3 and     1           one cycle
+the mask base)
+ECO 2, 9.0 GS/s                    2           two cycles, commits at least
+                                               four cycles apart
+=================================  ==========  ===============================
+
+The converter's delay lines at 9.0 GS/s sample ``trim_stb`` at half the
+clock, so a chip at that grade needs ECO 2. ECO 2 is a change in metal 1 to
+metal 4 on the mask base's top, whose tile is the base tile. Both levels of
+the base carry spare cells, and their list (name, kind, place, idle or
+taken) comes with the hand-off for later changes (specification, section
+12.3).
+
+Before ECO 2, a host commit request that reaches a stopped sequencer in the
+cycle after the loop's last commit, with ``CONTROL.enable`` cleared during
+that update, is served at once. The host then sees one ``trim_stb`` two
+cycles long, whose ``trim_code`` holds the previous code in its first cycle
+and the staged code in its second, and the commit count in ``STATUS`` rises
+by 2. The final code and coefficients are the staged ones. A converter that
+samples the strobe once takes either code. The host avoids the case by not
+requesting a host commit while an update that clears ``CONTROL.enable`` is
+ending, or by reading ``STATUS`` until the sequencer has stopped first. No
+release before ECO 2 fixes it.
+
 2. Hand-off views
 =================
 

@@ -98,6 +98,13 @@ is high. A sample reaches the tile pins one cycle after ``adc_data``, so the
 commit cycle K of the specification, section 3.1, is two cycles before
 ``trim_stb``.
 
+From ECO 2, at 9.0 GS/s, ``trim_stb`` is high for two cycles at every
+commit, because the converter's delay lines sample it at half the clock. The
+new ``trim_code`` is driven in the first cycle and held in the second, and
+the first corrected sample stays the one on ``adc_data`` three cycles before
+the strobe's first cycle. Two strobes are always separated by at least two
+low cycles.
+
 ``trim_code`` changes only in a cycle in which ``trim_stb`` is high, and at a
 compute reset (section 5.3).
 
@@ -176,8 +183,9 @@ Address                   Register     Mode  Content
                                              the high half at h = 1
 ========================  ===========  ====  ===============================================
 
-The revision in ``ID`` bits 7:4 is 0 in release 1.1 and 1 from release 1.2,
-so that software can tell the two designs apart. A write of 1 to a bit of a
+The revision in ``ID`` bits 7:4 is 0 in release 1.1, 1 from release 1.2 and
+in the 9.0 GS/s grade's base, and 2 from ECO 2, so that software can tell
+the designs apart. A write of 1 to a bit of a
 W1C register clears that bit, and a write of 0 leaves it.
 
 The symbols are those of the specification. The coefficients c_j are defined
@@ -251,6 +259,15 @@ and the loop's own steps of that update are discarded. The commit point is
 the next loop commit while the loop runs, and within 4 cycles while it is
 stopped, which includes the init and armed states. The hold bits of
 ``CONTROL`` do not affect a host commit.
+
+From ECO 2, at 9.0 GS/s, a commit never follows the one before by less
+than four cycles. A request that reaches a stopped sequencer within three
+cycles of the previous commit is held, with ``STATUS`` bit 2 (host commit
+pending) set, until the fourth cycle after that commit, so it can take up
+to three cycles more than the bound above. Before ECO 2 such a request, arriving in
+the cycle after the loop's last commit with ``CONTROL.enable`` cleared during
+the update, is served at once, and the two commits merge at the ports into
+one strobe (see the integration notes).
 
 Host writes reach the active coefficients in no other way, so a host update
 of several lanes can never be split between two commits.

@@ -1842,7 +1842,12 @@ compute clock, so a strobe one cycle long can be missed. From ECO 2, at
 commits alike. The new ``trim_code`` is driven in the first cycle and held in
 the second, and the first corrected sample of the commit stays the one on
 ``adc_data`` three cycles before the strobe's first cycle. A compute reset
-ends the strobe in the next cycle. A fabric reset alone does not touch it.
+ends the strobe in the cycle in which it reaches the trim unit, as it
+clears every register of the core. ``rst_n`` passes the two stages of the
+synchronizer and two stages of the reset tree first, so ``trim_stb`` is low
+after the fifth rising edge at which ``rst_n`` is low, and a strobe that the
+reset reaches in its second cycle is one cycle long. It stays low while
+the reset is held. A fabric reset alone does not touch the strobe.
 
 Two commits must never come closer than four cycles, so that two strobes
 are always separated by at least two low cycles. The least distances
@@ -1860,9 +1865,15 @@ Host commit in a running loop         served at the    served at the
 Host commit while stopped, after a    1 cycle          4 cycles
 loop commit (``CONTROL.enable``
 cleared during the update)
-Host commit while stopped, after a    a ``CONTROL``    a ``CONTROL``
-host commit                           write            write
+Host commit while stopped, after a    4 cycles         4 cycles
+host commit                           (two ``CONTROL``
+                                      writes)
+Loop commit after a host commit       one capture      one capture
+(loop started again)                  and update       and update
 ====================================  ===============  ===============
+
+Two ``CONTROL`` write packets are executed at least four cycles apart, so a
+host commit already follows another by four cycles or more.
 
 The one-cycle case is the fault that ECO 2 removes. A host commit request
 that arrives in the cycle after the update's loop commit, with the loop
@@ -1870,22 +1881,25 @@ stopping, is served at once by the stopped state's branch of the sequencer,
 so ``cmt_stb`` is high in two consecutive cycles and the RTL's own
 ``a_commit_single`` assertion fires. In the released tops the second strobe
 then merges with the first. From ECO 2 the sequencer holds such a request
-(``STATUS.host_pending`` stays set) until the fourth cycle after the
-previous commit and then serves it.
+(``STATUS`` bit 2 stays set) until the fourth cycle after the previous
+commit and then serves it, up to three cycles later than a request served
+at once. The bench's adjacent-commit case sweeps the request from one cycle
+before to four after the loop's last commit on every top (section 12.7).
 
-The logic changes are listed below. ``commit_recent`` is ``trim_stb`` of the
-trim unit, high in the two cycles after a commit strobe.
+The logic changes are listed below. ``commit_recent`` is ``u_trim.trim_stb``,
+high in the two cycles after a commit strobe. The port register
+``u_south.trim_stb`` keeps its function and follows it by one cycle.
 
 =========================================  ====================================
 Register                                   Next value from ECO 2
 =========================================  ====================================
 ``u_trim.strobe_second`` (new)             ``commit``, cleared by reset
-``trim_stb``                               ``commit`` or ``strobe_second``
+``u_trim.trim_stb``                        ``commit`` or ``strobe_second``
 ``u_sequencer.cmt_stb``                    ``commit_d`` and spaced
 ``u_sequencer.cmt_host``                   ``commit_d`` and ``commit_host_d``
                                            and spaced
 ``u_sequencer.host_pending_q``             kept while a commit is not spaced
-``u_cfg.u_regs`` revision field            2
+``u_cfg.u_regs.g_revision[*].u_bit``       2 (ties, no register)
 =========================================  ====================================
 
 Spaced means that neither ``cmt_stb`` nor ``commit_recent`` is high. Every
@@ -1898,26 +1912,30 @@ Each bit of ``ID`` bits 7:4 is driven by an ``ical_revision_bit`` wrapper,
 which holds a tie-high and a tie-low cell and connects one of them. Both
 cells are kept through synthesis and held from the floorplan on, and after
 global placement both ties of a bit are placed beside the gate of the read
-multiplexer that reads the bit. Changing a bit then moves the gate's input
-from one tie's output to the other's, a change in metal 1 to metal 4 and
-their vias alone. Revision 1 is 0001, revision 2 is 0010, so ECO 2 moves
-bits 4 and 5 of ``ID``.
+multiplexer that reads the bit. That gate stands beside the configuration
+region, and so do the ties, beside it. Changing a bit then moves the
+gate's input from one tie's output to the other's, a change in metal 1 to
+metal 4 and their vias alone. Revision 1 is 0001, revision 2 is 0010, so
+ECO 2 moves bits 4 and 5 of ``ID``. The unused tie of each bit drives no
+pin, and the equivalence check proves the base's ``ID`` unchanged.
 
 12.3 Spare cells
 ----------------
 
 Small fixes need inversions, two- and three-input gates, a complex gate to
-merge a term into an existing one, buffers to drive a moved load, delay for
-hold, and now and then a register. Each cluster therefore holds the 18
-cells below and a tie-low cell of its own (2.27 um2 of cells).
+merge a term into an existing one, buffers to drive a moved load, a delay
+cell for hold, and now and then a register. Each cluster therefore holds the
+19 cells below and a tie-low cell of its own (2.33 um2 of cells). The
+register is the design's own scan flip-flop, so that a flop taken into use
+keeps full scan.
 
 =========================================  =====  =======================
 Cell                                       Count  Use
 =========================================  =====  =======================
-``SDFHx1``                                 2      register, the design's
-                                                  own scan flop
+``SDFHx1``                                 2      register
 ``INVx1``                                  2      inversion
-``BUFx2``, ``BUFx4``                       2, 1   drive and hold delay
+``BUFx2``, ``BUFx4``                       2, 1   drive
+``HB1xp67``                                1      hold delay
 ``NAND2x1``, ``NOR2x1``, ``AND2x2``,       1 each two-input terms
 ``OR2x2``, ``XOR2x1``
 ``AND3x1``                                 1      three-input term
@@ -1925,94 +1943,191 @@ Cell                                       Count  Use
 ``OAI21x1``, ``AO22x1``                           existing one
 =========================================  =====  =======================
 
-Clusters stand on a square grid over the core, moved off the macros, and
-one more at the centre of each unit most likely to change: in the tile the
-stepper and the control logic, in the top the configuration registers, the
-sequencer, the trim and commit logic and the two port register banks. The
-grid pitch sets the largest distance from a core point to a cluster, p/√2
-for pitch p where no cluster was moved. The figures below are those of the
-placement stages of the base (flow report FLW-0974).
+Clusters stand on a square grid over the core, starting half a pitch from
+its lower left corner. A grid point over a macro moves to the nearest edge
+of the macro's halo, and a point within half a pitch of a cluster already
+placed is dropped. The top's port strips take only their own members
+(section 9.3), so each strip gets a cluster every pitch along it as a member
+of its region. The units most likely to change get one more cluster at the
+centre of their cells: in the tile the stepper and the control logic, in the
+top the configuration registers, the sequencer and the trim unit. The
+clusters of the configuration registers and of the sequencer stand inside
+those units' regions, as members, since the regions take no other cells.
+
+The reach of the spares is the largest distance from a point of the core,
+outside the macros, to the nearest cluster, whose place is the centre of its
+cells. With the tile's core of 80.19 um and a pitch of 16 um, the grid alone
+leaves 11.45 um at the core's corners, since the core is not a whole number
+of pitches. In the top the last column of the grid stands 34.7 um short of
+the core's east edge, and clusters moved off the tiles stand in the
+channels. The check allows 12 um in the tile and 40 um in the top. The share
+is the spares' area over the area of the level's other cells, fill, taps
+and decaps left out, and must be at least 1%. The figures below are those
+of the routed base (run record base_02).
 
 =====================  ==========  ==========
 Figure                 Tile        Top
 =====================  ==========  ==========
 Grid pitch             16 um       50 um
-Largest distance by    11.3 um     35.4 um
-the grid
-Clusters               27          32
-Spare cells            513         608
-Spare area             61.4 um2    72.8 um2
-Share of cell area     1.60%       1.49%
+Clusters (grid, strip, 25, 0, 2    27, 18, 3
+unit)
+Spare cells            540         960
+Spare area             63.0 um2    112.0 um2
+Share of cell area     1.54%       2.03%
+Reach (limit)          11.4 um     37.8 um
+                       (12 um)     (40 um)
 =====================  ==========  ==========
 
 The spares are added after global placement, so the tile's outline is
 sized from the synthesized netlist and its start-area rule is judged
 without them. Spare flops are clocked from the clock port's net, so the tree
-builder gives each a leaf, and their scan enable joins the net of the base
-that drives most scan enables. D and the scan input are tied low and the
-outputs stay open, so the flops stay off the scan chains until an ECO takes
-one, and a later change touches no clock or scan-enable net. Gate inputs
-are tied to the cluster's tie cell and outputs stay open. Spares, ties and
+builder gives each a leaf, and each cluster's scan enable joins the leaf of
+the base's scan-enable tree nearest to it. The scan enable is held by case
+analysis, so no repair buffers a net that the spares alone make long. D and
+the scan input are tied low and the outputs stay open, so the flops stay off
+the scan chains until an ECO takes one, and a later change touches no clock
+or scan-enable net. Gate inputs are tied to the cluster's tie cell, which
+drives the 39 inputs of its cluster. A tie cell has no timing arc, so that
+net is not timed, and its wire stays within the cluster. Spares, ties and
 tie nets are held against repair and resizing.
+
+Spares are named ``spare_cNN_KIND_I`` (cluster, cell kind, index) and ties
+``spare_cNN_tie``. The scan checks count idle spare flops apart from the
+chains, the structure check sees constant outputs and unread inputs that
+drive or read nothing else, and the equivalence check sees registers with
+no counterpart in the RTL whose outputs reach no compare point. The spare
+list (name, kind, place, idle or taken) goes into the hand-off for later
+ECOs.
+
+The spare flops are clocked every cycle. From the flop's clock-pin energy
+of about 0.6 fJ a cycle, each adds about 0.7 uW at 1.125 GHz before its
+share of the tree, some 0.04 mW in the tile and 0.07 mW in the top. The
+power goals of section 11.4 hold with them (run record base_02).
 
 12.4 ECO 2 in metal
 -------------------
 
 The ECO is a scripted stage on the base top's routed database. It finds the
-spares nearest each change by query, connects them, and routes the changed
-nets alone with every other net held. The cells that it takes are listed
-below.
+registers of the change by name, the nets by query, and the cluster nearest
+the change that has an unused spare of every kind needed, so that one
+cluster serves the whole change. It connects the spares, moves bits 4 and 5
+of the revision field to their other ties, and routes the touched nets
+alone. The cells that it takes are listed below.
 
 ======================  =================================================
 Spare                   Connection
 ======================  =================================================
-``SDFHx1``              ``strobe_second``: D on the net that drives
-                        ``trim_stb``'s D today (``commit`` with the reset),
-                        scan input from ``trim_stb``'s output, its output to
-                        the scan input that ``trim_stb`` drove
-``AOI21x1``             ``trim_stb``'s new D from the inverted commit, the
-                        new register's inverted output and the active-high
-                        reset
-``NAND2x1``             not spaced, from the inverted outputs of ``cmt_stb``
-                        and ``trim_stb``
-``AND3x1`` (2)          new D of ``cmt_stb`` and of ``cmt_host``: the old D,
-                        and the inverted outputs of ``cmt_stb`` and
-                        ``trim_stb``
+``SDFHx1``              ``strobe_second``: D on the old D net of
+                        ``u_trim.trim_stb``, scan input on that register's
+                        QN net, its QN to the scan input that
+                        ``u_trim.trim_stb`` drove
+``AOI21x1``             new D of ``u_trim.trim_stb``: A1 the QN of
+                        ``cmt_stb`` (the inverted commit), A2 the new QN,
+                        B the QN of ``u_reset.core_rst_n`` (the reset,
+                        active high)
+``NAND2x1``             not spaced: the QN nets of ``cmt_stb`` and
+                        ``u_trim.trim_stb``
+``AND3x1``              new D of ``cmt_stb``: its old D and both QN nets
+``AND2x2``              new D of ``cmt_host``: its old D and the new D of
+                        ``cmt_stb``, since the old D of ``cmt_host``
+                        implies that of ``cmt_stb``
 ``AO21x1``              new D of ``host_pending_q``: its old D, or the old
                         D of ``cmt_host`` while not spaced
 ======================  =================================================
 
-The two revision bits that change move their gate inputs between the ties.
-The touched nets are the five old D nets, the five new D nets, the outputs
-of ``cmt_stb``, ``trim_stb`` and the new register, the NAND's output, the
-inverted commit, the reset net, the tie nets of the clusters whose spares
-are taken, and the four tie output nets of the two revision bits. The plan
-changes metal 1 to metal 4 and vias 1 to 3 alone, and holds metal 5 and
-above, since the top routes its clock on M4 to M7 and its pins lie on M5.
-The ECO script refuses a net whose base wiring leaves M1 to M4, and the
-dry run on the first routed base shows whether the plan holds. The router
-rewires a touched net whole and may move its neighbours, so the goal bounds
-the nets routed again at 40: the 23 touched nets and up to 17 neighbours.
-The ECO adds, removes, moves and resizes no cell.
+The nets that the change touches are listed below with the layers of their
+base wiring, as the stage found them on the routed base (run record
+base_02). A tap on a buffer tree is the tree's net with a sink nearest the
+change, so that a new load joins the tree where it is. The stage adds six
+nets of its own: the new QN, the four new D nets and the not-spaced net.
+
+=================================================  ==============
+Net                                                Base layers
+=================================================  ==============
+Old D of ``u_trim.trim_stb``                       M1 to M4
+Old D of ``cmt_stb``                               M1 to M3
+Old D of ``cmt_host``                              M1 to M3
+Old D of ``host_pending_q``                        M1 to M3
+QN of ``u_trim.trim_stb``, the scan input of the   M1 to M4
+chain's next register
+QN tap of ``cmt_stb``                              M1 to M4
+QN tap of ``u_reset.core_rst_n``                   M1 to M4
+Tie net of the cluster taken                       M1 to M3
+Revision bit 4, tie-high and tie-low outputs       M1, M2; none
+Revision bit 5, tie-low and tie-high outputs       M1 to M4; none
+=================================================  ==============
+
+The plan changes metal 1 to metal 4 and vias 1 to 3 alone, and holds
+metal 5 and above: the top routes its clock on M4 to M7, the north and
+south pins lie on M5 and the west pins on M4, whose shapes the frozen check
+holds. On the first routed base three of these nets had wiring on M5 to M7
+(the old D of ``cmt_stb``, which crosses the sequencer region's height, and
+the commit and reset taps). The base therefore keeps these nets in M2 to M4
+from global routing on, by a layer range that the router and later repairs
+keep to. The ECO stage refuses a touched net whose base wiring leaves M1 to
+M4 and routes the touched nets in M2 to M4. The router rewires a touched net
+whole and may move its neighbours, but only within the changed layers, since
+the frozen check holds M5 to M9 and vias 4 to 8. The goal bounds the nets
+rerouted at 40: the 18 nets of the change and up to 22 neighbours. The ECO
+adds, removes, moves and resizes no cell.
 
 12.5 Clock, scan, reset and hold of the new register
 ----------------------------------------------------
 
 The new register's clock pin is on a leaf of the base's tree, and its scan
-enable on the base's scan enable, so neither net changes. It joins the
-chain that runs through ``trim_stb``, right after it, so the chain grows by
-one and the design keeps full scan. Its reset is synchronous, through the
-same D net as ``trim_stb``'s today. Its D input is driven from the net that
-met hold at ``trim_stb``, and its output reaches ``trim_stb`` through one
-gate at the same clock source, so no hold buffer is planned. The timing of
-the changed paths at 888 ps at both corners is measured on the ECO layout
-and recorded in its run record.
+enable on a leaf of the base's scan enable, so neither net changes. It joins
+the chain that runs through ``u_trim.trim_stb``, right after it and ahead of
+``u_combiner.err_we[0]``, so the chain grows by one and the design keeps
+full scan. The top's segments of the ECO top hold 193 or 194 flops (three of
+194), and its 32 chains 1,609 to 1,611 flops with the tiles' segments; they
+still differ by at most two. Its reset is synchronous, through the same D net
+as ``u_trim.trim_stb``'s today.
+
+The register stands in the sequencer's cluster, 12 um from ``cmt_stb`` and
+16 um from ``u_trim.trim_stb``, on another leaf. Its hold is therefore
+measured, not inherited. The changed endpoints and the scan hops after the
+ECO, in the layout tool's timer on the ECO layout's extraction, are listed
+below in ps (run record base_02).
+
+=============================================  ========  ========  ========
+Endpoint                                       Setup SS  Hold SS   Hold FF
+=============================================  ========  ========  ========
+``strobe_second`` D                            +568.3    +131.6    +69.1
+``strobe_second`` SI (hop from ``trim_stb``)   +663.4    +102.9    +42.1
+``u_trim.trim_stb`` D                          +523.0    +99.2     +50.8
+``cmt_stb`` D                                  +174.6    +101.8    +50.6
+``cmt_host`` D                                 +125.0    +141.3    +68.2
+``host_pending_q`` D                           +164.2    +118.3    +57.4
+``u_combiner.err_we[0]`` SI (hop from the new  +690.2    +88.9     +37.0
+register)
+``u_south.trim_stb`` D                         +560.3    +101.0    +48.4
+=============================================  ========  ========  ========
+
+No hold buffer is needed, and the delay cells of the clusters stay unused.
 
 12.6 Timing at 888 ps
 ---------------------
 
 The strobe's path to the south port keeps its register and output net, so
-its slack against the 518 ps budget (section 11.1) stays the base's. The
-new paths are register to register within the sequencer and trim units,
-each with one gate of logic added, and are timed at both corners on the ECO
-layout.
+its output budget of 518 ps (section 11.1) is met as in the base: sign-off
+gives the ``trim_code`` group, the least of the south outputs, +134.1 ps at
+SS. The new paths are register to register within the sequencer and trim
+units, each with one gate added, and keep at least +125 ps at SS. Sign-off
+of the ECO top gives +41.2 ps of setup at SS and +16.9 ps of hold at FF over
+the whole top, neither on a changed path, and the flat commit strobe to the
+eight tiles is timed on the ECO top by the target checks (run record
+base_02).
+
+12.7 Verification of ECO 2
+--------------------------
+
+The bench of ECO 2 checks every strobe's shape in every run (two cycles,
+one code, two low cycles apart), matches each commit on the strobe's first
+cycle, holds a fabric reset across a strobe, sweeps a compute reset so that
+it reaches the trim unit in the strobe's first, second and third cycle, and
+reads revision 2. The adjacent-commit case sweeps a host commit request from
+one cycle before to four after the loop's last commit on release 1.1,
+ECO 1, the base and ECO 2. ECO 2's copy of the four-state reset check
+counts strobes by their rising edge. The ECO top is judged by sign-off with
+its own configuration, the frozen check against the base, the layer
+comparison of the two GDS files and every own check of the fast top.

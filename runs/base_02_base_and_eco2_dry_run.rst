@@ -1,0 +1,142 @@
+.. ==========================================================================
+.. base_02_base_and_eco2_dry_run.rst   Closed base and ECO 2 dry run
+.. ==========================================================================
+
+=============================================
+base_02: the closed base and the ECO 2 dry run
+=============================================
+
+The grade's tile and top were laid out again from commit 3a96437 and ECO 2
+was laid out on the routed top by its stage (d61ac2e), in a development
+build with eight threads a run (``make GRADE=fast final-tile views-tile
+eco-top``, ``make GRADE=fast eco2-top``). Sign-off ran on the tile and on
+the ECO top (``signoff run ... -j 10``). The base top's own sign-off needs
+release 1.2's routed top for its frozen check and was not run here.
+
+Slew violations of the top
+==========================
+
+The base top's repair stage had stopped on 60 slew violations (run record
+base_01), and again on 90 with this session's first layout. The report of
+the repaired database named the cause::
+
+   spare_c03_sdfhx1_0/SE    320.0  1814.8  -1494.8 (VIOLATED)
+   spare_c17_sdfhx1_0/SE    320.0  1814.0  -1494.0 (VIOLATED)
+
+Every spare flop of the top hung on the one leaf net of ``scan_en`` that
+drove most scan enables, a wire across the whole die. The scan enable is
+held by case analysis, so no repair buffered it. Each cluster now joins the
+scan-enable leaf nearest to it, and the repair stage ends with no slew
+violation. The tie nets, the first suspect, were not the cause.
+
+Spares
+======
+
+The first spare check of the top found points of the port strips 90.7 um
+from any cluster, since the strips take only their members. Each strip now
+holds a cluster every 50 um as a member of its region, and ``HB1xp67``
+joined each cluster as the delay cell for hold.
+
+=====================  ==========  ==========
+Spare check (routed)   Tile        Top
+=====================  ==========  ==========
+Clusters               27          48
+Spare cells            540         960
+Spare area             63.0 um2    112.0 um2
+Share of other cells   1.54%       2.03%
+Reach (limit)          11.4 um     37.8 um
+                       (12 um)     (40 um)
+=====================  ==========  ==========
+
+ECO 2's nets in the base
+========================
+
+The first dry run on this base refused the change: three touched nets had
+base wiring above metal 4::
+
+   touched_net _27660_ M1,M2,M3,M4,M5 (old D of cmt_stb)
+   touched_net net1404 M1,M2,M3,M4,M5 (cmt_stb QN)
+   touched_net net7542 M1,M2,M3,M4,M5,M6,M7 (core_rst_n QN (reset, active high))
+
+The D net of ``cmt_stb`` crosses 25 um of the sequencer region's height, and
+the taps on the commit and reset trees were trunk nets. The base now keeps
+the nets that the ECO will touch in metal 2 to metal 4 from global routing
+on (7 nets), and the second dry run found every touched net within metal 1
+to metal 4 (``nets_outside_layers 0``).
+
+Dry run of ECO 2
+================
+
+The stage took one cluster, the sequencer's (``spare_c46``): SDFHx1,
+AOI21x1, NAND2x1, AND3x1, AND2x2 and AO21x1. It touched 12 nets of the base
+and added 6, routed with no violation and no added cell::
+
+   routed_outside_layers 0
+   cells_added 0
+   router_violations 0
+   eco2_func_slow_setup_worst_ps 33.2
+   eco2_func_fast_hold_worst_ps 16.3
+   eco2_shift_fast_hold_worst_ps 16.8
+
+The layer comparison of the two GDS files (``make GRADE=fast eco2-masks``)
+found six masks changed, all in the plan::
+
+   PASS mask_20/0   M2 drawing: XOR 1.2033 um2 in 416 polygons
+   PASS mask_30/0   M3 drawing: XOR 3.4328 um2 in 416 polygons
+   PASS mask_40/0   M4 drawing: XOR 1.2838 um2 in 112 polygons
+   PASS mask_layers 46 layers compared by hierarchy in 212.4 s, 6 differ (M2, M3, M4, V1, V2, V3)
+
+The sign-off frozen check (``signoff run signoff/ical_top_fast_eco2.toml
+--only frozen``) passed all 15 items, M5 to M9 and V4 to V8 with 0 changes,
+with 18 nets rerouted against the goal of 40. The base was taken as able to
+take the ECO.
+
+Sign-off
+========
+
+The first whole sign-off of the ECO top passed every check but two::
+
+   PASS  frozen       15 of 15 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+           fail ical_tile: no run of its own has judged this GDS
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for ical_top_fast-eco2
+
+The tile had been laid out again after its last sign-off. Its sign-off was
+then run on the new tile, and the ECO top's run again, which failed only
+``record``: ``runs/signoff.csv`` gets its rows from the recording run of
+``make signoff``, which was not run here::
+
+   SIGNOFF FAIL ical_top_fast-eco2 (not signed off): 31 passed; failed:
+   record; not applicable: antenna, faults
+
+=========================  ==========  ==========
+Figure (sign-off)          Tile        ECO top
+=========================  ==========  ==========
+Setup, SS func             +24.9 ps    +41.2 ps
+Hold, FF func              +8.5 ps     +16.9 ps
+Power, workload at TT      11.43 mW    150.44 mW
+Cell area                  4,157.6 um2 5,615.5 um2
+Nets rerouted (goal 40)    -           18
+=========================  ==========  ==========
+
+The tile's sign-off takes ``g_engine[1].u_engine.states[37]`` as the port
+budgets' reference register at SS, and the flow, ranking at the slow corner
+alone, ``g_engine[1].u_engine.states[426]``, 0.59 ps apart in the flow's
+timer (``make GRADE=fast reference-check``).
+
+The own checks of the ECO top (``make GRADE=fast eco2-checks``) passed: the
+four-state reset check with ECO 2's copy (2 commits), the scan chain check
+and the shift through 32 chains of 1,609 to 1,611 flops, the floorplan and
+scan check (95 idle spare flops), and the spare check with the six taken
+spares driving their nets. The adjacent-commit case (``make
+adjacent-check``) failed at offset 0 on release 1.1, ECO 1 and the base, as
+listed, and passed every offset on ECO 2.
+
+Not run here: the base top's own sign-off, the target checks of the ECO
+top (flat timing of the step enable, broadcast and commit strobe), its
+views and view check, and the release build of the six levels.
