@@ -570,3 +570,63 @@ survivors of section 5.2, drawn again.
 
 With ``range_trim_hold`` added, the same checks gave the same figures. The
 twelve runs took 20.1 s of simulation, against 18.7 s without the case.
+
+7. ECO 2
+========
+
+ECO 2's testbench is a patched copy of ECO 1's (``eco2/tb.patch``), run on
+ECO 2's copy of the RTL in the ECO's own configuration at 888 ps. The patch
+changes the testbench as listed below.
+
+===============================  ==============================================
+Change                           Checks
+===============================  ==============================================
+Strobe shape, every run          Each ``trim_stb`` is two cycles long with one
+                                 ``trim_code``, and rises after at least two
+                                 low cycles. After the fifth rising edge with
+                                 ``rst_n`` low it stays low, and a one-cycle
+                                 strobe passes only where that edge cut it.
+Commit matching                  Each expected commit is matched on the
+                                 strobe's first cycle.
+``ID``                           Revision 2.
+Compute reset in a strobe        ``axi_reset``: the delay from a host commit's
+                                 data beat to ``trim_stb`` is measured, then
+                                 four host commits get a compute reset whose
+                                 fifth low edge falls 0, 1, 2 and 3 edges
+                                 after the strobe's expected rise. Strobes of
+                                 0, 1, 2 and 2 cycles are demanded, and at
+                                 least one cut strobe.
+Fabric reset across a strobe     ``saturate+range_coef+range_mixed``: exactly
+                                 two strobe cycles inside the fabric reset.
+Adjacent commits                 ``axi``: ``CONTROL.enable`` cleared during an
+                                 update and a host request swept from one
+                                 cycle before to four after the loop's last
+                                 commit. Two two-cycle strobes, the loop's
+                                 with the old code and the host's at the
+                                 later of its own cycle and S + 4 with the
+                                 staged code, and the staged values at the
+                                 end.
+===============================  ==============================================
+
+The twelve runs take 14.3 s together. Coverage reaches 99.41% of the lines
+and 99.19% of the branches, and the mutants 27 of 30 and 19 of 20, with the
+four survivors of section 5.2. The draw put no mutant into ECO 2's new
+logic, so eight faulty copies of the RTL stand in for it (a one-cycle
+strobe, ``strobe_second`` without reset, the pin register without reset, no
+commit spacing, the held request dropped, a fabric reset that cuts the
+strobe, a code that changes in the second cycle, revision 1). Each fails at
+least one of the checks above.
+
+ECO 2's copy of the four-state reset check (``eco2/reset_tb.patch``) counts
+strobes by their rising edge and demands two cycles each. The locked check
+fails on ECO 2 with "host commit gave 2 trim_stb pulses", and the copy fails
+on a one-cycle and a three-cycle strobe.
+
+The adjacent-commit bench (``bench/ical_adjacent_tb.sv``) runs the sweep on
+release 1.1, ECO 1, the base and ECO 2, reading the revision to know the
+strobe length, one run an offset (``make adjacent-check``). Offset 0 fails
+on the three released designs and stands as a listed miss, and ECO 2 passes
+every offset. The same bench is an extra bench of ECO 2's sign-off
+configuration. It was seen to fail on ECO 2 with the spacing removed
+(offsets 0 to 2) and with a one-cycle strobe (every offset). Mutants were
+not run on it.
