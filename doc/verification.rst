@@ -451,7 +451,7 @@ The items below are not checked by these runs.
   and a staging write in the commit cycle.
 - Unknown values, in Verilator, which simulates two states.
 
-6. ECO 1
+7. ECO 1
 ========
 
 Release 1.2 keeps the released testbench as it is and tests ECO 1 with a
@@ -571,7 +571,7 @@ survivors of section 5.2, drawn again.
 With ``range_trim_hold`` added, the same checks gave the same figures. The
 twelve runs took 20.1 s of simulation, against 18.7 s without the case.
 
-7. ECO 2
+8. ECO 2
 ========
 
 ECO 2's testbench is a patched copy of ECO 1's (``eco2/tb.patch``), run on
