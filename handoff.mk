@@ -6,10 +6,11 @@
 # and the base tile and top with ECO 2 on that top at 9.0 GS/s. It runs the
 # sign-off command on all six levels, recording their figures in
 # runs/signoff.csv, the project's own checks on every top, and draws the
-# pictures of the documents from the same layouts. make handoff collects the views that chip integration takes,
-# those of ECO 1's top and the tile, and those of the fast top and tile, in
-# a folder for each grade under build/handoff, after a whole sign-off run of
-# each level, whose parasitics it hands over too.
+# pictures of the documents from the same layouts. make handoff collects the
+# views that chip integration takes, those of ECO 1's top and the tile, and
+# those of ECO 2's top and the base tile, in a folder for each grade under
+# build/handoff, after a whole sign-off run of each level, whose parasitics
+# it hands over too.
 
 SIGNOFF_J        := 10
 HANDOFF_DIR := build/handoff
@@ -103,8 +104,8 @@ handoff_tile      = $(1)/6_final.gds:$(TILE).gds $(1)/6_final.v:$(TILE).v $(1)/6
 
 HANDOFF_STANDARD_TOP  := $(call handoff_top,$(ECO_RESULTS),$(ECO_NAME),$(ECO_BUILD)/view_check,$(ECO_BUILD)/views)
 HANDOFF_STANDARD_TILE := $(call handoff_tile,$(TILE_RESULTS),$(TILE),build/view_check,$(TILE_VIEWS))
-HANDOFF_FAST_TOP      := $(call handoff_top,$(FAST_TOP_LAYOUT),$(FAST_TOP_NAME),build/view_check_fast,\
-                           build/$(FAST_TOP_NAME)/views)
+HANDOFF_FAST_TOP      := $(call handoff_top,$(ECO2_RESULTS),$(ECO2_NAME),$(ECO2_BUILD)/view_check,\
+                           $(ECO2_BUILD)/views)
 HANDOFF_FAST_TILE     := $(call handoff_tile,$(FAST_TILE_LAYOUT),$(TILE)_fast,build/view_check_fast,\
                            $(FAST_BUILD_TILE)/views)
 HANDOFF_CONSTRAINTS   := $(TOP_SDC):$(TOP).sdc $(TOP_SHIFT_SDC):$(TOP)_shift.sdc
@@ -139,12 +140,21 @@ CLK_PERIOD_PS=$(4) python3 scripts/sdc_match.py --final $(HANDOFF_DIR)/$(1)/$(TO
 CLK_PERIOD_PS=$(4) python3 scripts/sdc_match.py --final $(HANDOFF_DIR)/$(1)/$(TILE)/$(TILE)_final.sdc --constraints $(TILE_SDC)
 endef
 
+# The fast grade's top is ECO 2 on the base top, beside the base tile, with
+# the spare lists of both levels and the masks that ECO 2 changed.
+HANDOFF_FAST_SPARES   := $(FAST_BUILD_TILE)/own/spares.csv:$(TILE)_spares.csv
+HANDOFF_FAST_TOP_MORE := $(ECO2_BUILD)/own/spares.csv:$(TOP)_spares.csv $(ECO2_MASKS):$(TOP)_eco2_masks.txt
+
 handoff:
 	$(MAKE) --no-print-directory -j 1 views-tile eco1-views view-check-tile eco1-view-check
-	$(FAST) views-tile views-top view-check-tile view-check-top
+	$(FAST) views-tile view-check-tile eco2-views eco2-view-check
+	$(FAST) spare-check-tile eco2-checks eco2-masks
 	rm -rf $(HANDOFF_DIR)
 	$(call handoff_grade,standard,$(HANDOFF_STANDARD_TOP),$(HANDOFF_STANDARD_TILE),941)
 	$(call handoff_grade,fast,$(HANDOFF_FAST_TOP),$(HANDOFF_FAST_TILE),888)
+	$(call handoff_copy,$(HANDOFF_DIR)/fast/$(TILE),$(HANDOFF_FAST_SPARES))
+	$(call handoff_copy,$(HANDOFF_DIR)/fast/$(TOP),$(HANDOFF_FAST_TOP_MORE))
+	cp -r $(ECO2_SOURCE)/model $(HANDOFF_DIR)/fast/
 	@unpadded=$$(grep -L '^/\* Port margins at' $(HANDOFF_DIR)/*/*/*.lib); test -z "$$unpadded" || \
 	  { echo "FAIL  hand-off: timing views without their port margins: $$unpadded"; exit 1; }
 	cp -r $(ECO_SOURCE)/model $(HANDOFF_DIR)/
