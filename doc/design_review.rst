@@ -649,8 +649,8 @@ any layout of the base was judged. Its findings are listed below.
      - A direct flop-to-flop scan hop has 26 ps of hold at FF with no skew.
      - high
      - The new register stands in the sequencer's cluster, and both modes
-       are timed on the ECO layout; a delay cell is in every cluster if a
-       hop fails.
+       are timed on the ECO layout; a cluster's buffers serve if a hop
+       fails.
      - Hold of modes func and shift at FF on the ECO top.
      - Scan hops +42.1 and +37.0 ps at FF, top hold +16.9 ps in sign-off
        (section 12.5); run record base_02
@@ -738,8 +738,12 @@ any layout of the base was judged. Its findings are listed below.
      - The mix has no delay cell.
      - Hold fixes in metal need one.
      - low
-     - ``HB1xp67`` in every cluster.
-     - The spare check's count by kind.
+     - The design bars the platform's delay cells (``HB*xp67``) with its
+       other small cells, so the clusters' buffers serve for hold, as at
+       the SRAMs' inputs; section 12.3 says so. ``HB1xp67`` was added once
+       and failed the tile's check of barred cells in CI.
+     - The floorplan check's barred cells and the spare check's count by
+       kind.
      - Run record base_02
    * - R12-16
      - ``trim_stb`` names two registers.

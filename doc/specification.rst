@@ -1923,9 +1923,12 @@ pin, and the equivalence check proves the base's ``ID`` unchanged.
 ----------------
 
 Small fixes need inversions, two- and three-input gates, a complex gate to
-merge a term into an existing one, buffers to drive a moved load, a delay
-cell for hold, and now and then a register. Each cluster therefore holds the
-19 cells below and a tie-low cell of its own (2.33 um2 of cells). The
+merge a term into an existing one, buffers to drive a moved load or to
+delay a path for hold, and now and then a register. Each cluster therefore
+holds the 18 cells below and a tie-low cell of its own (2.27 um2 of cells).
+The platform's delay cells (``HB*xp67``) are barred in this design with the
+other small cells, so the buffers serve for hold, as at the SRAMs' inputs
+(section 9.1). The
 register is the design's own scan flip-flop, so that a flop taken into use
 keeps full scan.
 
@@ -1934,8 +1937,7 @@ Cell                                       Count  Use
 =========================================  =====  =======================
 ``SDFHx1``                                 2      register
 ``INVx1``                                  2      inversion
-``BUFx2``, ``BUFx4``                       2, 1   drive
-``HB1xp67``                                1      hold delay
+``BUFx2``, ``BUFx4``                       2, 1   drive and hold delay
 ``NAND2x1``, ``NOR2x1``, ``AND2x2``,       1 each two-input terms
 ``OR2x2``, ``XOR2x1``
 ``AND3x1``                                 1      three-input term
@@ -2103,7 +2105,7 @@ register)
 ``u_south.trim_stb`` D                         +560.3    +101.0    +48.4
 =============================================  ========  ========  ========
 
-No hold buffer is needed, and the delay cells of the clusters stay unused.
+No hold buffer is needed, and the buffers of the cluster stay unused.
 
 12.6 Timing at 888 ps
 ---------------------
