@@ -576,8 +576,9 @@ before section 12 of the specification was written.
        run judges it.
      - The ECO stage's layer check, the layer comparison and the frozen
        check on the first routed base.
-     - Dry run: 12 touched nets in M1 to M4, masks M2 to M4 and V1 to V3,
-       frozen passed with 18 nets rerouted; run record base_02
+     - Dry run: every touched net in M1 to M4, masks M2 to M4 and V1 to
+       V3, frozen passed with 18 nets rerouted (19 on the last base); run
+       record base_02
    * - MO-4
      - The locked four-state reset check demands one ``trim_stb`` cycle for
        a host commit.
@@ -633,7 +634,7 @@ any layout of the base was judged. Its findings are listed below.
      - Neighbours may move only within the changed layers. The frozen check
        holds M5 to M9 and V4 to V8, and the goal bounds the nets rerouted.
      - The frozen check and the layer comparison.
-     - 18 nets rerouted (goal 40), no layer above M4 changed; run record base_02
+     - 19 nets rerouted (goal 40), no layer above M4 changed; run record base_02
    * - R12-3
      - The timing section gives no figures and misses the commit broadcast
        and the path to the south port register.
@@ -652,7 +653,7 @@ any layout of the base was judged. Its findings are listed below.
        are timed on the ECO layout; a cluster's buffers serve if a hop
        fails.
      - Hold of modes func and shift at FF on the ECO top.
-     - Scan hops +42.1 and +37.0 ps at FF, top hold +16.9 ps in sign-off
+     - Scan hops +79.3 and +30.6 ps at FF, top hold +17.4 ps in sign-off
        (section 12.5); run record base_02
    * - R12-5
      - Spare clusters conflict with the exclusive regions and port strips.
@@ -671,7 +672,7 @@ any layout of the base was judged. Its findings are listed below.
      - Reach defined and limited (12 um, 40 um), with clusters in the
        strips (section 12.3).
      - The spare check on each routed level.
-     - 11.4 um and 37.8 um; run record base_02
+     - 11.4 um and 37.9 um; run record base_02
    * - R12-7
      - Chain lengths are not stated, and the balance rule may break.
      - One flop added to a long segment.
@@ -685,8 +686,8 @@ any layout of the base was judged. Its findings are listed below.
        unreachable.
      - A cluster across an SRAM pair from the sequencer.
      - medium
-     - One cluster serves the whole change, the sequencer's unit cluster
-       beside ``cmt_stb``.
+     - One cluster serves the whole change, the nearest that holds every
+       kind needed (a grid cluster in the sequencer region).
      - The ECO's route without violations.
      - 0 router violations; run record base_02
    * - R12-9
@@ -711,7 +712,7 @@ any layout of the base was judged. Its findings are listed below.
      - ``cmt_host`` takes an AND2 of its old D and ``cmt_stb``'s new D, so
        one cluster serves the change; the net list is the stage's.
      - The ECO stage's touched-net list and the equivalence check.
-     - 12 touched nets of the base plus 6 new; rtl check of the ECO top; run record base_02
+     - 13 touched nets of the base plus 6 new; rtl check of the ECO top; run record base_02
    * - R12-12
      - The patch order of ECO 2's copy is not stated.
      - ``eco2/rtl.patch`` does not apply to ECO 1's copy alone.
@@ -768,7 +769,7 @@ any layout of the base was judged. Its findings are listed below.
      - A reading of the sequencer and the command unit.
      - Section 12.1
    * - R12-19
-     - The cluster's tie cell drives 39 inputs with no stated figure.
+     - The cluster's tie cell drives 38 inputs with no stated figure.
      - Slew, capacitance and fanout limits.
      - low
      - A tie cell has no timing arc; the net stays within the cluster and is

@@ -1973,10 +1973,10 @@ Figure                 Tile        Top
 Grid pitch             16 um       50 um
 Clusters (grid, strip, 25, 0, 2    27, 18, 3
 unit)
-Spare cells            540         960
-Spare area             63.0 um2    112.0 um2
-Share of cell area     1.54%       2.03%
-Reach (limit)          11.4 um     37.8 um
+Spare cells            513         912
+Spare area             61.4 um2    109.2 um2
+Share of cell area     1.49%       2.01%
+Reach (limit)          11.4 um     37.9 um
                        (12 um)     (40 um)
 =====================  ==========  ==========
 
@@ -1989,7 +1989,7 @@ analysis, so no repair buffers a net that the spares alone make long. D and
 the scan input are tied low and the outputs stay open, so the flops stay off
 the scan chains until an ECO takes one, and a later change touches no clock
 or scan-enable net. Gate inputs are tied to the cluster's tie cell, which
-drives the 39 inputs of its cluster. A tie cell has no timing arc, so that
+drives the 38 inputs of its cluster. A tie cell has no timing arc, so that
 net is not timed, and its wire stays within the cluster. Spares, ties and
 tie nets are held against repair and resizing.
 
@@ -2047,16 +2047,17 @@ nets of its own: the new QN, the four new D nets and the not-spaced net.
 Net                                                Base layers
 =================================================  ==============
 Old D of ``u_trim.trim_stb``                       M1 to M4
-Old D of ``cmt_stb``                               M1 to M3
+Old D of ``cmt_stb``                               M1 to M4
 Old D of ``cmt_host``                              M1 to M3
 Old D of ``host_pending_q``                        M1 to M3
-QN of ``u_trim.trim_stb``, the scan input of the   M1 to M4
-chain's next register
+QN of ``u_trim.trim_stb``                          M1 to M3
+Scan input of the chain's next register, behind    M1 to M3
+a buffer of that QN
 QN tap of ``cmt_stb``                              M1 to M4
 QN tap of ``u_reset.core_rst_n``                   M1 to M4
 Tie net of the cluster taken                       M1 to M3
 Revision bit 4, tie-high and tie-low outputs       M1, M2; none
-Revision bit 5, tie-low and tie-high outputs       M1 to M4; none
+Revision bit 5, tie-low and tie-high outputs       M1, M2; none
 =================================================  ==============
 
 The plan changes metal 1 to metal 4 and vias 1 to 3 alone, and holds
@@ -2070,7 +2071,7 @@ keep to. The ECO stage refuses a touched net whose base wiring leaves M1 to
 M4 and routes the touched nets in M2 to M4. The router rewires a touched net
 whole and may move its neighbours, but only within the changed layers, since
 the frozen check holds M5 to M9 and vias 4 to 8. The goal bounds the nets
-rerouted at 40: the 18 nets of the change and up to 22 neighbours. The ECO
+rerouted at 40: the 19 nets of the change and up to 21 neighbours. The ECO
 adds, removes, moves and resizes no cell.
 
 12.5 Clock, scan, reset and hold of the new register
@@ -2079,30 +2080,31 @@ adds, removes, moves and resizes no cell.
 The new register's clock pin is on a leaf of the base's tree, and its scan
 enable on a leaf of the base's scan enable, so neither net changes. It joins
 the chain that runs through ``u_trim.trim_stb``, right after it and ahead of
-``u_combiner.err_we[0]``, so the chain grows by one and the design keeps
-full scan. The top's segments of the ECO top hold 193 or 194 flops (three of
-194), and its 32 chains 1,609 to 1,611 flops with the tiles' segments; they
+``u_reset.tile_rst_n[2]``, so the chain grows by one and the design keeps
+full scan. The top's segments of the ECO top hold 193 or 194 flops,
+and its 32 chains 1,609 to 1,611 flops with the tiles' segments; they
 still differ by at most two. Its reset is synchronous, through the same D net
 as ``u_trim.trim_stb``'s today.
 
-The register stands in the sequencer's cluster, 12 um from ``cmt_stb`` and
-16 um from ``u_trim.trim_stb``, on another leaf. Its hold is therefore
-measured, not inherited. The changed endpoints and the scan hops after the
-ECO, in the layout tool's timer on the ECO layout's extraction, are listed
-below in ps (run record base_02).
+The register stands in a grid cluster inside the sequencer region, 4 um
+from ``cmt_stb`` and 98 um from ``u_trim.trim_stb``, which stands in the
+south channel beside the port register. It is on another leaf, so its hold
+is measured, not inherited. The changed endpoints and the scan hops after
+the ECO, in the layout tool's timer on the ECO layout's extraction, are
+listed below in ps (run record base_02).
 
 =============================================  ========  ========  ========
 Endpoint                                       Setup SS  Hold SS   Hold FF
 =============================================  ========  ========  ========
-``strobe_second`` D                            +568.3    +131.6    +69.1
-``strobe_second`` SI (hop from ``trim_stb``)   +663.4    +102.9    +42.1
-``u_trim.trim_stb`` D                          +523.0    +99.2     +50.8
-``cmt_stb`` D                                  +174.6    +101.8    +50.6
-``cmt_host`` D                                 +125.0    +141.3    +68.2
-``host_pending_q`` D                           +164.2    +118.3    +57.4
-``u_combiner.err_we[0]`` SI (hop from the new  +690.2    +88.9     +37.0
-register)
-``u_south.trim_stb`` D                         +560.3    +101.0    +48.4
+``strobe_second`` D                            +535.0    +174.5    +83.8
+``strobe_second`` SI (hop from ``trim_stb``)   +557.3    +152.7    +79.3
+``u_trim.trim_stb`` D                          +517.4    +139.8    +63.8
+``cmt_stb`` D                                  +269.8    +133.4    +64.7
+``cmt_host`` D                                 +224.0    +168.2    +80.4
+``host_pending_q`` D                           +243.4    +152.7    +71.3
+``u_reset.tile_rst_n[2]`` SI (hop from the     +656.4    +77.6     +30.6
+new register)
+``u_south.trim_stb`` D                         +595.8    +144.3    +59.9
 =============================================  ========  ========  ========
 
 No hold buffer is needed, and the buffers of the cluster stay unused.
@@ -2112,10 +2114,10 @@ No hold buffer is needed, and the buffers of the cluster stay unused.
 
 The strobe's path to the south port keeps its register and output net, so
 its output budget of 518 ps (section 11.1) is met as in the base: sign-off
-gives the ``trim_code`` group, the least of the south outputs, +134.1 ps at
+gives the ``trim_code`` group, the least of the south outputs, +109.1 ps at
 SS. The new paths are register to register within the sequencer and trim
-units, each with one gate added, and keep at least +125 ps at SS. Sign-off
-of the ECO top gives +41.2 ps of setup at SS and +16.9 ps of hold at FF over
+units, each with one gate added, and keep at least +224 ps at SS. Sign-off
+of the ECO top gives +38.0 ps of setup at SS and +17.4 ps of hold at FF over
 the whole top, neither on a changed path, and the flat commit strobe to the
 eight tiles is timed on the ECO top by the target checks (run record
 base_02).

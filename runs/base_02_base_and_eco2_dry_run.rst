@@ -6,9 +6,10 @@
 base_02: the closed base and the ECO 2 dry run
 =============================================
 
-The grade's tile and top were laid out again from commit 3a96437 and ECO 2
-was laid out on the routed top by its stage (d61ac2e), in a development
-build with eight threads a run (``make GRADE=fast final-tile views-tile
+The grade's tile and top were laid out again, and ECO 2 on the routed top
+by its stage, in a development build with eight threads a run. The layouts
+were made three times in the session, as the causes below were found; the
+figures are those of the last, from commit bb93b62 (``make GRADE=fast final-tile views-tile
 eco-top``, ``make GRADE=fast eco2-top``). Sign-off ran on the tile and on
 the ECO top (``signoff run ... -j 10``). The base top's own sign-off needs
 release 1.2's routed top for its frozen check and was not run here.
@@ -34,17 +35,19 @@ Spares
 
 The first spare check of the top found points of the port strips 90.7 um
 from any cluster, since the strips take only their members. Each strip now
-holds a cluster every 50 um as a member of its region, and ``HB1xp67``
-joined each cluster as the delay cell for hold.
+holds a cluster every 50 um as a member of its region. ``HB1xp67`` joined
+each cluster for a while as a hold delay cell, and the fast tile's floorplan
+check in CI failed on it as a barred master (the design bars the platform's
+small cells everywhere), so the clusters' buffers serve for hold instead.
 
 =====================  ==========  ==========
 Spare check (routed)   Tile        Top
 =====================  ==========  ==========
 Clusters               27          48
-Spare cells            540         960
-Spare area             63.0 um2    112.0 um2
-Share of other cells   1.54%       2.03%
-Reach (limit)          11.4 um     37.8 um
+Spare cells            513         912
+Spare area             61.4 um2    109.2 um2
+Share of other cells   1.49%       2.01%
+Reach (limit)          11.4 um     37.9 um
                        (12 um)     (40 um)
 =====================  ==========  ==========
 
@@ -67,34 +70,37 @@ to metal 4 (``nets_outside_layers 0``).
 Dry run of ECO 2
 ================
 
-The stage took one cluster, the sequencer's (``spare_c46``): SDFHx1,
-AOI21x1, NAND2x1, AND3x1, AND2x2 and AO21x1. It touched 12 nets of the base
+On the last base the stage took one cluster, a grid cluster inside the
+sequencer region (``spare_c13``): SDFHx1, AOI21x1, NAND2x1, AND3x1, AND2x2
+and AO21x1. It touched 13 nets of the base, all within metal 1 to metal 4,
 and added 6, routed with no violation and no added cell::
 
+   nets_outside_layers 0
    routed_outside_layers 0
    cells_added 0
    router_violations 0
-   eco2_func_slow_setup_worst_ps 33.2
-   eco2_func_fast_hold_worst_ps 16.3
-   eco2_shift_fast_hold_worst_ps 16.8
+   eco2_func_slow_setup_worst_ps 21.7
+   eco2_func_fast_hold_worst_ps 16.2
+   eco2_shift_fast_hold_worst_ps 16.4
 
 The layer comparison of the two GDS files (``make GRADE=fast eco2-masks``)
 found six masks changed, all in the plan::
 
-   PASS mask_20/0   M2 drawing: XOR 1.2033 um2 in 416 polygons
-   PASS mask_30/0   M3 drawing: XOR 3.4328 um2 in 416 polygons
-   PASS mask_40/0   M4 drawing: XOR 1.2838 um2 in 112 polygons
-   PASS mask_layers 46 layers compared by hierarchy in 212.4 s, 6 differ (M2, M3, M4, V1, V2, V3)
+   PASS mask_20/0   M2 drawing: XOR 0.9237 um2 in 335 polygons
+   PASS mask_30/0   M3 drawing: XOR 11.1481 um2 in 335 polygons
+   PASS mask_40/0   M4 drawing: XOR 2.0252 um2 in 124 polygons
+   PASS mask_layers 46 layers compared by hierarchy in 246.2 s, 6 differ (M2, M3, M4, V1, V2, V3)
 
-The sign-off frozen check (``signoff run signoff/ical_top_fast_eco2.toml
---only frozen``) passed all 15 items, M5 to M9 and V4 to V8 with 0 changes,
-with 18 nets rerouted against the goal of 40. The base was taken as able to
-take the ECO.
+On the second base the sign-off frozen check alone (``signoff run
+signoff/ical_top_fast_eco2.toml --only frozen``) had passed all 15 items,
+M5 to M9 and V4 to V8 with 0 changes, with 18 nets rerouted against the
+goal of 40, and the base was taken as able to take the ECO.
 
 Sign-off
 ========
 
-The first whole sign-off of the ECO top passed every check but two::
+The first whole sign-off of the ECO top (second base) passed every check
+but two::
 
    PASS  frozen       15 of 15 items passed
    PASS  equiv        6 of 6 items passed
@@ -106,28 +112,31 @@ The first whole sign-off of the ECO top passed every check but two::
    ERROR record       0 of 1 items passed
            error run: runs/signoff.csv has no row for ical_top_fast-eco2
 
-The tile had been laid out again after its last sign-off. Its sign-off was
-then run on the new tile, and the ECO top's run again, which failed only
-``record``: ``runs/signoff.csv`` gets its rows from the recording run of
-``make signoff``, which was not run here::
+The tile had been laid out again after its last sign-off. On the last
+base, the tile's sign-off passed, and the ECO top's failed only ``record``:
+``runs/signoff.csv`` gets its rows from the recording run of ``make
+signoff``, which was not run here::
 
+   SIGNOFF PASS ical_tile_fast: 28 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults
    SIGNOFF FAIL ical_top_fast-eco2 (not signed off): 31 passed; failed:
    record; not applicable: antenna, faults
 
 =========================  ==========  ==========
 Figure (sign-off)          Tile        ECO top
 =========================  ==========  ==========
-Setup, SS func             +24.9 ps    +41.2 ps
-Hold, FF func              +8.5 ps     +16.9 ps
-Power, workload at TT      11.43 mW    150.44 mW
-Cell area                  4,157.6 um2 5,615.5 um2
-Nets rerouted (goal 40)    -           18
+Setup, SS func             +21.8 ps    +38.0 ps
+Hold, FF func              +11.9 ps    +17.4 ps
+Power, workload at TT      11.46 mW    150.62 mW
+Cell area                  4,170.3 um2 5,542.3 um2
+Nets rerouted (goal 40)    -           19
 =========================  ==========  ==========
 
-The tile's sign-off takes ``g_engine[1].u_engine.states[37]`` as the port
+The tile's sign-off takes ``u_bins.g_word[27].value[13]`` as the port
 budgets' reference register at SS, and the flow, ranking at the slow corner
-alone, ``g_engine[1].u_engine.states[426]``, 0.59 ps apart in the flow's
-timer (``make GRADE=fast reference-check``).
+alone, ``u_corrector.u_snap_format.g_stage[2].held[1]``, 0.10 ps apart in
+the flow's timer (``make GRADE=fast reference-check``; 0.22 and 0.59 ps on
+the earlier layouts).
 
 The own checks of the ECO top (``make GRADE=fast eco2-checks``) passed: the
 four-state reset check with ECO 2's copy (2 commits), the scan chain check
