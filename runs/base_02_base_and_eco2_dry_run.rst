@@ -11,8 +11,8 @@ by its stage, in a development build with eight threads a run. The layouts
 were made three times in the session, as the causes below were found; the
 figures are those of the last, from commit bb93b62 (``make GRADE=fast final-tile views-tile
 eco-top``, ``make GRADE=fast eco2-top``). Sign-off ran on the tile and on
-the ECO top (``signoff run ... -j 10``). The base top's own sign-off needs
-release 1.2's routed top for its frozen check and was not run here.
+the ECO top (``signoff run ... -j 10``), and on the base top last, once release 1.2's
+routed top was built for its frozen check.
 
 Slew violations of the top
 ==========================
@@ -146,6 +146,18 @@ spares driving their nets. The adjacent-commit case (``make
 adjacent-check``) failed at offset 0 on release 1.1, ECO 1 and the base, as
 listed, and passed every offset on ECO 2.
 
-Not run here: the base top's own sign-off, the target checks of the ECO
+The base top's own sign-off passed 31 checks, its frozen check against
+release 1.2's routed top among them, with setup +38.0 ps, hold +17.4 ps and
+150.62 mW. It failed ``record`` on one figure::
+
+   FAIL  record       19 of 20 items passed
+           fail synth_cells: 25373, recorded as 24770 (within 495)
+
+The base synthesizes from its own copy of the sources, whose revision cells
+keep the ``ID`` read logic from folding to constants, so the synthesized
+netlist is larger than release 1.3's; the whole difference of 603 cells was
+not traced. The recording run of ``make signoff`` takes the new figure.
+
+Not run here: the target checks of the ECO
 top (flat timing of the step enable, broadcast and commit strobe), its
 views and view check, and the release build of the six levels.
