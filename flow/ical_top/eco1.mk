@@ -1,16 +1,20 @@
 # ============================================================================
 # eco1.mk   Functional ECO 1 on the signed-off top
 # ============================================================================
-# Release 1.1 stays as it is: the patches in eco/ are applied to a copy of
-# its sources under build/, which is synthesized with the top's settings,
-# and the ECO script takes the changed logic into the top's signed-off
-# routed database.
+# Release 1.1 stays as it is: the patches in eco/ and the mends in mend/ are
+# applied to a copy of its sources under build/, which is synthesized with
+# the top's settings, and the ECO script takes the changed logic into the
+# top's signed-off routed database.
 
 ECO             := ical_top_eco1
 ECO_BUILD       := build/$(ECO)
 ECO_SOURCE      := $(ECO_BUILD)/source
 ECO_KEYS        := $(ECO_BUILD)/keys
-ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
+# ECO 1's patches as released in release 1.2, then the mends of both grades
+# and the 8.5 GS/s grade's own mend (mend/)
+ECO1_PATCHES    := $(sort $(wildcard eco/*.patch))
+MEND_PATCHES    := mend/rtl.patch
+ECO_PATCHES     := $(ECO1_PATCHES) $(MEND_PATCHES) mend/rtl_standard.patch
 ECO_COPIED      := rtl tb model tests design.json designs
 ECO_SIGNOFF     := signoff/$(ECO).toml
 ECO_RESULTS     := $(TOP_BUILD)/results/asap7/$(TOP)/eco1

@@ -5,13 +5,13 @@
 # ----------------------------------------------------------------------------
 # Patched copies of the sources
 # ----------------------------------------------------------------------------
-# Each copy takes ECO 1's patches and then its own, in order: the grade's
-# base adds the revision cells (base/), and ECO 2 adds its function on top
-# of the base (eco2/). ECO 1's copy stays as it is, so release 1.2 rebuilds
-# from the same sources.
+# Each copy takes ECO 1's patches and the mends of both grades, and then its
+# own, in order: the grade's base adds the revision cells (base/), and ECO 2
+# adds its function on top of the base (eco2/). The 8.5 GS/s grade's own mend
+# of the sequencer stays out, since ECO 2 spaces its commits itself.
 BASE_BUILD      := build/ical_top_base
 BASE_SOURCE     := $(BASE_BUILD)/source
-BASE_PATCHES    := $(ECO_PATCHES) $(sort $(wildcard base/*.patch))
+BASE_PATCHES    := $(ECO1_PATCHES) $(MEND_PATCHES) $(sort $(wildcard base/*.patch))
 ECO2            := ical_top_eco2
 ECO2_BUILD      := build/$(ECO2)
 ECO2_SOURCE     := $(ECO2_BUILD)/source
