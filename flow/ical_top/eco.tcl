@@ -64,6 +64,25 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# At the fast grade, every net that misses its slew or capacitance limit on
+# the extracted wires is repaired too, since the flow repairs no slew after
+# global routing; a spine net of the snapshot data once missed by 12 ps.
+if {$::env(ECO_REPAIR_VIOLATORS)} {
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+      if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] && [llength [get_pins -quiet $name]]} {
+        set net [[$block findITerm $name] getNet]
+        if {$net ne "NULL" && $net ni $repaired} {
+          lappend repaired $net
+          utl::info FLW 961 "$check violator $name: net [$net getName] is repaired"
+        }
+      }
+    }
+  }
+}
 set held {}
 foreach net [$block getNets] {
   if {$net ni $repaired && ![$net isDoNotTouch]} {

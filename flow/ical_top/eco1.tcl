@@ -500,13 +500,8 @@ proc repair_changed {block start open} {
       dict set before $name [pins_of $net]
     }
   }
-  set cells_before [llength [$block getInsts]]
-  repair_design -verbose
-  repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN) -verbose
-  repair_timing -hold -hold_margin $::env(ECO1_HOLD_MARGIN) -verbose
-  foreach object $held {
-    $object setDoNotTouch 0
-  }
+  # The setup repair legalizes the cells that it sizes, and that moved a held
+  # start cell beside them, so the start cells are locked from here on.
   set statuses [dict create]
   foreach inst [$block getInsts] {
     if {[dict exists $start [$inst getName]]} {
@@ -515,6 +510,13 @@ proc repair_changed {block start open} {
         $inst setPlacementStatus LOCKED
       }
     }
+  }
+  set cells_before [llength [$block getInsts]]
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO1_HOLD_MARGIN) -verbose
+  foreach object $held {
+    $object setDoNotTouch 0
   }
   detailed_placement
   dict for {name status} $statuses {
@@ -624,6 +626,7 @@ dict for {name place} $start {
   lassign $place x y orient master
   if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
     incr moved
+    puts $checks "moved_cell $name from $x $y $orient to [$inst getLocation] [$inst getOrient]"
   }
   if {[[$inst getMaster] getName] ne $master} {
     incr resized

@@ -76,6 +76,11 @@ TOP_FLOORPLAN_SETTINGS := TOP_CHANNEL TOP_STRIP_ROWS TOP_MARGIN TOP_MACRO_HALO T
 TOP_ECO_SETUP_MARGIN := 10
 TOP_ECO_HOLD_MARGIN  := 10
 
+# The fast grade's ECO also repairs the nets that miss their slew or
+# capacitance limit on the extracted wires; the standard grade's top stays as
+# released, the start of ECO 1.
+TOP_ECO_REPAIR_VIOLATORS := $(if $(filter fast,$(GRADE)),1,0)
+
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top \
         pictures check-floorplan-top early-top top-run views-top
 
@@ -212,14 +217,15 @@ TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/eco
 $(TOP_KEYS)/eco.key: FORCE | $(TOP_RESULTS)/5_route.odb
 	$(call stage_key,$(TOP_KEYS)/route.key flow/ical_top/eco.tcl flow/ical_top/shift_hold.tcl \
 	  flow/common/time_modes.tcl $(TOP_SHIFT_SDC),\
-	  TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN)
+	  TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_REPAIR_VIOLATORS)
 
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_KEYS)/eco.key
 	$(forget_key)
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/ical_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_RESULTS_DIR=$(abspath $(TOP_ECO_RESULTS)) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC))
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) \
+	  ECO_REPAIR_VIOLATORS=$(TOP_ECO_REPAIR_VIOLATORS)
 	@awk '{ print } /^router_violations / && $$2 != 0 { bad = 1 } \
 	      /^after_.*_ps / && $$2 < 0 { bad = 1 } \
 	      /^after_.*_violations / && $$2 != 0 { bad = 1 } END { exit bad }' $(TOP_REPORTS)/eco_checks.txt
