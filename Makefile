@@ -752,7 +752,7 @@ adjacent-check: $(ECO_SOURCE)/design.json $(BASE_SOURCE)/design.json $(ECO2_SOUR
 # The table on the same logs with a miss left out of the list, and with a
 # passing run listed as a miss: both must fail.
 check-bad-adjacent:
-	grep -v '^eco1 ' bench/adjacent_misses.txt > $(ADJACENT_DIR)/misses_short.txt
+	grep -v '^base ' bench/adjacent_misses.txt > $(ADJACENT_DIR)/misses_short.txt
 	cp bench/adjacent_misses.txt $(ADJACENT_DIR)/misses_long.txt && echo 'eco2 1' >> $(ADJACENT_DIR)/misses_long.txt
 	for list in short long; do \
 	  python3 scripts/adjacent_check.py table --logs $(ADJACENT_DIR) --misses $(ADJACENT_DIR)/misses_$$list.txt \
@@ -760,3 +760,8 @@ check-bad-adjacent:
 	  grep -q '^ADJACENT FAIL' $(ADJACENT_DIR)/bad_$$list.txt && test $$status -eq 1 || exit 1; \
 	done
 	@echo "check-bad-adjacent: PASS (both bad lists fail)"
+
+# ----------------------------------------------------------------------------
+# Mended-fault cases on the delivered and mended tops
+# ----------------------------------------------------------------------------
+include flow/common/mend_check.mk

@@ -637,7 +637,10 @@ module ical_adjacent_tb;
                      code_staged));
     end
     if (seen.size() == 2) begin
-      host_strobe = (revision == 2 && alone < loop_strobe + 4) ? loop_strobe + 4 : alone;
+      // Commits stay at least a strobe and its low cycles apart, so a request
+      // that meets the loop's commit is served that much later.
+      host_strobe = (alone < loop_strobe + strobe_cycles + low_cycles) ? loop_strobe + strobe_cycles + low_cycles
+                                                                       : alone;
       if (seen[0].first_code !== code_before) begin
         fail($sformatf("offset %0d: trim_code %h at the loop commit with its trim steps held, expected %h", offset,
                        seen[0].first_code, code_before));

@@ -624,9 +624,154 @@ on a one-cycle and a three-cycle strobe.
 
 The adjacent-commit bench (``bench/ical_adjacent_tb.sv``) runs the sweep on
 release 1.1, ECO 1, the base and ECO 2, reading the revision to know the
-strobe length, one run an offset (``make adjacent-check``). Offset 0 fails
-on the three released designs and stands as a listed miss, and ECO 2 passes
-every offset. The same bench is an extra bench of ECO 2's sign-off
+strobe length, one run an offset (``make adjacent-check``). A host commit
+that meets the loop's commit is expected one strobe and its low cycles
+later. Offset 0 fails on release 1.1 and the base, whose sequencers serve
+the request in the cycle after the loop's commit, and stands as a listed
+miss there. ECO 1 and ECO 2 pass every offset. The same bench is an extra bench of ECO 2's sign-off
 configuration. It was seen to fail on ECO 2 with the spacing removed
 (offsets 0 to 2) and with a one-cycle strobe (every offset). Mutants were
 not run on it.
+
+9. Mended rules
+===============
+
+Five rules of the top's control are tested at the ports by an own bench,
+``bench/ical_mend_tb.sv``: commits that never come back to back, a first
+update formed with the start's carrier alone, one trim setting and one
+tracking shift for a whole update, and ready only after the start's own bin
+set. The RTL keeps them through the mends, ``mend/rtl.patch`` in both grades
+and ``mend/rtl_standard.patch`` in the 8.5 GS/s grade alone, and each case
+fails on the copies without them. It drives
+``ical_top`` as the adjacent-commit bench does, with the same clock plan,
+packets and strobe monitor, and takes one case a run (``+test=NAME``, with
+``+variant=a`` or ``b`` where a case has two). ``make mend-check`` runs every
+case on four copies of the RTL: ECO 1 and ECO 2 as mended, and the same two
+with their mends taken back, called delivered below. The table of runs
+fails when a run is missing or when a result differs from the expected
+failures listed in ``bench/mend_misses.txt``.
+
+9.1 Stimulus and timing
+-----------------------
+
+Every run of a case starts with a compute reset and a host commit while the
+loop is stopped. The host commit measures the crossing latency from a data
+beat to ``trim_stb``, which must equal that of the first run. A later write
+therefore lands in a known cycle, the first in which the units see the new
+value, which is also the cycle in which a host commit request reaches the
+sequencer. Where a write must land at an offset from a loop commit K
+(interface specification, section 2.2), the samples stay invalid until a
+capture start chosen to place it there.
+
+The input is one carrier of amplitude 1,400 sampled by eight sub-converters,
+each with an offset of up to 5.5 LSB, a gain error of up to 0.9%, a timing
+skew of up to 5.5 ps, second- and third-order distortion and a dither below
+1 LSB. Each sample is a function of its index from the capture start alone,
+so two runs with the same capture start see the same input. The loop runs
+with the reference model's settings (step shifts 5, 21, 17 and 16, trim shift
+22, tracking shift 15, threshold 2,048, window 20,000) except where a case
+names others. Frequencies are scaled to the grade's sample rate.
+
+9.2 Cases
+---------
+
+The cases are listed below. Each case compares runs that differ only in the
+write under test, and passes only when every run of it passes.
+
+=====================  ==========================================  ==========================================
+Case                   Drives                                      Passes when
+=====================  ==========================================  ==========================================
+``host_commit``        A loop at 655 MHz with staged values,       Every commit has a strobe of its own,
+                       ``CONTROL`` written 0 during the first      of the grade's length and spacing, the
+                       update, and a host commit request that      code does not change within a strobe,
+                       reaches the sequencer in cycle K            the host commit's strobe carries the
+                                                                   staged code, and the commit count rises
+                                                                   by one a strobe (2 in all)
+``carrier_first_set``  ``CARRIER`` at 655 MHz, the enable, and     The coefficients, trim accumulators and
+                       in a second run ``CARRIER`` at 1.0 GHz      trim code of the first update equal
+                       landing 102 to 104 cycles after the         those of the run without the write, with
+                       enable. Input at 1.0 GHz, then at 655 MHz   either input
+``trim_setting``       ``TRIM_SHIFT`` 24, then 26 (variant a),     The trim accumulators after commit K
+                       or the trim polarity set, then cleared      equal those of a write at K - 1,000 (new
+                       with enable kept (variant b). The write     setting) or those of a write at K + 60
+                       lands at each cycle from K - 175 to         (old setting), and the sweep gives both
+                       K - 105
+``track_shift``        Tracking shift 15, then 8, input at        ``ESTIMATE`` and the lock bit after the
+                       ``CARRIER`` + 150. The write lands at each  second loop commit K equal those of a
+                       cycle from K - 150 to K - 80 of the second  write at K - 1,000 (new shift) or at
+                       update, the first that moves the estimate   K + 60 (old shift), and the sweep gives
+                                                                   both
+``ready_broadcast``    A clean start, then restarts. Variant a     The first capture after each restart is
+                       writes ``CONTROL`` 0 and ``CARRIER``        at least as late after its enable as
+                       during the first update and the enable at   after the clean start's, and no
+                       K + 1 to K + 31 in steps of 6. Variant b    ``STATUS`` read shows ready more than 40
+                       clears the enable in init and sets it       cycles before that
+                       again 40 to 4 cycles before a clean start
+                       would capture, in steps of about 4
+=====================  ==========================================  ==========================================
+
+The first capture of a start is read from the first loop commit's
+``trim_stb``, which comes a fixed 2,524 cycles after it, since no port shows
+the capture itself. ``ESTIMATE`` shows the estimate directly, so the
+tracking case needs no effect further down.
+
+9.3 Results
+-----------
+
+The results of ``make mend-check`` are listed below. Every listed miss
+failed with a verdict of the bench, and every other run passed.
+
+=====================  ============  ============  ==============  ==============
+Case                   ECO 1         ECO 2         ECO 1           ECO 2
+                       mended        mended        delivered       delivered
+=====================  ============  ============  ==============  ==============
+``host_commit``        PASS          PASS          FAIL            PASS
+``carrier_first_set``  PASS          PASS          FAIL            FAIL
+``trim_setting`` a     PASS          PASS          FAIL            FAIL
+``trim_setting`` b     PASS          PASS          FAIL            FAIL
+``track_shift``        PASS          PASS          FAIL            FAIL
+``ready_broadcast`` a  PASS          PASS          FAIL            FAIL
+``ready_broadcast`` b  PASS          PASS          FAIL            FAIL
+=====================  ============  ============  ==============  ==============
+
+The figures that decided each case are listed below. The two grades gave
+the same cycles, and the figures are those of 8.5 GS/s where they differ.
+
+=====================  ============================================  ============================================
+Case                   Delivered                                     Mended
+=====================  ============================================  ============================================
+``host_commit``        ECO 1: one strobe at K + 2 and K + 3, the     ECO 1: strobes at K + 2 and K + 4. ECO 2,
+                       loop's code then the staged code, commit      both copies: two-cycle strobes at K + 2 and
+                       count + 2                                     K + 6
+``carrier_first_set``  Input at 1.0 GHz: all 32 coefficients         Equal with and without the write. At
+                       differ, \|c_1\| up to 2,647 (2,409 at         655 MHz input \|c_1\| up to 142, trim
+                       9.0 GS/s) where the run without the write     accumulators -126 to 161
+                       holds every step. Input at 655 MHz: every
+                       step held where the run without the write
+                       steps
+``trim_setting``       Neither setting for writes from K - 126 to    New setting up to K - 165, old setting from
+                       K - 113 (a) and from K - 125 to K - 112 (b)   K - 164, the start of the combine
+``track_shift``        Step 0 (``ESTIMATE`` = ``CARRIER``) for       New shift up to K - 140 (+12,288), old
+                       writes from K - 101 to K - 95, against +96    shift from K - 139 (+96)
+                       with the old shift and +12,288 with the new
+``ready_broadcast``    First capture 8 to 32 cycles (a) and 5 to     First capture 1,097 cycles after every
+                       34 cycles (b) after the enable, against       enable
+                       1,097 after a clean start
+=====================  ============================================  ============================================
+
+The 28 runs took 2 min 54 s one after the other at two simulator threads
+each. The longest, ``track_shift``, simulates 481,000 cycles in 16 to 18 s,
+and the two ``trim_setting`` runs 298,000 cycles in 8 to 12 s each. The
+delivered ECO 1 also trips the sequencer's assertion ``a_commit_single`` in
+``host_commit``.
+
+9.4 Delivered copies
+--------------------
+
+The delivered copies are made by ``make mend-check`` from the mended copies
+under ``build/``, which make writes from the patches. Each mend is taken
+back with ``patch -R``, the last applied first. In the 9.0 GS/s copy the
+grade's own patches change a line next to a mend of the register block after
+the mends were applied, so the mends are taken back with a fuzz of 3. The
+mends are then applied again to a second copy, which must equal the mended
+copy file for file, so no fuzz can leave a wrong line.
