@@ -64,7 +64,9 @@ Software tells the designs apart by ``ID`` bits 7:4, as listed below.
 Design                             Revision    ``trim_stb`` at a commit
 =================================  ==========  ===============================
 Release 1.1, 8.5 GS/s              0           one cycle
-ECO 1 (release 1.2), 8.5 GS/s      1           one cycle
+Release 1.2, 8.5 GS/s              1           one cycle
+ECO 1 with the mends, 8.5 GS/s     1           one cycle, commits at least
+                                               two cycles apart
 9.0 GS/s base (release 1.3 and     1           one cycle
 the mask base)
 ECO 2, 9.0 GS/s                    2           two cycles, commits at least
@@ -78,7 +80,9 @@ the base carry spare cells, and their list (name, kind, place, idle or
 taken) comes with the hand-off for later changes (specification, section
 12.3).
 
-Before ECO 2, a host commit request that reaches a stopped sequencer in the
+Release 1.2 and ECO 1 with the mends read the same revision, so software
+cannot tell them apart by ``ID``. In releases 1.1 and 1.2 and in the 9.0
+GS/s base, a host commit request that reaches a stopped sequencer in the
 cycle after the loop's last commit, with ``CONTROL.enable`` cleared during
 that update, is served at once. The host then sees one ``trim_stb`` two
 cycles long, whose ``trim_code`` holds the previous code in its first cycle
@@ -86,8 +90,7 @@ and the staged code in its second, and the commit count in ``STATUS`` rises
 by 2. The final code and coefficients are the staged ones. A converter that
 samples the strobe once takes either code. The host avoids the case by not
 requesting a host commit while an update that clears ``CONTROL.enable`` is
-ending, or by reading ``STATUS`` until the sequencer has stopped first. No
-release before ECO 2 fixes it.
+ending, or by reading ``STATUS`` until the sequencer has stopped first.
 
 2. Hand-off views
 =================

@@ -69,7 +69,8 @@ gives those of 8.5 GS/s.
 
 ``rst_n`` and ``fab_rst_n`` may fall and rise at any time, and each is
 synchronized by two flip-flops of its own clock. The resets act
-synchronously inside, so each clock must run while its reset is low. The
+synchronously inside, so each clock must run while its reset is low. Either
+clock may stop while its reset is high, and the other side waits for it. The
 minimum length of each reset is given in section 5.1.
 
 2. Sample path
@@ -96,7 +97,8 @@ the same cycle. The first sample corrected with the committed coefficients
 is, in every lane, the one on ``adc_data`` three cycles before ``trim_stb``
 is high. A sample reaches the tile pins one cycle after ``adc_data``, so the
 commit cycle K of the specification, section 3.1, is two cycles before
-``trim_stb``.
+``trim_stb``. At 8.5 GS/s two commits are at least two cycles apart, so two
+strobes are separated by at least one low cycle.
 
 From ECO 2, at 9.0 GS/s, ``trim_stb`` is high for two cycles at every
 commit, because the converter's delay lines sample it at half the clock. The
@@ -171,8 +173,8 @@ Address                   Register     Mode  Content
 0x0008                    CARRIER      RW    F_prog. Writing it also sets the estimate F.
 0x0009                    WINDOW       RW    W
 0x000A                    ESTIMATE     RO    F
-0x000B                    PHASE        RO    phi in 15:0, and 1 in bit 16 while phi is
-                                             kept
+0x000B                    PHASE        RO    The last phi kept in 15:0 (0 after a compute
+                                             reset), and 1 in bit 16 while it is kept
 0x0010 + 4 p + j          Coefficient  RW    A write stages the host value of c_j of
                                              lane p from bits 17:0. A read returns the
                                              active c_j, sign-extended.
@@ -203,8 +205,8 @@ Bit    Name                Function
 =====  ==================  ==================================================
 0      enable              Starts the loop when set and stops it when
                            cleared (specification, section 3.3)
-1      trim polarity       Negates the trim error, for a carrier in an even
-                           Nyquist zone (specification, section 2.7)
+1      trim polarity       Negates the trim error, for a carrier programmed
+                           by its mirror (specification, section 2.7)
 2      host commit         Write 1 to request a host commit (section 4.3).
                            Reads 0.
 3      coefficient hold    Holds the coefficient steps (specification,
@@ -218,15 +220,20 @@ The bits of ``STATUS`` are listed below.
 =====  ==================  ==================================================
 Bit    Name                Function
 =====  ==================  ==================================================
-0      ready               Set when the first bin set after a start of the
-                           loop has been broadcast to the tiles. Cleared by
-                           a compute reset and when the loop is started
-                           again, that is when ``CONTROL.enable`` is set
-                           while the sequencer is stopped. Stopping the loop
-                           does not clear it.
+0      ready               Set when the bin set that the latest start of
+                           the loop computes has been broadcast to the
+                           tiles, by the last word of that broadcast. A
+                           broadcast under way at the start does not set it.
+                           Ready is set one cycle before the state changes
+                           from init (1) to armed (2). Cleared by a compute
+                           reset and when the loop is started again, that is
+                           when ``CONTROL.enable`` is set while the
+                           sequencer is stopped. Stopping the loop does not
+                           clear it.
 1      lock                Lock status (specification, section 2.8)
 2      host commit         1 from a host commit request until the commit
-       pending             that serves it
+       pending             that serves it. It reads 0 from the commit cycle
+                           K, one cycle before the commit count rises.
 3      saturation seen     Set at a loop commit at which a coefficient or
                            trim step was held because a lane would leave its
                            range (specification, sections 2.6 and 2.7). Not
@@ -249,6 +256,11 @@ Code   State       Code   State
 4      write       9      update
 =====  ==========  =====  ==========
 
+In the commit cycle K the state reads what follows: capture (3), or stopped
+(0) when the loop stops. While a capture waits for a valid sample, after a
+commit or in a restart, the state reads capture (3). Armed (2) is the wait
+before the first capture of a start.
+
 4.3 Host commit
 ---------------
 
@@ -260,14 +272,14 @@ the next loop commit while the loop runs, and within 4 cycles while it is
 stopped, which includes the init and armed states. The hold bits of
 ``CONTROL`` do not affect a host commit.
 
-From ECO 2, at 9.0 GS/s, a commit never follows the one before by less
-than four cycles. A request that reaches a stopped sequencer within three
-cycles of the previous commit is held, with ``STATUS`` bit 2 (host commit
-pending) set, until the fourth cycle after that commit, so it can take up
-to three cycles more than the bound above. Before ECO 2 such a request, arriving in
-the cycle after the loop's last commit with ``CONTROL.enable`` cleared during
-the update, is served at once, and the two commits merge at the ports into
-one strobe (see the integration notes).
+At 8.5 GS/s a request that reaches the stopped sequencer in the cycle in
+which ``cmt_stb`` of the previous commit is high is held, with ``STATUS``
+bit 2 (host commit pending) set, and served one cycle later, so it can take
+one cycle more than the bound above. From ECO 2, at 9.0 GS/s, a commit never
+follows the one before by less than four cycles. A request that reaches a
+stopped sequencer within three cycles of the previous commit is held, with
+``STATUS`` bit 2 set, until the fourth cycle after that commit, so it can
+take up to three cycles more than the bound above.
 
 Host writes reach the active coefficients in no other way, so a host update
 of several lanes can never be split between two commits.
@@ -405,7 +417,10 @@ Port               Compute reset alone
 ``cor_data``,      The active and staged coefficients and the trim
 ``trim_code``      accumulators are 0, so every lane carries y = 16 x and
                    every trim code is 32 until the first commit. The codes
-                   take the value 32 without ``trim_stb``.
+                   take the value 32 without ``trim_stb``. ``trim_stb`` is
+                   low after the fifth rising ``clk`` edge at which
+                   ``rst_n`` is low, and stays low while the reset is
+                   held.
 ``s_axis``         ``s_axis_tready`` is low from the window of section 5.2
                    until the handshake has ended and ``tree_released`` is
                    high. The fabric side keeps its place in the stream, so
@@ -486,9 +501,12 @@ the cycle in which a staging write is written, in the table below, is that
 later cycle. A read therefore returns
 what the earlier writes of the stream left, with the exceptions of section
 4.1. A read holds back the requests behind it until all its beats are in the
-response FIFO. A ``STEP_SHIFT`` write reaches every tile as sh_0 to sh_3
-(``cfg_addr`` 4 to 7, all of ``cfg_we`` high) in the four cycles after it,
-before the next request is taken.
+response FIFO. The last response beat of a read of N words is taken at most
+3 N / 2 + 5 ``fab_clk`` cycles after its header is accepted, as measured in
+simulation at both grades for N = 1, 2, 4, 8 and 16, with ``m_axis_tready``
+high and nothing else queued. A ``STEP_SHIFT`` write reaches every tile as
+sh_0 to sh_3 (``cfg_addr`` 4 to 7, all of ``cfg_we`` high) in the four cycles
+after it, before the next request is taken.
 
 The outcome of requests that meet on one register or resource is listed
 below. The commit cycle is K (specification, section 3.1).
@@ -502,10 +520,28 @@ Staging write in cycle K      The commit takes the coefficients and trim
                               host commit.
 ``CARRIER`` write in cycle K  ``carrier_we`` takes precedence over the
                               tracker's own update of F in that cycle.
-Other write during an update  A hold bit, shift or threshold takes effect in
-                              the cycle after the write, and each unit reads
-                              it when it uses it, so the write applies from
-                              that update or from the next. The order is
+``CARRIER`` write during an   F takes the value at once. The pending set
+update                        takes F as it stands when its bin words are
+                              begun, 410 cycles after the commit, so a later
+                              write first reaches the set computed after the
+                              next commit.
+``CARRIER`` write during the  A write between the start of the loop and
+first set's computation       ``STATUS.ready`` takes F at once. The first
+                              update runs with the set of the carrier
+                              programmed at the start, and the new carrier
+                              first reaches the pending set computed after
+                              the first commit, which is active from the
+                              second commit.
+Other write during an update  Each setting is read once in an update: the
+                              trim shift and the trim polarity at the start
+                              of the combine slot, the step shifts as the
+                              tiles form d_0 to d_3 in the correlate slot,
+                              and the tracking shift when the update's phase
+                              measurement reaches the tracker, for the whole
+                              frequency step. A hold bit or threshold takes
+                              effect in the cycle after the write. A write
+                              therefore applies from that update or from the
+                              next, to all eight lanes alike. The order is
                               free, and a host that needs a defined first
                               update writes them with ``CONTROL.enable``
                               clear.
@@ -513,7 +549,16 @@ Other write during an update  A hold bit, shift or threshold takes effect in
 during an update              ``enable`` in the commit cycle decides whether
                               the next capture starts, so clearing and
                               setting it again before the commit has no
-                              effect.
+                              effect. Cleared in init or armed, it stops the
+                              sequencer at once. The bin set under
+                              computation is still broadcast and sets
+                              ``STATUS.ready``.
+``CONTROL.enable`` set while  The broadcast of a set after a loop commit at
+a set is broadcast            which the loop stopped, or from an earlier
+                              start, completes without setting
+                              ``STATUS.ready``. Ready and the first capture
+                              follow the broadcast of the set that this start
+                              computes, about 1,100 cycles after the enable.
 Host commit in the combine    A ``host_commit_req`` pulse before cycle K
                               makes the commit in cycle K a host commit. A
                               pulse in cycle K or later is served at the next

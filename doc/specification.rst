@@ -178,8 +178,9 @@ is zero.
 2.4 Bin set
 -----------
 
-The carrier is given as a frequency word F, an unsigned 32-bit fraction of
-the full sample rate (the carrier is F / 2^32 cycles per full-rate sample).
+The carrier f_c is given as a frequency word, an unsigned 32-bit fraction of
+the full sample rate f_s, F = (f_c / f_s mod 1) x 2^32, or its mirror
+2^32 - F.
 Bin b tracks harmonic b of the carrier (b = 0 is DC) as aliased into one
 phase's substream. Its angle, in turns times 2^32, is the following::
 
@@ -265,8 +266,9 @@ mean gives the timing-skew step of each phase::
     m   = sat(rne(M_1, 8), 18), component by component
     e_p = sat(rne(Vi_p1 * mr - Vr_p1 * mi, sh_t), 12)
 
-Here sh_t is the programmed trim shift. For a carrier in an even Nyquist
-zone the trim polarity bit is set, and the difference is negated before it is
+Here sh_t is the programmed trim shift. The trim polarity bit is set when F
+is the mirror, as for a carrier in an even Nyquist zone programmed by its
+alias below half the rate, and the difference is negated before it is
 rounded, e_p = sat(rne(Vr_p1 * mi - Vi_p1 * mr, sh_t), 12). The eight-phase
 sum is removed as in section 2.6, with the same rotation u. The trim
 accumulator A_p, a 12-bit signed number, becomes A_p - t_p. If any lane would
@@ -286,9 +288,10 @@ it is below the programmed threshold, the coefficient steps, the trim steps
 and the tracker all hold, and the lock status bit is 0.
 ``CONTROL.coefficient hold`` holds the coefficient steps alone and
 ``CONTROL.trim hold`` the trim steps alone. Lock is set at every loop
-commit, to 1 when the magnitude is at or above the threshold and the last
-update of the estimate (section 4.1) was not clamped, and to 0 otherwise.
-Reset and the setting of ``CONTROL.enable`` clear it.
+commit (a host commit while the loop runs included), to 1 when the magnitude
+is at or above the threshold and the last update of the estimate (section
+4.1) was not clamped, and to 0 otherwise. Reset and starting the loop
+(``CONTROL.enable`` set while the sequencer is stopped) clear it.
 
 3. Update sequence
 ==================
@@ -405,12 +408,14 @@ estimate, F_prog the programmed carrier, W the programmed window and sh_k the
 track shift. The sum is formed without wrap, and the estimate is clamped
 when it lies outside the window, which the host keeps inside 0 to 2^32 - 1.
 A clamped estimate clears lock. The phase is then kept as
-phi_prev. While the magnitude is below its threshold, F holds and no phase is
-kept, so two valid updates are needed before F moves again. The advance is
-unambiguous only while \|F - F_true\| < 2^32 / (16 Dc), about 0.05 of a
-substream bin (105 kHz at 8.5 GS/s for Dc = 2,521), which W must respect.
-Setting ``CONTROL.enable`` and writing ``CARRIER`` load F with F_prog,
-discard the kept phase and clear the clamp.
+phi_prev. While the magnitude is below its threshold or ``CONTROL.track
+hold`` is set, F holds and no phase is kept, so two valid updates are needed
+before F moves again. The advance is unambiguous only while
+\|F - F_true\| < 2^32 / (16 Dc), about 0.05 of a substream bin (105 kHz at
+8.5 GS/s for Dc = 2,521), which W must respect.
+Starting the loop (``CONTROL.enable`` set while the sequencer is stopped)
+and writing ``CARRIER`` load F with F_prog, discard the kept phase and clear
+the clamp.
 
 4.2 CORDIC
 ----------
@@ -1413,21 +1418,29 @@ the lockup latch's.
 10.4 Goals
 ----------
 
-The goals of the ECO are derived from the patch's own synthesis and listed
-below. The copied cones hold 397 gates and 46 registers, 443 cells with
-2,153 signal pins, and the released synthesis has 155 gates behind the 13
-changed endpoints.
+The ECO's patch holds this section's change and the mends of the top's
+control: the first bin set of a start takes the start's carrier alone, ready
+waits for the broadcast of the start's own set, the trim shift and polarity
+are taken at the start of the combine and the tracking shift when the
+measurement arrives, and a host commit that meets the loop's commit is served
+a cycle later (sections 3.3 and 4.1, interface specification, sections 2.2
+and 6). The 9.0 GS/s base takes all but the last, since ECO 2 spaces its
+commits itself (section 12). The goals of the ECO are derived from the patch's own synthesis
+and listed below. The copied cones hold 560 gates and 59 registers, 619
+cells with 3,035 signal pins, and the released synthesis has 448 gates
+behind the 60 changed endpoints. The mends take 163 of the gates and 13 of
+the registers.
 
 ==============================  ==============================================
 Goal                            Bound
 ==============================  ==============================================
 Start cells moved               0
 Start cells resized             0
-Cells added                     at most 886: the 443 cells of the patch, and
-                                at most as many repair buffers
-Cells removed                   at most 155, the released gates behind the
+Cells added                     at most 1,238: the 619 cells of the patch,
+                                and at most as many repair buffers
+Cells removed                   at most 448, the released gates behind the
                                 changed endpoints
-Nets routed again               at most 3,039: a net for each signal pin of
+Nets routed again               at most 4,273: a net for each signal pin of
                                 the patch, and two for each repair buffer
 Top power, workload at TT       below 145.7 mW, release 1.1's goal
 ==============================  ==============================================
@@ -1827,11 +1840,14 @@ the 9.0 GS/s grade and in run record fast_03.
 =============================================
 
 The 9.0 GS/s grade's tile and top are laid out again as the grade's mask
-base. Function, outline, pins and pin order stay those of release 1.3, and
-``ID`` still reads revision 1. Both levels carry spare cells, and the top
-drives each bit of the revision field from a cell of its own, so that later
-changes can be made in metal alone. ECO 2 is the first such change, on the
-base top. The 8.5 GS/s grade (release 1.2) keeps its function and revision.
+base. Outline, pins and pin order stay those of release 1.3, and ``ID``
+still reads revision 1. The function is release 1.3's with the mends of the
+top's control that both grades take (section 10.4): the first bin set of a
+start, ready, and the trim and tracking settings of an update. Both levels
+carry spare cells, and the top drives each bit of the revision field from a
+cell of its own, so that later changes can be made in metal alone. ECO 2 is
+the first such change, on the base top. The 8.5 GS/s grade keeps its
+revision.
 
 12.1 Function of ECO 2
 ----------------------
@@ -1855,18 +1871,18 @@ between two commit strobes (``cmt_stb``) are listed below by the state in
 which the second commit is requested.
 
 ====================================  ===============  ===============
-Second commit                         Before ECO 2     From ECO 2
+Second commit                         8.5 GS/s         From ECO 2
 ====================================  ===============  ===============
 Loop commit after a loop commit       one update       one update
                                       (2,521 cycles)   (2,521 cycles)
 Host commit in a running loop         served at the    served at the
                                       next loop        next loop
                                       commit           commit
-Host commit while stopped, after a    1 cycle          4 cycles
+Host commit while stopped, after a    2 cycles         4 cycles
 loop commit (``CONTROL.enable``
 cleared during the update)
-Host commit while stopped, after a    4 cycles         4 cycles
-host commit                           (two ``CONTROL``
+Host commit while stopped, after a    4 cycles (two    4 cycles
+host commit                           ``CONTROL``
                                       writes)
 Loop commit after a host commit       one capture      one capture
 (loop started again)                  and update       and update
@@ -1875,16 +1891,17 @@ Loop commit after a host commit       one capture      one capture
 Two ``CONTROL`` write packets are executed at least four cycles apart, so a
 host commit already follows another by four cycles or more.
 
-The one-cycle case is the fault that ECO 2 removes. A host commit request
-that arrives in the cycle after the update's loop commit, with the loop
-stopping, is served at once by the stopped state's branch of the sequencer,
-so ``cmt_stb`` is high in two consecutive cycles and the RTL's own
-``a_commit_single`` assertion fires. In the released tops the second strobe
-then merges with the first. From ECO 2 the sequencer holds such a request
-(``STATUS`` bit 2 stays set) until the fourth cycle after the previous
-commit and then serves it, up to three cycles later than a request served
-at once. The bench's adjacent-commit case sweeps the request from one cycle
-before to four after the loop's last commit on every top (section 12.7).
+A host commit request that reaches the stopped sequencer in the cycle in
+which ``cmt_stb`` of the update's loop commit is high, with the loop
+stopping, is held (``STATUS`` bit 2 stays set). At 8.5 GS/s it is served one
+cycle later, so ``cmt_stb`` is never high in two consecutive cycles (the
+RTL's ``a_commit_single`` assertion) and two strobes are separated by at
+least one low cycle. From ECO 2, at 9.0 GS/s, the sequencer holds such a
+request, and one in the two cycles after it, until the fourth cycle after
+the previous commit and then serves it, up to three cycles later than a
+request served at once. The bench's adjacent-commit case sweeps the request
+from one cycle before to four after the loop's last commit on every top
+(section 12.7).
 
 The logic changes are listed below. ``commit_recent`` is ``u_trim.trim_stb``,
 high in the two cycles after a commit strobe. The port register
@@ -1932,18 +1949,18 @@ other small cells, so the buffers serve for hold, as at the SRAMs' inputs
 register is the design's own scan flip-flop, so that a flop taken into use
 keeps full scan.
 
-=========================================  =====  =======================
-Cell                                       Count  Use
-=========================================  =====  =======================
-``SDFHx1``                                 2      register
-``INVx1``                                  2      inversion
-``BUFx2``, ``BUFx4``                       2, 1   drive and hold delay
-``NAND2x1``, ``NOR2x1``, ``AND2x2``,       1 each two-input terms
+=========================================  ======  =======================
+Cell                                       Count   Use
+=========================================  ======  =======================
+``SDFHx1``                                 2       register
+``INVx1``                                  2       inversion
+``BUFx2``, ``BUFx4``                       2, 1    drive and hold delay
+``NAND2x1``, ``NOR2x1``, ``AND2x2``,       1 each  two-input terms
 ``OR2x2``, ``XOR2x1``
-``AND3x1``                                 1      three-input term
-``AO21x1``, ``OA21x2``, ``AOI21x1``,       1 each a term merged into an
-``OAI21x1``, ``AO22x1``                           existing one
-=========================================  =====  =======================
+``AND3x1``                                 1       three-input term
+``AO21x1``, ``OA21x2``, ``AOI21x1``,       1 each  a term merged into an
+``OAI21x1``, ``AO22x1``                            existing one
+=========================================  ======  =======================
 
 Clusters stand on a square grid over the core, starting half a pitch from
 its lower left corner. A grid point over a macro moves to the nearest edge
@@ -1971,8 +1988,8 @@ of the routed base (run record base_02).
 Figure                 Tile        Top
 =====================  ==========  ==========
 Grid pitch             16 um       50 um
-Clusters (grid, strip, 25, 0, 2    27, 18, 3
-unit)
+Clusters (grid,        25, 0, 2    27, 18, 3
+strip, unit)
 Spare cells            513         912
 Spare area             61.4 um2    109.2 um2
 Share of cell area     1.49%       2.01%
