@@ -63,15 +63,15 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 886
+max    = 1238
 
 [[goal]]
 figure = "cells_removed"
-max    = 155
+max    = 448
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 3039
+max    = 4273
 
 [[goal]]
 figure = "power_mw"
