@@ -765,3 +765,27 @@ check-bad-adjacent:
 # Mended-fault cases on the delivered and mended tops
 # ----------------------------------------------------------------------------
 include flow/common/mend_check.mk
+
+# ----------------------------------------------------------------------------
+# Read latency and the start of the pending set's bin words
+# ----------------------------------------------------------------------------
+# The figures of the interface specification, section 6, on both grades'
+# delivered tops; the bench fails when one differs from the bound given.
+LATENCY_DIR       := build/latency
+LATENCY_DESIGNS   := eco1:$(ECO_SOURCE)/design.json:0.941 eco2:$(ECO2_SOURCE)/design.json:0.888
+LATENCY_BOUNDS    := +bin_first=410 +read_halves=3 +read_offset=5
+
+.PHONY: latency-figures
+
+latency-figures: $(ECO_SOURCE)/design.json $(ECO2_SOURCE)/design.json
+	rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
+	for entry in $(LATENCY_DESIGNS); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; design=$${rest%%:*}; period=$${rest#*:}; \
+	  python3 scripts/adjacent_check.py files --design $$design --bench bench/ical_latency_tb.sv \
+	    --models $(ADJACENT_MODELS) --output $(LATENCY_DIR)/$$name.f || exit 1; \
+	  $(call simulate_verdict,$(LATENCY_DIR)/$$name.f,ical_latency_tb,$(LATENCY_DIR)/latency_$$name.log,\
+	    +period_ns=$$period $(LATENCY_BOUNDS)); \
+	  grep -E '^(NOTE|READ|BINS)' $(LATENCY_DIR)/latency_$$name.log; \
+	  grep -q '^BENCH PASS' $(LATENCY_DIR)/latency_$$name.log && grep -q '^simulator exit 0' $(LATENCY_DIR)/latency_$$name.log \
+	    || { echo "FAIL latency figures of $$name, see $(LATENCY_DIR)/latency_$$name.log"; exit 1; }; \
+	done

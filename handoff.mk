@@ -27,7 +27,7 @@ SIGNOFF_RUN := $(if $(filter 1,$(RELEASE)),--release,--record)
 FAST             := $(MAKE) --no-print-directory -j 1 GRADE=fast
 FAST_TOP_NAME    := $(TOP)_fast
 FAST_TOP_LAYOUT  := build/$(FAST_TOP_NAME)/results/asap7/$(TOP)/eco
-FAST_RESET_SOURCES = $(ECO_RESET_SOURCES)
+FAST_RESET_SOURCES = $(BASE_RESET_SOURCES)
 
 .PHONY: layouts layouts-standard layouts-fast
 

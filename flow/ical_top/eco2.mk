@@ -137,10 +137,14 @@ eco2-masks: eco2-top
 # ----------------------------------------------------------------------------
 # The grade top's rules, pointed at the ECO's layout, sign-off run, sources
 # and folders. The revision cells of the base need the kit's cell models in
-# the reset check.
+# the reset check, at the base top as at ECO 2.
 ECO2_LEVEL       = TOP_LAYOUT=$(ECO2_RESULTS) TOP_LAYOUT_KEY=$(ECO2_KEYS)/eco2_final.key TOP_LAYOUT_VARIANT=eco2 \
                    TOP_SIGNOFF_NAME=$(ECO2_NAME) TOP_VIEW_KEYS=$(ECO2_KEYS) TOP_VIEWS=$(ECO2_BUILD)/views \
                    TARGETS_DIR=$(ECO2_BUILD)/targets VIEW_DIR=$(ECO2_BUILD)/view_check CHECKS_DIR=$(ECO2_BUILD)/checks
+BASE_RESET_SOURCES = $(filter %_SIMPLE_RVT_TT_201020.v,$(CELL_MODELS)) \
+                   $(patsubst rtl/%,$(BASE_SOURCE)/rtl/%,$(filter rtl/%,$(RESET_SOURCES))) \
+                   $(BASE_SOURCE)/rtl/ical_revision_bit.sv \
+                   $(patsubst tb/%,$(BASE_SOURCE)/tb/%,$(filter tb/%,$(RESET_SOURCES)))
 ECO2_RESET_SOURCES = $(filter %_SIMPLE_RVT_TT_201020.v,$(CELL_MODELS)) \
                    $(patsubst rtl/%,$(ECO2_SOURCE)/rtl/%,$(filter rtl/%,$(RESET_SOURCES))) \
                    $(ECO2_SOURCE)/rtl/ical_revision_bit.sv \
