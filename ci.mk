@@ -3,18 +3,18 @@
 # ============================================================================
 # One make runs every group side by side, each with its own output folder.
 # The top's RTL is frozen at release 1.1 and its bench locked, so the top's
-# bench, coverage and mutants run on the patched copy of ECO 1, and the
-# released top keeps its lock and design checks. CI does not place the top:
-# its early sign-off reads the synthesized netlist.
+# bench, coverage and mutants run on the patched copies of ECO 1 and ECO 2,
+# and the released top keeps its lock and design checks. CI does not place
+# the top: its early sign-off reads the synthesized netlist.
 
 CI_DIR          := build/ci
 
-# Cores of each sign-off run. The bench runs of ECO 1 and of the tile hold
-# the machine for most of CI, and ECO 1's mutants are the longest chain, so
-# it gets the most. The early runs go one level after the other within each
-# grade, in the order their inputs are ready.
-CI_BENCH_TOP_J  := 10
-CI_BENCH_TILE_J := 5
+# Cores of each sign-off run. The bench runs of ECO 1, ECO 2 and the tile
+# hold the machine for most of CI, and the tops' mutants are the longest
+# chains, so they get the most. The early runs go one level after the other
+# within each grade, in the order their inputs are ready.
+CI_BENCH_TOP_J  := 6
+CI_BENCH_TILE_J := 4
 CI_CHECK_J      := 2
 CI_EARLY_J      := 3
 
@@ -23,7 +23,7 @@ CI_EARLY_J      := 3
 CI_JOBS         := 16
 
 .PHONY: ci ci-groups ci-model ci-bench-top ci-bench-tile ci-layout ci-grade \
-        ci-model-released ci-model-eco1 ci-model-eco2 ci-design-top ci-bench-eco1 \
+        ci-model-released ci-model-eco1 ci-model-eco2 ci-design-top ci-bench-eco1 ci-bench-eco2 ci-reset-eco2 \
         ci-early-tile ci-early-top ci-grade-designs ci-grade-synth ci-grade-place \
         ci-design-fast ci-early-top-fast ci-early-tile-fast ci-adjacent
 
@@ -44,11 +44,20 @@ ci-model-eco2: eco2-source
 # ----------------------------------------------------------------------------
 # Benches, coverage and mutants
 # ----------------------------------------------------------------------------
-ci-bench-top: ci-bench-eco1 ci-design-top
+ci-bench-top: ci-bench-eco1 ci-bench-eco2 ci-reset-eco2 ci-design-top
 
 ci-bench-eco1: eco-source
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants \
 	  -j $(CI_BENCH_TOP_J) --out $(CI_DIR)/bench_eco1
+
+ci-bench-eco2: eco2-source eco2-design
+	signoff run signoff/$(TOP)_fast_eco2.toml --only lock,design,bench,coverage,mutants \
+	  -j $(CI_BENCH_TOP_J) --out $(CI_DIR)/bench_eco2
+
+# ECO 2's copy of the four-state reset check, on its patched RTL and bench
+ci-reset-eco2: eco2-source
+	$(MAKE) --no-print-directory -j 1 GRADE=fast check-reset CHECKS_DIR=$(CI_DIR)/reset_eco2 \
+	  RESET_SOURCES='$(ECO2_RESET_SOURCES)'
 
 ci-design-top:
 	signoff run signoff/ical_top.toml --only lock,design -j $(CI_CHECK_J) --out $(CI_DIR)/design_top
@@ -106,9 +115,11 @@ ci-early-tile-fast: ci-grade-place | ci-early-top-fast
 # ----------------------------------------------------------------------------
 # All groups, the longest chain first
 # ----------------------------------------------------------------------------
-# The adjacent-commit case on every top, with its listed misses
+# The adjacent-commit case on every top and the mended-fault cases on the
+# delivered and mended tops, with their listed results, in one make, since
+# both read the copies' source keys
 ci-adjacent: eco-source base-source eco2-source
-	$(MAKE) --no-print-directory -j 1 adjacent-check check-bad-adjacent
+	$(MAKE) --no-print-directory -j 1 adjacent-check check-bad-adjacent mend-check check-bad-mend
 
 ci-groups: ci-bench-top ci-bench-tile ci-layout ci-grade ci-model ci-adjacent
 
