@@ -6,76 +6,11 @@
 
 module ical_mend_tb;
 
-  // ==========================================================================
-  // Ports and design
-  // ==========================================================================
-
-  logic         clk = 1'b0;
-  logic         fab_clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         fab_rst_n = 1'b0;
-  logic [95:0]  adc_data = '0;
-  logic         adc_valid = 1'b0;
-  logic [127:0] cor_data;
-  logic         cor_valid;
-  logic [47:0]  trim_code;
-  logic         trim_stb;
-  logic [31:0]  s_axis_tdata = '0;
-  logic         s_axis_tvalid = 1'b0;
-  logic         s_axis_tlast = 1'b0;
-  logic         s_axis_tready;
-  logic [31:0]  m_axis_tdata;
-  logic         m_axis_tvalid;
-  logic         m_axis_tlast;
-  logic         m_axis_tready = 1'b0;
-  logic         scan_en = 1'b0;
-  logic         test_mode = 1'b0;
-  logic [31:0]  scan_in = '0;
-  logic [31:0]  scan_out;
-
-  ical_top dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .fab_clk       (fab_clk),
-    .fab_rst_n     (fab_rst_n),
-    .adc_data      (adc_data),
-    .adc_valid     (adc_valid),
-    .cor_data      (cor_data),
-    .cor_valid     (cor_valid),
-    .trim_code     (trim_code),
-    .trim_stb      (trim_stb),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tready (s_axis_tready),
-    .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tready (m_axis_tready),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  `include "ical_bench_host.svh"
 
   // ==========================================================================
-  // Register map and settings
+  // Settings
   // ==========================================================================
-
-  localparam logic [15:0] REG_ID = 16'h0000;
-  localparam logic [15:0] REG_CONTROL = 16'h0001;
-  localparam logic [15:0] REG_STATUS = 16'h0002;
-  localparam logic [15:0] REG_STEP_SHIFT = 16'h0003;
-  localparam logic [15:0] REG_TRIM_SHIFT = 16'h0004;
-  localparam logic [15:0] REG_TRACK_SHIFT = 16'h0005;
-  localparam logic [15:0] REG_CARRIER = 16'h0008;
-  localparam logic [15:0] REG_ESTIMATE = 16'h000A;
-  localparam logic [15:0] REG_COEF = 16'h0010;
-  localparam logic [15:0] REG_TRIM = 16'h0030;
-
-  localparam logic [31:0] ENABLE = 32'h0000_0001;
-  localparam logic [31:0] POLARITY = 32'h0000_0002;
-  localparam logic [31:0] HOST_COMMIT = 32'h0000_0004;
 
   // Loop settings of the reference model: step shifts 5, 21, 17 and 16
   localparam logic [31:0] STEP_SHIFTS = 32'h1011_1505;
@@ -83,128 +18,6 @@ module ical_mend_tb;
   localparam int          TRACK_SHIFT = 15;
   localparam int          THRESHOLD = 2048;
   localparam int          WINDOW = 20000;
-
-  localparam int LANES = 8;
-
-  // ==========================================================================
-  // Clocks
-  // ==========================================================================
-
-  localparam longint CLK_START_PS = 250;
-  localparam longint FAB_START_PS = 1317;
-  localparam longint FAB_PERIOD_PS = 4000;
-  localparam longint EDGE_CLEARANCE_PS = 50;
-
-  real    period_ns = 0.941;
-  longint period_ps;
-  longint high_ps;
-
-  initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      $display("NOTE no +period_ns given, clk runs at %0.3f ns", period_ns);
-    end
-    period_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
-    high_ps = (period_ps + 1) / 2;
-    #(CLK_START_PS / 1000.0);
-    forever begin
-      clk = 1'b1;
-      #(high_ps / 1000.0);
-      clk = 1'b0;
-      #((period_ps - high_ps) / 1000.0);
-    end
-  end
-
-  initial begin
-    #(FAB_START_PS / 1000.0);
-    forever begin
-      fab_clk = 1'b1;
-      #(FAB_PERIOD_PS / 2000.0);
-      fab_clk = 1'b0;
-      #(FAB_PERIOD_PS / 2000.0);
-    end
-  end
-
-  // Edge counts. Read right after an edge, each names the edge just taken.
-  int cycle = 0;
-  int fab_edge = 0;
-
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-  end
-
-  always @(posedge fab_clk) begin
-    fab_edge <= fab_edge + 1;
-  end
-
-  // A beat is timed only on a fab_clk edge at least 50 ps from every clk
-  // edge, so that no simulator has to order two edges of one time step. The
-  // write it carries then lands a fixed number of cycles after the next clk
-  // edge.
-  function automatic longint fab_edge_ps(int index);
-    return FAB_START_PS + longint'(index) * FAB_PERIOD_PS - CLK_START_PS;
-  endfunction
-
-  function automatic int next_clk_edge(int index);
-    return int'(fab_edge_ps(index) / period_ps) + 1;
-  endfunction
-
-  function automatic bit clear_of_clk(int index);
-    longint phase;
-    phase = fab_edge_ps(index) % period_ps;
-    return phase >= EDGE_CLEARANCE_PS && phase <= period_ps - EDGE_CLEARANCE_PS;
-  endfunction
-
-  // ==========================================================================
-  // Reporting
-  // ==========================================================================
-
-  int    errors = 0;
-  string first_error = "";
-
-  function automatic void fail(string message);
-    if (errors == 0) begin
-      first_error = message;
-    end
-    errors++;
-    $display("MISMATCH cycle %0d: %s", cycle, message);
-  endfunction
-
-  task automatic finish_run();
-    $display("NOTE %0d cycles simulated", cycle);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %s (%0d errors)", first_error, errors);
-    end
-    $finish;
-  endtask
-
-  int watchdog_cycles = 8000;
-
-  initial begin
-    forever begin
-      @(posedge clk);
-      if (cycle > watchdog_cycles) begin
-        fail($sformatf("watchdog: no verdict after %0d cycles", watchdog_cycles));
-        finish_run();
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Resets
-  // ==========================================================================
-
-  initial begin
-    repeat (16) @(negedge clk);
-    rst_n = 1'b1;
-  end
-
-  initial begin
-    repeat (8) @(negedge fab_clk);
-    fab_rst_n = 1'b1;
-    m_axis_tready = 1'b1;
-  end
 
   // ==========================================================================
   // Converter
@@ -227,14 +40,6 @@ module ical_mend_tb;
   int          valid_from = 1 << 30;
   int          sample_origin = 0;
   logic [31:0] input_word = 32'd0;
-
-  function automatic logic [31:0] xorshift(logic [31:0] state);
-    logic [31:0] next;
-    next = state ^ (state << 13);
-    next = next ^ (next >> 17);
-    next = next ^ (next << 5);
-    return next;
-  endfunction
 
   function automatic logic [11:0] converter_sample(int n, int p);
     longint      position;
@@ -269,51 +74,6 @@ module ical_mend_tb;
   // Trim strobes
   // ==========================================================================
 
-  typedef struct {
-    int          start;
-    int          length;
-    logic [47:0] first_code;
-    logic [47:0] last_code;
-    bit          code_moved;
-  } strobe_t;
-
-  strobe_t     strobes [$];
-  bit          settled = 1'b0;
-  bit          strobe_open = 1'b0;
-  logic [47:0] held_code;
-
-  always @(posedge clk) begin
-    strobe_t strobe;
-    if (settled) begin
-      if (trim_stb === 1'bx || ^trim_code === 1'bx) begin
-        fail("trim_stb or trim_code unknown after reset");
-      end
-      if (trim_stb === 1'b1) begin
-        if (!strobe_open) begin
-          strobe.start = cycle;
-          strobe.length = 1;
-          strobe.first_code = trim_code;
-          strobe.last_code = trim_code;
-          strobe.code_moved = 1'b0;
-          strobes.push_back(strobe);
-        end else begin
-          strobes[strobes.size() - 1].length++;
-          if (trim_code !== strobes[strobes.size() - 1].last_code) begin
-            strobes[strobes.size() - 1].code_moved = 1'b1;
-          end
-          strobes[strobes.size() - 1].last_code = trim_code;
-        end
-        strobe_open = 1'b1;
-      end else begin
-        strobe_open = 1'b0;
-        if (trim_code !== held_code) begin
-          fail($sformatf("trim_code changed from %h to %h without trim_stb", held_code, trim_code));
-        end
-      end
-    end
-    held_code = trim_code;
-  end
-
   // First strobe from cycle first on, waited for until cycle last
   task automatic strobe_after(int first, int last, output int start, output logic [47:0] code);
     start = -1;
@@ -331,166 +91,8 @@ module ical_mend_tb;
   endtask
 
   // ==========================================================================
-  // Configuration port
-  // ==========================================================================
-
-  logic [32:0] responses [$];
-
-  always @(posedge fab_clk) begin
-    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
-      responses.push_back({m_axis_tlast, m_axis_tdata});
-    end
-    if (settled && clear_of_clk(fab_edge) && cycle != next_clk_edge(fab_edge)) begin
-      fail($sformatf("fab_clk edge %0d follows clk edge %0d, the clock plan gives %0d", fab_edge, cycle,
-                     next_clk_edge(fab_edge)));
-    end
-  end
-
-  function automatic logic [31:0] header(logic [1:0] opcode, int count, logic [15:0] address);
-    return {opcode, 6'd0, 8'(count - 1), address};
-  endfunction
-
-  // One beat, offered from the falling edge before fab_clk edge first_edge
-  // until it is taken
-  task automatic send_beat(logic [31:0] data, logic last, int first_edge, output int taken);
-    int edges;
-    @(negedge fab_clk);
-    while (fab_edge < first_edge) begin
-      @(negedge fab_clk);
-    end
-    s_axis_tdata = data;
-    s_axis_tlast = last;
-    s_axis_tvalid = 1'b1;
-    edges = 0;
-    forever begin
-      @(posedge fab_clk);
-      if (s_axis_tready === 1'b1) begin
-        break;
-      end
-      edges++;
-      if (edges > 1000) begin
-        fail("s_axis_tready low for 1000 fabric cycles");
-        finish_run();
-      end
-    end
-    taken = fab_edge;
-    @(negedge fab_clk);
-    s_axis_tvalid = 1'b0;
-    s_axis_tlast = 1'b0;
-  endtask
-
-  task automatic write_regs(logic [15:0] address, logic [31:0] words [$]);
-    int taken;
-    send_beat(header(2'b01, words.size(), address), 1'b0, 0, taken);
-    foreach (words[i]) begin
-      send_beat(words[i], i == words.size() - 1, 0, taken);
-    end
-  endtask
-
-  task automatic write_reg(logic [15:0] address, logic [31:0] value);
-    logic [31:0] words [$];
-    words = {value};
-    write_regs(address, words);
-  endtask
-
-  // The read's header is taken at fab_clk edge taken
-  task automatic read_regs_at(logic [15:0] address, int count, output logic [31:0] words [$], output int taken);
-    int          edges;
-    logic [32:0] beat;
-    words = {};
-    responses.delete();
-    send_beat(header(2'b10, count, address), 1'b1, 0, taken);
-    edges = 0;
-    while (responses.size() < count + 1) begin
-      @(posedge fab_clk);
-      edges++;
-      if (edges > 2000) begin
-        fail($sformatf("no complete response to a read of %0d words at %h", count, address));
-        finish_run();
-      end
-    end
-    @(negedge fab_clk);
-    beat = responses.pop_front();
-    if (beat !== {1'b0, header(2'b10, count, address)}) begin
-      fail($sformatf("response header %h to a read of %0d words at %h", beat, count, address));
-    end
-    for (int i = 0; i < count; i++) begin
-      beat = responses.pop_front();
-      if (beat[32] !== (i == count - 1)) begin
-        fail($sformatf("tlast %b on word %0d of %0d, read at %h", beat[32], i, count, address));
-      end
-      words.push_back(beat[31:0]);
-    end
-  endtask
-
-  task automatic read_regs(logic [15:0] address, int count, output logic [31:0] words [$]);
-    int taken;
-    read_regs_at(address, count, words, taken);
-  endtask
-
-  task automatic read_reg(logic [15:0] address, output logic [31:0] value);
-    logic [31:0] words [$];
-    read_regs(address, 1, words);
-    value = words[0];
-  endtask
-
-  // STATUS bits 15:8 until they read the given state
-  task automatic wait_state(logic [7:0] state, string what);
-    logic [31:0] status;
-    for (int polls = 0; polls < 400; polls++) begin
-      read_reg(REG_STATUS, status);
-      if (status[15:8] === state) begin
-        return;
-      end
-    end
-    fail($sformatf("%s: STATUS %h never showed state %0d", what, status, state));
-    finish_run();
-  endtask
-
-  // ==========================================================================
   // Design figures
   // ==========================================================================
-
-  int engines = 0;
-  int revision = 0;
-  int strobe_cycles = 0;
-  int low_cycles = 0;
-
-  // Revision 0 is release 1.1, 1 release 1.2 and the 9.0 GS/s base, 2 ECO 2
-  task automatic read_id();
-    logic [31:0] id;
-    read_reg(REG_ID, id);
-    engines = int'(id[3:0]);
-    revision = int'(id[7:4]);
-    if (id[31:16] !== 16'h1CA1 || engines < 2 || engines > 4) begin
-      fail($sformatf("ID reads %h", id));
-      finish_run();
-    end
-    case (revision)
-      0, 1: begin
-        strobe_cycles = 1;
-        low_cycles = 1;
-      end
-      2: begin
-        strobe_cycles = 2;
-        low_cycles = 2;
-      end
-      default: begin
-        fail($sformatf("ID revision %0d has no strobe rule", revision));
-        finish_run();
-      end
-    endcase
-    $display("NOTE ID %h: revision %0d, %0d engines, strobes of %0d cycle(s) at least %0d low cycle(s) apart",
-             id, revision, engines, strobe_cycles, low_cycles);
-  endtask
-
-  // Commit to commit: 275 + 256 R + CL
-  function automatic int update_cycles();
-    int r;
-    r = 24 / engines;
-    return 275 + 256 * r + (2 * r + 4 * ((6 + engines - 1) / engines) + 8) + 120 +
-           ((36 + engines - 1) / engines + 10) + 24;
-  endfunction
 
   // Commit cycle K of update n after a capture whose first valid sample is
   // on adc_data in cycle capture: one cycle to the tile pins, then n updates.
@@ -551,12 +153,7 @@ module ical_mend_tb;
     mark = strobes.size();
     edge_index = edge_for(fab_edge + 8, 0);
     timed_write(REG_CONTROL, HOST_COMMIT, edge_index, landing);
-    repeat (64) @(posedge clk);
-    if (strobes.size() != mark + 1) begin
-      fail($sformatf("%0d trim strobes for one host commit while stopped", strobes.size() - mark));
-      finish_run();
-    end
-    measured = strobes[mark].start - next_clk_edge(edge_index);
+    host_commit_delay(mark, edge_index, measured);
   endtask
 
   // Compute reset, then the crossing latency at the new clock phase. Every
@@ -660,24 +257,14 @@ module ical_mend_tb;
   // Host commit at the loop's commit
   // ==========================================================================
 
-  function automatic logic [47:0] code_of(logic [11:0] accumulators [LANES]);
-    logic [47:0] codes;
-    for (int p = 0; p < LANES; p++) begin
-      codes[6*p +: 6] = {~accumulators[p][11], accumulators[p][10:6]};
-    end
-    return codes;
-  endfunction
-
   // The request reaches the sequencer in cycle K of the loop's commit, with
   // enable cleared during the update. Each commit must show a strobe of its
   // own, the host commit's with the staged code.
   task automatic test_host_commit();
-    logic [31:0] words [$];
     logic [31:0] status;
     logic [17:0] coefs [32];
     logic [11:0] accumulators [LANES];
     logic [47:0] code_staged;
-    logic [31:0] random;
     logic [15:0] count_before;
     strobe_t     seen [$];
     int          edge_index;
@@ -693,26 +280,12 @@ module ical_mend_tb;
     configure(input_word, TRIM_SHIFT, TRACK_SHIFT);
 
     // Staged values, with trim codes away from the reset code
-    random = 32'h1357_9bdf;
-    for (int i = 0; i < 32; i++) begin
-      random = xorshift(random);
-      coefs[i] = random[17:0];
-    end
-    for (int p = 0; p < LANES; p++) begin
-      random = xorshift(random);
-      accumulators[p] = random[11:0] | 12'h100;
+    draw_staged(32'h1357_9bdf, coefs, accumulators);
+    foreach (accumulators[p]) begin
+      accumulators[p] = accumulators[p] | 12'h100;
     end
     code_staged = code_of(accumulators);
-    words = {};
-    foreach (coefs[i]) begin
-      words.push_back({{14{coefs[i][17]}}, coefs[i]});
-    end
-    write_regs(REG_COEF, words);
-    words = {};
-    foreach (accumulators[p]) begin
-      words.push_back({{20{accumulators[p][11]}}, accumulators[p]});
-    end
-    write_regs(REG_TRIM, words);
+    write_staged(coefs, accumulators);
     read_reg(REG_STATUS, status);
     count_before = status[31:16];
 
@@ -784,18 +357,7 @@ module ical_mend_tb;
     if (status[15:8] !== 8'd0 || status[2] !== 1'b0) begin
       fail($sformatf("STATUS %h, expected stopped with nothing pending", status));
     end
-    read_regs(REG_COEF, 32, words);
-    foreach (coefs[i]) begin
-      if (words[i] !== {{14{coefs[i][17]}}, coefs[i]}) begin
-        fail($sformatf("coefficient register %h reads %h, staged %h", REG_COEF + i, words[i], coefs[i]));
-      end
-    end
-    read_regs(REG_TRIM, LANES, words);
-    foreach (accumulators[p]) begin
-      if (words[p] !== {{20{accumulators[p][11]}}, accumulators[p]}) begin
-        fail($sformatf("trim register %h reads %h, staged %h", REG_TRIM + p, words[p], accumulators[p]));
-      end
-    end
+    check_staged("", coefs, accumulators);
   endtask
 
   // ==========================================================================
@@ -1121,7 +683,7 @@ module ical_mend_tb;
     logic [47:0] code;
     ready_seen = -1;
     while (ready_seen < 0 && cycle < landing + 3000) begin
-      read_regs_at(REG_STATUS, 1, words, taken);
+      read_regs_at(REG_STATUS, 1, 0, words, taken);
       if (words[0][0] === 1'b1) begin
         ready_seen = landing_of(taken) - 1;
       end
@@ -1239,6 +801,7 @@ module ical_mend_tb;
     int    first;
     int    last;
     int    step;
+    note_cycles = 1'b1;
     if (!$value$plusargs("test=%s", test)) begin
       test = "";
     end
@@ -1249,11 +812,7 @@ module ical_mend_tb;
       fail($sformatf("+variant=%s is neither a nor b", variant));
       finish_run();
     end
-    wait (rst_n === 1'b1 && fab_rst_n === 1'b1);
-    repeat (8) @(posedge fab_clk);
-    while (s_axis_tready !== 1'b1) begin
-      @(posedge fab_clk);
-    end
+    wait_port_ready();
     @(posedge clk);
     settled = 1'b1;
     $display("NOTE test %s variant %s, clk %0d ps, fab_clk %0d ps", test, variant, period_ps, FAB_PERIOD_PS);

@@ -5,7 +5,9 @@
 """Writes the file list of a design for the adjacent-commit bench, or reads
 the logs of its runs into a table. A run passes when the simulator exits 0
 and the bench's last verdict is BENCH PASS. The table fails when a run fails
-that the list of misses does not name, or when a listed miss passes."""
+that the list of misses does not name, or when a listed miss passes. The file
+list names the bench's folder as an include path, for the host tasks that the
+benches share."""
 
 import argparse
 import json
@@ -16,7 +18,9 @@ from pathlib import Path
 
 def file_list(args):
     design = json.loads(Path(args.design).read_text())
-    files = args.models + design["files"] + [args.bench]
+    # Not every simulator looks for an include beside the file that names it
+    include = f"+incdir+{Path(args.bench).parent}"
+    files = [include] + args.models + design["files"] + [args.bench]
     Path(args.output).write_text("\n".join(files) + "\n")
 
 
