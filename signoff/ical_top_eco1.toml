@@ -63,7 +63,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 1238
+max    = 1246
 
 [[goal]]
 figure = "cells_removed"
@@ -71,7 +71,7 @@ max    = 448
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 4273
+max    = 4298
 
 [[goal]]
 figure = "power_mw"

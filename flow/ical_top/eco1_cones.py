@@ -427,9 +427,11 @@ def main():
 
     # Routed nets by value
     # Routed nets by value, of register, macro and port outputs and of the
-    # buffers behind them alone: random words cannot tell two gates apart
-    # whose functions differ in rare cases, such as a wide address decode,
-    # so every gate of a patched cone is copied.
+    # buffers behind them alone, each taken for a patched net of the same kind
+    # alone: random words cannot tell two gates apart whose functions differ
+    # in rare cases, such as a wide address decode, nor such a gate from the
+    # register that it passes in every other case (a reset or'ed with a
+    # decode), so every gate of a patched cone is copied.
     by_value, members = {}, defaultdict(list)
     for net, vector in sorted(routed_values.items()):
         if informative(vector) and net in routed.driver and buffered_leaf(routed, cells, net):
@@ -458,7 +460,7 @@ def main():
         source = patched.driver.get(net)
         if source and (source[0], source[1]) in register_nets:
             return register_nets[(source[0], source[1])]
-        if informative(vector) and vector in by_value:
+        if informative(vector) and vector in by_value and buffered_leaf(patched, cells, net):
             reused.add(by_value[vector])
             return by_value[vector]
         if patched_keys.get(net) in by_structure and routed_values[by_structure[patched_keys[net]]] == vector:
