@@ -1426,21 +1426,20 @@ measurement arrives, and a host commit that meets the loop's commit is served
 a cycle later (sections 3.3 and 4.1, interface specification, sections 2.2
 and 6). The 9.0 GS/s base takes all but the last, since ECO 2 spaces its
 commits itself (section 12). The goals of the ECO are derived from the patch's own synthesis
-and listed below. The copied cones hold 560 gates and 59 registers, 619
-cells with 3,035 signal pins, and the released synthesis has 448 gates
-behind the 60 changed endpoints. The mends take 163 of the gates and 13 of
-the registers.
+and listed below. The copied cones hold 564 gates and 59 registers, 623
+cells with 3,052 signal pins, and the released synthesis has 448 gates
+behind the 60 changed endpoints. The mends add 13 of the registers.
 
 ==============================  ==============================================
 Goal                            Bound
 ==============================  ==============================================
 Start cells moved               0
 Start cells resized             0
-Cells added                     at most 1,238: the 619 cells of the patch,
+Cells added                     at most 1,246: the 623 cells of the patch,
                                 and at most as many repair buffers
 Cells removed                   at most 448, the released gates behind the
                                 changed endpoints
-Nets routed again               at most 4,273: a net for each signal pin of
+Nets routed again               at most 4,298: a net for each signal pin of
                                 the patch, and two for each repair buffer
 Top power, workload at TT       below 145.7 mW, release 1.1's goal
 ==============================  ==============================================
@@ -1982,7 +1981,7 @@ the core's east edge, and clusters moved off the tiles stand in the
 channels. The check allows 12 um in the tile and 40 um in the top. The share
 is the spares' area over the area of the level's other cells, fill, taps
 and decaps left out, and must be at least 1%. The figures below are those
-of the routed base (run record base_02).
+of the routed base (run record mend_01).
 
 =====================  ==========  ==========
 Figure                 Tile        Top
@@ -1992,8 +1991,8 @@ Clusters (grid,        25, 0, 2    27, 18, 3
 strip, unit)
 Spare cells            513         912
 Spare area             61.4 um2    109.2 um2
-Share of cell area     1.49%       2.01%
-Reach (limit)          11.4 um     37.9 um
+Share of cell area     1.49%       1.92%
+Reach (limit)          11.4 um     37.7 um
                        (12 um)     (40 um)
 =====================  ==========  ==========
 
@@ -2021,7 +2020,7 @@ ECOs.
 The spare flops are clocked every cycle. From the flop's clock-pin energy
 of about 0.6 fJ a cycle, each adds about 0.7 uW at 1.125 GHz before its
 share of the tree, some 0.04 mW in the tile and 0.07 mW in the top. The
-power goals of section 11.4 hold with them (run record base_02).
+power goals of section 11.4 hold with them (run record mend_01).
 
 12.4 ECO 2 in metal
 -------------------
@@ -2056,7 +2055,7 @@ Spare                   Connection
 
 The nets that the change touches are listed below with the layers of their
 base wiring, as the stage found them on the routed base (run record
-base_02). A tap on a buffer tree is the tree's net with a sink nearest the
+mend_01). A tap on a buffer tree is the tree's net with a sink nearest the
 change, so that a new load joins the tree where it is. The stage adds six
 nets of its own: the new QN, the four new D nets and the not-spaced net.
 
@@ -2064,12 +2063,11 @@ nets of its own: the new QN, the four new D nets and the not-spaced net.
 Net                                                Base layers
 =================================================  ==============
 Old D of ``u_trim.trim_stb``                       M1 to M4
-Old D of ``cmt_stb``                               M1 to M4
-Old D of ``cmt_host``                              M1 to M3
+Old D of ``cmt_stb``                               M1 to M3
+Old D of ``cmt_host``                              M1 to M4
 Old D of ``host_pending_q``                        M1 to M3
-QN of ``u_trim.trim_stb``                          M1 to M3
-Scan input of the chain's next register, behind    M1 to M3
-a buffer of that QN
+QN of ``u_trim.trim_stb``, also the scan input of  M1 to M4
+the chain's next register
 QN tap of ``cmt_stb``                              M1 to M4
 QN tap of ``u_reset.core_rst_n``                   M1 to M4
 Tie net of the cluster taken                       M1 to M3
@@ -2088,7 +2086,7 @@ keep to. The ECO stage refuses a touched net whose base wiring leaves M1 to
 M4 and routes the touched nets in M2 to M4. The router rewires a touched net
 whole and may move its neighbours, but only within the changed layers, since
 the frozen check holds M5 to M9 and vias 4 to 8. The goal bounds the nets
-rerouted at 40: the 19 nets of the change and up to 21 neighbours. The ECO
+rerouted at 40: the 18 nets of the change and up to 22 neighbours. The ECO
 adds, removes, moves and resizes no cell.
 
 12.5 Clock, scan, reset and hold of the new register
@@ -2097,31 +2095,30 @@ adds, removes, moves and resizes no cell.
 The new register's clock pin is on a leaf of the base's tree, and its scan
 enable on a leaf of the base's scan enable, so neither net changes. It joins
 the chain that runs through ``u_trim.trim_stb``, right after it and ahead of
-``u_reset.tile_rst_n[2]``, so the chain grows by one and the design keeps
-full scan. The top's segments of the ECO top hold 193 or 194 flops,
-and its 32 chains 1,609 to 1,611 flops with the tiles' segments; they
-still differ by at most two. Its reset is synchronous, through the same D net
-as ``u_trim.trim_stb``'s today.
+``u_combiner.tag_bin[2][1]``, so the chain grows by one and the design
+keeps full scan. The top's segments of the ECO top hold 193 to 195 flops,
+and its 32 chains 1,609 to 1,612 flops with the tiles' segments. Its reset
+is synchronous, through the same D net as ``u_trim.trim_stb``'s today.
 
-The register stands in a grid cluster inside the sequencer region, 4 um
-from ``cmt_stb`` and 98 um from ``u_trim.trim_stb``, which stands in the
-south channel beside the port register. It is on another leaf, so its hold
-is measured, not inherited. The changed endpoints and the scan hops after
-the ECO, in the layout tool's timer on the ECO layout's extraction, are
-listed below in ps (run record base_02).
+The register stands in the cluster inside the sequencer region, 16.6 um
+from ``cmt_stb`` and 20.9 um from ``u_trim.trim_stb``, which stands in the
+spine beside the region, 93 um from the south port register. It is on
+another leaf, so its hold is measured, not inherited. The changed endpoints
+and the scan hops after the ECO, in the layout tool's timer on the ECO
+layout's extraction, are listed below in ps (run record mend_01).
 
 =============================================  ========  ========  ========
 Endpoint                                       Setup SS  Hold SS   Hold FF
 =============================================  ========  ========  ========
-``strobe_second`` D                            +535.0    +174.5    +83.8
-``strobe_second`` SI (hop from ``trim_stb``)   +557.3    +152.7    +79.3
-``u_trim.trim_stb`` D                          +517.4    +139.8    +63.8
-``cmt_stb`` D                                  +269.8    +133.4    +64.7
-``cmt_host`` D                                 +224.0    +168.2    +80.4
-``host_pending_q`` D                           +243.4    +152.7    +71.3
-``u_reset.tile_rst_n[2]`` SI (hop from the     +656.4    +77.6     +30.6
+``strobe_second`` D                            +447.5    +194.2    +88.9
+``strobe_second`` SI (hop from ``trim_stb``)   +655.2    +93.5     +36.6
+``u_trim.trim_stb`` D                          +455.3    +158.0    +69.2
+``cmt_stb`` D                                  +142.1    +164.7    +74.9
+``cmt_host`` D                                 +94.2     +205.9    +93.4
+``host_pending_q`` D                           +165.3    +137.6    +58.8
+``u_combiner.tag_bin[2][1]`` SI (hop from the  +655.2    +106.5    +45.6
 new register)
-``u_south.trim_stb`` D                         +595.8    +144.3    +59.9
+``u_south.trim_stb`` D                         +523.3    +182.8    +85.2
 =============================================  ========  ========  ========
 
 No hold buffer is needed, and the buffers of the cluster stay unused.
@@ -2131,13 +2128,13 @@ No hold buffer is needed, and the buffers of the cluster stay unused.
 
 The strobe's path to the south port keeps its register and output net, so
 its output budget of 518 ps (section 11.1) is met as in the base: sign-off
-gives the ``trim_code`` group, the least of the south outputs, +109.1 ps at
-SS. The new paths are register to register within the sequencer and trim
-units, each with one gate added, and keep at least +224 ps at SS. Sign-off
-of the ECO top gives +38.0 ps of setup at SS and +17.4 ps of hold at FF over
+gives the ``trim_code`` group, the least of the outputs, +139.1 ps at SS.
+The new paths are register to register within the sequencer and trim
+units, each with one gate added, and keep at least +94.2 ps at SS. Sign-off
+of the ECO top gives +49.3 ps of setup at SS and +18.1 ps of hold at FF over
 the whole top, neither on a changed path, and the flat commit strobe to the
 eight tiles is timed on the ECO top by the target checks (run record
-base_02).
+mend_01).
 
 12.7 Verification of ECO 2
 --------------------------

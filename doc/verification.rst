@@ -644,7 +644,8 @@ set. The RTL keeps them through the mends, ``mend/rtl.patch`` in both grades
 and ``mend/rtl_standard.patch`` in the 8.5 GS/s grade alone, and each case
 fails on the copies without them. It drives
 ``ical_top`` as the adjacent-commit bench does, with the same clock plan,
-packets and strobe monitor, and takes one case a run (``+test=NAME``, with
+packets and strobe monitor from the include that the own benches share
+(``bench/ical_bench_host.svh``), and takes one case a run (``+test=NAME``, with
 ``+variant=a`` or ``b`` where a case has two). ``make mend-check`` runs every
 case on four copies of the RTL: ECO 1 and ECO 2 as mended, and the same two
 with their mends taken back, called delivered below. The table of runs
@@ -696,7 +697,7 @@ Case                   Drives                                      Passes when
                        with enable kept (variant b). The write     setting) or those of a write at K + 60
                        lands at each cycle from K - 175 to         (old setting), and the sweep gives both
                        K - 105
-``track_shift``        Tracking shift 15, then 8, input at        ``ESTIMATE`` and the lock bit after the
+``track_shift``        Tracking shift 15, then 8, input at         ``ESTIMATE`` and the lock bit after the
                        ``CARRIER`` + 150. The write lands at each  second loop commit K equal those of a
                        cycle from K - 150 to K - 80 of the second  write at K - 1,000 (new shift) or at
                        update, the first that moves the estimate   K + 60 (old shift), and the sweep gives
