@@ -64,6 +64,16 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
             passed, recorded
 32  18      release build, 01e4d18,    +40.6     0           +16.2     -           0        92,535
             ECO 1 and both levels
+33  m01     ECO 1 with the mends,      -         -           -         -           -        92,535
+            trim copy in the trim
+            unit, stage failed
+            (moved cell)
+34  m01     ECO 1, copy in the         +23.2     0           +10.8     -           0        92,535
+            registers, whole sign-off
+            failed (equiv, gatesim)
+35  m01     ECO 1, cone search         +39.2     0           +16.1     -           0        92,535
+            mended, whole sign-off,
+            recorded
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 The table lists the runs of the tile.
@@ -92,6 +102,8 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
 15  17      release 1.1 clean build,   +38.3     0           +11.2     -           0        6,782
             whole sign-off, passed
 16  17      release build, b3ad4fd     +38.3     0           +11.2     -           0        6,782
+17  m01     clean build, whole         +38.3     0           +11.2     -           0        6,782
+            sign-off, recorded
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 The table lists the runs of the 9.0 GS/s grade. Its figures are flat, both
@@ -119,6 +131,14 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
             sign-off, recorded
 9   03      release build, fd8f916,    +24.0     0           +11.6     -           0        92,535
             all five levels
+10  m01     mended base top, repair    +37.0     0           +17.8     -           0        92,535
+            stage failed (one slew
+            violation, top alone)
+11  m01     base tile and mended base  +21.7     0           +11.9     -           0        92,535
+            top, whole sign-off,
+            recorded
+12  m01     ECO 2 on the mended base,  +21.7     0           +11.9     -           0        92,535
+            whole sign-off, recorded
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 Records are named top_NN_*.rst, tile_NN_*.rst and, for the 9.0 GS/s grade,
@@ -138,6 +158,12 @@ the release build's data, with no run of the layout flow. Runs 25 and 26
 (top) and 14 (tile) are the first layouts of release 1.1's changes, and
 runs 27 (top) and 15 (tile) its clean build, commit 7a283df, and runs 28
 (top) and 16 (tile) its release build, commit b3ad4fd.
+Records base_01, base_02 and mend_01 are named by their subject, and
+mend_01 holds runs m01 of the three tables: its top runs 33 and 34 give the
+ECO stage's own figures, and runs 10 to 12 of the grade the top's repair
+stage alone and then flat timing on the sign-off command's netlists and
+extraction. The tile's run 17 gives the 8.5 GS/s tile, rebuilt from an
+empty folder to the same figures.
 Record fast_04 traces the fast top's view check miss and checks the
 hand-off views of both grades on release 1.3's release build, with no run
 of the layout flow.
