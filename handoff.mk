@@ -90,6 +90,8 @@ pictures: doc/images/ical_top.png doc/images/ical_tile.png doc/images/ical_top_f
 # The constraints go over with the grade's period in place of its setting.
 FAST_BUILD_TILE  := build/$(TILE)_fast
 FAST_TILE_LAYOUT := $(FAST_BUILD_TILE)/results/asap7/$(TILE)/base
+# This make runs at the standard grade, whose top folder ECO2_RESULTS names
+FAST_ECO2_RESULTS := build/$(FAST_TOP_NAME)/results/asap7/$(TOP)/eco2
 
 # $(call handoff_top,LAYOUT,SIGNOFF NAME,VIEW CHECK,VIEWS)
 handoff_top       = $(1)/6_final.gds:$(TOP).gds $(1)/6_final.v:$(TOP).v $(1)/6_final.spef:$(TOP)_flow.spef \
@@ -104,7 +106,7 @@ handoff_tile      = $(1)/6_final.gds:$(TILE).gds $(1)/6_final.v:$(TILE).v $(1)/6
 
 HANDOFF_STANDARD_TOP  := $(call handoff_top,$(ECO_RESULTS),$(ECO_NAME),$(ECO_BUILD)/view_check,$(ECO_BUILD)/views)
 HANDOFF_STANDARD_TILE := $(call handoff_tile,$(TILE_RESULTS),$(TILE),build/view_check,$(TILE_VIEWS))
-HANDOFF_FAST_TOP      := $(call handoff_top,$(ECO2_RESULTS),$(ECO2_NAME),$(ECO2_BUILD)/view_check,\
+HANDOFF_FAST_TOP      := $(call handoff_top,$(FAST_ECO2_RESULTS),$(ECO2_NAME),$(ECO2_BUILD)/view_check,\
                            $(ECO2_BUILD)/views)
 HANDOFF_FAST_TILE     := $(call handoff_tile,$(FAST_TILE_LAYOUT),$(TILE)_fast,build/view_check_fast,\
                            $(FAST_BUILD_TILE)/views)
