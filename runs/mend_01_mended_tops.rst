@@ -156,6 +156,11 @@ base tile's. The mutants' survivors are the four of the verification plan,
 section 5.2. CI on commit 7828945 passed in 17 min 17 s while the two
 tiles' sign-offs shared the machine.
 
+``make handoff`` first failed, since its fast grade took ECO 2's layout
+from the standard grade's top folder; with the folder named, it passed the
+view checks of both grades' tiles and tops (378 and 415 ports) and the final
+SDC checks, and collected the views, the spare lists and ECO 2's mask list.
+
 Not run here: ``make signoff`` as a whole (its steps were run one by one,
 and release 1.1's top, unchanged to its 6_final.def, was not signed off
 again) and a release build on a fresh checkout.
