@@ -770,22 +770,51 @@ include flow/common/mend_check.mk
 # Read latency and the start of the pending set's bin words
 # ----------------------------------------------------------------------------
 # The figures of the interface specification, section 6, on both grades'
-# delivered tops; the bench fails when one differs from the bound given.
-LATENCY_DIR       := build/latency
-LATENCY_DESIGNS   := eco1:$(ECO_SOURCE)/design.json:0.941 eco2:$(ECO2_SOURCE)/design.json:0.888
-LATENCY_BOUNDS    := +bin_first=410 +read_halves=3 +read_offset=5
+# delivered tops. Reads of register words and of snapshot words are timed for
+# every N from 1 to 256 at every phase of fab_clk to clk; the bench fails a
+# read over the bound read_num N / read_den + read_offset, rounded down, and
+# a bin-word start other than the one given. The runs are split by word
+# count into parts of about equal length (941 phases at 941 ps, 111 at
+# 888 ps) and run side by side. scripts/latency_figures.py then checks that
+# every count of every kind was timed at every phase and writes
+# bench/latency_figures.txt and bench/latency_reads.csv.
+LATENCY_DIR         := build/latency
+LATENCY_DESIGNS     := eco1:$(ECO_SOURCE)/design.json eco2:$(ECO2_SOURCE)/design.json
+LATENCY_PERIOD_eco1 := 0.941
+LATENCY_PERIOD_eco2 := 0.888
+LATENCY_BIN_FIRST   := 410
+LATENCY_BOUND       := 13 8 6
+LATENCY_KINDS       := register snapshot
+LATENCY_RANGES_eco1 := 1-91 92-128 129-157 158-181 182-202 203-222 223-239 240-256
+LATENCY_RANGES_eco2 := 1-256
+LATENCY_JOBS        := 7
+LATENCY_RUNS        := $(foreach grade,eco1 eco2,$(grade)_bins_$(LATENCY_BIN_FIRST) \
+                         $(foreach kind,$(LATENCY_KINDS),$(foreach range,$(LATENCY_RANGES_$(grade)),$(grade)_$(kind)_$(range))))
 
-.PHONY: latency-figures
+.PHONY: latency-figures latency-runs
 
 latency-figures: $(ECO_SOURCE)/design.json $(ECO2_SOURCE)/design.json
 	rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
 	for entry in $(LATENCY_DESIGNS); do \
-	  name=$${entry%%:*}; rest=$${entry#*:}; design=$${rest%%:*}; period=$${rest#*:}; \
+	  name=$${entry%%:*}; design=$${entry#*:}; \
 	  python3 scripts/adjacent_check.py files --design $$design --bench bench/ical_latency_tb.sv \
 	    --models $(ADJACENT_MODELS) --output $(LATENCY_DIR)/$$name.f || exit 1; \
-	  $(call simulate_verdict,$(LATENCY_DIR)/$$name.f,ical_latency_tb,$(LATENCY_DIR)/latency_$$name.log,\
-	    +period_ns=$$period $(LATENCY_BOUNDS)); \
-	  grep -E '^(NOTE|READ|BINS)' $(LATENCY_DIR)/latency_$$name.log; \
-	  grep -q '^BENCH PASS' $(LATENCY_DIR)/latency_$$name.log && grep -q '^simulator exit 0' $(LATENCY_DIR)/latency_$$name.log \
-	    || { echo "FAIL latency figures of $$name, see $(LATENCY_DIR)/latency_$$name.log"; exit 1; }; \
 	done
+	$(MAKE) --no-print-directory -j $(LATENCY_JOBS) latency-runs
+	python3 scripts/latency_figures.py --logs $(LATENCY_DIR) --grades eco1:$(LATENCY_PERIOD_eco1) eco2:$(LATENCY_PERIOD_eco2) \
+	  --kinds $(LATENCY_KINDS) --bound $(LATENCY_BOUND) --bin-first $(LATENCY_BIN_FIRST) \
+	  --figures bench/latency_figures.txt --table bench/latency_reads.csv
+
+latency-runs: $(LATENCY_RUNS:%=$(LATENCY_DIR)/%.log)
+
+# One run, named grade_bins_K or grade_kind_first-last
+latency_run = $(subst _, ,$*)
+
+$(LATENCY_DIR)/%.log:
+	$(call simulate_verdict,$(LATENCY_DIR)/$(word 1,$(latency_run)).f,ical_latency_tb,$@,\
+	  +period_ns=$(LATENCY_PERIOD_$(word 1,$(latency_run))) \
+	  $(if $(filter bins,$(word 2,$(latency_run))),+bin_first=$(word 3,$(latency_run)),\
+	  +read_kind=$(word 2,$(latency_run)) $(patsubst %,+read_first=%,$(word 1,$(subst -, ,$(word 3,$(latency_run))))) \
+	  $(patsubst %,+read_last=%,$(word 2,$(subst -, ,$(word 3,$(latency_run))))) \
+	  +read_num=$(word 1,$(LATENCY_BOUND)) +read_den=$(word 2,$(LATENCY_BOUND)) +read_offset=$(word 3,$(LATENCY_BOUND))))
+	@echo "$* $$(grep -c '^READ' $@) counts, $$(grep -E '^(BENCH|simulator)' $@ | tr '\n' ' ')"

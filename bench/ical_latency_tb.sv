@@ -38,10 +38,18 @@ module ical_latency_tb;
 
   // Each read goes alone, with the sequencer stopped, and the header edges
   // take once each phase of fab_clk to clk that the two periods give at the
-  // 1 ps step of the simulation. The coefficient words read back 0 after the
-  // reset. The bound is read_halves N / 2 + read_offset, rounded down.
-  int read_halves = 0;
-  int read_offset = 0;
+  // 1 ps step of the simulation. A register read begins at the first
+  // coefficient, so that its words are coefficient and trim words and
+  // unmapped addresses, which all read 0 after the reset. A snapshot read
+  // begins inside lane 4's snapshot and runs on into lane 5's; its words are
+  // not compared, since the memories hold no capture. The bound is
+  // read_num N / read_den + read_offset, rounded down.
+  localparam logic [15:0] SNAPSHOT_START = 16'h19EA;
+
+  string read_kind = "";
+  int    read_num = 0;
+  int    read_den = 0;
+  int    read_offset = 0;
 
   // Time from fab_clk edge index to the clk edge before it, in ps
   function automatic longint edge_phase(int index);
@@ -64,6 +72,7 @@ module ical_latency_tb;
 
   task automatic measure_reads(int count);
     logic [31:0] words [$];
+    logic [15:0] address;
     longint      phases;
     bit          covered [longint];
     int          latency;
@@ -76,7 +85,8 @@ module ical_latency_tb;
     shortest = 1 << 30;
     longest = 0;
     at_bound = 0;
-    bound = (read_halves * count) / 2 + read_offset;
+    bound = (read_num * count) / read_den + read_offset;
+    address = (read_kind == "snapshot") ? SNAPSHOT_START : REG_COEF;
     phases = period_ps / common_divisor(period_ps, FAB_PERIOD_PS);
     for (int read = 0; read < phases; read++) begin
       target = fab_edge + 2;
@@ -84,23 +94,26 @@ module ical_latency_tb;
         target++;
       end
       covered[edge_phase(target)] = 1'b1;
-      read_timed(REG_COEF, count, target, words, latency);
+      read_timed(address, count, target, words, latency);
       if (beat_edge != target) begin
         fail($sformatf("read header taken at fab_clk edge %0d, offered for %0d", beat_edge, target));
       end
-      foreach (words[i]) begin
-        if (words[i] !== 32'd0) begin
-          fail($sformatf("coefficient word %0d reads %h after the reset", i, words[i]));
+      if (read_kind == "register") begin
+        foreach (words[i]) begin
+          if (words[i] !== 32'd0) begin
+            fail($sformatf("register word %0d from %h reads %h after the reset", i, address, words[i]));
+          end
         end
       end
       shortest = (latency < shortest) ? latency : shortest;
       longest = (latency > longest) ? latency : longest;
       at_bound += (latency == bound);
     end
-    $display("READ %0d word(s): %0d to %0d fab_clk cycles, header to last beat, %0d reads, %0d at the bound %0d",
-             count, shortest, longest, phases, at_bound, bound);
+    $display("READ %s %0d word(s): %0d to %0d fab_clk cycles, header to last beat, %0d reads, %0d at the bound %0d",
+             read_kind, count, shortest, longest, phases, at_bound, bound);
     if (longest > bound) begin
-      fail($sformatf("read of %0d word(s) took %0d fab_clk cycles, over the bound %0d", count, longest, bound));
+      fail($sformatf("%s read of %0d word(s) took %0d fab_clk cycles, over the bound %0d", read_kind, count, longest,
+                     bound));
     end
   endtask
 
@@ -181,24 +194,35 @@ module ical_latency_tb;
   // Run
   // ==========================================================================
 
+  // One run measures either the bin-word start (+bin_first) or the reads of
+  // one kind (+read_kind=register or snapshot) for N = +read_first to
+  // +read_last, against the bound +read_num N / +read_den + +read_offset.
   initial begin
     int bin_first;
-    watchdog_cycles = 2000000;
-    if (!$value$plusargs("bin_first=%d", bin_first) || !$value$plusargs("read_halves=%d", read_halves) ||
-        !$value$plusargs("read_offset=%d", read_offset)) begin
-      fail("give the figures to hold: +bin_first, +read_halves and +read_offset");
-      finish_run();
-    end
+    int read_first;
+    int read_last;
+    watchdog_cycles = 200000000;
     wait_port_ready();
-    $display("NOTE clk %0d ps, fab_clk %0d ps, bounds K + %0d and %0d N / 2 + %0d", period_ps, FAB_PERIOD_PS,
-             bin_first, read_halves, read_offset);
-
-    measure_reads(1);
-    measure_reads(2);
-    measure_reads(4);
-    measure_reads(8);
-    measure_reads(16);
-    measure_bin_start(bin_first);
+    if ($value$plusargs("bin_first=%d", bin_first)) begin
+      $display("NOTE clk %0d ps, fab_clk %0d ps, bound K + %0d", period_ps, FAB_PERIOD_PS, bin_first);
+      measure_bin_start(bin_first);
+    end else if ($value$plusargs("read_kind=%s", read_kind) && $value$plusargs("read_first=%d", read_first) &&
+                 $value$plusargs("read_last=%d", read_last) && $value$plusargs("read_num=%d", read_num) &&
+                 $value$plusargs("read_den=%d", read_den) && $value$plusargs("read_offset=%d", read_offset)) begin
+      if (!(read_kind inside {"register", "snapshot"}) || read_den < 1 || read_first < 1 || read_last > 256 ||
+          read_first > read_last) begin
+        fail($sformatf("read_kind %s, N %0d to %0d, bound over %0d: none of these can be measured", read_kind,
+                       read_first, read_last, read_den));
+        finish_run();
+      end
+      $display("NOTE clk %0d ps, fab_clk %0d ps, %s reads of %0d to %0d words, bound %0d N / %0d + %0d", period_ps,
+               FAB_PERIOD_PS, read_kind, read_first, read_last, read_num, read_den, read_offset);
+      for (int count = read_first; count <= read_last; count++) begin
+        measure_reads(count);
+      end
+    end else begin
+      fail("give +bin_first, or +read_kind, +read_first, +read_last, +read_num, +read_den and +read_offset");
+    end
     finish_run();
   end
 
