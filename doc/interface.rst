@@ -498,15 +498,17 @@ request is written or sampled in one ``clk`` cycle. A register write takes
 effect at the end of the cycle in which it executes. A staging write of a
 coefficient or trim accumulator reaches the staged copy one cycle later, and
 the cycle in which a staging write is written, in the table below, is that
-later cycle. A read therefore returns
-what the earlier writes of the stream left, with the exceptions of section
-4.1. A read holds back the requests behind it until all its beats are in the
-response FIFO. The last response beat of a read of N words is taken at most
-3 N / 2 + 5 ``fab_clk`` cycles after its header is accepted, as measured in
-simulation at both grades for N = 1, 2, 4, 8 and 16, with ``m_axis_tready``
-high and nothing else queued. A ``STEP_SHIFT`` write reaches every tile as
-sh_0 to sh_3 (``cfg_addr`` 4 to 7, all of ``cfg_we`` high) in the four cycles
-after it, before the next request is taken.
+later cycle. A read therefore returns what the earlier writes of the stream
+left, with the exceptions of section 4.1. A read holds back the requests
+behind it until all its beats are in the response FIFO. The last response
+beat of a read of N register words or of N snapshot words, N from 1 to 256,
+is taken at most 13 N / 8 + 6 ``fab_clk`` cycles after its header is
+accepted at both grades, with ``m_axis_tready`` high, nothing else queued
+and no snapshot read waiting for a capture (below). The bound was measured
+in simulation with the loop stopped, for every N and every phase of
+``fab_clk`` to ``clk`` (run record latency_01). A ``STEP_SHIFT`` write
+reaches every tile as sh_0 to sh_3 (``cfg_addr`` 4 to 7, all of ``cfg_we``
+high) in the four cycles after it, before the next request is taken.
 
 The outcome of requests that meet on one register or resource is listed
 below. The commit cycle is K (specification, section 3.1).

@@ -167,3 +167,6 @@ empty folder to the same figures.
 Record fast_04 traces the fast top's view check miss and checks the
 hand-off views of both grades on release 1.3's release build, with no run
 of the layout flow.
+Record latency_01 times the reads of the interface specification, section
+6, for every count and phase on both grades' ECO copies, with no run of the
+layout flow.
