@@ -27,7 +27,9 @@ snapshot reads at ``0x19EA``; N ran over every count from 1 to 256. The
 bench failed a read over read_num N / read_den + read_offset. The 20
 simulations (two threads each, seven at a time) took 12 min 42 s, and
 ``scripts/latency_figures.py`` wrote ``bench/latency_figures.txt`` and
-``bench/latency_reads.csv`` from their logs.
+``bench/latency_reads.csv`` from their logs. The same target on a clean
+checkout of commit 98c44a3, run after its CI, wrote both files again byte for
+byte in 11 min 12 s.
 
 Results
 =======
