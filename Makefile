@@ -767,6 +767,11 @@ check-bad-adjacent:
 include flow/common/mend_check.mk
 
 # ----------------------------------------------------------------------------
+# One-line RTL faults and the cases that must show them
+# ----------------------------------------------------------------------------
+include flow/common/fault_check.mk
+
+# ----------------------------------------------------------------------------
 # Read latency and the start of the pending set's bin words
 # ----------------------------------------------------------------------------
 # The figures of the interface specification, section 6, on both grades'

@@ -115,11 +115,13 @@ ci-early-tile-fast: ci-grade-place | ci-early-top-fast
 # ----------------------------------------------------------------------------
 # All groups, the longest chain first
 # ----------------------------------------------------------------------------
-# The adjacent-commit case on every top and the mended-fault cases on the
-# delivered and mended tops, with their listed results, in one make, since
-# both read the copies' source keys
+# The adjacent-commit case on every top, the mended-fault cases on the
+# delivered and mended tops, with their listed results, and the one-line
+# faults against their cases, in one make, since all read the copies' source
+# keys
 ci-adjacent: eco-source base-source eco2-source
-	$(MAKE) --no-print-directory -j 1 adjacent-check check-bad-adjacent mend-check check-bad-mend
+	$(MAKE) --no-print-directory -j 1 adjacent-check check-bad-adjacent mend-check check-bad-mend \
+	  fault-check check-bad-faults
 
 ci-groups: ci-bench-top ci-bench-tile ci-layout ci-grade ci-model ci-adjacent
 

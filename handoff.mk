@@ -58,7 +58,7 @@ signoff: layouts
 	$(MAKE) --no-print-directory -j 1 eco1-target-checks
 	$(FAST) target-checks flat-margin TARGET_DATA=signoff
 	$(FAST) reference-check spare-check-tile spare-check-top eco2-checks eco2-target-checks eco2-masks
-	$(MAKE) --no-print-directory -j 1 adjacent-check mend-check
+	$(MAKE) --no-print-directory -j 1 adjacent-check mend-check fault-check
 	$(MAKE) --no-print-directory -j 1 pictures
 
 # Pictures of the released levels of both grades, drawn from the merged GDS

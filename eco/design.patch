@@ -21,7 +21,8 @@ index 450824b..1cfe025 100644
        "+test=valid_drop",
        "+test=stall",
        "+test=nocarrier",
-       "+test=nyquist",
+-      "+test=nyquist",
++      "+test=nyquist+trim_polarity",
 -      "+test=host_commit",
 +      "+test=host_commit+range_host+range_trim_hold",
        "+test=reset_compute",

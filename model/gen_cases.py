@@ -359,6 +359,39 @@ def case_nyquist(engines):
     return case
 
 
+# Lane 3 samples 3.5 ps early against a trim accumulator staged at 1,024
+# (code 48, 4 ps late), so that its rounded difference at the first commit,
+# -7,315 at TRIM_SHIFT 16, lies outside the 13-bit window of the trim unit.
+# With CONTROL.trim_pol set, its step saturates at +2047, the sign of the
+# difference turned, while the other lanes' steps stay inside the range.
+TRIM_POLARITY_SKEW_PS = [0.0, 0.0, 0.0, -3.5, 0.0, 0.0, 0.0, 0.0]
+TRIM_POLARITY_STAGED = [0, 0, 0, 1024, 0, 0, 0, 0]
+TRIM_POLARITY_SHIFT = 16
+
+
+def case_trim_polarity(engines):
+    update = IcalBlock(engines).update_cycles
+    config = staged_writes([[0] * 4 for _ in range(LANES)], TRIM_POLARITY_STAGED)
+    config += packets.write_packet(0x0001, [4])
+    config += settings_writes(carrier_word(0.41), 3, trim_shift=TRIM_POLARITY_SHIFT)
+    mismatch = Mismatch.random(7)
+    mismatch.skew_ps = list(TRIM_POLARITY_SKEW_PS)
+    converter = Converter([Tone(1400, 1 - 0.41, 0.3), Tone(220, 0.2333, 1.0)], mismatch, seed=113)
+    end = 2 * update + 200
+    case = Case("trim_polarity", end + 16, config, converter, always_valid_until(end - 1),
+                post=standard_post(), commit_spacing=update)
+
+    def check(result):
+        commits = result.block.commits
+        assert len(commits) == 2, len(commits)
+        first = commits[0].report
+        assert first.trim_applied, "the first trim step was not applied"
+        assert first.trim_steps[3] == 2047, first.trim_steps
+        assert all(-2048 < step < 2047 for p, step in enumerate(first.trim_steps) if p != 3), first.trim_steps
+    case.check = check
+    return case
+
+
 def case_host_commit(engines):
     update = IcalBlock(engines).update_cycles
     staged = [[400 * (p - 4), 900 * (3 - p), 50 * p, -30 * p] for p in range(LANES)]
@@ -438,6 +471,7 @@ BUILDERS = {
     "stall": case_stall,
     "nocarrier": case_nocarrier,
     "nyquist": case_nyquist,
+    "trim_polarity": case_trim_polarity,
     "host_commit": case_host_commit,
     "reset_compute": case_reset_compute,
     "reset_fabric": case_reset_fabric,
