@@ -476,8 +476,9 @@ After every case's post reads    ``SATURATION`` is read again and must equal the
 Cases in sequence                A run may name several cases joined by ``+``,
                                  with a 16-cycle compute reset between them,
                                  and each case is checked against its own
-                                 files. The model's four new cases run so,
-                                 and there are still twelve runs.
+                                 files. The model's four new cases and the
+                                 case ``trim_polarity`` (section 10.1) run
+                                 so, and there are still twelve runs.
 ``axi_reset``, range holds       Own stimulus forces loop holds of c_0 on
                                  chosen lanes over 13 commits, each checked
                                  against an exact value, and places reads and
@@ -776,3 +777,88 @@ grade's own patches change a line next to a mend of the register block after
 the mends were applied, so the mends are taken back with a fuzz of 3. The
 mends are then applied again to a second copy, which must equal the mended
 copy file for file, so no fuzz can leave a wrong line.
+
+10. One-line faults at the ports
+================================
+
+Some one-line faults of the RTL passed every run of the benches above. Each
+now has a case that shows it at the top's ports, and ``make fault-check``
+puts each fault into a copy of the RTL and runs its case there. The faults
+are listed in ``bench/faults.txt``, each with the patch that makes it
+(``bench/faults/``) and the case of the top-level testbench that must show
+it.
+
+10.1 Trim step saturated by the wrong sign
+------------------------------------------
+
+In the trim unit (``ical_combiner_trim``), a rounded difference that does
+not fit 13 bits saturates the step by its sign, turned when
+``CONTROL.trim_pol`` is set (section 2.7). The fault
+``trim_saturation_sign`` takes the OR of the sign and the polarity bit in
+place of their XOR, so that with the polarity set a negative difference
+saturates at -2048 instead of +2047. No case had the polarity set with a
+difference outside 13 bits: ``nyquist`` sets the polarity with a trim shift
+of 21, and ``saturate`` saturates its steps with the polarity clear.
+
+The model's case ``trim_polarity`` has the carrier of ``nyquist`` above
+fs/2 with the polarity set and a trim shift of 16. Lane 3 samples 3.5 ps
+early against a trim accumulator staged at 1,024 by a host commit before the
+loop starts (code 48, 4 ps late), and the other lanes are on time. At the
+first loop commit lane 3's rounded difference is -7,315, outside 13 bits,
+and its step saturates at +2047, while the other lanes' steps stay between
+-311 and -1,655. The trims take the step, and ``trim_code`` moves from 48
+to 5 in lane 3; with the step at -2048 it would move to 61, and every other
+lane's code would differ too. The second commit saturates every lane's
+step and holds the trims. The case has 5,258 cycles and two commits. The
+generator asserts the first commit's steps and that it applied the trims,
+and ``tests/model/test_trim_polarity.py`` asserts, with the model's trim
+step recorded, that lane 3 alone lies outside 13 bits at the first commit
+and that a step saturated the other way changes that commit's codes.
+
+The released testbench is locked to its twelve runs, so release 1.1 meets
+the case only in ``make fault-check``. ECO 1's and ECO 2's benches run it in
+their sign-off bench after ``nyquist`` (run ``nyquist+trim_polarity``).
+ECO 1 and ECO 2 read other values back in the post reads (the revision in
+``ID`` and ``SATURATION``), so the case reaches each patched copy through a
+patch of its own, ``eco/tests_trim_polarity.patch`` and
+``eco2/tests_trim_polarity.patch``, which ``make case-patches`` writes from
+the generator of each copy. The model tests of each copy regenerate the case
+and fail when the patched files differ.
+
+10.2 Fault runs
+---------------
+
+``make fault-check`` runs each fault's case on release 1.1, ECO 1 and ECO 2
+as they stand and on a copy of each with the fault applied, at each grade's
+clock, in the four-state simulator. A clean run must pass, and a faulted run
+must fail with the testbench's verdict; a faulted run that crashes or ends
+without a verdict, or a missing log, fails the table, as does a patch that
+does not apply exactly. ``make check-bad-faults`` gives the table a faulted
+run's log replaced by its clean run's and a missing log, and both must fail.
+
+10.3 Results
+------------
+
+``make fault-check`` gave the table below (run record faults_01). The six
+runs took 15 s together.
+
+===========  ========================  =====  =======  =================================
+Top          Fault                     Clean  Faulted  Faulted run's first failure
+===========  ========================  =====  =======  =================================
+Release 1.1  ``trim_saturation_sign``  PASS   FAIL     ``trim_code`` at the first commit
+ECO 1        ``trim_saturation_sign``  PASS   FAIL     ``trim_code`` at the first commit
+ECO 2        ``trim_saturation_sign``  PASS   FAIL     ``trim_code`` at the first commit
+===========  ========================  =====  =======  =================================
+
+On every faulted top the first commit's codes were 18, 32, 31, 61, 39, 30,
+19 and 37 in lanes 0 to 7, against the expected 26, 40, 39, 5, 47, 38, 27
+and 45, and the post reads differed in ``STATUS`` (saturation flag clear)
+and in two words of lane 3's trim accumulator. Release 1.1's run failed 11
+checks and ECO 1's and ECO 2's 14.
+
+With the case in ``nyquist+trim_polarity``, the sign-off command's bench,
+coverage and mutants passed on ECO 1's and ECO 2's copies: lines 99.41% and
+branches 99.19% in both, mutants 27 of 30 and 19 of 20 with the four
+survivors of section 5.2, and 20.7 s (ECO 1) and 20.5 s (ECO 2) of
+simulation for the twelve runs, with the two configurations run side by
+side. The draw did not put a mutant on the line of this fault.

@@ -170,3 +170,7 @@ of the layout flow.
 Record latency_01 times the reads of the interface specification, section
 6, for every count and phase on both grades' ECO copies, with no run of the
 layout flow.
+Record faults_01 puts a one-line fault of the trim unit into release 1.1,
+ECO 1 and ECO 2 and runs the case that shows it, with the sign-off
+command's bench, coverage and mutants on both ECO copies, and no run of the
+layout flow.
