@@ -781,10 +781,10 @@ copy file for file, so no fuzz can leave a wrong line.
 10. One-line faults at the ports
 ================================
 
-Some one-line faults of the RTL passed every run of the benches above. Each
-now has a case that shows it at the top's ports, and ``make fault-check``
-puts each fault into a copy of the RTL and runs its case there. The faults
-are listed in ``bench/faults.txt``, each with the patch that makes it
+A one-line fault of the RTL passed every run of the benches above. It now
+has a case that shows it at the top's ports, and ``make fault-check`` puts
+the fault into a copy of the RTL and runs the case there. The faults are
+listed in ``bench/faults.txt``, each with the patch that makes it
 (``bench/faults/``) and the case of the top-level testbench that must show
 it.
 
@@ -861,4 +861,7 @@ coverage and mutants passed on ECO 1's and ECO 2's copies: lines 99.41% and
 branches 99.19% in both, mutants 27 of 30 and 19 of 20 with the four
 survivors of section 5.2, and 20.7 s (ECO 1) and 20.5 s (ECO 2) of
 simulation for the twelve runs, with the two configurations run side by
-side. The draw did not put a mutant on the line of this fault.
+side. The draw did not put a mutant on the line of this fault. The sign-off
+command's gate-level simulation passed every run, the case among them, on
+the synthesized and final netlists of both ECO tops (run record faults_01);
+the whole sign-off was not run again.

@@ -361,7 +361,7 @@ def case_nyquist(engines):
 
 # Lane 3 samples 3.5 ps early against a trim accumulator staged at 1,024
 # (code 48, 4 ps late), so that its rounded difference at the first commit,
-# -7,315 at TRIM_SHIFT 16, lies outside the 13-bit window of the trim unit.
+# -7,315 at a trim shift of 16, lies outside the 13-bit window of the trim unit.
 # With CONTROL.trim_pol set, its step saturates at +2047, the sign of the
 # difference turned, while the other lanes' steps stay inside the range.
 TRIM_POLARITY_SKEW_PS = [0.0, 0.0, 0.0, -3.5, 0.0, 0.0, 0.0, 0.0]

@@ -61,9 +61,20 @@ Sign-off command, partial (``--only lock,design,bench,coverage,mutants``)::
                         mutants 27 of 30 and 19 of 20
 
 The survivors are the four of the verification plan, section 5.2. The draw
-put no mutant on the line of this fault. Gate-level simulation and the
-other sign-off checks were not run with the case; the layouts did not
-change.
+put no mutant on the line of this fault.
+
+``make layouts`` then rebuilt both grades from an empty build folder (17
+min), and the sign-off command's gate-level simulation
+(``--only gatesim``, six threads each, side by side) passed every run on
+the synthesized and the final netlists of both ECO tops, the case among
+them::
+
+    ical_top-eco1       PASS  gatesim  24 of 24 items passed, 376 s
+    ical_top_fast-eco2  PASS  gatesim  24 of 24 items passed, 422 s
+
+The other sign-off checks were not run again: no layout, constraint or RTL
+changed, and the whole sign-off of run record mend_01 was made with the
+bench before the case.
 
 Checks seen to fail
 ===================
