@@ -142,12 +142,19 @@ module ical_tile_gradient
   logic signed [15:0] stage_rounded;
   logic [14:0] step_next;
 
+  // The range flags are those of the quotient rounded toward minus infinity,
+  // and stage_value holds its low 15 bits. Below -16384 the step is -16384
+  // whether or not it rounds up, since -16385 rounds up to -16384 itself, so
+  // stage_low is taken before stage_rounded, which is only meaningful for a
+  // quotient that fits; such a quotient can round up past 16383 alone.
   always_comb begin
     stage_rounded = 16'(stage_value) + 16'(stage_up);
-    if (stage_high || stage_rounded > 16'sd16383) begin
+    if (stage_high) begin
       step_next = 15'h3fff;
     end else if (stage_low) begin
       step_next = 15'h4000;
+    end else if (stage_rounded > 16'sd16383) begin
+      step_next = 15'h3fff;
     end else begin
       step_next = stage_rounded[14:0];
     end
