@@ -15,7 +15,8 @@ index 450824b..1cfe025 100644
 @@ -79,12 +82,12 @@
      "plusargs": [
        "+test=workload",
-       "+test=corners",
+-      "+test=corners",
++      "+test=corners+step_floor",
 -      "+test=saturate",
 +      "+test=saturate+range_coef+range_mixed",
        "+test=valid_drop",

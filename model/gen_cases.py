@@ -392,6 +392,51 @@ def case_trim_polarity(engines):
     return case
 
 
+# Held samples against staged coefficients, with the step shift of c3 at 8,
+# give lane 1 a gradient G_3 of -4,194,378 at the first loop commit, or
+# -16384.29 after the shift, which rounds to -16384 and so fits 15 bits. Every
+# other lane's d_3 saturates at +16383, so lane 1's step alone keeps the eight
+# steps from being equal and moves c3 (specification, section 2.6).
+STEP_FLOOR_SHIFTS = [5, 21, 17, 8]
+STEP_FLOOR_CARRIER = 0x13B92E1F
+STEP_FLOOR_SAMPLES = [-1041, -170, 759, -806, 1664, -753, -609, -1167]
+STEP_FLOOR_COEFS = [
+    [-4806, -13133, -5949, 9007],
+    [-11407, -23526, 15127, -18811],
+    [-5461, -8610, -6186, 5669],
+    [17845, -1521, 22374, 2001],
+    [16090, 7994, -14, -19610],
+    [23468, 27324, -7820, -10943],
+    [-4172, 6679, -698, 21687],
+    [14134, -4609, 17095, 22288],
+]
+
+
+def case_step_floor(engines):
+    config = settings_writes(STEP_FLOOR_CARRIER, 0, STEP_FLOOR_SHIFTS, trim_shift=22, track_shift=15,
+                             threshold=0, window=20000)
+    config += staged_writes(STEP_FLOOR_COEFS, [0] * LANES)
+    config += packets.write_packet(0x0001, [4]) + packets.write_packet(0x0001, [1])
+    end = commit_cycle(engines, 1) + 200
+
+    def samples(cycle, lane):
+        return STEP_FLOOR_SAMPLES[lane]
+
+    case = Case("step_floor", end + 16, config, None, always_valid_until(end - 1), samples,
+                post=standard_post())
+
+    def check(result):
+        commits = result.block.commits
+        assert len(commits) == 1, len(commits)
+        report = commits[0].report
+        assert not report.host and report.applied[3], report.applied
+        steps = [report.steps[p][3] for p in range(LANES)]
+        assert steps == [16383, -16384] + [16383] * 6, steps
+        assert [commits[0].coefs[p][3] for p in range(3)] == [4911, 9861, 1573]
+    case.check = check
+    return case
+
+
 def case_host_commit(engines):
     update = IcalBlock(engines).update_cycles
     staged = [[400 * (p - 4), 900 * (3 - p), 50 * p, -30 * p] for p in range(LANES)]
@@ -472,6 +517,7 @@ BUILDERS = {
     "nocarrier": case_nocarrier,
     "nyquist": case_nyquist,
     "trim_polarity": case_trim_polarity,
+    "step_floor": case_step_floor,
     "host_commit": case_host_commit,
     "reset_compute": case_reset_compute,
     "reset_fabric": case_reset_fabric,

@@ -50,24 +50,25 @@ check-bad-faults:
 # case-patches writes both from the generator of each copy; the model tests
 # of each copy regenerate the case and fail when the patched files differ.
 CASE_PATCH_DIR  := build/case_patches
-CASE_PATCH_CASE := trim_polarity
+CASE_PATCH_CASES := trim_polarity step_floor
 
-# $(call case_patch,FROM_FOLDER,TO_FOLDER,PATCH,TITLE)
+# $(call case_patch,CASE,FROM_FOLDER,TO_FOLDER,PATCH,TITLE)
 define case_patch
-{ printf '%s\n\n' '$(strip $(4))'; \
-  for file in $$(ls $(2)/$(CASE_PATCH_CASE)); do \
-    diff -u --label a/tests/cases/$(CASE_PATCH_CASE)/$$file --label b/tests/cases/$(CASE_PATCH_CASE)/$$file \
-      $(1)/$(CASE_PATCH_CASE)/$$file $(2)/$(CASE_PATCH_CASE)/$$file; test $$? -le 1 || exit 1; \
-  done; } > $(3).new && mv $(3).new $(3)
+{ printf '%s\n\n' '$(strip $(5))'; \
+  for file in $$(ls $(3)/$(1)); do \
+    diff -u --label a/tests/cases/$(1)/$$file --label b/tests/cases/$(1)/$$file \
+      $(2)/$(1)/$$file $(3)/$(1)/$$file; test $$? -le 1 || exit 1; \
+  done; } > $(4).new && mv $(4).new $(4)
 endef
 
 .PHONY: case-patches
 
 case-patches: $(ECO_SOURCE)/design.json $(ECO2_SOURCE)/design.json
 	rm -rf $(CASE_PATCH_DIR) && mkdir -p $(CASE_PATCH_DIR)/eco1 $(CASE_PATCH_DIR)/eco2
-	cd $(ECO_SOURCE) && python3 model/gen_cases.py $(CASE_PATCH_CASE) --output $(abspath $(CASE_PATCH_DIR)/eco1)
-	cd $(ECO2_SOURCE) && python3 model/gen_cases.py $(CASE_PATCH_CASE) --output $(abspath $(CASE_PATCH_DIR)/eco2)
-	$(call case_patch,tests/cases,$(CASE_PATCH_DIR)/eco1,eco/tests_$(CASE_PATCH_CASE).patch,\
-	  Case $(CASE_PATCH_CASE) of ECO 1$(comma) written by make case-patches from model/gen_cases.py of the patched tree)
-	$(call case_patch,$(CASE_PATCH_DIR)/eco1,$(CASE_PATCH_DIR)/eco2,eco2/tests_$(CASE_PATCH_CASE).patch,\
-	  Case $(CASE_PATCH_CASE) of ECO 2$(comma) written by make case-patches from model/gen_cases.py of the patched tree)
+	cd $(ECO_SOURCE) && python3 model/gen_cases.py $(CASE_PATCH_CASES) --output $(abspath $(CASE_PATCH_DIR)/eco1)
+	cd $(ECO2_SOURCE) && python3 model/gen_cases.py $(CASE_PATCH_CASES) --output $(abspath $(CASE_PATCH_DIR)/eco2)
+	$(foreach case,$(CASE_PATCH_CASES),\
+	  $(call case_patch,$(case),tests/cases,$(CASE_PATCH_DIR)/eco1,eco/tests_$(case).patch,\
+	    Case $(case) of ECO 1$(comma) written by make case-patches from model/gen_cases.py of the patched tree) && \
+	  $(call case_patch,$(case),$(CASE_PATCH_DIR)/eco1,$(CASE_PATCH_DIR)/eco2,eco2/tests_$(case).patch,\
+	    Case $(case) of ECO 2$(comma) written by make case-patches from model/gen_cases.py of the patched tree) && ) true
