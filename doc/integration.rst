@@ -92,6 +92,16 @@ samples the strobe once takes either code. The host avoids the case by not
 requesting a host commit while an update that clears ``CONTROL.enable`` is
 ending, or by reading ``STATUS`` until the sequencer has stopped first.
 
+In releases 1.0 to 1.3 as declared, and in ECO 1 and ECO 2 as laid out
+before the mend of the tile's coefficient step, a gradient G_j that lies in
+[-16384.5, -16384) after its step shift gives the step d_j = +16383 in place
+of -16384 (specification, section 2.6). The coefficient then moves a full
+step the wrong way, or, where the other lanes' steps saturate at +16383,
+its update is lost in every lane, and the loop is no longer bit for bit that
+of the reference model. The tops with the mended tile give -16384. The mend
+changes no register and no revision, so software cannot tell the tiles
+apart by ``ID``.
+
 2. Hand-off views
 =================
 

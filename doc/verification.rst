@@ -477,8 +477,9 @@ Cases in sequence                A run may name several cases joined by ``+``,
                                  with a 16-cycle compute reset between them,
                                  and each case is checked against its own
                                  files. The model's four new cases and the
-                                 case ``trim_polarity`` (section 10.1) run
-                                 so, and there are still twelve runs.
+                                 cases ``trim_polarity`` and ``step_floor``
+                                 (sections 10.1 and 10.2) run so, and there
+                                 are still twelve runs.
 ``axi_reset``, range holds       Own stimulus forces loop holds of c_0 on
                                  chosen lanes over 13 commits, each checked
                                  against an exact value, and places reads and
@@ -781,12 +782,10 @@ copy file for file, so no fuzz can leave a wrong line.
 10. One-line faults at the ports
 ================================
 
-A one-line fault of the RTL passed every run of the benches above. It now
-has a case that shows it at the top's ports, and ``make fault-check`` puts
-the fault into a copy of the RTL and runs the case there. The faults are
-listed in ``bench/faults.txt``, each with the patch that makes it
-(``bench/faults/``) and the case of the top-level testbench that must show
-it.
+Each fault of ``bench/faults.txt`` is a one-line change of the RTL, with the
+patch that makes it (``bench/faults/``) and the case of the top-level
+testbench that shows it at the top's ports. ``make fault-check`` puts each
+fault into a copy of the RTL and runs its case there (section 10.3).
 
 10.1 Trim step saturated by the wrong sign
 ------------------------------------------
@@ -796,9 +795,10 @@ not fit 13 bits saturates the step by its sign, turned when
 ``CONTROL.trim_pol`` is set (section 2.7). The fault
 ``trim_saturation_sign`` takes the OR of the sign and the polarity bit in
 place of their XOR, so that with the polarity set a negative difference
-saturates at -2048 instead of +2047. No case had the polarity set with a
-difference outside 13 bits: ``nyquist`` sets the polarity with a trim shift
-of 21, and ``saturate`` saturates its steps with the polarity clear.
+saturates at -2048 instead of +2047.
+``nyquist`` sets the polarity with a trim shift of 21, so its differences
+stay inside 13 bits, and ``saturate`` saturates its steps with the polarity
+clear; neither shows this fault.
 
 The model's case ``trim_polarity`` has the carrier of ``nyquist`` above
 fs/2 with the polarity set and a trim shift of 16. Lane 3 samples 3.5 ps
@@ -825,7 +825,51 @@ patch of its own, ``eco/tests_trim_polarity.patch`` and
 the generator of each copy. The model tests of each copy regenerate the case
 and fail when the patched files differ.
 
-10.2 Fault runs
+10.2 Coefficient step at the foot of its range
+----------------------------------------------
+
+The gradient unit of the tile (``ical_tile_gradient``) forms
+d_j = sat(rne(G_j, sh_j), 15) (specification, section 2.6) from the quotient
+rounded toward minus infinity, its low 15 bits, its rounding bit, and a flag
+each for a quotient above 16383 and below -16384. A quotient of -16385 that
+rounds up gives -16384, which fits 15 bits, so the flag below range decides
+the step before the rounded value is compared with 16383, and that
+comparison only meets a quotient that fits. The fault
+``gradient_floor_order`` compares the rounded value first, so that for
+G_j / 2^sh_j in [-16384.5, -16384) the low bits of -16385 read +16383, the
+rounded value +16384, and the step +16383 instead of -16384.
+
+The model's case ``step_floor`` holds every lane's samples constant (-1041,
+-170, 759, -806, 1664, -753, -609 and -1167 in lanes 0 to 7) with a carrier
+word of 0x13B92E1F, step shifts of 5, 21, 17 and 8, a magnitude threshold
+of 0, and coefficients staged by a host commit before the loop starts. At
+the first loop commit lane 1's G_3 is -4,194,378, or -16384.29 after the
+shift, so its d_3 is -16384, while every other lane's G_3 saturates its d_3
+at +16383. The zero-sum step then moves c3 by -4,096 in lanes 0 and 2 to 7
+and by +28,672 in lane 1 (lane 0 from 9,007 to 4,911). With the fault all
+eight steps are +16383, their removal leaves every change at 0, and c3 does
+not move, so the corrected samples differ from the commit on. The case has
+2,737 cycles and one loop commit. The generator asserts the steps and the
+new c3 of lanes 0 to 2, and ``tests/model/test_step_floor.py`` asserts,
+with the model's steps recorded, that lane 1's G_3 alone lies in the window
+after the shift and that a step of +16383 there leaves c3 unchanged in every
+lane.
+
+The released testbench is locked to its twelve runs, so release 1.1's top
+meets the case only in ``make fault-check``. ECO 1's and ECO 2's benches run
+it in their sign-off bench after ``corners`` (run ``corners+step_floor``),
+and reach it through ``eco/tests_step_floor.patch`` and
+``eco2/tests_step_floor.patch`` as in section 10.1.
+
+Of the other units that round and then saturate, only the trim unit takes
+its range flag before rounding (section 10.1). Its window is 13 bits, one
+more than the step's 12, so a quotient outside the window lies beyond the
+step's range after rounding too and saturates the same way. The corrector,
+the Goertzel engines, the complex multiplier, the combiner's means and cuts
+and the tracker's kernel product saturate the rounded value itself, in a
+width that the rounding cannot overflow.
+
+10.3 Fault runs
 ---------------
 
 ``make fault-check`` runs each fault's case on release 1.1, ECO 1 and ECO 2
@@ -836,25 +880,39 @@ without a verdict, or a missing log, fails the table, as does a patch that
 does not apply exactly. ``make check-bad-faults`` gives the table a faulted
 run's log replaced by its clean run's and a missing log, and both must fail.
 
-10.3 Results
+10.4 Results
 ------------
 
-``make fault-check`` gave the table below (run record faults_01). The six
-runs took 15 s together.
+``make fault-check`` gave the table below on commit 9a351ba (run record
+mend_02). The twelve runs took 24 s together.
 
-===========  ========================  =====  =======  =================================
+===========  ========================  =====  =======  ====================================
 Top          Fault                     Clean  Faulted  Faulted run's first failure
-===========  ========================  =====  =======  =================================
+===========  ========================  =====  =======  ====================================
 Release 1.1  ``trim_saturation_sign``  PASS   FAIL     ``trim_code`` at the first commit
 ECO 1        ``trim_saturation_sign``  PASS   FAIL     ``trim_code`` at the first commit
 ECO 2        ``trim_saturation_sign``  PASS   FAIL     ``trim_code`` at the first commit
-===========  ========================  =====  =======  =================================
+Release 1.1  ``gradient_floor_order``  PASS   FAIL     ``cor_data`` at the commit's sample
+ECO 1        ``gradient_floor_order``  PASS   FAIL     ``cor_data`` at the commit's sample
+ECO 2        ``gradient_floor_order``  PASS   FAIL     ``cor_data`` at the commit's sample
+===========  ========================  =====  =======  ====================================
+
+Release 1.1 in this table is release 1.1's top with the tile as it stands,
+whose gradient unit is mended; the faulted copies of ``gradient_floor_order``
+hold the gradient unit of the delivered tops before the mend, whose logic
+the patch gives back line for line.
 
 On every faulted top the first commit's codes were 18, 32, 31, 61, 39, 30,
 19 and 37 in lanes 0 to 7, against the expected 26, 40, 39, 5, 47, 38, 27
 and 45, and the post reads differed in ``STATUS`` (saturation flag clear)
 and in two words of lane 3's trim accumulator. Release 1.1's run failed 11
 checks and ECO 1's and ECO 2's 14.
+
+With ``gradient_floor_order`` every faulted top's corrected samples differed
+in all eight lanes from sample 2521, the first after the commit, to the end
+of the case (216 mismatches; lane 0 read 0xC7D6 where 0xC819 was expected),
+and the post reads of c3 differed in all eight lanes, since c3 kept its
+staged values. Each faulted run failed 20 checks.
 
 With the case in ``nyquist+trim_polarity``, the sign-off command's bench,
 coverage and mutants passed on ECO 1's and ECO 2's copies: lines 99.41% and
