@@ -82,13 +82,12 @@ export IO_PLACER_V                   = M5
 export PIN_CORNER_KEEPOUT            = 2.0
 export PLACE_PINS_ARGS               = -corner_avoidance $(PIN_CORNER_KEEPOUT) -min_distance 2 -min_distance_in_tracks
 
-# The fast grade drops into release 1.2's place on the chip, so it takes the
-# pins of release 1.2's routed top as they are (make eco1-pins writes them).
-ifeq ($(GRADE),fast)
+# Both grades take the pins of release 1.2's routed top as they are (make
+# eco1-pins writes them): the fast grade drops into release 1.2's place on
+# the chip, and release 1.1's top, laid out again whenever its tile is,
+# keeps the pins that ECO 1 hands over. An empty setting lets the pin
+# placer choose within the regions of pins.tcl.
 export TOP_PIN_PLACEMENT             = flow/ical_top/release_1_2_pins.tcl
-else
-export TOP_PIN_PLACEMENT             =
-endif
 
 # ----------------------------------------------------------------------------
 # Placement and scan
