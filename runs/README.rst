@@ -74,6 +74,16 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
 35  m01     ECO 1, cone search         +39.2     0           +16.1     -           0        92,535
             mended, whole sign-off,
             recorded
+36  m02     mended tile, pins placed   +47.5     0           +13.0     -           0        92,535
+            freely, whole sign-off
+37  m02     ECO 1 on top 36, whole     -         -           -         -           -        92,535
+            sign-off failed (frozen,
+            rebuilt)
+38  m02     mended tile, pins of       +64.5     0           +17.8     -           0        92,535
+            release 1.2, whole
+            sign-off, recorded
+39  m02     ECO 1 on top 38, whole     +44.4     0           +17.9     -           0        92,535
+            sign-off, recorded
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 The table lists the runs of the tile.
@@ -104,6 +114,8 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
 16  17      release build, b3ad4fd     +38.3     0           +11.2     -           0        6,782
 17  m01     clean build, whole         +38.3     0           +11.2     -           0        6,782
             sign-off, recorded
+18  m02     mended gradient unit,      +32.8     0           +6.1      -           0        6,782
+            whole sign-off, recorded
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 The table lists the runs of the 9.0 GS/s grade. Its figures are flat, both
@@ -139,6 +151,12 @@ No  Record  Stage reached              WNS       TNS         Hold      Overflow 
             recorded
 12  m01     ECO 2 on the mended base,  +21.7     0           +11.9     -           0        92,535
             whole sign-off, recorded
+13  m02     base tile with the mended  +23.0     0           +11.7     -           0        92,535
+            gradient unit and base
+            top, whole sign-off,
+            recorded
+14  m02     ECO 2 on base top 13,      +23.0     0           +11.7     -           0        92,535
+            whole sign-off, recorded
 ==  ======  =========================  ========  ==========  ========  ==========  =======  ========
 
 Records are named top_NN_*.rst, tile_NN_*.rst and, for the 9.0 GS/s grade,
@@ -167,6 +185,12 @@ empty folder to the same figures.
 Record fast_04 traces the fast top's view check miss and checks the
 hand-off views of both grades on release 1.3's release build, with no run
 of the layout flow.
+Record mend_02 holds runs m02 of the three tables: top run 36 is release
+1.1's top with the mended tile and its pins placed by the pin placer,
+superseded by run 38 with release 1.2's pins, and its ECO 1 (run 37)
+failed on the frozen table of the earlier names. Runs 36 to 39 and tile run
+18 give the sign-off command's slacks, and runs 13 and 14 of the grade flat
+timing on the sign-off command's netlists and extraction.
 Record latency_01 times the reads of the interface specification, section
 6, for every count and phase on both grades' ECO copies, with no run of the
 layout flow.
