@@ -429,6 +429,15 @@ after its prediction               2,000 cycles of a commit, so it is idle
                                    when the measurement arrives, and in every
                                    run the phase is ready before the 29-cycle
                                    prediction ends.
+Coefficient step of a quotient     No case gives a gradient whose quotient,
+that fits and rounds up past       rounded toward minus infinity, is 16383 and
+16383 (gradient unit)              rounds up, so the branch that saturates it
+                                   at +16383 (section 10.2) is not taken by
+                                   any run, and no check shows it. Before the
+                                   mend the same test shared its branch with
+                                   the flag above range, which ``saturate``
+                                   reaches. A case for it is still to be
+                                   written.
 =================================  ============================================
 
 6. Not covered
